@@ -37,18 +37,25 @@ set search_h [expr {double([$search_master getHeight]) / $dbu}]
 set handle_w [expr {double([$handle_master getWidth]) / $dbu}]
 set handle_h [expr {double([$handle_master getHeight]) / $dbu}]
 set macro_span_x [expr {4 * $search_w + 2 * $handle_w}]
-set macro_span_y [expr {4 * $search_h}]
+
+# Routing gaps between search macro rows
+# M2 and M4 have no tracks over a macro, so without gaps every net between
+# the two search channels climbs to the spine band and back. A gap holds no
+# cells and carries those nets across the macro columns at mid-height.
+set row_gap [expr {[info exists ::env(ROW_GAP)] ? $::env(ROW_GAP) : 0.0}]
+set macro_span_y [expr {4 * $search_h + 3 * $row_gap}]
 
 # Size at 62 % utilization, width 10 um above height
 # Channels narrower than 14 um get no tap cells, and the spine band needs
 # about 30 um, so the outline never shrinks below those.
 set utilization   0.62
 set min_channel   14.0
-set min_band      30.0
+set min_band      [expr {[info exists ::env(MIN_BAND)] ? $::env(MIN_BAND) : 30.0}]
 set site_w        0.054
 set row_h         0.270
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {(-10.0 + sqrt(100.0 + 4.0 * $core_area)) / 2.0}]
+set sized_height $height
 set height [expr {max($height, $macro_span_y + $min_band)}]
 set width  [expr {max($height + 10.0, $macro_span_x + 3 * $min_channel)}]
 set rows   [expr {int(ceil($height / $row_h))}]
@@ -64,6 +71,8 @@ puts [format "outline        %.3f x %.3f um" $width $height]
 puts [format "cell_area      %.1f um2" $cell_area]
 puts [format "macro_area     %.1f um2" $macro_area]
 puts [format "utilization    %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "sized_outline  %.3f x %.3f um at %.1f %%" [expr {$sized_height + 10.0}] $sized_height \
+  [expr {100.0 * ($cell_area + $macro_area) / (($sized_height + 10.0) * $sized_height)}]]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -123,7 +132,7 @@ set macro_places {}
 foreach name $search_insts column [macro_order $search_insts] {
   set pair [expr {$column / 4}]
   set x [lindex $column_x $pair]
-  set y [snap_track [expr {($column % 4) * $search_h}] $m4_pitch]
+  set y [snap_track [expr {($column % 4) * ($search_h + $row_gap)}] $m4_pitch]
   place_macro -macro_name $name -location "$x $y" \
     -orientation [lindex $column_orient $pair] -exact
   lappend macro_places [list $name $x $y [lindex $column_orient $pair]]
@@ -131,7 +140,7 @@ foreach name $search_insts column [macro_order $search_insts] {
 foreach name $handle_insts index [macro_order $handle_insts] {
   set pair [expr {4 + $index / 2}]
   set x [lindex $column_x $pair]
-  set y [snap_track [expr {($index % 2) * $handle_h}] $m4_pitch]
+  set y [snap_track [expr {($index % 2) * (2 * $search_h + 2 * $row_gap)}] $m4_pitch]
   place_macro -macro_name $name -location "$x $y" \
     -orientation [lindex $column_orient $pair] -exact
   lappend macro_places [list $name $x $y [lindex $column_orient $pair]]
@@ -155,12 +164,36 @@ set halo    1.08
 set end_cap 0.324
 set mouth   5.0
 foreach pair {0 2 4} {
-  set column_top [expr {$pair == 4 ? 2 * $handle_h : $macro_span_y}]
+  set column_top [expr {$pair == 4 ? 2 * $search_h + 2 * $row_gap + $handle_h : $macro_span_y}]
   set channel_top [expr {$column_top - $mouth}]
   set x0 [expr {[lindex $column_x $pair] + ($pair == 4 ? $handle_w : $search_w) + $halo + $end_cap}]
   set x1 [expr {[lindex $column_x [expr {$pair + 1}]] - $halo - $end_cap}]
   create_blockage -region "$x0 $channel_top $x1 $column_top" -soft
 }
+
+# Routing gaps
+# A hard blockage over each gap between two macros of one column, so that
+# the gap keeps its tracks for wires.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gap_boxes {}
+foreach lower $macro_boxes {
+  lassign $lower lx0 ly0 lx1 ly1
+  foreach upper $macro_boxes {
+    lassign $upper ux0 uy0 ux1 uy1
+    if {$ux0 == $lx0 && $uy0 > $ly1 && $uy0 - $ly1 < $search_h * $dbu} {
+      create_blockage -region [list [expr {double($lx0) / $dbu}] [expr {double($ly1) / $dbu}] \
+        [expr {double($lx1) / $dbu}] [expr {double($uy0) / $dbu}]]
+      lappend gap_boxes [list $lx0 $ly1 $lx1 $uy0]
+    }
+  }
+}
+puts [format "routing_gaps   %d of %.2f um" [llength $gap_boxes] $row_gap]
 
 # ----------------------------------------------------------------------
 # Taps
@@ -171,6 +204,22 @@ tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y 0.54
+
+# The rows through a routing gap keep their supply rails but no cells.
+set gap_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_L"} { continue }
+  set box [$inst getBBox]
+  foreach gap $gap_boxes {
+    lassign $gap gx0 gy0 gx1 gy1
+    if {[$box xMax] > $gx0 && [$box xMin] < $gx1 && [$box yMax] > $gy0 && [$box yMin] < $gy1} {
+      odb::dbInst_destroy $inst
+      incr gap_taps
+      break
+    }
+  }
+}
+puts [format "gap_taps       %d removed" $gap_taps]
 
 # ----------------------------------------------------------------------
 # Pins

@@ -22,7 +22,11 @@ if {[info exists ::env(PNR_HOOK)]} {
 set_opt_config -limit_sizing_leakage 3
 
 # Global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set routability {}
+if {$::env(ROUTABILITY)} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 # Scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
