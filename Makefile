@@ -42,6 +42,16 @@ EAST_BRANCH ?= 0
 
 # Placement density targets
 SLICE_DENSITY ?= 0.62
+
+# Slice routing gaps between search macro rows, least spine band height
+# (um), and routability-driven global placement (1) or not (0)
+SLICE_ROW_GAP     ?= 4.32
+SLICE_MIN_BAND    ?= 36
+SLICE_ROUTABILITY ?= 1
+
+# Hold margin of the repair on the routed database (ps). A slice's hold
+# reads a few ps worse in flat timing than alone.
+ECO_HOLD_MARGIN ?= 8
 TOP_DENSITY   ?= 0.45
 
 # Top scan chains keep the flops of each clock gate together (gate), or
@@ -54,7 +64,7 @@ TOP_SCAN_ORDER ?= gate
 SLICE_VIEWS ?= $(SLICE_DIR)/views
 SLICE_CORNERS := SS TT FF
 
-.PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice \
+.PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top \
         finish-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
 
@@ -114,11 +124,11 @@ $(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.md5
 floorplan-slice: $(SLICE_DIR)/floorplan/$(SLICE).odb
 
 $(SLICE_DIR)/floorplan/inputs.md5: $(SLICE_DIR)/synth/$(SLICE).v FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/scan_swap.tcl flow/slice/2_floorplan.tcl,)
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/scan_swap.tcl flow/slice/2_floorplan.tcl,gap=$(SLICE_ROW_GAP) band=$(SLICE_MIN_BAND))
 
 $(SLICE_DIR)/floorplan/$(SLICE).odb: $(SLICE_DIR)/floorplan/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) NETLIST=$(SLICE_DIR)/synth/$(SLICE).v SDC_FILE=$(SLICE_SDC) \
-	STAGE_DIR=$(@D) $(call run_pnr,flow/slice/2_floorplan.tcl,$(@D)/log.txt)
+	ROW_GAP=$(SLICE_ROW_GAP) MIN_BAND=$(SLICE_MIN_BAND) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/2_floorplan.tcl,$(@D)/log.txt)
 
 pdn-slice: $(SLICE_DIR)/pdn/$(SLICE).odb
 
@@ -132,11 +142,11 @@ $(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.md5
 place-slice: $(SLICE_DIR)/place/$(SLICE).odb
 
 $(SLICE_DIR)/place/inputs.md5: $(SLICE_DIR)/pdn/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/scan_stitch.tcl flow/slice/4_place.tcl,density=$(SLICE_DENSITY))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/scan_stitch.tcl flow/slice/4_place.tcl,density=$(SLICE_DENSITY) routability=$(SLICE_ROUTABILITY))
 
 $(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/pdn/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
-	PLACE_DENSITY=$(SLICE_DENSITY) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/4_place.tcl,$(@D)/log.txt)
+	PLACE_DENSITY=$(SLICE_DENSITY) ROUTABILITY=$(SLICE_ROUTABILITY) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/4_place.tcl,$(@D)/log.txt)
 	@cat $(@D)/place_figures.txt
 
 cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb
@@ -159,13 +169,24 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/cts/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
 	CORNERS="$(REPAIR_CORNERS)" STAGE_DIR=$(@D) $(call run_pnr,flow/slice/6_route.tcl,$(@D)/log.txt)
 
+eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
+
+$(SLICE_DIR)/eco/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl,hold_margin=$(ECO_HOLD_MARGIN))
+
+$(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
+	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
+	CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	@cat $(@D)/eco_figures.txt
+
 finish-slice: $(SLICE_DIR)/layout/$(SLICE).gds
 
-$(SLICE_DIR)/layout/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
+$(SLICE_DIR)/layout/inputs.md5: $(SLICE_DIR)/eco/$(SLICE).odb FORCE
 	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/finish.tcl scripts/stream_gds.py,)
 
 $(SLICE_DIR)/layout/$(SLICE).odb: $(SLICE_DIR)/layout/inputs.md5
-	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
+	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/eco/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
 	CORNERS="$(REPAIR_CORNERS)" STAGE_DIR=$(@D) $(call run_pnr,flow/common/finish.tcl,$(@D)/log.txt)
 	@cat $(@D)/final_corners.txt
 
@@ -175,11 +196,10 @@ $(SLICE_DIR)/layout/$(SLICE).gds: $(SLICE_DIR)/layout/$(SLICE).odb
 	  --out $@ > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
 
 # Slice views for the top
-# They come from the routed slice (VIEW_SOURCE=layout). Until the slice
-# routes, the top is built against the views of the slice after its clock
-# tree (make SLICE_VIEW_SOURCE=cts), whose clock pin and latency are those
-# of a built tree. The placed slice (place) has an ideal clock.
-SLICE_VIEW_SOURCE ?= cts
+# They come from the routed slice with extracted wires (layout). The
+# views of the slice after its clock tree (SLICE_VIEW_SOURCE=cts) let the
+# top start early, with a clock latency that differs from the routed one.
+SLICE_VIEW_SOURCE ?= layout
 SLICE_VIEW_SDC    := $(SLICE_DIR)/views/views.sdc
 
 views-slice: $(SLICE_DIR)/views/$(SLICE).lef

@@ -11,8 +11,8 @@ design  = "designs/tmu_slice.json"
 
 [files]
 synth = "build/slice/synth/tmu_slice.v"
-def   = "build/slice/final/tmu_slice.def"
-gds   = "build/slice/final/tmu_slice.gds"
+def   = "build/slice/layout/tmu_slice.def"
+gds   = "build/slice/layout/tmu_slice.gds"
 
 # ------------------------------------------------------------------
 # Modes

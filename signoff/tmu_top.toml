@@ -11,8 +11,8 @@ design  = "designs/tmu_top.json"
 
 [files]
 synth = "build/top/synth/tmu_top.v"
-def   = "build/top/final/tmu_top.def"
-gds   = "build/top/final/tmu_top.gds"
+def   = "build/top/layout/tmu_top.def"
+gds   = "build/top/layout/tmu_top.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -41,7 +41,7 @@ model = ["model/cells/fakeram7_256x32.sv"]
 [[macro]]
 name = "tmu_slice"
 lef  = "build/slice/views/tmu_slice.lef"
-gds  = "build/slice/final/tmu_slice.gds"
+gds  = "build/slice/layout/tmu_slice.gds"
 lib  = { slow = "build/slice/views/tmu_slice_SS.lib", typical = "build/slice/views/tmu_slice_TT.lib", fast = "build/slice/views/tmu_slice_FF.lib" }
 
 # ------------------------------------------------------------------
