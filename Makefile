@@ -65,7 +65,7 @@ SLICE_VIEWS ?= $(SLICE_DIR)/views
 SLICE_CORNERS := SS TT FF
 
 .PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
-        finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top \
+        finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
         finish-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
 
 all: flow
@@ -172,7 +172,7 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.md5
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
 $(SLICE_DIR)/eco/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl,hold_margin=$(ECO_HOLD_MARGIN))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
@@ -183,7 +183,7 @@ $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
 finish-slice: $(SLICE_DIR)/layout/$(SLICE).gds
 
 $(SLICE_DIR)/layout/inputs.md5: $(SLICE_DIR)/eco/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/finish.tcl scripts/stream_gds.py,)
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/finish.tcl flow/common/extract.tcl scripts/stream_gds.py,)
 
 $(SLICE_DIR)/layout/$(SLICE).odb: $(SLICE_DIR)/layout/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/eco/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
@@ -205,7 +205,7 @@ SLICE_VIEW_SDC    := $(SLICE_DIR)/views/views.sdc
 views-slice: $(SLICE_DIR)/views/$(SLICE).lef
 
 $(SLICE_DIR)/views/inputs.md5: $(SLICE_DIR)/$(SLICE_VIEW_SOURCE)/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/views.tcl,source=$(SLICE_VIEW_SOURCE))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl,source=$(SLICE_VIEW_SOURCE))
 
 # Constraints without set_driving_cell, which write_timing_model would
 # count into every arc of the view
@@ -314,21 +314,30 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 	STAGE_DIR=$(@D) $(call run_pnr,flow/top/7_detail_route.tcl,$(@D)/log.txt)
 	@cat $(@D)/route_figures.txt
 
+eco-top: $(TOP_DIR)/eco/$(TOP).odb
+
+$(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN))
+
+$(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
+	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(REPAIR_CORNERS)" \
+	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	@cat $(@D)/eco_figures.txt
+
 finish-top: $(TOP_DIR)/layout/$(TOP).gds
 
-$(TOP_DIR)/layout/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/finish.tcl scripts/stream_gds.py,)
+$(TOP_DIR)/layout/inputs.md5: $(TOP_DIR)/eco/$(TOP).odb FORCE
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/finish.tcl flow/common/extract.tcl scripts/stream_gds.py,)
 
 $(TOP_DIR)/layout/$(TOP).odb: $(TOP_DIR)/layout/inputs.md5
-	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(REPAIR_CORNERS)" \
+	$(top_env) INPUT_DB=$(TOP_DIR)/eco/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(REPAIR_CORNERS)" \
 	STAGE_DIR=$(@D) $(call run_pnr,flow/common/finish.tcl,$(@D)/log.txt)
 	@cat $(@D)/final_corners.txt
 
-# The slice goes in as its routed GDS once that exists, else as its
-# abstract, which leaves the top's GDS incomplete.
-TOP_SLICE_GDS = $(wildcard $(SLICE_DIR)/layout/$(SLICE).gds)
+# The slice goes in as its routed GDS
+TOP_SLICE_GDS := $(SLICE_DIR)/layout/$(SLICE).gds
 
-$(TOP_DIR)/layout/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).odb
+$(TOP_DIR)/layout/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_GDS)
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_DIR)/layout/$(TOP).def --kit $(KIT) \
 	  --lef $(TOP_SLICE_LEF) $(addprefix --gds ,$(TOP_SLICE_GDS)) \
 	  --out $@ > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
@@ -457,13 +466,13 @@ reset-sim:
 
 OWN_DIR := $(BUILD)/owncheck
 
-# Stitched netlists and chain reports, from placement unless a stage or
-# a netlist is named. Each run copies them into its own folder first,
-# since another run may rewrite the stage meanwhile.
+# Routed netlists, with the chain reports of the stitch at placement.
+# Each run copies them into its own folder first, since another run may
+# rewrite the stage meanwhile.
 SCAN_SLICE_STAGE   ?= $(SLICE_DIR)/place
 SCAN_TOP_STAGE     ?= $(TOP_DIR)/place
-SCAN_SLICE_NETLIST ?= $(SCAN_SLICE_STAGE)/$(SLICE).v
-SCAN_TOP_NETLIST   ?= $(SCAN_TOP_STAGE)/$(TOP).v
+SCAN_SLICE_NETLIST ?= $(SLICE_DIR)/layout/$(SLICE).v
+SCAN_TOP_NETLIST   ?= $(TOP_DIR)/layout/$(TOP).v
 SCAN_SEED          ?= 1
 SCAN_MODELS        := model/cells/fakeram7_128x64.sv model/cells/fakeram7_256x32.sv
 
@@ -496,8 +505,8 @@ scan-sim-top:
 # Flat timing of the top with the slice's own netlist in every instance.
 # Routed stages bring extracted SPEF; before routing, each level's placed
 # database gives estimates, and the report says so.
-FLAT_SLICE_STAGE ?= $(SLICE_DIR)/place
-FLAT_TOP_STAGE   ?= $(TOP_DIR)/place
+FLAT_SLICE_STAGE ?= $(SLICE_DIR)/layout
+FLAT_TOP_STAGE   ?= $(TOP_DIR)/layout
 FLAT_CLOCK_TREE  ?= $(if $(filter %/place,$(FLAT_TOP_STAGE)),0,1)
 FLAT_DIR         := $(OWN_DIR)/flat
 
@@ -532,11 +541,11 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Utilization and threshold mix of each placed level. The SLVT share is
+# Utilization and threshold mix of each routed level. The SLVT share is
 # the specification's limit, counted over the cells of the top and of
 # every slice instance.
-MIX_SLICE_STAGE ?= $(SLICE_DIR)/place
-MIX_TOP_STAGE   ?= $(TOP_DIR)/place
+MIX_SLICE_STAGE ?= $(SLICE_DIR)/layout
+MIX_TOP_STAGE   ?= $(TOP_DIR)/layout
 SLVT_LIMIT      := 35
 MIX_DIR         := $(OWN_DIR)/cell_mix
 

@@ -52,7 +52,7 @@ if {[info exists ::env(PARASITICS)]} {
   set routed [expr {$::env(PARASITICS) eq "extract"}]
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_layout [file rootname $::env(REPORT_FILE)].spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

@@ -23,8 +23,110 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # Slack on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_layout $dir/$name.spef
 corner_report eco_before
+
+# ----------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------
+
+# Hold buffers that earlier stages put on paths that now miss setup are
+# taken out where the extracted hold slack through them stays above the
+# margin without their delay.
+# Cell places and masters before the repair
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set margin_ps $::env(ECO_HOLD_MARGIN)
+set removed   {}
+global_route -start_incremental
+set touched   [dict create]
+
+proc min_slack_through {pin} {
+  set slack 1.0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -through $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  }
+  return [expr {$slack * 1e12}]
+}
+
+# Paths are found again after each removal, since a removal deletes
+# pins that the earlier path objects still name.
+set settled {}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner \
+                        -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set end_name [get_full_name [$path_end pin]]
+      if {$end_name in $settled} { continue }
+      set last_arrival 0.0
+      set best {}
+      set best_delay 0.0
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set pin_name [get_full_name $pin]
+        if {[regexp {^((eco_)?hold\d+)/Y$} $pin_name -> inst_name]} {
+          set delay [expr {$arrival - $last_arrival}]
+          if {$delay > $best_delay && [min_slack_through [get_pins $inst_name/A]] - $delay >= $margin_ps} {
+            set best $inst_name
+            set best_delay $delay
+          }
+        }
+        set last_arrival $arrival
+      }
+      if {$best eq ""} {
+        lappend settled $end_name
+        continue
+      }
+      set net_names [list [get_full_name [get_nets -of_objects [get_pins $best/A]]] \
+                          [get_full_name [get_nets -of_objects [get_pins $best/Y]]]]
+      remove_buffers [get_cells $best]
+      lappend removed $best
+      foreach net_name $net_names {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          dict set touched $net_name $net
+        }
+      }
+      set changed 1
+      break
+    }
+    if {$changed} { break }
+  }
+}
+puts [format "eco_removed    %d hold buffers" [llength $removed]]
+
+# The resizer times the unchanged nets on the extracted wires and the
+# nets it changes on placement estimates.
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+
+# Nets on new, resized or moved cells
+proc collect_changed {} {
+  global block places touched
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      dict set touched [$net getName] $net
+    }
+    dict set places $inst_name $place
+  }
+}
+collect_changed
+puts [format "eco_resized    %d nets touched" [dict size $touched]]
 
 # ----------------------------------------------------------------------
 # Hold repair
@@ -35,10 +137,6 @@ corner_report eco_before
 # mended instead by delay buffers in front of each failing endpoint, sized
 # from the extracted slack, in rounds of insertion, routing and
 # extraction.
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
 set margin    [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
 set step      12e-12
 set hold_cell BUFx2_ASAP7_75t_L
@@ -75,10 +173,9 @@ proc setup_slack {pin} {
 while {$rounds < 3} {
   set misses [hold_misses $margin]
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
-  if {[dict size $misses] == 0} { break }
+  if {[dict size $misses] == 0 && [dict size $touched] == 0} { break }
   incr rounds
 
-  set touched [dict create]
   dict for {pin_name slack} $misses {
     set pin [get_pins $pin_name]
     set count [expr {int(ceil(($margin - $slack) / $step))}]
@@ -94,34 +191,60 @@ while {$rounds < 3} {
         -buffer_name eco_hold_$eco_count -net_name eco_hold_net_$eco_count
     }
   }
-  if {[dict size $touched] == 0} { break }
   detailed_placement
 
   # Nets that lost a load, and nets on cells that the legalizer moved,
   # are routed again.
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      dict set touched [$net getName] $net
-    }
-    dict set places $inst_name [$inst getLocation]
-  }
-  dict for {net_name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+  collect_changed
+  # Nets are found again by name, since a removal can merge two nets
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   puts [format "eco_nets       %d" [dict size $touched]]
-  global_route -start_incremental
   global_route -end_incremental
   detailed_route -output_drc $dir/route_drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_layout $dir/$name.spef
+  set touched [dict create]
+  global_route -start_incremental
+}
+global_route -end_incremental
+
+# Nets left with router violations lose their wires and are routed again
+proc violation_nets {file} {
+  set names {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+set retries 0
+while {$rounds > 0 && $retries < 2} {
+  set names [violation_nets $dir/route_drc.rpt]
+  if {[llength $names] == 0} { break }
+  incr retries
+  global_route -start_incremental
+  foreach net_name $names {
+    set net [$block findNet [string map {\\ {}} $net_name]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "eco_retry      %d nets %d" $retries [llength $names]]
+  global_route -end_incremental
+  detailed_route -output_drc $dir/route_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+}
+if {$retries > 0} {
+  extract_layout $dir/$name.spef
 }
 
 # ----------------------------------------------------------------------

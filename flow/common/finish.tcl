@@ -34,8 +34,7 @@ write_verilog $dir/$name.v
 # Extraction and routed timing
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $dir/$name.spef
+extract_layout $dir/$name.spef
 
 report_clock_skew > $dir/clock_skew.rpt
 report_clock_latency > $dir/clock_latency.rpt

@@ -47,3 +47,4 @@ foreach view_corner $corners {
 }
 # Cells kept out
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+source $::env(FLOW_DIR)/common/extract.tcl

@@ -14,7 +14,7 @@ set_wire_rc -clock -layer M5
 
 # Extracted wires once the slice is routed, estimates before
 if {$::env(VIEW_SOURCE) eq "layout"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_layout $::env(STAGE_DIR)/${::env(DESIGN_NAME)}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -28,6 +28,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # Scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# Port buffers
+# Every port meets a buffer of its own, after the stitch has tied the scan
+# ports to their chains.
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 # scan_en is held by case analysis, so it is buffered only on request.
 estimate_parasitics -placement
