@@ -432,7 +432,7 @@ FORCE:
 # ----------------------------------------------------------------------
 
 # Every testbench run in the four-state simulator, the stamp wrap run too
-SIM_RUNS := workload wildcard backpressure order compaction config full \
+SIM_RUNS := workload wildcard backpressure order compaction config full tail \
             reset_core reset_fabric reset_both wrap
 SIM_DIR  := $(BUILD)/sim
 

@@ -79,6 +79,7 @@
       "+test=compaction",
       "+test=config",
       "+test=full",
+      "+test=tail",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both"

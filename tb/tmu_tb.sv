@@ -1433,6 +1433,7 @@ module tmu_tb;
     wait_quiet();
 
     consume_moving();
+    consume_in_flight();
     hole_patterns();
     for (int slice = 0; slice < 8; slice++) begin
       slice_resumes(slice);
@@ -1481,6 +1482,57 @@ module tmu_tb;
       for (int k = 0; k < 32; k++) begin
         if (k != target && k != hole) begin
           header_expect_hit(unique_key(16'h360 + step, k), handle_of(unique_key(16'h360 + step, k)));
+        end
+      end
+      wait_quiet();
+    end
+    configure(1, 32'hFF);
+    configure(0, 16);
+    wait_quiet();
+  endtask
+
+  // The first header leaves a hole in row 1 and reopens the pass, which the
+  // second search holds with that row buffered. The second header takes an
+  // entry of the same row, so that its consume arrives while the entry sits
+  // in the issue stage (target one past the hole, lane 0), in lane 1, or
+  // still in the pick stage.
+  task automatic consume_in_flight();
+    int unsigned slice;
+    int unsigned variant;
+    int unsigned hole;
+    int unsigned target;
+    logic [15:0] context_id;
+    logic [61:0] key;
+    watchdog_ns += 20_000.0;
+    for (int step = 0; step < 24; step++) begin
+      slice      = step % 8;
+      variant    = step / 8;
+      hole       = (slice + 5 * variant) % 12;
+      target     = hole + 1 + variant;
+      context_id = 16'h3C0 + 16'(step);
+
+      core_reset_pulse();
+      wait_core(10);
+      configure(0, 1);
+      configure(1, 32'(1) << slice);
+      for (int k = 0; k < 32; k++) begin
+        post_key(unique_key(context_id, k));
+      end
+      wait_posts_done();
+      wait_core(60);
+
+      key = unique_key(context_id, 16 + hole);
+      header_expect_hit(key, handle_of(key));
+      key = unique_key(context_id, 16 + target);
+      header_expect_hit(key, handle_of(key));
+      wait_quiet();
+
+      // Consumed entry gone, the rest of the row moved once
+      header_expect_miss(unique_key(context_id, 16 + target));
+      for (int k = 16; k < 32; k++) begin
+        if (k != 16 + hole && k != 16 + target) begin
+          key = unique_key(context_id, k);
+          header_expect_hit(key, handle_of(key));
         end
       end
       wait_quiet();
@@ -1681,6 +1733,41 @@ module tmu_tb;
     if (model.slice_mask != 8'hFF) begin
       fail("bench: mask not restored");
     end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Tail rows
+  // ----------------------------------------------------------------
+  // Eleven posts per slice between searches, so that the newest entry of
+  // each slice lands in every column of every row. Each header then takes
+  // the newest entry of one slice while the others scan to their tail rows.
+  // The threshold is above any hole count and no tail reaches 1,024, so no
+  // pass moves an entry.
+  localparam int unsigned TAIL_STEP  = 11;
+  localparam int unsigned TAIL_STEPS = 92;
+
+  task automatic test_tail();
+    logic [61:0] key;
+    int unsigned posted;
+    watchdog_ns = 90_000.0;
+    configure(0, 2047);
+    posted = 0;
+    for (int step = 0; step < TAIL_STEPS; step++) begin
+      for (int k = 0; k < 8 * TAIL_STEP; k++) begin
+        post_key(unique_key(16'h800, posted));
+        posted++;
+      end
+      wait_posts_done();
+      wait_core(60);
+      for (int k = posted - 8; k < posted; k++) begin
+        key = unique_key(16'h800, k);
+        header_expect_hit(key, handle_of(key));
+      end
+      wait_quiet();
+    end
+    configure(0, 16);
+    wait_quiet();
+    $display("NOTE tail rows: %0d posts, %0d live", model.posts, model.live.size());
   endtask
 
   // ----------------------------------------------------------------
@@ -2114,6 +2201,7 @@ module tmu_tb;
       "compaction":   test_compaction();
       "config":       test_config();
       "full":         test_full();
+      "tail":         test_tail();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
