@@ -176,11 +176,23 @@ module tmu_slice_channel #(
 
     assign buffer_word[j] = buffer_data;
 
+`ifndef SYNTHESIS
+    // Checks start once reset has been seen, because a random start state
+    // is not a state of the design.
+    logic checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     property one_user;
-      @(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({read_go, insert_here, move0_here, move1_here});
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) $onehot0({read_go, insert_here, move0_here, move1_here});
     endproperty
 
     assert property (one_user);
+`endif
   end
 
   // ----------------------------------------------------------------

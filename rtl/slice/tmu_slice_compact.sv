@@ -493,9 +493,26 @@ module tmu_slice_compact (
 
   // Entry data is picked by column from the row buffers, which hold the
   // buffered row until the queue is empty or the move is abandoned.
-  logic [3:0] first_column;
 
-  assign first_column  = head_lanes[0] ? head_column0 : head_column1;
+  // The column of the first lane is a register of its own, loaded with
+  // the value that head_lanes and the head columns will take, because its
+  // select fans out to every write multiplexer of both channels.
+  logic [3:0] first_column;
+  logic       first_lane0_next;
+  logic [3:0] first_column0_next;
+  logic [3:0] first_column1_next;
+
+  assign first_lane0_next   = ~abandon & head_lanes_new[0];
+  assign first_column0_next = queue_enable ? head_column0_new : head_column0;
+  assign first_column1_next = queue_enable ? head_column1_new : head_column1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_column <= 4'd0;
+    end else begin
+      first_column <= first_lane0_next ? first_column0_next : first_column1_next;
+    end
+  end
 
   assign read_lane0    = issue & pick_lanes[0];
   assign read_lane1    = issue & pick_lanes[1];
@@ -515,25 +532,42 @@ module tmu_slice_compact (
   // Invariants
   // ----------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property pointers_ordered;
-    @(posedge clk) disable iff (rst_n !== 1'b1) pass_active |-> (write_pointer <= read_pointer) && (read_pointer <= tail);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) pass_active |-> (write_pointer <= read_pointer) && (read_pointer <= tail);
   endproperty
 
   property moves_backward;
-    @(posedge clk) disable iff (rst_n !== 1'b1) write_go |-> ({1'b0, write_target0} < {1'b0, write_source0}) && ({1'b0, write_source0} >= read_pointer);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) write_go |-> ({1'b0, write_target0} < {1'b0, write_source0}) && ({1'b0, write_source0} >= read_pointer);
   endproperty
 
   property queue_no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(head_present && next_present && capture_present);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(head_present && next_present && capture_present);
   endproperty
 
   property nothing_written_on_hold;
-    @(posedge clk) disable iff (rst_n !== 1'b1) hold |-> !write_go;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) hold |-> !write_go;
+  endproperty
+
+  property first_column_follows;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) first_column == (head_lanes[0] ? head_column0 : head_column1);
   endproperty
 
   assert property (pointers_ordered);
   assert property (moves_backward);
   assert property (queue_no_overflow);
   assert property (nothing_written_on_hold);
+  assert property (first_column_follows);
+`endif
 
 endmodule

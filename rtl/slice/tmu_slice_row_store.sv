@@ -84,10 +84,22 @@ module tmu_slice_row_store (
   end
 
   // Insert and move share the first write bus
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property insert_or_move;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(insert_go && move_go);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(insert_go && move_go);
   endproperty
 
   assert property (insert_or_move);
+`endif
 
 endmodule

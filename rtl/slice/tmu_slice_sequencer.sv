@@ -415,32 +415,43 @@ module tmu_slice_sequencer (
   assign handle_users_c = (handle_read1 & (handle_write0 | handle_write1))
                         | (handle_write0 & handle_write1);
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   property search_users_exclusive;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(scan_issue && compact_fetch) && !(insert_go && compact_write_go);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(scan_issue && compact_fetch) && !(insert_go && compact_write_go);
   endproperty
 
   property handle_port_single;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (handle_users_a | handle_users_b | handle_users_c) == 4'd0;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (handle_users_a | handle_users_b | handle_users_c) == 4'd0;
   endproperty
 
   property search_only_when_idle;
-    @(posedge clk) disable iff (rst_n !== 1'b1) search_valid |-> (phase == PHASE_IDLE);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) search_valid |-> (phase == PHASE_IDLE);
   endproperty
 
   property consume_only_when_waiting;
-    @(posedge clk) disable iff (rst_n !== 1'b1) consume_valid |-> ((phase == PHASE_WAIT) || ((phase == PHASE_WALK) && walk_waiting));
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) consume_valid |-> ((phase == PHASE_WAIT) || ((phase == PHASE_WALK) && walk_waiting));
   endproperty
 
   property insert_has_slot;
-    @(posedge clk) disable iff (rst_n !== 1'b1) arrival_valid |-> ((tail + 11'(queue_count)) < 11'd1024);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) arrival_valid |-> ((tail + 11'(queue_count)) < 11'd1024);
   endproperty
 
   property queue_not_full;
-    @(posedge clk) disable iff (rst_n !== 1'b1) arrival_valid |-> ((queue_count < 5'd16) || insert_go);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) arrival_valid |-> ((queue_count < 5'd16) || insert_go);
   endproperty
 
   property tail_covers_live;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (live <= tail) && (tail <= 11'd1024);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (live <= tail) && (tail <= 11'd1024);
   endproperty
 
   assert property (search_users_exclusive);
@@ -450,5 +461,6 @@ module tmu_slice_sequencer (
   assert property (insert_has_slot);
   assert property (queue_not_full);
   assert property (tail_covers_live);
+`endif
 
 endmodule

@@ -123,8 +123,27 @@ module tmu_cdc_fifo (
   // Assertions
   // ------------------------------------------------------------------
 
-  write_not_full : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0) write_enable |-> !full);
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed_write_clk = 1'b0;
+  logic checks_armed_read_clk = 1'b0;
 
-  read_not_empty : assert property (@(posedge read_clk) disable iff (read_reset !== 1'b0) read_enable |-> !read_empty);
+  always @(posedge write_clk) begin
+    if (write_reset === 1'b1) begin
+      checks_armed_write_clk <= 1'b1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (read_reset === 1'b1) begin
+      checks_armed_read_clk <= 1'b1;
+    end
+  end
+
+  write_not_full : assert property (@(posedge write_clk) disable iff (write_reset !== 1'b0 || !checks_armed_write_clk) write_enable |-> !full);
+
+  read_not_empty : assert property (@(posedge read_clk) disable iff (read_reset !== 1'b0 || !checks_armed_read_clk) read_enable |-> !read_empty);
+`endif
 
 endmodule

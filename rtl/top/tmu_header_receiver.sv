@@ -59,6 +59,18 @@ module tmu_header_receiver (
 
   assign held_flits = write_count - credit_count;
 
-  credits_outstanding : assert property (@(posedge fabric_clk) disable iff (write_reset !== 1'b0) held_flits <= 5'd16);
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (write_reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  credits_outstanding : assert property (@(posedge fabric_clk) disable iff (write_reset !== 1'b0 || !checks_armed) held_flits <= 5'd16);
+`endif
 
 endmodule

@@ -184,12 +184,24 @@ module tmu_insert_dispatcher (
   // Assertions
   // ------------------------------------------------------------------
 
-  insert_has_credit : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) dispatch |-> (tail_credit[grant_index] != 11'd0));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
 
-  for (genvar i = 0; i < 8; i++) begin : gen_credit_check
-    credit_in_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) tail_credit[i] <= 11'd1024);
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
   end
 
-  grant_one_hot : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) dispatch |-> ((grant != 8'd0) && ((grant & (grant - 8'd1)) == 8'd0)));
+  insert_has_credit : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> (tail_credit[grant_index] != 11'd0));
+
+  for (genvar i = 0; i < 8; i++) begin : gen_credit_check
+    credit_in_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) tail_credit[i] <= 11'd1024);
+  end
+
+  grant_one_hot : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> ((grant != 8'd0) && ((grant & (grant - 8'd1)) == 8'd0)));
+`endif
 
 endmodule

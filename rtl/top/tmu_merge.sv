@@ -248,8 +248,20 @@ module tmu_merge (
   // Assertions
   // ------------------------------------------------------------------
 
-  single_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) fire |-> ((winner & (winner - 4'd1)) == 4'd0));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
 
-  no_stray_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) (win_valid != 8'd0) |-> armed);
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  single_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) fire |-> ((winner & (winner - 4'd1)) == 4'd0));
+
+  no_stray_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (win_valid != 8'd0) |-> armed);
+`endif
 
 endmodule

@@ -107,6 +107,18 @@ module tmu_output_buffer #(
   // Assertions
   // ------------------------------------------------------------------
 
-  no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) push |-> !(full & !taken));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) push |-> !(full & !taken));
+`endif
 
 endmodule

@@ -134,8 +134,20 @@ module tmu_post_receiver (
   // Assertions
   // ------------------------------------------------------------------
 
-  skid_no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) retime_valid |-> ((count < 3'd4) || pop));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
 
-  pop_only_head : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) pop |-> head_valid);
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  skid_no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) retime_valid |-> ((count < 3'd4) || pop));
+
+  pop_only_head : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) pop |-> head_valid);
+`endif
 
 endmodule

@@ -181,10 +181,22 @@ module tmu_search_control (
   // Assertions
   // ------------------------------------------------------------------
 
-  result_credit_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) result_credit <= 2'd2);
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
 
-  unexpected_credit_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) unexpected_credit <= 2'd2);
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
-  no_launch_while_busy : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) (start_search | start_renumber) |-> !busy);
+  result_credit_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) result_credit <= 2'd2);
+
+  unexpected_credit_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) unexpected_credit <= 2'd2);
+
+  no_launch_while_busy : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (start_search | start_renumber) |-> !busy);
+`endif
 
 endmodule

@@ -99,16 +99,28 @@ module tmu_stamp_unit (
   // Assertions
   // ------------------------------------------------------------------
 
-  epoch_no_underflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) consume_valid |-> (epoch_count[consume_epoch] != 14'd0));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because a random start state
+  // is not a state of the design.
+  logic checks_armed = 1'b0;
 
-  epoch_no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) dispatch |-> (epoch_count[next_stamp[15:13]] < 14'd8192));
-
-  dispatch_outside_live_epoch : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) dispatch |-> !renumber_block);
-
-  for (genvar e = 0; e < 8; e++) begin : gen_live_check
-    live_flag_matches : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) epoch_live[e] == (epoch_count[e] != 14'd0));
+  always @(posedge core_clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
   end
 
-  reload_alone : assert property (@(posedge core_clk) disable iff (reset !== 1'b0) reload_valid |-> !(dispatch | consume_valid));
+  epoch_no_underflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) consume_valid |-> (epoch_count[consume_epoch] != 14'd0));
+
+  epoch_no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> (epoch_count[next_stamp[15:13]] < 14'd8192));
+
+  dispatch_outside_live_epoch : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> !renumber_block);
+
+  for (genvar e = 0; e < 8; e++) begin : gen_live_check
+    live_flag_matches : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) epoch_live[e] == (epoch_count[e] != 14'd0));
+  end
+
+  reload_alone : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) reload_valid |-> !(dispatch | consume_valid));
+`endif
 
 endmodule
