@@ -32,7 +32,13 @@ REPAIR_CORNERS := SS FF
 
 # Tree level at which each SRAM clock pin gets its buffer, counted up from
 # the nearest register leaf
-SRAM_CLOCK_LEVELS ?= 3
+SRAM_CLOCK_LEVELS ?= 2
+
+# Cell of the buffer that drives each SRAM clock pin; empty takes the cell
+# of the nearest leaf buffer. An SRAM clock pin loads about 25 fF, which a
+# leaf's BUFx4 drove in 100 ps, so the SRAMs were clocked late and their
+# inputs took hold buffers on paths that miss setup.
+SRAM_CLOCK_BUFFER ?= BUFx16f_ASAP7_75t_L
 
 # East port registers on the balanced trunk with every other register
 # (0), or on a short branch of their own at the clock pin (1). The port
@@ -50,8 +56,10 @@ SLICE_MIN_BAND    ?= 36
 SLICE_ROUTABILITY ?= 1
 
 # Hold margin of the repair on the routed database (ps). A slice's hold
-# reads a few ps worse in flat timing than alone.
-ECO_HOLD_MARGIN ?= 8
+# reads a few ps worse in flat timing than alone. The setup margin covers
+# the nets that the repair changes, which it times on placement estimates.
+ECO_HOLD_MARGIN  ?= 8
+ECO_SETUP_MARGIN ?= 10
 TOP_DENSITY   ?= 0.45
 
 # Top scan chains keep the flops of each clock gate together (gate), or
@@ -152,11 +160,11 @@ $(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.md5
 cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb
 
 $(SLICE_DIR)/cts/inputs.md5: $(SLICE_DIR)/place/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/clock.tcl flow/slice/5_cts.tcl,levels=$(SRAM_CLOCK_LEVELS))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/clock.tcl flow/slice/5_cts.tcl,levels=$(SRAM_CLOCK_LEVELS) buffer=$(SRAM_CLOCK_BUFFER))
 
 $(SLICE_DIR)/cts/$(SLICE).odb: $(SLICE_DIR)/cts/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/place/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
-	CORNERS="$(REPAIR_CORNERS)" SRAM_CLOCK_LEVELS=$(SRAM_CLOCK_LEVELS) \
+	CORNERS="$(REPAIR_CORNERS)" SRAM_CLOCK_LEVELS=$(SRAM_CLOCK_LEVELS) SRAM_CLOCK_BUFFER=$(SRAM_CLOCK_BUFFER) \
 	STAGE_DIR=$(@D) $(call run_pnr,flow/slice/5_cts.tcl,$(@D)/log.txt)
 	@cat $(@D)/cts_corners.txt
 
@@ -172,11 +180,11 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.md5
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
 $(SLICE_DIR)/eco/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
-	CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
@@ -317,11 +325,11 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(REPAIR_CORNERS)" \
-	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
 finish-top: $(TOP_DIR)/layout/$(TOP).gds
@@ -371,8 +379,7 @@ $(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/layout/$(TOP).odb $(TOP_VIEW_SDC)
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
 	done
 
-# Layout pictures from each level's DEF, drawn by OpenROAD: the top
-# after fill, the slice after placement
+# Layout pictures from each level's routed DEF, drawn by OpenROAD
 PICTURES := $(BUILD)/pictures
 
 draw_layout = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(KIT) BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) \
@@ -380,9 +387,9 @@ draw_layout = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CURDIR)/$(KIT) BLOCK_VIEW
   openroad -no_init -no_splash -exit flow/common/draw_layout.tcl > $(PICTURES)/$(1).log 2>&1 \
   || { cat $(PICTURES)/$(1).log; exit 1; }
 
-pictures: $(SLICE_DIR)/place/$(SLICE).odb $(TOP_DIR)/layout/$(TOP).odb
+pictures: $(SLICE_DIR)/layout/$(SLICE).odb $(TOP_DIR)/layout/$(TOP).odb
 	mkdir -p $(PICTURES)
-	$(call draw_layout,slice,$(SLICE_DIR)/place/$(SLICE).def)
+	$(call draw_layout,slice,$(SLICE_DIR)/layout/$(SLICE).def)
 	$(call draw_layout,top,$(TOP_DIR)/layout/$(TOP).def)
 	@ls -l $(PICTURES)/*.png
 

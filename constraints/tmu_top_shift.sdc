@@ -72,10 +72,6 @@ set_input_delay  {*}$core_reference -min 0.0            [get_ports unx_ready]
 set_output_delay {*}$core_reference -max $core_port_max [get_ports {unx_valid unx_data[*]}]
 set_output_delay {*}$core_reference -min 0.0            [get_ports {unx_valid unx_data[*]}]
 
-# Core reset, held high by the tester during shift
-set_input_delay  {*}$core_reference -max $core_port_max [get_ports core_rst_n]
-set_input_delay  {*}$core_reference -min 0.0            [get_ports core_rst_n]
-
 # Test controls and chain ends
 set_input_delay  {*}$core_reference -max $core_port_max [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_reference -min 0.0            [get_ports {scan_en test_mode}]
@@ -95,10 +91,30 @@ set_input_delay  {*}$fabric_reference -min 0.0              [get_ports {hdr_vali
 set_output_delay {*}$fabric_reference -max $fabric_port_max [get_ports hdr_credit]
 set_output_delay {*}$fabric_reference -min 0.0              [get_ports hdr_credit]
 
-# Fabric reset, held high by the tester during shift
-set_input_delay  {*}$fabric_reference -max $fabric_port_max [get_ports fabric_rst_n]
-set_input_delay  {*}$fabric_reference -min 0.0              [get_ports fabric_rst_n]
-
 # Chain starts, in the west segment of each chain
 set_input_delay  {*}$fabric_reference -max $fabric_port_max [get_ports {scan_in[*]}]
 set_input_delay  {*}$fabric_reference -min 0.0              [get_ports {scan_in[*]}]
+
+# ------------------------------------------------------------------
+# Clock crossings and asynchronous resets
+# ------------------------------------------------------------------
+
+set crossing_bound 740.0
+
+# The functional crossings keep their bound of the functional mode. The
+# two clock pins have no fixed phase, and with scan_en high no flop
+# captures its functional input, so a hold check between the domains has
+# no meaning. The chain crosses from the fabric segment to the core
+# segment through the lockup latch, which holds its data for half a shift
+# period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# No hold check from core_clk to fabric_clk either, as above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
+# The reset pins are asynchronous in shift as in functional operation and
+# are released through the synchronizers of each domain.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# Removal and hold from an asynchronous pin have no reference edge.
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -99,7 +99,11 @@ proc attach_macro_clocks {detached {levels_up 1}} {
         if {$above eq "NULL"} { break }
         set parent [$above getNet]
       }
-      set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$count]
+      set master [$best getMaster]
+      if {[info exists ::env(SRAM_CLOCK_BUFFER)] && $::env(SRAM_CLOCK_BUFFER) ne ""} {
+        set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+      }
+      set buffer [odb::dbInst_create $block $master macro_clock_buffer_$count]
       set net [odb::dbNet_create $block macro_clock_$count]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $parent

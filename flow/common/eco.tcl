@@ -105,7 +105,7 @@ puts [format "eco_removed    %d hold buffers" [llength $removed]]
 
 # The resizer times the unchanged nets on the extracted wires and the
 # nets it changes on placement estimates.
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 
 # Nets on new, resized or moved cells
@@ -174,7 +174,7 @@ while {$rounds < 3} {
   set misses [hold_misses $margin]
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
   if {[dict size $misses] == 0 && [dict size $touched] == 0} { break }
-  incr rounds
+  set inserted $eco_count
 
   dict for {pin_name slack} $misses {
     set pin [get_pins $pin_name]
@@ -192,6 +192,10 @@ while {$rounds < 3} {
     }
   }
   detailed_placement
+
+  # A round that inserts nothing and has nothing to route ends the repair
+  if {$eco_count == $inserted && [dict size $touched] == 0} { break }
+  incr rounds
 
   # Nets that lost a load, and nets on cells that the legalizer moved,
   # are routed again.
