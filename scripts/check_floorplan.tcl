@@ -184,12 +184,34 @@ if {$level eq "slice"} {
     set west [lindex [dict get $columns [lindex $column_x $c]] 0]
     if {[[$west getBBox] xMax] != [lindex $column_x [expr {$c + 1}]]} { set flush 0 }
   }
+  # A macro stands on the core edge, on the macro below it, or on a
+  # routing gap that a hard placement blockage covers over its width
+  set hard_boxes {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend hard_boxes [$blockage getBBox]
+    }
+  }
+  set routing_gaps 0
   foreach inst $macros {
-    if {[[$inst getBBox] yMin] != [$core yMin] && [lsearch [lmap m $macros {[$m getBBox] yMax}] [[$inst getBBox] yMin]] < 0} {
+    set box [$inst getBBox]
+    if {[$box yMin] == [$core yMin] || [lsearch [lmap m $macros {[$m getBBox] yMax}] [$box yMin]] >= 0} {
+      continue
+    }
+    set covered 0
+    foreach gap $hard_boxes {
+      if {[$gap yMax] == [$box yMin] && [$gap xMin] <= [$box xMin] && [$gap xMax] >= [$box xMax]
+          && [lsearch [lmap m $macros {[$m getBBox] yMax}] [$gap yMin]] >= 0} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      incr routing_gaps
+    } else {
       set flush 0
     }
   }
-  result $flush macro_flush "no gap under 14 um beside a macro"
+  result $flush macro_flush "no gap under 14 um beside a macro but $routing_gaps blocked routing gaps"
 
   # Channel keep-outs: a soft blockage at the mouth of each channel
   # Partial density limits are no longer used, because legalization

@@ -53,10 +53,12 @@ step top_function        signoff_partial $LOG_DIR/top_function signoff/tmu_top.t
 step top_mutants         signoff_partial $LOG_DIR/top_mutants signoff/tmu_top.toml --only coverage,mutants -j 6
 
 # ----------------------------------------------------------------------
-# Flow at full size, then checks on the placed layouts
+# Flow at full size through routing, then checks on the layouts
 # ----------------------------------------------------------------------
 
-step place               make place
+# Each level stops on router violations or unrouted nets.
+step slice_layout        make finish-slice
+step top_layout          make finish-top
 step rebank              make check-rebank
 step equiv               make equiv
 step floorplan           make check-floorplan
@@ -64,6 +66,11 @@ step scan_sim            make scan-sim-slice scan-sim-top
 step cell_mix            make cell-mix
 step slice_early         signoff_partial $LOG_DIR/slice_early signoff/tmu_slice.toml --early build/slice/place/tmu_slice.def
 step top_early           signoff_partial $LOG_DIR/top_early signoff/tmu_top.toml --early build/top/place/tmu_top.def
+
+# Slack of the routed levels, which fails on a miss that signoff/pending
+# does not list
+step slice_slack         signoff_partial $LOG_DIR/slice_slack signoff/tmu_slice.toml --only slack -j 6
+step top_slack           signoff_partial $LOG_DIR/top_slack signoff/tmu_top.toml --only slack -j 6
 
 # ----------------------------------------------------------------------
 # Summary
