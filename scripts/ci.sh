@@ -67,10 +67,12 @@ step cell_mix            make cell-mix
 step slice_early         signoff_partial $LOG_DIR/slice_early signoff/tmu_slice.toml --early build/slice/place/tmu_slice.def
 step top_early           signoff_partial $LOG_DIR/top_early signoff/tmu_top.toml --early build/top/place/tmu_top.def
 
-# Slack of the routed levels, which fails on a miss that signoff/pending
-# does not list
-step slice_slack         signoff_partial $LOG_DIR/slice_slack signoff/tmu_slice.toml --only slack -j 6
-step top_slack           signoff_partial $LOG_DIR/top_slack signoff/tmu_top.toml --only slack -j 6
+# Routed levels: slack, unconstrained endpoints, exceptions that match
+# nothing, macros, supplies and unrouted nets. A failure that
+# signoff/pending does not list fails the step.
+ROUTED_CHECKS=slack,constrained,exceptions,macros,grid,routing
+step slice_routed        signoff_partial $LOG_DIR/slice_routed signoff/tmu_slice.toml --only $ROUTED_CHECKS -j 6
+step top_routed          signoff_partial $LOG_DIR/top_routed signoff/tmu_top.toml --only $ROUTED_CHECKS -j 6
 
 # ----------------------------------------------------------------------
 # Summary
