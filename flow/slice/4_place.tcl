@@ -36,21 +36,6 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 # ports to their chains.
 buffer_ports -inputs -outputs
 
-# The repairs of later stages may not take them out again
-set port_buffers {}
-foreach port [get_ports *] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} { continue }
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      lappend port_buffers $cell
-    }
-  }
-}
-set_dont_touch $port_buffers
-puts [format "port_buffers   %d kept" [llength $port_buffers]]
-
 # Repair and legalize
 # scan_en is held by case analysis, so it is buffered only on request.
 estimate_parasitics -placement
