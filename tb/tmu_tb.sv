@@ -2254,10 +2254,12 @@ module tmu_tb;
     $display("RUN test %s seed %0d core period %0.4f ns fabric period %0.4f ns", test_name, seed, core_period_ns, fabric_period_ns);
 
     // Power-on reset
+    // Longer than the minimum, so that the RTL checks, which start after
+    // six cycles of reset in a row, are armed in both clock domains.
     #0.05;
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
-    repeat (8) @(posedge core_clk);
+    repeat (16) @(posedge core_clk);
     fabric_rst_n = 1'b1;
     #0.1;
     off_edges();

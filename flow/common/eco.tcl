@@ -128,6 +128,38 @@ proc collect_changed {} {
 collect_changed
 puts [format "eco_resized    %d nets touched" [dict size $touched]]
 
+# Port buffers
+# Every port must meet a buffer. The repairs of earlier stages take some
+# of the placement's port buffers out again, and those ports get a new one.
+set port_cell BUFx4_ASAP7_75t_L
+set port_count 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_full_name $port] in $clock_ports} { continue }
+  set buffered 1
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} { continue }
+  incr port_count
+  set db_net [$block findNet [get_full_name $net]]
+  insert_buffer -buffer_cell $port_cell -net $net \
+    -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+  dict set touched [$db_net getName] $db_net
+}
+detailed_placement
+collect_changed
+puts [format "eco_ports      %d port buffers added" $port_count]
+
 # ----------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------

@@ -124,20 +124,37 @@ module tmu_cdc_fifo (
   // ------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // Checks start once reset has been seen, because a random start state
-  // is not a state of the design.
-  logic checks_armed_write_clk = 1'b0;
-  logic checks_armed_read_clk = 1'b0;
+  // Checks start after six cycles of reset in a row. A random start
+  // state is not a state of the design, and the reset synchronizers
+  // take up to five cycles to pass a reset on.
+  logic [2:0] reset_run_write_clk = 3'd0;
+  logic       checks_armed_write_clk = 1'b0;
+  logic [2:0] reset_run_read_clk = 3'd0;
+  logic       checks_armed_read_clk = 1'b0;
 
   always @(posedge write_clk) begin
     if (write_reset === 1'b1) begin
-      checks_armed_write_clk <= 1'b1;
+      if (reset_run_write_clk != 3'd7) begin
+        reset_run_write_clk <= reset_run_write_clk + 3'd1;
+      end
+      if (reset_run_write_clk >= 3'd5) begin
+        checks_armed_write_clk <= 1'b1;
+      end
+    end else begin
+      reset_run_write_clk <= 3'd0;
     end
   end
 
   always @(posedge read_clk) begin
     if (read_reset === 1'b1) begin
-      checks_armed_read_clk <= 1'b1;
+      if (reset_run_read_clk != 3'd7) begin
+        reset_run_read_clk <= reset_run_read_clk + 3'd1;
+      end
+      if (reset_run_read_clk >= 3'd5) begin
+        checks_armed_read_clk <= 1'b1;
+      end
+    end else begin
+      reset_run_read_clk <= 3'd0;
     end
   end
 

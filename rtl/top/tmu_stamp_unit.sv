@@ -100,13 +100,22 @@ module tmu_stamp_unit (
   // ------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // Checks start once reset has been seen, because a random start state
-  // is not a state of the design.
-  logic checks_armed = 1'b0;
+  // Checks start after six cycles of reset in a row. A random start
+  // state is not a state of the design, and the reset synchronizers
+  // take up to five cycles to pass a reset on.
+  logic [2:0] reset_run = 3'd0;
+  logic       checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
     if (reset === 1'b1) begin
-      checks_armed <= 1'b1;
+      if (reset_run != 3'd7) begin
+        reset_run <= reset_run + 3'd1;
+      end
+      if (reset_run >= 3'd5) begin
+        checks_armed <= 1'b1;
+      end
+    end else begin
+      reset_run <= 3'd0;
     end
   end
 
