@@ -57,10 +57,11 @@ No.   Failing case                            Severity  Fix or reason for none  
       starts, and the write that would lower
       the threshold waits behind the stalled
       post.
-8     The row-wide compaction shift needs     Serious   Two move lanes, and the row data stays in   Slice global route record   fails
+8     The row-wide compaction shift needs     Serious   Two move lanes, and the row data stays in   Slice routing record        passes
       about 1,166 wires per channel opening             its search channel (change D9). Write
       against about 737 tracks.                         buses, candidates, selects and hit bits
-                                                        cross an opening.
+                                                        leave through the opening or the routing
+                                                        gaps between macro rows (change D15).
 9     A balanced clock tree at the east pin   Serious   The port budgets count from the mean clock  Top clock tree record,      fails
       leaves the posting and result outputs             arrival, and the east port registers and    clock measurement record
       short of their 238.5 ps budget.                   retiming stage are on the balanced trunk
@@ -97,10 +98,10 @@ No.   Failing case                            Severity  Fix or reason for none  
 =================================
 
 Six further failing cases were found in the plan with the first fixes
-applied (R1 to R6). Decisions 7 to 14 of the Headford-TMU specification,
+applied (R1 to R6). Decisions 7 to 15 of the Headford-TMU specification,
 section 13, changed the architecture afterwards, and the rows marked D give
 the failing cases that they could cause and why the design holds or what
-remains open. D9, D10 and D14 are decisions 9, 10 and 14. Decision 13 is
+remains open. D9, D10, D14 and D15 are decisions 9, 10, 14 and 15. Decision 13 is
 finding M1 of section 3. Decisions 11 and 12 change no protocol, and the
 runs ``+test=reset_core``, ``+test=reset_both`` and ``+test=backpressure``
 cover them.
@@ -145,9 +146,10 @@ D7c   Compaction gets only two cycles         Yes     Change D10. Compaction rea
       under back-to-back full searches a              per interval at one search every 76 cycles.
       pass stops advancing and posting into
       a full slice stalls.
-D7d   The lane crossbar overloads the spine   Open    Change D9 keeps row data in its channel. The  Slice global route record   fails
-      band cut between the two search                 band cut still carries 1,031 nets against
-      channels.                                       757 tracks at the route stage.
+D7d   The lane crossbar overloads the spine   No      Change D9 keeps row data in its channel, and  Slice routing record        passes
+      band cut between the two search                 change D15 adds three routing gaps across
+      channels.                                       the macro columns. The slice routes with 0
+                                                      violations.
 D8a   A slice stops at a hit at or above the  No      Slot order is posting order, so an entry      ``+test=order``, protocol   passes
       cut while an older visible entry lies           behind the hit is newer.                      model
       in a later row.
@@ -177,6 +179,11 @@ D14   East ports on the trunk. The trunk      Open    The port budgets count fro
                                                       setup yet (-155.8 ps at SS on global routes
                                                       after repair), and the flow still builds the
                                                       branch by default.
+D15   Routing gaps between macro rows. The    No      The outline is sized at 62% and then grown    Slice routing record,       passes
+      taller slice breaks the 2:1 top or its          for the gaps and a 36 um band, 10 um wider    floorplan check
+      12 um channels, or a cell lands in a            than high. The top is 622.080 x 311.040 um
+      gap row with no tap.                            with 10.584 um channels. Each gap has a hard
+                                                      blockage and its tap cells are removed.
 ====  ======================================  ======  ============================================  ==========================  ========
 
 In the Fault column, Yes means the case failed against the plan or an earlier

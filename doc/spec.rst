@@ -654,46 +654,46 @@ Outline                               135.54 x 127.17                       17,2
 Utilization                           10,682.91 / 17,236.62                 62.0%
 ====================================  ====================================  ==============
 
-The outline is kept about 8 um wider than high, so that four slices across
-and two rows high give a 2:1 top (section 10.4). Its width is 2,510 sites of
-0.054 um and its height 471 rows of 0.27 um. When the first synthesis count
-is known, the cell area replaces the estimate row and the outline is solved
-again with the same ratio.
+The outline is kept 10 um wider than high, so that four slices across and
+two rows high give a 2:1 top (section 10.4). With the first synthesis count
+(2,944.3 um2 of cells) the 62% sizing gives 132.90 x 122.90 um. The search
+macro rows then get three routing gaps of 4.32 um and the spine band at
+least 36 um (section 10.3), which sets the height at 135.54 um and the
+outline at 145.368 x 135.540 um (2,692 sites by 502 rows), 51.4%
+utilization at floorplan.
 
 10.2 Slice floorplan
 --------------------
 
-The slice is drawn in orientation N with its spine edge at the bottom (y = 0).
-All signal pins lie on the spine edge. The search macros stand in two facing
+The slice is drawn in orientation N with its spine edge at the top. All
+signal pins lie on the spine edge. The search macros stand in two facing
 pairs of columns of four, each pair around a search channel, and the handle
 macros stand in one facing pair of columns around a third channel. A macro's
 pins are on one long side, so the west column of each pair is mirrored (MY)
-and both columns face the channel. The table gives the planned x positions.
+and both columns face the channel. The outer columns are flush with the
+core edge and the backs of neighbouring pairs abut, so that no row shorter
+than 14 um (which would get no tap cells) is left beside a macro. The table
+gives the x positions.
 
 =====================  ==================  ================  ==================
 Region                 x from (um)         x to (um)         Contents
 =====================  ==================  ================  ==================
-Edge margin            0.00                1.08
-Search column 0        1.08                17.80             macros 0 to 3, MY
-Search channel A       17.80               37.24             19.44 um
-Search column 1        37.24               53.96             macros 4 to 7, R0
-Gap                    53.96               55.04             back to back
-Search column 2        55.04               71.76             macros 8 to 11, MY
-Search channel B       71.76               91.20             19.44 um
-Search column 3        91.20               107.92            macros 12 to 15, R0
-Gap                    107.92              109.00            back to back
-Handle column 0        109.00              117.36            handle 0, 1, MY
-Handle channel C       117.36              126.00            8.64 um
-Handle column 1        126.00              134.36            handle 2, 3, R0
-Edge margin            134.36              135.54
+Search column 0        0.000               16.720            macros 0 to 3, MY
+Search channel A       16.720              37.294            20.574 um
+Search column 1        37.294              54.014            macros 4 to 7, R0
+Search column 2        54.014              70.734            macros 8 to 11, MY
+Search channel B       70.734              91.308            20.574 um
+Search column 3        91.308              108.028           macros 12 to 15, R0
+Handle column 0        108.028             116.388           handle 0, 1, MY
+Handle channel C       116.388             137.008           20.620 um
+Handle column 1        137.008             145.368           handle 2, 3, R0
 =====================  ==================  ================  ==================
 
-In y, the spine band covers 0 to 30.24 um (112 rows). The macros start
-2.16 um above it, so the search columns span 32.40 to 118.80 um (4 x 21.60)
-and the handle columns 32.40 to 116.40 um (2 x 42.00). The strip above the
-macros (8.37 um) takes standard cells but is not counted as a routing path
-between channels. In each column the lowest-numbered macro is next to the
-band.
+In y, the search macros of a column stand at 0, 25.92, 51.84 and 77.76 um,
+with a routing gap of 4.32 um above each of the lower three, and end at
+99.36 um. The handle macros stand at 0 and 51.84 um, so the gap between them
+(42.00 to 51.84 um) meets the middle search gap. The spine band covers
+99.36 to 135.54 um (36.18 um).
 
 The search channels hold the channel datapath of section 3.3 beside their
 eight macros, and the handle channel holds the handle read and write paths
@@ -701,24 +701,23 @@ and the move queue. The spine band holds the port registers, the insert
 queue, the valid array, the scan sequencer, the winner unit, the compaction
 pointers and the lane choice.
 
-Macro obstructions cover M1 to M4. The slice routes on M1 to M5, and no
-horizontal layer (M2, M4) can cross a macro, so the channels exchange signals
-only through their openings into the spine band. The 258 signal pins are
-placed on M5 at a pitch of 0.384 um (8 tracks), which takes 99.1 um of the
-135.54 um spine edge. Pins are grouped by prefix near the units they serve.
+Macro obstructions cover M1 to M4 and the slice routes on M1 to M5, so no
+horizontal layer (M2, M4) crosses a macro. The routing gaps hold no cells
+(a hard placement blockage, and no tap cells) and carry M2 and M4 wires
+between the channels at mid-height. The 258 signal pins are placed on M3 and
+M5, clear of the M5 supply straps, in three groups over the units they feed
+(the key over the line between the search pairs, the insert word west of the
+handle pair, the handle, stamp and winner pins over the handle pair).
 
-10.3 Channel openings
----------------------
+10.3 Channel openings and routing gaps
+--------------------------------------
 
-The vertical layers through an opening are M3 (pitch 36 nm) and M5 (pitch
-48 nm), from the kit's technology LEF and its track definitions. M1 is left
-to cell pins. M5 loses four tracks to each 0.12 um supply strap. In the spine
-band the horizontal layers are M2, whose track definition gives 7 tracks per
-0.27 um row with one on the rail (6 usable), and M4 (pitch 48 nm).
-
-Row data never leaves its search channel (section 3.3), so the wires through
-a search opening are those that feed the channel datapath and those that
-leave it:
+The vertical layers of a channel are M3 (pitch 36 nm) and M5 (pitch 48 nm).
+M5 loses four tracks to each 0.12 um supply strap. The horizontal layers of
+the band and the gaps are M2, 6 usable tracks per 0.27 um row, and M4 (pitch
+48 nm). Row data never leaves its search channel (section 3.3), so the wires
+that leave a search channel are those that feed the channel datapath and
+those that leave it:
 
 * In: the key (62), the two 64-bit write buses (128), the row address and
   the eight valid bits of the row read, the decoded macro selects and write
@@ -726,49 +725,48 @@ leave it:
   capture enables, clock, reset, scan enable and scan chains.
 * Out: the eight hit bits and the two 64-bit candidates (128).
 
-The handle opening passes the handle addresses, enables and write words, and
-the handle words read. The plan's row-wide pack and shift needed about 1,166
-wires per opening against about 737 tracks (Design review of the architecture
-plan, finding 8). The table gives the counts of the slice global route after
-the channel change, from the slice global route record in runs/ (route stage
-run, M2 to M5 with the stage's capacity cuts).
+Without gaps, every such wire had to pass the channel's opening into the
+band. The placement count gives 1,556 and 1,876 nets with pins inside and
+outside channels A and B against 971 vertical tracks each, so the global
+route did not close (9,496 tracks of overflow at best). Three gaps of 4.32 um
+give each pair of columns about 540 more horizontal tracks at mid-height. The
+table gives the route of the slice with the gaps, from the slice routing
+record in runs/ (section 7).
 
 =============================  =============================  =============================================
-Cut                            Count                          Result
+Item                           Count                          Result
 =============================  =============================  =============================================
-Search openings A and B        1,542 and 1,570 nets           Placement count, which places the macro pins
-                                                              outside the channel and so overstates it
-Vertical layers in the two     12,521 tracks of overflow      9,186 of them in channel B
-search channels
-Band between the search pairs  1,031 nets against 757 tracks  6,561 tracks of horizontal overflow in the
-(x = 49 um)                                                   band
-Whole slice                    19,663 tracks of overflow      Global route does not close, no detailed
-                                                              route yet
+Global route, M2 to M5         2,369 tracks over capacity,    Accepted by the router, detailed route
+                               no gcell edge short            follows
+Detailed route, M1 to M5       0 violations                   after the hold repair on the routed
+                                                              database, also 0
+Outline                        145.368 x 135.540 um           51.4% at floorplan, from 62% before the
+                                                              gaps and the band
 =============================  =============================  =============================================
-
-In a trial of the same record, about 450 of the 913 nets across the band
-between the pairs lay in the valid array. The valid array and the vertical
-buses of channel B are the open places.
 
 10.4 Top floorplan
 ------------------
 
-The top is a 2:1 outline of 589.16 x 294.34 um. Two rows of four slices stand
-on either side of a central spine of 30 um running west to east. The south row
-is placed N and the north row MX, so that every slice has its pin edge on the
-spine. The plain channels between slices are 10 um wide and carry no cells.
+The top is a 2:1 outline of 622.080 x 311.040 um. Two rows of four slices
+stand on either side of a central spine running west to east. The south row
+is placed N and the north row MX, so that every slice has its pin edge on
+the spine. The plain channels between slices are 10.584 um wide and carry no
+cells. Slices land on a grid of 0.432 um in x and 2.16 um in y, which keeps
+their pins on the top's tracks and their rows in step with the top's rows.
+The width comes from four slices, three 10 um channels and the least margins,
+and the spine takes the height that the 2:1 outline then leaves.
 
 ==================  =========================================  ==============
 Item                Arithmetic                                 Size (um)
 ==================  =========================================  ==============
-Width               5 + 4 x 135.54 + 3 x 10 + 12               589.16
-Height              5 + 127.17 + 30 + 127.17 + 5               294.34
-South row (N)       y = 5.00 to 132.17
-Spine               y = 132.17 to 162.17
-North row (MX)      y = 162.17 to 289.34
-Slice column c      x = 5 + 145.54 c, c = 0 to 3               5.00, 150.54,
-                                                               296.08, 441.62
-East margin         x = 577.16 to 589.16                       12.00
+Width               2 x height                                 622.080
+Height              2 x 135.540 + spine, on the 2.16 um grid   311.040
+South row (N)       y = 0 to 135.540
+Spine               y = 135.540 to 175.500                     39.960
+North row (MX)      y = 175.500 to 311.040
+Slice column c      x = 4.320 + 155.952 c, c = 0 to 3          4.320, 160.272,
+                                                               316.224, 472.176
+East margin         x = 617.544 to 622.080                     4.536
 ==================  =========================================  ==============
 
 The header link, the fabric clock pin and the CDC logic (header input, FIFO,
@@ -777,7 +775,7 @@ posting, result and unexpected ports, their registers and the ``core_clk``
 pin are at the east end. The 328 east pins (326 signal pins, ``core_clk``
 and ``core_rst_n``) are placed on M4 at a pitch of 0.384 um. They take
 125.95 um of the east edge centred on the spine, so the farthest pin is
-48.0 um from the spine, inside the 60 um limit. The 150 west pins take
+43.0 um from the spine, inside the 60 um limit. The 150 west pins take
 57.6 um at the same pitch.
 
 The top routes signals on M1 to M7. Its spine demand and the east margin
@@ -786,11 +784,11 @@ strip are checked as follows.
 =========================  =========================================  ==================================  ======  =====
 Cut                        Wires                                      Tracks                              Demand  Use
 =========================  =========================================  ==================================  ======  =====
-Spine at columns 1 to 2    Key, cut and command 80, flit 128,         M4 30 / 0.048 = 625,                496     47%
-                           insert bus 100, ready and credit 52,       M6 30 / 0.064 = 468 less 10%
-                           consume 24, configuration 12, merge 74,    straps = 421, total 1,046
+Spine at columns 1 to 2    Key, cut and command 80, flit 128,         M4 39.96 / 0.048 = 832,             496     36%
+                           insert bus 100, ready and credit 52,       M6 39.96 / 0.064 = 624 less 10%
+                           consume 24, configuration 12, merge 74,    straps = 562, total 1,394
                            scan 24, scan enable and reset 2
-East margin, each side     East pins outside the spine span,          M3 333, M5 250, M7 187, total 770   127     16%
+East margin, each side     East pins outside the spine span,          M3 126, M5 94, M7 70, total 290     127     44%
                            (328 - 75) / 2
 =========================  =========================================  ==================================  ======  =====
 
@@ -882,4 +880,8 @@ No.   Decision                                                             Secti
 14    The east port registers and their retiming stage are clocked from    9.1
       the balanced trunk. The plan's east insertion of at most 60 ps is
       not met (deviation).
+15    The search macro rows stand 4.32 um apart, and the gaps carry M2     10.1, 10.2,
+      and M4 wires between the channels. The slice outline grows from      10.3, 10.4
+      the 62% sizing to 145.368 x 135.540 um (51.4%), and the top to
+      622.080 x 311.040 um.
 ====  ===================================================================  ========

@@ -43,6 +43,11 @@ Slice pins hung on the tree  top       global     -332.1 ps  -23,674   -29.5 ps 
 No crosstalk buffers         top       global     -63.1 ps   -4,745    -3.1 ps    none   0          24,671 cells, trial
 Trunk, no crosstalk buffers  top       route      -48.8 ps   -4,084    +1.6 ps    2      0          24,740 cells, 82.3 %
 Trunk, chains by clock gate  top       route      -37.7 ps   -310      +4.4 ps    2      0          19,393 cells, 82.1 %
+Row gaps 4.32 um, trial      slice     route      -116.0 ps  -31,059   +10.0 ps   0      2,369      global-route wires, trial
+Same, routed stages          slice     eco        -70.7 ps   not read  +8.9 ps    0      not read   first extracted figure
+First lane column register   slice     eco        -21.0 ps   not read  +9.4 ps    0      not read   85 ends, trial
+Same, SRAM clocks 2 levels   slice     layout     -14.0 ps   -121      +10.1 ps   0      2,702      26,233 cells, 56.4 %
+Top against routed slice     top       layout     -5.0 ps    -9        -5.1 ps    0      1          21,957 cells, 83.3 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 The records are ``floorplan.rst`` (outlines and placement),
@@ -50,8 +55,11 @@ The records are ``floorplan.rst`` (outlines and placement),
 ``slice_routing.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
-The routed rows of the top give timing on global routes after repair,
-because extraction of the routed top fails on slice pins that touch the
-slice's supply straps. Their DRC column is the router's count after
+The routed rows of the top up to the trunk runs give timing on global
+routes after repair, because extraction of the routed top failed on slice
+pins that touched the slice's supply straps. The rows from the row gaps on
+give the flow's own extracted figures after the repair on the routed
+database (stage eco or layout). The last two rows are the build of commit
+f3a2844; sign-off's figures for them are in ``first_signoff.rst``. Their DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.

@@ -1,5 +1,5 @@
-Own checks on the placed design
-===============================
+Own checks on the placed and routed design
+===========================================
 
 1. Checks
 ---------
@@ -28,7 +28,8 @@ Target             Script                         Fails when
                                                   section is missing
 ================== ============================== ==============================================
 
-The stage that each check reads is placement unless a variable names
+The stage that each check reads is the routed layout (``layout``), with
+the chain reports of the stitch at placement, unless a variable names
 another (``SCAN_SLICE_STAGE``, ``SCAN_TOP_STAGE``, ``SCAN_SLICE_NETLIST``,
 ``SCAN_TOP_NETLIST``, ``FLAT_SLICE_STAGE``, ``FLAT_TOP_STAGE``,
 ``MIX_SLICE_STAGE``, ``MIX_TOP_STAGE``).
@@ -168,24 +169,51 @@ buffer left ``head_valid`` out of its reset, and failed with exit 1 and
 ``unknown core control output at cycle 13: post_ready 1 res_valid x
 unx_valid x``. The same run on the RTL passes.
 
-6. Open items
+6. Routed design
+----------------
+
+The checks were run on the routed and repaired layouts of commit f3a2844,
+built by ``make finish-top BUILD=build/r2 THREADS=8`` from a copy of the
+kit. The following table gives the results.
+
+============================== ======== ==================================================
+Check                          Result   Figures
+============================== ======== ==================================================
+``make scan-sim-slice``,       pass     eight chains of 521 or 522 flops in each slice,
+``make scan-sim-top``                   4,810 to 4,820 at the top, flush and pattern
+                                        through every chain, 21 s for both
+``make equiv``                 pass     routed slice netlist 9 s, routed top 5 s
+``make check-floorplan``       pass     38 items, 14 routing gaps under hard blockages
+``make cell-mix``              pass     SLVT slice 9.4 %, top 15.6 %, chip 10.0 %;
+                                        utilization slice 56.4 %, top 83.3 %
+``make check-rebank``          pass     no netlist instantiates ``fakeram7_64x256``
+``make flat-timing``           fail     func SS setup core_clk -67.1 ps (TNS -4,629.1),
+                                        FF hold core_clk -16.8 ps (TNS -508.8); shift
+                                        SS setup +4,189.3 ps, FF hold -16.8 ps
+============================== ======== ==================================================
+
+The flat setup miss lies on the result link outputs (``res_data``, -67.1
+ps). The SDC measures the port budgets from the register nearest the mean
+clock arrival, and in the flat netlist the slices' registers count among
+the sinks, so the reference moves against the top's own timing, where the
+same outputs pass. The flat hold miss was not analysed further.
+
+The floorplan check's new exemption for routing gaps was seen to fail on
+a bad input: the placed slice DEF with its placement blockages removed
+gave ``FAIL macro_flush`` (0 blocked routing gaps) and ``FAIL
+channel_keepouts``. The new assertion ``first_column_follows`` failed in
+``+test=compaction`` when the abandon term was dropped from the register's
+next value in a copy of the RTL.
+
+7. Open items
 -------------
 
-* Flat timing fails at placement on the slice's setup miss (-35.3 ps), and
-  it has run on placement estimates only. It has not run on extracted SPEF,
-  because no level is routed yet.
-* Flat hold at placement uses ideal clocks and no hold repair, so it says
-  nothing yet about the lockup latches or the shift paths after the tree.
-* Each flat run warns of 143 nets without parasitics. A separate session
-  listed 301 unannotated drivers, the unused inputs ``post_data[123:80]``
-  and unloaded outputs of full adders at the top and in each slice. The
-  check does not count or fail on them.
-* ``build/slice/place`` has no chain report until slice placement reruns
-  with the changed stitch script, so ``make scan-sim-slice`` and
-  ``make scan-sim-top`` with the default stages fail until then.
+* Flat timing fails on the routed layouts (section 6). The setup miss on
+  the result link outputs comes from the mean-arrival reference of the
+  port budgets in a flat netlist, and the hold miss of -16.8 ps at FF was
+  not traced.
 * The scan simulation has zero delays, so it checks the chain order and
-  inversion, not shift hold timing, which is left to the flat shift-mode
-  hold check after the tree. It has not run on a top clock tree or routed
-  netlist, nor on a routed slice netlist.
-* The top's estimate step reads the slice views from ``build/slice/views``
-  directly, without a copy.
+  inversion, not shift hold timing, which is left to the shift-mode hold
+  checks of sign-off and of the flat run.
+* The count of nets without parasitics in the flat runs (143 at
+  placement) was not taken again on the routed layouts.

@@ -245,21 +245,144 @@ The search macros' LEF obstructs M1 to M4 over the whole macro, so the
 global router has no M2 to M4 capacity there and every net shown over the
 columns is overflow, not a track that detailed routing would lack.
 
-7. Open
--------
+7. Routing gaps
+---------------
 
-* Global route still ends with overflow in every setting (9,077 at best),
-  so the slice has no detailed route, DRC count or routed timing, and
-  ``finish-slice`` was not run.
-* Channel 2 needs less vertical demand. No RTL change was made in this
-  round. Placing the lane choice of both channels and the exchange
-  registers in the band between the search pairs, with a region of its
-  own, was not tried, nor was M1 for signal routing.
-* Setup on placement misses by 10.7 ps at density 0.62 before the repairs
-  after the tree, and several settings above miss after the tree.
-* The window check of the pin access record (no wire of another net
-  within two pitches of a pin) needs a routed slice and was not run.
-* Two make runs started together both run the kit step, which always
-  runs, and one of them deleted the kit record (``build/kit/kit.md5``)
-  when the other had moved it. ``make kit`` rewrote it. Runs side by side
-  must start apart until the kit step takes a lock.
+The overflow over the macro columns comes from nets between the two search
+channels, which have no horizontal track below the band. In the best run
+above, 156 of the 192 nets with horizontal overflow over columns 1 and 2
+were nets of the channel modules themselves, most of them between channel
+0 cells and channel 1 cells, with pins at mid-height (y = 40 to 72 um).
+Such a net must climb to the band and come back down, so it loads both
+channels' vertical tracks over most of their height.
+
+The floorplan now leaves a gap between the search macro rows of each
+column, with a hard placement blockage over it and no tap cells in it, so
+that its M2 and M4 tracks carry those nets across at mid-height. The band
+keeps at least 36 um, the width stays 10 um above the height, and global
+placement is routability driven. Each run below went from the same netlist
+through the route stage in a build folder of its own, four threads each.
+
+=========================== ================== ======= ============ ============= ===========
+Floorplan                   Outline (um)       Util.   Overflow     Edges short   Detailed
+=========================== ================== ======= ============ ============= ===========
+No gaps, band 42 um         138.402 x 128.520  56.9 %  7,496        4,192         not started
+Gaps of 2.16 um, band 36    138.888 x 129.060  56.5 %  7,518        2,126         stopped
+Gaps of 4.32 um, band 36    145.368 x 135.540  51.4 %  2,369        0             0 violations
+=========================== ================== ======= ============ ============= ===========
+
+Routability alone took the old arrangement from 9,496 to 7,496, with
+channel B still full over rows 1 to 3. Gaps of 2.16 um still left edges
+short, and that run reached -683.8 ps at SS after the global route repair,
+so it was stopped during detailed routing. Gaps of 4.32 um leave 2,369
+tracks over on 1,675 gcell edges but no edge short of tracks, which the
+router accepts, and detailed routing ends with 0 violations. The run gave
+the same global route and repair figures at four and at eight threads.
+These are now the flow's defaults (``SLICE_ROW_GAP``, ``SLICE_MIN_BAND``,
+``SLICE_ROUTABILITY``).
+
+The following table gives the congestion report of the route of the
+build of commit f3a2844 (``build/r2``, repeated in ``build/r4`` with the
+same figures), summed by place against the opening count of its
+placement. The report holds 1,490 tracks of the 2,702 over capacity in the
+last round, and four fifths of them lie in the three gaps across the
+middle pair of macro columns, where the nets between the two search
+channels cross.
+
+=========================================== ========== ============== ===========
+Place                                       Overflow   Nets (placed)  Tracks
+=========================================== ========== ============== ===========
+Gaps across search columns 1 and 2, H       1,175      871 at x = 54  1,557 band
+Search channel B, V                         104        1,896          971
+Search channel A, H and V                   75         1,544          971
+Band, H                                     8          not counted    1,557
+Handle channel C                            0          534            969
+=========================================== ========== ============== ===========
+
+The placement count of the openings (``place_openings.txt``) no longer
+measures the limit, because it counts every net with pins inside and
+outside a channel (1,556 and 1,876 against 971 vertical tracks each) while
+most of them now leave through a gap.
+
+8. Routed slack
+---------------
+
+The flow's first routed figures (+13.5 ps setup at SS) were wrong. The
+router's extraction does not reach its timer unless written as SPEF and
+read back, so the routed stages were timed on pin loads alone, and the
+technology LEF gives vias no resistance. Sign-off timed the same layout at
+-76.4 ps. With the SPEF read back and the kit's via resistances, the
+flow's figure and sign-off's agree within 5 ps (-70.3 against -65.8 ps on
+the next layout).
+
+The worst paths run from the compaction lane registers (``head_lanes``,
+``head_column0``, ``head_column1``) through the source column select, the
+row buffer pick, the exchange between the channels and the write
+multiplexer to ``wd_in`` of the search macros. Their select nets fan out
+to every write multiplexer of both channels, and the exchange crosses a
+gap (wires of about 80 um). The repair on the routed database resized 250
+cells and removed 7 hold buffers with no gain (-70.3 to -70.7 ps).
+
+9. SRAM clocks and the first lane column
+----------------------------------------
+
+On the routed slice the SRAMs were clocked 33 ps before the registers that
+launch their write data, and several of those paths carried hold buffers.
+Each SRAM clock pin loads about 25 fF, and the buffer that drives it took
+the cell of the nearest leaf buffer (``BUFx4``, 101 ps). The worst path also
+began with a multiplexer between ``head_column0`` and ``head_column1`` on
+``head_lanes[0]``, whose output fans out to every write multiplexer of both
+channels.
+
+The RTL now keeps the first lane's column as a register of its own
+(``first_column`` in ``tmu_slice_compact``), loaded with the value that
+the head registers take, and an assertion checks that it always equals
+the old multiplexer. The flow takes the SRAM clock buffer's cell and tree
+level as settings (``SRAM_CLOCK_BUFFER``, ``SRAM_CLOCK_LEVELS``). Each run
+below went from synthesis through the repair on the routed database, four
+threads, in a folder of its own. Setup is the flow's figure at SS on
+extracted wires, before and after the repair, and every run ended with 0
+router violations.
+
+========================================= ============ ============ =========
+Setting                                   Setup before Setup after  Ends
+========================================= ============ ============ =========
+Old RTL, leaf cell, 3 levels              -70.3 ps     -70.7 ps     not read
+Old RTL, leaf cell, 1 level               -203.4 ps    -86.1 ps     not read
+Old RTL, leaf cell, 5 levels              -76.2 ps     -37.2 ps     not read
+Old RTL, ``BUFx16f``, 3 levels            -46.5 ps     -95.6 ps     not read
+Register, ``BUFx16f``, 3 levels           -47.1 ps     -21.0 ps     85
+Register, ``BUFx16f``, 3 levels, den 0.70 -48.9 ps     -23.7 ps     89
+Register, ``BUFx16f``, 3 levels, den 0.55 -90.5 ps     -41.0 ps     273
+Register, leaf cell, 5 levels             -75.5 ps     -27.7 ps     288
+Register, ``BUFx16f``, 5 levels           -64.8 ps     -45.2 ps     665
+Register, ``BUFx16f``, 4 levels           -71.3 ps     -48.6 ps     488
+Register, ``BUFx16f``, 2 levels           -37.8 ps     -15.7 ps     33
+========================================= ============ ============ =========
+
+The register and the strong SRAM clock buffer at two levels above the
+leaves gave the best result and are the flow's defaults now. A second
+repair pass on the routed database changed 2,568 nets and gained nothing
+(-21.0 ps both times), and the repair's outcome varies from run to run: on
+the old RTL with ``BUFx16f`` it lost 49 ps, because the nets it resized
+were routed again on longer paths. A setup margin of 10 ps in the repair
+took the best run from -15.7 to -14.0 ps.
+
+The remaining misses are the write data paths through the exchange
+between the channels and the enable of the winner's clock gate, whose
+clock pin is about 100 ps earlier than the registers that feed it.
+
+
+10. Open
+--------
+
+* Setup at SS still misses on the routed slice: sign-off read -10.3 ps on
+  9 of 9,735 endpoints for the build of commit f3a2844 (write data into
+  the search macros through the exchange between the channels, and the
+  winner's clock gate enable). Register duplication per channel and a
+  later clock on the SRAMs with the hold paths rebuilt were not tried.
+* The route is judged by the router, which accepts 2,702 tracks over
+  capacity on gcell edges with none short. The congestion map of that
+  route was not summed by place again after the gaps.
+* Hold repair margins (8 ps) and the repair's setup margin (10 ps) were
+  set once and not varied.
