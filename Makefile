@@ -5,6 +5,9 @@
 include tools/tools.mk
 
 SHELL      := /bin/bash
+
+# Python with the klayout module, for the GDS merge
+PYTHON_EXE ?= python3
 .SHELLFLAGS = -o pipefail -ec
 .DELETE_ON_ERROR:
 
