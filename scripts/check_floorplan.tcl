@@ -374,7 +374,7 @@ proc signal_source {net} {
     }
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
