@@ -50,7 +50,9 @@ Same, SRAM clocks 2 levels   slice     layout     -14.0 ps   -121      +10.1 ps 
 Top against routed slice     top       layout     -5.0 ps    -9        -5.1 ps    0      1          21,957 cells, 83.3 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
-The records are ``floorplan.rst`` (outlines and placement),
+``signoff.csv`` is written by ``signoff run ... --record`` with the main
+figures of the full runs in ``first_signoff.rst``, and later runs compare
+against it. The records are ``first_signoff.rst``, ``floorplan.rst`` (outlines and placement),
 ``clock_trees.rst``, ``routing.rst``, ``slice_channels.rst`` and
 ``slice_routing.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
