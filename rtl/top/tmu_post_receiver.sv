@@ -44,17 +44,21 @@ module tmu_post_receiver (
   always_ff @(posedge core_clk) begin
     if (reset) begin
       port_valid    <= 1'b0;
-      port_opcode   <= '0;
-      port_data     <= '0;
       ready         <= 1'b0;
       ready_at_edge <= 1'b0;
     end else begin
       port_valid    <= post_valid;
-      port_opcode   <= post_opcode;
-      port_data     <= post_data;
       ready         <= room;
       ready_at_edge <= ready;
     end
+  end
+
+  // The opcode and data registers have no reset, so that the posting link
+  // inputs reach them without a reset gate (about 30 ps at SS on the port
+  // budget). They are read only behind port_valid.
+  always_ff @(posedge core_clk) begin
+    port_opcode <= post_opcode;
+    port_data   <= post_data;
   end
 
   assign post_ready = ready & gate_n;
