@@ -63,6 +63,12 @@ SLICE_ROUTABILITY ?= 1
 # the nets that the repair changes, which it times on placement estimates.
 ECO_HOLD_MARGIN  ?= 8
 ECO_SETUP_MARGIN ?= 10
+
+# Most registers that the slice's repair stage moves one clock tree level
+# up when they launch a failing setup path (0: none). The top's failing
+# paths start at ports, so it moves none.
+SLICE_EARLY_LAUNCH ?= 8
+
 TOP_DENSITY   ?= 0.45
 
 # Top scan chains keep the flops of each clock gate together (gate), or
@@ -183,11 +189,12 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.md5
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
 $(SLICE_DIR)/eco/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) early=$(SLICE_EARLY_LAUNCH))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
 	CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_EARLY_LAUNCH=$(SLICE_EARLY_LAUNCH) \
 	STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 

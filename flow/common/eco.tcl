@@ -32,7 +32,7 @@ corner_report eco_before
 
 # Hold buffers that earlier stages put on paths that now miss setup are
 # taken out where the extracted hold slack through them stays above the
-# margin without their delay.
+# margin without their delay, at each corner with that corner's delay.
 # Cell places and masters before the repair
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -43,15 +43,86 @@ set removed   {}
 global_route -start_incremental
 set touched   [dict create]
 
-proc min_slack_through {pin} {
-  set slack 1.0
-  foreach corner $::corners {
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -through $pin \
-                        -group_path_count 1 -endpoint_path_count 1] {
-      set slack [expr {min($slack, [$path_end slack])}]
+# Nets on new, resized or moved cells
+proc collect_changed {} {
+  global block places touched
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    set place [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq $place} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      dict set touched [$net getName] $net
+    }
+    dict set places $inst_name $place
+  }
+}
+# Port buffers
+# Every port must meet a buffer. The repairs of earlier stages take some
+# of the placement's port buffers out again, and those ports get a new one.
+# This comes ahead of the hold buffer removal, whose hold slacks then
+# include the new buffers' delay.
+set port_cell  BUFx4_ASAP7_75t_L
+set port_count 0
+proc buffer_ports {} {
+  global block port_cell port_count touched
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
     }
   }
-  return [expr {$slack * 1e12}]
+  set added 0
+  foreach port [get_ports *] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_full_name $port] in $clock_ports} { continue }
+    set buffered 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set cell [get_cells -of_objects $pin]
+      if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} { continue }
+    incr port_count
+    incr added
+    set db_net [$block findNet [get_full_name $net]]
+    insert_buffer -buffer_cell $port_cell -net $net \
+      -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+    dict set touched [$db_net getName] $db_net
+  }
+  detailed_placement
+  collect_changed
+  puts [format "eco_ports      %d port buffers added" $added]
+}
+buffer_ports
+
+# Hold slack through a buffer once it is gone: at each corner, the slack
+# of the shortest path through it less the buffer's delay on that path
+proc hold_without {inst_name} {
+  set in_pin  $inst_name/A
+  set out_pin $inst_name/Y
+  set worst 1e30
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -through [get_pins $in_pin] \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set in_arrival  ""
+      set out_arrival ""
+      foreach point [get_property $path_end points] {
+        set point_name [get_full_name [get_property $point pin]]
+        if {$point_name eq $in_pin}  { set in_arrival  [get_property $point arrival] }
+        if {$point_name eq $out_pin} { set out_arrival [get_property $point arrival] }
+      }
+      if {$in_arrival eq "" || $out_arrival eq ""} {
+        error "eco: no arrival at $in_pin or $out_pin on its hold path"
+      }
+      set worst [expr {min($worst, [$path_end slack] * 1e12 - ($out_arrival - $in_arrival))}]
+    }
+  }
+  return $worst
 }
 
 # Paths are found again after each removal, since a removal deletes
@@ -74,7 +145,8 @@ while {$changed} {
         set pin_name [get_full_name $pin]
         if {[regexp {^((eco_)?hold\d+)/Y$} $pin_name -> inst_name]} {
           set delay [expr {$arrival - $last_arrival}]
-          if {$delay > $best_delay && [min_slack_through [get_pins $inst_name/A]] - $delay >= $margin_ps} {
+          set feeds_port [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $inst_name/A]]]
+          if {$delay > $best_delay && $feeds_port eq "" && [hold_without $inst_name] >= $margin_ps} {
             set best $inst_name
             set best_delay $delay
           }
@@ -103,62 +175,133 @@ while {$changed} {
 }
 puts [format "eco_removed    %d hold buffers" [llength $removed]]
 
+# Hold and port buffers left on failing setup paths go to SLVT where the
+# hold margin allows. On the posting link an SLVT buffer was about 4 ps
+# faster at the slow corner for 1 ps at the fast one.
+proc min_hold_through {pin} {
+  set slack 1.0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -through $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  }
+  return [expr {$slack * 1e12}]
+}
+
+set swap_names {}
+foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
+                    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {[regexp {^((eco_)?hold\d+|input\d+|port_buffer_\d+)/Y$} $pin_name -> inst_name] && $inst_name ni $swap_names} {
+      lappend swap_names $inst_name
+    }
+  }
+}
+set swapped 0
+foreach inst_name $swap_names {
+  set cell [get_cells $inst_name]
+  set master [get_full_name [get_lib_cells -of_objects $cell]]
+  set master [lindex [split $master /] end]
+  if {![regexp {^(BUFx\w+)_ASAP7_75t_L$} $master -> size]} { continue }
+  set faster ${size}_ASAP7_75t_SL
+  if {[get_lib_cells -quiet */$faster] eq ""} { continue }
+  replace_cell $cell $faster
+  if {[min_hold_through [get_pins $inst_name/A]] < $margin_ps} {
+    replace_cell $cell $master
+    continue
+  }
+  incr swapped
+}
+puts [format "eco_swapped    %d buffers to SLVT" $swapped]
+
+# Launch registers one tree level up
+# A register that launches a failing setup path from the end of a deep
+# leaf gains the leaf buffer's delay when its clock pin moves to the net
+# that feeds that buffer. Each move is timed at every corner and kept
+# only where the register's own input paths keep the setup margin and
+# the paths that it launches keep the hold margin. A leaf buffer left
+# without a load is removed.
+proc worst_slack {kind args} {
+  set slack 1.0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay $kind -scenes $corner {*}$args \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  }
+  return [expr {$slack * 1e12}]
+}
+
+# Launch registers of the failing paths, by name, before any move
+set early_limit [expr {[info exists ::env(ECO_EARLY_LAUNCH)] ? $::env(ECO_EARLY_LAUNCH) : 0}]
+set candidates {}
+if {$early_limit > 0} {
+  foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    # The start point is the launch register's output pin
+    set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$start_cell ne "" && [get_full_name $start_cell] ni $candidates} {
+      lappend candidates [get_full_name $start_cell]
+    }
+  }
+}
+
+set early_moved {}
+foreach register $candidates {
+  if {[llength $early_moved] >= $early_limit} { break }
+  set inst [$block findInst $register]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set clock_iterm [$inst findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  set driver [$leaf_net getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set leaf [$driver getInst]
+  if {![regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} { continue }
+  set upper_net [[$leaf findITerm A] getNet]
+  if {$upper_net eq "NULL"} { continue }
+  set before [get_property [get_pins $register/CLK] arrival_max_rise]
+
+  $clock_iterm disconnect
+  $clock_iterm connect $upper_net
+  set gain [expr {$before - [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  set input_slack [worst_slack max -to [get_pins -quiet "$register/D $register/SI"]]
+  set launch_hold [worst_slack min -through [get_pins $register/QN]]
+  set line [format "%s gain %.1f ps input setup %.1f launch hold %.1f" $register $gain $input_slack $launch_hold]
+  if {$input_slack < $::env(ECO_SETUP_MARGIN) || $launch_hold < $margin_ps} {
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf_net
+    puts "eco_early_skip $line"
+    continue
+  }
+  puts "eco_early      $line"
+  lappend early_moved $register
+  dict set touched [$upper_net getName] $upper_net
+  set left 0
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isOutputSignal]} { incr left }
+  }
+  if {$left == 0} {
+    [$leaf findITerm A] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  } else {
+    dict set touched [$leaf_net getName] $leaf_net
+  }
+}
+puts [format "eco_early      %d registers one level up" [llength $early_moved]]
+
 # The resizer times the unchanged nets on the extracted wires and the
 # nets it changes on placement estimates.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 
-# Nets on new, resized or moved cells
-proc collect_changed {} {
-  global block places touched
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    set place [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $places $inst_name] && [dict get $places $inst_name] eq $place} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      dict set touched [$net getName] $net
-    }
-    dict set places $inst_name $place
-  }
-}
 collect_changed
 puts [format "eco_resized    %d nets touched" [dict size $touched]]
 
-# Port buffers
-# Every port must meet a buffer. The repairs of earlier stages take some
-# of the placement's port buffers out again, and those ports get a new one.
-set port_cell BUFx4_ASAP7_75t_L
-set port_count 0
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-foreach port [get_ports *] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq "" || [get_full_name $port] in $clock_ports} { continue }
-  set buffered 1
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set cell [get_cells -of_objects $pin]
-    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-      set buffered 0
-    }
-  }
-  if {$buffered} { continue }
-  incr port_count
-  set db_net [$block findNet [get_full_name $net]]
-  insert_buffer -buffer_cell $port_cell -net $net \
-    -buffer_name port_buffer_$port_count -net_name port_net_$port_count
-  dict set touched [$db_net getName] $db_net
-}
-detailed_placement
-collect_changed
-puts [format "eco_ports      %d port buffers added" $port_count]
+# Ports whose buffer the resizer took out get one again
+buffer_ports
 
 # ----------------------------------------------------------------------
 # Hold repair
@@ -211,9 +354,21 @@ while {$rounds < 3} {
   dict for {pin_name slack} $misses {
     set pin [get_pins $pin_name]
     set count [expr {int(ceil(($margin - $slack) / $step))}]
-    if {[setup_slack $pin] < $count * 3 * $step} {
-      puts "eco_skip       $pin_name setup slack too small for $count buffers"
+
+    # A buffer costs about twice its fast corner delay at the slow corner.
+    # Where the setup slack pays for fewer buffers than the margin asks,
+    # those few still go in.
+    set room [setup_slack $pin]
+    set wanted $count
+    while {$count > 0 && $room < $count * 2 * $step} {
+      incr count -1
+    }
+    if {$count == 0} {
+      puts "eco_skip       $pin_name setup slack too small for 1 buffer"
       continue
+    }
+    if {$count < $wanted} {
+      puts "eco_partial    $pin_name $count of $wanted buffers"
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
     dict set touched [$net getName] $net
