@@ -13,6 +13,44 @@ set dir  $::env(STAGE_DIR)
 set name $::env(DESIGN_NAME)
 
 # ----------------------------------------------------------------------
+# Supply vias at the SRAM pin edges
+# ----------------------------------------------------------------------
+
+# The SRAMs' M4 supply bars end 24 nm inside their signal pin column. A
+# strap that crosses the pin edge gets M4-M5 vias whose M4 landing stands
+# 28 nm from the signal pins and their wires, under the 40 nm M4 spacing
+# of the rule deck. Those vias are taken out once routing is done, so
+# that placement and routing stay as they were; every bar stays joined
+# by the other straps that cross the macro.
+set block [ord::get_db_block]
+set edge_keepout [expr {round(0.100 * [$block getDbUnitsPerMicron])}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram7_* [[$inst getMaster] getName]]} { continue }
+  set box [$inst getBBox]
+  set edge_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  lappend pin_edges [list $edge_x [$box yMin] [$box yMax]]
+}
+set edge_vias 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { continue }
+      foreach edge $pin_edges {
+        lassign $edge edge_x y_min y_max
+        if {[$box yMin] >= $y_min && [$box yMax] <= $y_max
+            && [$box xMax] > $edge_x - $edge_keepout && [$box xMin] < $edge_x + $edge_keepout} {
+          odb::dbSBox_destroy $box
+          incr edge_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts [format "edge_vias      %d supply vias removed at SRAM pin edges" $edge_vias]
+
+# ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
 
