@@ -574,6 +574,30 @@ cell-mix:
 	  $(KIT)/lef/fakeram7_256x32.lef $(MIX_DIR)/$(SLICE).lef) \
 	  --slvt-limit $(SLVT_LIMIT) | tee $(MIX_DIR)/cell_mix.txt
 
+# Static IR drop of the top
+# Sign-off puts each slice's whole current into one node at its centre;
+# this check spreads it over the slice's M5 supply straps, feeds the grid
+# from the M9 pins and holds the top to its share of the 3 % per rail.
+# SLICE_POWER_MW is the slice's power at the workload in its own sign-off
+# run (runs/signoff.csv).
+SLICE_POWER_MW   ?= 124.2
+IR_TOP_LIMIT_PCT := 2.0
+IR_TOP_DIR       := $(BUILD)/ir_top
+
+.PHONY: ir-top
+
+ir-top: $(TOP_DIR)/layout/$(TOP).odb $(SLICE_VIEWS)/$(SLICE).lef
+	mkdir -p $(IR_TOP_DIR)
+	@status=0; \
+	$(pnr_env) NUM_CORES=4 BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) CORNER=TT \
+	  INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
+	  SDC_FILE=$(TOP_SDC) SLICE_POWER_MW=$(SLICE_POWER_MW) IR_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
+	  REPORT_FILE=$(IR_TOP_DIR)/ir_top.rpt \
+	  $(PNR) $(PNR_FLAGS) scripts/check_ir_top.tcl > $(IR_TOP_DIR)/log.txt 2>&1 || status=1; \
+	if [ -s $(IR_TOP_DIR)/ir_top.rpt ]; then cat $(IR_TOP_DIR)/ir_top.rpt; \
+	else tail -n 20 $(IR_TOP_DIR)/log.txt; echo "FAIL  ir-top wrote no report ($(IR_TOP_DIR)/log.txt)"; status=1; fi; \
+	exit $$status
+
 # ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------

@@ -64,6 +64,7 @@ step equiv               make equiv
 step floorplan           make check-floorplan
 step scan_sim            make scan-sim-slice scan-sim-top
 step cell_mix            make cell-mix
+step ir_top              make ir-top
 step slice_early         signoff_partial $LOG_DIR/slice_early signoff/tmu_slice.toml --early build/slice/place/tmu_slice.def
 step top_early           signoff_partial $LOG_DIR/top_early signoff/tmu_top.toml --early build/top/place/tmu_top.def
 
