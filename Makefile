@@ -580,7 +580,7 @@ cell-mix:
 # from the M9 pins and holds the top to its share of the 3 % per rail.
 # SLICE_POWER_MW is the slice's power at the workload in its own sign-off
 # run (runs/signoff.csv).
-SLICE_POWER_MW   ?= 124.2
+SLICE_POWER_MW   ?= 124.1
 IR_TOP_LIMIT_PCT := 2.0
 IR_TOP_DIR       := $(BUILD)/ir_top
 

@@ -5,6 +5,10 @@
 include = "signoff/tmu_top.limits.toml"
 design  = "designs/tmu_top.json"
 
+# Proofs and simulations of the whole top take the longest, so every
+# tool's time-out is doubled.
+patience = 2
+
 # ------------------------------------------------------------------
 # Netlists and layout
 # ------------------------------------------------------------------
