@@ -48,20 +48,39 @@ Same, routed stages          slice     eco        -70.7 ps   not read  +8.9 ps  
 First lane column register   slice     eco        -21.0 ps   not read  +9.4 ps    0      not read   85 ends, trial
 Same, SRAM clocks 2 levels   slice     layout     -14.0 ps   -121      +10.1 ps   0      2,702      26,233 cells, 56.4 %
 Top against routed slice     top       layout     -5.0 ps    -9        -5.1 ps    0      1          21,957 cells, 83.3 %
+Repair per corner, launch up slice     eco        -0.2 ps    -0.2      +10.1 ps   0      not read   same route as ae52994
+Supply vias cut at grid      slice     eco        -29.8 ps   -1,118    +9.0 ps    0      not read   placement moved, withdrawn
+Port registers no reset      top       layout     -3.9 ps    -6        -0.5 ps    0      not read   23,688 cells, trial
+Slice scan inputs gated      top       layout     -23.6 ps   -825      +0.0 ps    0      not read   withdrawn
+SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps    0      not read   23,743 cells, 83.4 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
-figures of the full runs in ``first_signoff.rst``, and later runs compare
-against it. The records are ``first_signoff.rst``, ``floorplan.rst`` (outlines and placement),
-``clock_trees.rst``, ``routing.rst``, ``slice_channels.rst`` and
-``slice_routing.rst``, and for
+figures of the latest full runs (``second_signoff.rst``), and later runs
+compare against it. The records are ``first_signoff.rst``,
+``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
+``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
+``routing.rst``, ``slice_channels.rst`` and ``slice_routing.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
 routes after repair, because extraction of the routed top failed on slice
 pins that touched the slice's supply straps. The rows from the row gaps on
 give the flow's own extracted figures after the repair on the routed
-database (stage eco or layout). The last two rows are the build of commit
-f3a2844; sign-off's figures for them are in ``first_signoff.rst``. Their DRC column is the router's count after
+database (stage eco or layout). The rows ``Same, SRAM clocks 2 levels``
+and ``Top against routed slice`` are the build of commit f3a2844, whose
+sign-off figures are in ``first_signoff.rst``. The rows from ``Repair per
+corner`` on are described in ``closure.rst``; ``Repair per corner`` and
+``SLVT hold buffers`` are the build of commit 8dfa697, whose sign-off
+runs are in ``second_signoff.rst``. Their DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c37aaca, the last change to ``rtl/`` (the
+posting port registers without reset, called for by the top's setup
+report in ``first_signoff.rst``). From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+The testbench, the constraints and the flow are not frozen.
