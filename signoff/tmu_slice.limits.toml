@@ -36,3 +36,14 @@ ir_drop_pct = 1.0                  # slice share of the 3% per rail
 [power]
 macro_mw.fakeram7_128x64 = 2.5
 macro_mw.fakeram7_256x32 = 1.5
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 62% start utilization: (2,932.5 um2 of cells at floorplan + 7,182.9
+# um2 of macros) / 0.62 = 16,315 um2, with room for tap cells, a
+# register stage of about 100 um2 and rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max    = 16700

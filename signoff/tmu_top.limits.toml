@@ -120,3 +120,13 @@ max    = 76
 [[goal]]
 figure = "bench_result_latency_cycles"
 max    = 76
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Two rows of four slices at 62% start utilization, channels of at
+# most 12 um, a spine of about 40 um and a 2:1 outline
+[[goal]]
+figure = "die_area_um2"
+max    = 168000
