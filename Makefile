@@ -58,6 +58,14 @@ SLICE_ROW_GAP     ?= 4.32
 SLICE_MIN_BAND    ?= 36
 SLICE_ROUTABILITY ?= 1
 
+# Macro columns with routing gaps (all, or middle for the two columns
+# between the search channels) and the row boundaries that get one
+SLICE_GAP_COLUMNS ?= all
+SLICE_GAP_ROWS    ?= 1 2 3
+
+# Handle channel width (um); empty gives three equal channels
+SLICE_HANDLE_CHANNEL ?=
+
 # Hold margin of the repair on the routed database (ps). A slice's hold
 # reads a few ps worse in flat timing than alone. The setup margin covers
 # the nets that the repair changes, which it times on placement estimates.
@@ -141,11 +149,11 @@ $(SLICE_DIR)/synth/$(SLICE).v: $(SLICE_DIR)/synth/inputs.md5
 floorplan-slice: $(SLICE_DIR)/floorplan/$(SLICE).odb
 
 $(SLICE_DIR)/floorplan/inputs.md5: $(SLICE_DIR)/synth/$(SLICE).v FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/scan_swap.tcl flow/slice/2_floorplan.tcl,gap=$(SLICE_ROW_GAP) band=$(SLICE_MIN_BAND))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/scan_swap.tcl flow/slice/2_floorplan.tcl,gap=$(SLICE_ROW_GAP) band=$(SLICE_MIN_BAND) gap_columns=$(SLICE_GAP_COLUMNS) "gap_rows=$(SLICE_GAP_ROWS)" handle_channel=$(SLICE_HANDLE_CHANNEL))
 
 $(SLICE_DIR)/floorplan/$(SLICE).odb: $(SLICE_DIR)/floorplan/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) NETLIST=$(SLICE_DIR)/synth/$(SLICE).v SDC_FILE=$(SLICE_SDC) \
-	ROW_GAP=$(SLICE_ROW_GAP) MIN_BAND=$(SLICE_MIN_BAND) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/2_floorplan.tcl,$(@D)/log.txt)
+	ROW_GAP=$(SLICE_ROW_GAP) MIN_BAND=$(SLICE_MIN_BAND) GAP_COLUMNS=$(SLICE_GAP_COLUMNS) GAP_ROWS="$(SLICE_GAP_ROWS)" HANDLE_CHANNEL=$(SLICE_HANDLE_CHANNEL) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/2_floorplan.tcl,$(@D)/log.txt)
 
 pdn-slice: $(SLICE_DIR)/pdn/$(SLICE).odb
 

@@ -43,7 +43,16 @@ set macro_span_x [expr {4 * $search_w + 2 * $handle_w}]
 # the two search channels climbs to the spine band and back. A gap holds no
 # cells and carries those nets across the macro columns at mid-height.
 set row_gap [expr {[info exists ::env(ROW_GAP)] ? $::env(ROW_GAP) : 0.0}]
-set macro_span_y [expr {4 * $search_h + 3 * $row_gap}]
+
+# Gapped columns and row boundaries
+# The nets between the search channels cross the two middle columns, so
+# the gaps can be kept to those (middle); the outer search columns and the
+# handle columns then stand solid and leave their height to the band.
+# Boundary k lies between search macro rows k - 1 and k.
+set gap_columns  [expr {[info exists ::env(GAP_COLUMNS)] ? $::env(GAP_COLUMNS) : "all"}]
+set gap_rows     [expr {[info exists ::env(GAP_ROWS)] ? $::env(GAP_ROWS) : "1 2 3"}]
+set gap_count    [llength $gap_rows]
+set macro_span_y [expr {4 * $search_h + $gap_count * $row_gap}]
 
 # Size at 62 % utilization, width 10 um above height
 # Channels narrower than 14 um get no tap cells, and the spine band needs
@@ -83,7 +92,12 @@ puts [format "sized_outline  %.3f x %.3f um at %.1f %%" [expr {$sized_height + 1
 # its pins, on the left edge in R0, turn east. Backs of neighbouring pairs
 # abut, and the outer columns are flush with the core edge, so that no
 # row under 14 um is left beside a macro.
+# The handle channel holds far less logic than a search channel and may
+# be set narrower (HANDLE_CHANNEL, um), which widens both search channels.
 set channel [expr {($width - $macro_span_x) / 3.0}]
+if {[info exists ::env(HANDLE_CHANNEL)] && $::env(HANDLE_CHANNEL) ne ""} {
+  set channel [expr {($width - $macro_span_x - $::env(HANDLE_CHANNEL)) / 2.0}]
+}
 set channel [expr {floor($channel / $site_w) * $site_w}]
 set column_x [list 0.0]
 lappend column_x [expr {$search_w + $channel}]
@@ -129,10 +143,22 @@ proc macro_order {names} {
 set m4_pitch 0.048
 
 set macro_places {}
+proc gapped {macro_column} {
+  global gap_columns
+  return [expr {$gap_columns eq "all" || ($gap_columns eq "middle" && $macro_column in {1 2})}]
+}
+
 foreach name $search_insts column [macro_order $search_insts] {
   set pair [expr {$column / 4}]
   set x [lindex $column_x $pair]
-  set y [snap_track [expr {($column % 4) * ($search_h + $row_gap)}] $m4_pitch]
+  set row [expr {$column % 4}]
+  set gaps_below 0
+  if {[gapped $pair]} {
+    foreach boundary $gap_rows {
+      if {$boundary <= $row} { incr gaps_below }
+    }
+  }
+  set y [snap_track [expr {$row * $search_h + $gaps_below * $row_gap}] $m4_pitch]
   place_macro -macro_name $name -location "$x $y" \
     -orientation [lindex $column_orient $pair] -exact
   lappend macro_places [list $name $x $y [lindex $column_orient $pair]]
@@ -140,7 +166,11 @@ foreach name $search_insts column [macro_order $search_insts] {
 foreach name $handle_insts index [macro_order $handle_insts] {
   set pair [expr {4 + $index / 2}]
   set x [lindex $column_x $pair]
-  set y [snap_track [expr {($index % 2) * (2 * $search_h + 2 * $row_gap)}] $m4_pitch]
+  if {$gap_columns eq "all"} {
+    set y [snap_track [expr {($index % 2) * (2 * $search_h + 2 * $row_gap)}] $m4_pitch]
+  } else {
+    set y [snap_track [expr {($index % 2) * $handle_h}] $m4_pitch]
+  }
   place_macro -macro_name $name -location "$x $y" \
     -orientation [lindex $column_orient $pair] -exact
   lappend macro_places [list $name $x $y [lindex $column_orient $pair]]
@@ -164,7 +194,11 @@ set halo    1.08
 set end_cap 0.324
 set mouth   5.0
 foreach pair {0 2 4} {
-  set column_top [expr {$pair == 4 ? 2 * $search_h + 2 * $row_gap + $handle_h : $macro_span_y}]
+  if {$pair == 4} {
+    set column_top [expr {$gap_columns eq "all" ? 2 * $search_h + 2 * $row_gap + $handle_h : 2 * $handle_h}]
+  } else {
+    set column_top $macro_span_y
+  }
   set channel_top [expr {$column_top - $mouth}]
   set x0 [expr {[lindex $column_x $pair] + ($pair == 4 ? $handle_w : $search_w) + $halo + $end_cap}]
   set x1 [expr {[lindex $column_x [expr {$pair + 1}]] - $halo - $end_cap}]
