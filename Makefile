@@ -30,8 +30,10 @@ sdc_of = $(firstword $(wildcard constraints/$(1)_func.sdc) $(BUILD)/$(2)/temp_fu
 SLICE_SDC  := $(call sdc_of,$(SLICE),slice)
 TOP_SDC    := $(call sdc_of,$(TOP),top)
 
-# Both corners for the repairs after the tree
+# Both corners for the repairs after the tree, and every corner that
+# sign-off checks for the repair on the routed database
 REPAIR_CORNERS := SS FF
+ECO_CORNERS    := SS TT FF
 
 # Tree level at which each SRAM clock pin gets its buffer, counted up from
 # the nearest register leaf
@@ -197,11 +199,11 @@ $(SLICE_DIR)/route/$(SLICE).odb: $(SLICE_DIR)/route/inputs.md5
 eco-slice: $(SLICE_DIR)/eco/$(SLICE).odb
 
 $(SLICE_DIR)/eco/inputs.md5: $(SLICE_DIR)/route/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) early=$(SLICE_EARLY_LAUNCH))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) early=$(SLICE_EARLY_LAUNCH) corners=$(ECO_CORNERS))
 
 $(SLICE_DIR)/eco/$(SLICE).odb: $(SLICE_DIR)/eco/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/route/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
-	CORNERS="$(REPAIR_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	CORNERS="$(ECO_CORNERS)" TOP_LAYER=M5 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_EARLY_LAUNCH=$(SLICE_EARLY_LAUNCH) \
 	STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
@@ -258,7 +260,7 @@ TOP_SLICE_LIBS :=
 else
 TOP_SLICE_LIB := $(SLICE_VIEWS)/$(SLICE)_SS.lib
 TOP_SLICE_LEF := $(SLICE_VIEWS)/$(SLICE).lef
-TOP_SLICE_LIBS := $(TOP_SLICE_LIB) $(SLICE_VIEWS)/$(SLICE)_FF.lib
+TOP_SLICE_LIBS := $(TOP_SLICE_LIB) $(SLICE_VIEWS)/$(SLICE)_TT.lib $(SLICE_VIEWS)/$(SLICE)_FF.lib
 ifeq ($(SLICE_VIEWS),$(SLICE_DIR)/views)
 $(TOP_SLICE_LIB) $(SLICE_VIEWS)/$(SLICE)_TT.lib $(SLICE_VIEWS)/$(SLICE)_FF.lib: $(SLICE_DIR)/views/$(SLICE).lef
 endif
@@ -343,10 +345,10 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
-	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(REPAIR_CORNERS)" \
+	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
 	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 

@@ -238,8 +238,10 @@ proc worst_slack {kind args} {
 set early_limit [expr {[info exists ::env(ECO_EARLY_LAUNCH)] ? $::env(ECO_EARLY_LAUNCH) : 0}]
 set candidates {}
 if {$early_limit > 0} {
+  # Paths inside the setup margin count too, since the views written from
+  # this database must carry no negative slack at the top.
   foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
-                      -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
     # The start point is the launch register's output pin
     set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
     if {$start_cell ne "" && [get_full_name $start_cell] ni $candidates} {
@@ -345,6 +347,65 @@ proc setup_slack {pin} {
   return $slack
 }
 
+# Fine steps where a whole buffer costs more setup than the path has
+# SLVT buffers on the failing path go back to LVT, nearest the endpoint
+# first, while setup at every corner stays met. A swap keeps the cell's
+# footprint, so nothing is routed again.
+proc worst_hold {pin} {
+  set slack 1.0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  }
+  return $slack
+}
+
+proc setup_through {pin} {
+  set slack 1.0
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay max -scenes $corner -through $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {min($slack, [$path_end slack])}]
+    }
+  }
+  return $slack
+}
+
+proc fine_hold {pin margin} {
+  set names {}
+  foreach corner $::corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $pin \
+                        -group_path_count 1 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {[regexp {^(\S+)/Y$} $pin_name -> inst_name] && $inst_name ni $names} {
+          set names [linsert $names 0 $inst_name]
+        }
+      }
+    }
+  }
+  set before [worst_hold $pin]
+  set changed 0
+  foreach inst_name $names {
+    if {[worst_hold $pin] >= $margin} { break }
+    set cell [get_cells $inst_name]
+    set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
+    if {![regexp {^(BUFx\w+)_ASAP7_75t_SL$} $master -> size]} { continue }
+    set hold_before [worst_hold $pin]
+    replace_cell $cell ${size}_ASAP7_75t_L
+    if {[worst_hold $pin] <= $hold_before || [setup_through [get_pins $inst_name/Y]] < 0.0} {
+      replace_cell $cell $master
+      continue
+    }
+    incr changed
+  }
+  puts [format "eco_fine_step  %s %d swaps, hold %.1f to %.1f ps" [get_full_name $pin] $changed \
+    [expr {$before * 1e12}] [expr {[worst_hold $pin] * 1e12}]]
+  return [expr {$changed > 0}]
+}
+
 while {$rounds < 3} {
   set misses [hold_misses $margin]
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
@@ -364,7 +425,11 @@ while {$rounds < 3} {
       incr count -1
     }
     if {$count == 0} {
-      puts "eco_skip       $pin_name setup slack too small for 1 buffer"
+      if {[fine_hold $pin $margin]} {
+        puts "eco_fine       $pin_name"
+      } else {
+        puts "eco_skip       $pin_name setup slack too small for 1 buffer"
+      }
       continue
     }
     if {$count < $wanted} {
