@@ -617,14 +617,8 @@ EQUIV_TOP_STAGES    ?= $(TOP_DIR)/synth/stages
 EQUIV_SLICE_SOURCES ?= $(RTL_COMMON) $(RTL_SLICE)
 EQUIV_TOP_SOURCES   ?= $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 
-# The top's own chains end in the first slice's scan_in, which the RTL
-# drives from the scan_in port. The netlist copy gets the port back on
-# that pin, because the slice pins are compared and no flop reads its
-# scan input while scan_en is 0. The chain order is left to scan-sim-top.
-EQUIV_TOP_FEEDS := u_slice_0.scan_in=scan_in
-
 equiv_slice = $(call run_equiv,slice,$(SLICE),$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_SOURCES),,core_clk,,$(EQUIV_DIR)/slice)
-equiv_top   = $(call run_equiv,top,$(TOP),$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_SOURCES),$(SLICE),core_clk fabric_clk,$(EQUIV_TOP_FEEDS),$(EQUIV_DIR)/top)
+equiv_top   = $(call run_equiv,top,$(TOP),$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_SOURCES),$(SLICE),core_clk fabric_clk,,$(EQUIV_DIR)/top)
 
 equiv:
 	@status=0; \

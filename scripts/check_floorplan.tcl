@@ -362,7 +362,8 @@ proc is_synchronizer {inst} {
 }
 
 # Source of a pin's signal, back through buffers and inverters: an
-# instance name, or port:NAME for a top-level input.
+# instance name, INSTANCE/PIN for a block output, or port:NAME for a
+# top-level input.
 proc signal_source {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -374,10 +375,36 @@ proc signal_source {net} {
     }
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
     if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Clock port behind a clock pin, through buffers, inverters and gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set input NULL
+    foreach pin {CLK A} {
+      set term [[$driver getInst] findITerm $pin]
+      if {$term ne "NULL"} { set input $term; break }
+    }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
   }
   return ""
 }
@@ -393,18 +420,32 @@ foreach inst $cells {
   }
 }
 for {set k 0} {$k < 8} {incr k} {
-  if {$level eq "slice"} {
-    set scan_out [$block findBTerm "scan_out\[$k\]"]
-    if {$scan_out ne "NULL"} {
-      dict lappend links [signal_source [$scan_out getNet]] [list end "scan_out\[$k\]"]
-    }
-  } else {
-    set first_slice [$block findInst u_slice_0]
-    if {$first_slice ne "NULL"} {
-      set pin [$first_slice findITerm "scan_in\[$k\]"]
-      dict lappend links [signal_source [$pin getNet]] [list end "u_slice_0/scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if {$scan_out ne "NULL"} {
+    dict lappend links [signal_source [$scan_out getNet]] [list end "scan_out\[$k\]"]
+  }
+}
+
+# At the top, chain k enters slice 0 from scan_in[k] and passes through
+# the slices in index order, as the RTL connects them.
+set slices_ok 1
+set slice_count 0
+if {$level eq "top"} {
+  set slice_count 0
+  while {[$block findInst "u_slice_$slice_count"] ne "NULL"} { incr slice_count }
+  for {set k 0} {$k < 8} {incr k} {
+    for {set i 0} {$i < $slice_count} {incr i} {
+      set pin [[$block findInst "u_slice_$i"] findITerm "scan_in\[$k\]"]
+      set wanted [expr {$i == 0 ? "port:scan_in\[$k\]" : "u_slice_[expr {$i - 1}]/scan_out\[$k\]"}]
+      set source [signal_source [$pin getNet]]
+      if {$source ne $wanted} {
+        set slices_ok 0
+        puts "u_slice_$i/scan_in\[$k\] driven from '$source', not $wanted"
+      }
     }
   }
+  result [expr {$slices_ok && $slice_count > 0}] scan_slice_order \
+    "chains run through $slice_count slices from scan_in in index order"
 }
 
 set scan_total 0
@@ -414,13 +455,19 @@ foreach inst $cells {
 set chained 0
 set chains_ok 1
 set ends_ok 1
+set domains_ok 1
 set lengths {}
 for {set k 0} {$k < 8} {incr k} {
-  set source "port:scan_in\[$k\]"
+  if {$level eq "slice"} {
+    set source "port:scan_in\[$k\]"
+  } else {
+    set source "u_slice_[expr {$slice_count - 1}]/scan_out\[$k\]"
+  }
   set length 0
   set latches 0
   set flops {}
   set end ""
+  set domains {}
   for {set step 0} {$step < 100000} {incr step} {
     if {![dict exists $links $source] || [llength [dict get $links $source]] != 1} {
       set count [expr {[dict exists $links $source] ? [llength [dict get $links $source]] : 0}]
@@ -435,23 +482,29 @@ for {set k 0} {$k < 8} {incr k} {
     if {$kind eq "flop"} {
       incr length
       lappend flops $item
+      set clock [clock_root [$item findITerm CLK]]
+      if {[lindex $domains end] ne $clock} { lappend domains $clock }
     } else {
       incr latches
+      lappend domains "latch:[clock_root [$item findITerm CLK]]"
     }
     set source [$item getName]
   }
-  if {$level eq "slice"} {
-    set wanted "scan_out\[$k\]"
-  } else {
-    set wanted "u_slice_0/scan_in\[$k\]"
-  }
-  if {$end ne $wanted || $length == 0} {
+  if {$end ne "scan_out\[$k\]" || $length == 0} {
     set chains_ok 0
     puts "chain $k ends at '$end' after $length flops"
   }
-  if {$level eq "top" && $latches != 1} {
-    set chains_ok 0
-    puts "chain $k holds $latches lockup latches"
+
+  # The top's own segment holds core flops, one lockup latch on the core
+  # clock, then fabric flops; a slice holds core flops alone.
+  if {$level eq "top"} {
+    set wanted_domains {core_clk latch:core_clk fabric_clk}
+  } else {
+    set wanted_domains {core_clk}
+  }
+  if {$domains ne $wanted_domains} {
+    set domains_ok 0
+    puts "chain $k passes [join $domains { -> }], not [join $wanted_domains { -> }]"
   }
   if {$length > 0 && ([is_synchronizer [lindex $flops 0]] || [is_synchronizer [lindex $flops end]])} {
     set ends_ok 0
@@ -459,7 +512,8 @@ for {set k 0} {$k < 8} {incr k} {
   incr chained $length
   lappend lengths $length
 }
-result $chains_ok scan_chains "8 chains of [join $lengths {, }] flops to their ends"
+result $chains_ok scan_chains "8 chains of [join $lengths {, }] flops to scan_out"
+result $domains_ok scan_chain_domains "domain order [join $wanted_domains { -> }] in every chain"
 result [expr {$chained == $scan_total}] scan_coverage "$chained of $scan_total scan flops in chains"
 result $ends_ok scan_chain_ends "no chain starts or ends on a synchronizer stage"
 

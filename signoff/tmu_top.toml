@@ -119,7 +119,7 @@ reason = "bits 123:80 of a posting word carry no field of a post or a configurat
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the top segments stitched to the slice chains at layout; the slices' scan_out is tied low in the RTL"
+reason = "scan flops are swapped in and the top's own segment of each chain is stitched between the last slice and scan_out at layout; the slices' scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------
 # Power

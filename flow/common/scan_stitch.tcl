@@ -112,22 +112,23 @@ proc split_by_x {flops groups} {
   return $result
 }
 
-# Block input reached from a net through buffers and inverters that
-# timing-driven placement may have added
-proc find_block_input {net pin} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set next NULL
+# Block output behind a net, back through buffers and inverters
+# Timing-driven placement puts chains of several inverters between the
+# last slice and the west scan_out ports, so the search goes deep.
+proc find_block_output {net pin} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq $pin} {
-        return $iterm
-      }
-      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
+      if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$next eq "NULL"} { return NULL }
-    set net $next
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      if {[[$driver getMTerm] getName] eq $pin} { return $driver }
+      return NULL
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return NULL }
+    set net [[$inst findITerm A] getNet]
   }
   return NULL
 }
@@ -183,10 +184,10 @@ set spine_high [expr {[$scan_in_box yMin] > ([$die yMin] + [$die yMax]) / 2}]
 # hold buffers.
 set gate_order [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"}]
 
-# The top's fabric flops come first, then a lockup latch, then its core
-# flops; a slice has core flops only.
+# The top's core flops come first, after the slices, then a lockup latch
+# and its fabric flops; a slice has core flops only.
 set segments {}
-foreach clock {fabric_clk core_clk} {
+foreach clock {core_clk fabric_clk} {
   if {![dict exists $flops_by_clock $clock]} { continue }
   set groups [split_by_x [dict get $flops_by_clock $clock] $chain_count]
   set ordered {}
@@ -200,7 +201,7 @@ foreach clock {fabric_clk core_clk} {
   lappend segments $clock $ordered
 }
 foreach clock [dict keys $flops_by_clock] {
-  if {$clock ni {fabric_clk core_clk}} {
+  if {$clock ni {core_clk fabric_clk}} {
     error "scan_stitch: flops on an unexpected clock $clock"
   }
 }
@@ -213,10 +214,13 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # Chain report for the shift simulation
-# Stages are counted from this level's scan_in to the end of its own
-# segment. Every SDFH flop drives the chain from QN, so it inverts.
+# Stages are counted over this level's own segment: from scan_in in a
+# slice, from the last slice's scan_out at the top. Every SDFH flop drives
+# the chain from QN, so it inverts.
 set chain_report [open $::env(STAGE_DIR)/scan_chains.rpt w]
 puts $chain_report [format "%-6s %-8s %s" chain length inverting]
+
+set top_level [expr {[$block findInst u_slice_0] ne "NULL"}]
 
 for {set k 0} {$k < $chain_count} {incr k} {
   set scan_in  [$block findBTerm "scan_in\[$k\]"]
@@ -224,38 +228,44 @@ for {set k 0} {$k < $chain_count} {incr k} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan_stitch: scan ports of chain $k missing"
   }
-  set previous [$scan_in getNet]
   set length 0
   set inverting 0
 
-  # At the top, scan_in[k] runs into the first slice, perhaps through
-  # buffers that placement added; those are removed with the old link.
-  set slice_input [find_block_input $previous "scan_in\[$k\]"]
-  if {$slice_input ne "NULL"} {
-    set old_net [$slice_input getNet]
-    $slice_input disconnect
-    remove_dead_buffers $block $old_net
+  # Chain head
+  # At the top, scan_in[k] runs through the eight slices as the RTL
+  # connects them, and the own segment starts at the last slice's
+  # scan_out[k]. Buffers that placement put in front of the port lose
+  # their load and are removed.
+  set tied_net [$scan_out getNet]
+  if {$top_level} {
+    set slice_output [find_block_output $tied_net "scan_out\[$k\]"]
+    if {$slice_output eq "NULL"} {
+      error "scan_stitch: scan_out\[$k\] is not driven by a slice's scan_out\[$k\]"
+    }
+    set previous [$slice_output getNet]
+    set previous_clock core_clk
+  } else {
+    set previous [$scan_in getNet]
+    set previous_clock ""
   }
 
-  if {[$block findInst u_slice_0] ne "NULL" && $slice_input eq "NULL"} {
-    error "scan_stitch: scan_in\[$k\] does not reach u_slice_0 directly"
-  }
-
-  set previous_clock ""
   foreach {clock groups} $segments {
     set group [lindex $groups $k]
     if {[llength $group] == 0} { continue }
 
-    # Lockup latch between the fabric and core segments, open while
-    # the fabric clock is low, so the core flops take stable data.
-    if {$previous_clock eq "fabric_clk"} {
+    # Lockup latch where the chain changes domain, clocked as the flop
+    # before it and open while that clock is low, so the next domain
+    # takes data that is stable over its edge.
+    if {$previous_clock ne "" && $previous_clock ne $clock} {
+      if {![info exists last_flop]} {
+        error "scan_stitch: chain $k has no $previous_clock flop at this level before its $clock flops"
+      }
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
       [$latch findITerm CLK] connect [[$last_flop findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
       set previous [scan_net $block "scan_lockup_q_$k"]
       [$latch findITerm Q] connect $previous
-      set location [$last_flop getLocation]
-      $latch setLocation {*}$location
+      $latch setLocation {*}[$last_flop getLocation]
       $latch setPlacementStatus PLACED
     }
 
@@ -275,32 +285,30 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set previous_clock $clock
   }
 
-  if {$slice_input ne "NULL"} {
-    # Top: the chain ends in the first slice's scan input
-    set net [scan_net $block "scan_chain_$k"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $slice_input connect $net
-  } else {
-    # Slice: the chain ends in scan_out[k], which the netlist ties low
-    # The tied ports may share one net: each gets a net of its own,
-    # named as its port.
-    set tied_net [$scan_out getNet]
-    $scan_out disconnect
-    if {$tied_net ne "NULL" && [$tied_net getName] eq "scan_out\[$k\]"} {
-      $tied_net rename "scan_out_tie_$k"
+  # Chain tail
+  # The chain ends in scan_out[k]: in a slice the netlist ties that port
+  # low, at the top it carries the last slice's scan_out. The port gets a
+  # net of its own, named as the port, and the old net is renamed.
+  $scan_out disconnect
+  if {$top_level} {
+    remove_dead_buffers $block $tied_net
+    set tied_net [$block findNet "scan_out\[$k\]"]
+    if {$tied_net ne "NULL"} {
+      $tied_net rename "scan_slice_out_$k"
     }
-    set out_net [odb::dbNet_create $block "scan_out\[$k\]"]
-    $scan_out connect $out_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
+  } elseif {$tied_net ne "NULL" && [$tied_net getName] eq "scan_out\[$k\]"} {
+    $tied_net rename "scan_out_tie_$k"
   }
+  set out_net [odb::dbNet_create $block "scan_out\[$k\]"]
+  $scan_out connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
   if {[info exists last_flop]} {
     $buffer setLocation {*}[$last_flop getLocation]
     $buffer setPlacementStatus PLACED
   }
+  unset -nocomplain last_flop
   puts [format "scan_chain     %d  %5d flops" $k $length]
   puts $chain_report [format "%-6d %-8d %d" $k $length $inverting]
 }
