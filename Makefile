@@ -617,8 +617,8 @@ EQUIV_TOP_STAGES    ?= $(TOP_DIR)/synth/stages
 EQUIV_SLICE_SOURCES ?= $(RTL_COMMON) $(RTL_SLICE)
 EQUIV_TOP_SOURCES   ?= $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 
-equiv_slice = $(call run_equiv,slice,$(SLICE),$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_SOURCES),,core_clk,,$(EQUIV_DIR)/slice)
-equiv_top   = $(call run_equiv,top,$(TOP),$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_SOURCES),$(SLICE),core_clk fabric_clk,,$(EQUIV_DIR)/top)
+equiv_slice = $(call run_equiv,slice,$(SLICE),$(EQUIV_SLICE_DIR),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_SOURCES),,core_clk,$(EQUIV_DIR)/slice)
+equiv_top   = $(call run_equiv,top,$(TOP),$(EQUIV_TOP_DIR),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_SOURCES),$(SLICE),core_clk fabric_clk,$(EQUIV_DIR)/top)
 
 equiv:
 	@status=0; \

@@ -30,8 +30,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cells", default="")
-    parser.add_argument("--feed", action="append", default=[],
-                        help="INSTANCE.PIN=PORT")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -69,28 +67,11 @@ def main():
         cell = re.compile(r"^\s*(?:" + args.drop_cells + r")\w*\s+\S+\s*\(\s*\)\s*;\n", re.M)
         module, dropped = cell.subn("", module)
 
-    # Instance pins fed from a port of the module
-    for feed in args.feed:
-        match = re.fullmatch(r"([\w$]+)\.([\w$]+)=([\w$]+)", feed)
-        if not match:
-            fail(f"bad --feed {feed}")
-        instance, pin, port = match.groups()
-        found = re.search(r"\s" + re.escape(instance) + r"\s*\(", module)
-        if not found:
-            fail(f"no instance {instance} in {args.module}")
-        instance_end = closing_paren(module, found.end() - 1)
-        connection = re.compile(r"\." + re.escape(pin) + r"\s*\(")
-        pin_match = connection.search(module, found.end(), instance_end)
-        if not pin_match:
-            fail(f"no pin {pin} on {instance}")
-        pin_end = closing_paren(module, pin_match.end() - 1)
-        module = module[:pin_match.end()] + port + module[pin_end:]
-
     text = text[:body_start] + module + text[body_end:]
     with open(args.out, "w") as handle:
         handle.write(text)
     print(f"equiv_netlist: {args.module}, ports removed {len(args.remove_port)}, "
-          f"cells dropped {dropped}, pins fed {len(args.feed)}")
+          f"cells dropped {dropped}")
 
 
 if __name__ == "__main__":

@@ -21,9 +21,9 @@ EQUIV_LIBS    = $(foreach vt,LVT SLVT, \
                   $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
                 $(EQUIV_LIB_DIR)/fakeram7_128x64.lib $(EQUIV_LIB_DIR)/fakeram7_256x32.lib
 
-# One level: $(call run_equiv,level,design,level folder,stages,sources,black boxes,clocks,feeds,work)
+# One level: $(call run_equiv,level,design,level folder,stages,sources,black boxes,clocks,work)
 run_equiv = EQUIV_TOOL="$(EQUIV)" EQUIV_REF="$(EQUIV_REF)" EQUIV_THREADS=$(EQUIV_THREADS) \
   EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_PHYSICAL="$(EQUIV_PHYSICAL)" EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
   EQUIV_LEVEL=$(1) EQUIV_DESIGN=$(2) EQUIV_LEVEL_DIR=$(3) EQUIV_STAGES=$(4) \
-  EQUIV_SOURCES="$(strip $(5))" EQUIV_BLACKBOXES="$(6)" EQUIV_CLOCKS="$(7)" EQUIV_FEEDS="$(8)" \
-  EQUIV_WORK=$(9) bash $(EQUIV_SCRIPT)
+  EQUIV_SOURCES="$(strip $(5))" EQUIV_BLACKBOXES="$(6)" EQUIV_CLOCKS="$(7)" \
+  EQUIV_WORK=$(8) bash $(EQUIV_SCRIPT)

@@ -50,12 +50,8 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/source.v"
 
 # Netlist copy without scan outputs or physical-only cells
-feeds=()
-for feed in ${EQUIV_FEEDS:-}; do
-  feeds+=(--feed "$feed")
-done
 python3 scripts/equiv_netlist.py --netlist "$work/in/source.v" --module "$design" \
-  --out "$work/in/net.v" --remove-port scan_out --drop-cells "$EQUIV_PHYSICAL" "${feeds[@]}" \
+  --out "$work/in/net.v" --remove-port scan_out --drop-cells "$EQUIV_PHYSICAL" \
   > "$work/netlist.log" || { cat "$work/netlist.log"; fail "netlist copy"; }
 
 # Reference without scan outputs
