@@ -71,11 +71,9 @@ set_input_delay  {*}$core_reference -min 0.0   [get_ports unx_ready]
 set_output_delay {*}$core_reference -max 330.0 [get_ports {unx_valid unx_data[*]}]
 set_output_delay {*}$core_reference -min 0.0   [get_ports {unx_valid unx_data[*]}]
 
-# Test controls and chain ends
-set_input_delay  {*}$core_reference -max $core_test_max [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_reference -min 0.0            [get_ports {scan_en test_mode}]
-set_output_delay {*}$core_reference -max $core_test_max [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0.0            [get_ports {scan_out[*]}]
+# Test controls and chain starts, in the first slice
+set_input_delay  {*}$core_reference -max $core_test_max [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core_reference -min 0.0            [get_ports {scan_en test_mode scan_in[*]}]
 
 # ------------------------------------------------------------------
 # fabric_clk interfaces
@@ -90,9 +88,9 @@ set_input_delay  {*}$fabric_reference -min 0.0   [get_ports {hdr_valid hdr_flit[
 set_output_delay {*}$fabric_reference -max 400.0 [get_ports hdr_credit]
 set_output_delay {*}$fabric_reference -min 0.0   [get_ports hdr_credit]
 
-# Chain starts, in the west segment of each chain
-set_input_delay  {*}$fabric_reference -max $fabric_test_max [get_ports {scan_in[*]}]
-set_input_delay  {*}$fabric_reference -min 0.0              [get_ports {scan_in[*]}]
+# Chain ends, after the top's own fabric flops
+set_output_delay {*}$fabric_reference -max $fabric_test_max [get_ports {scan_out[*]}]
+set_output_delay {*}$fabric_reference -min 0.0              [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Clock crossings and asynchronous resets

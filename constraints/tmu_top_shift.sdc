@@ -10,9 +10,10 @@ source /opt/signoff/sdc.tcl
 
 set shift_period 10000.0
 
-# The tester drives both clock pins from one shift clock, so the two clocks
-# are timed together here. The lockup latch between the fabric and core
-# segments of each chain keeps its setup and hold checks.
+# The tester drives both clock pins from one shift clock, so both clocks
+# have the same period and waveform and are timed together. The lockup
+# latch between the core and fabric segments of each chain keeps its
+# setup and hold checks.
 create_clock -name core_clk   -period $shift_period [get_ports core_clk]
 create_clock -name fabric_clk -period $shift_period [get_ports fabric_clk]
 
@@ -72,11 +73,9 @@ set_input_delay  {*}$core_reference -min 0.0            [get_ports unx_ready]
 set_output_delay {*}$core_reference -max $core_port_max [get_ports {unx_valid unx_data[*]}]
 set_output_delay {*}$core_reference -min 0.0            [get_ports {unx_valid unx_data[*]}]
 
-# Test controls and chain ends
-set_input_delay  {*}$core_reference -max $core_port_max [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_reference -min 0.0            [get_ports {scan_en test_mode}]
-set_output_delay {*}$core_reference -max $core_port_max [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0.0            [get_ports {scan_out[*]}]
+# Test controls and chain starts, in the first slice
+set_input_delay  {*}$core_reference -max $core_port_max [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core_reference -min 0.0            [get_ports {scan_en test_mode scan_in[*]}]
 
 # ------------------------------------------------------------------
 # fabric_clk interfaces
@@ -91,27 +90,29 @@ set_input_delay  {*}$fabric_reference -min 0.0              [get_ports {hdr_vali
 set_output_delay {*}$fabric_reference -max $fabric_port_max [get_ports hdr_credit]
 set_output_delay {*}$fabric_reference -min 0.0              [get_ports hdr_credit]
 
-# Chain starts, in the west segment of each chain
-set_input_delay  {*}$fabric_reference -max $fabric_port_max [get_ports {scan_in[*]}]
-set_input_delay  {*}$fabric_reference -min 0.0              [get_ports {scan_in[*]}]
+# Chain ends, after the top's own fabric flops
+set_output_delay {*}$fabric_reference -max $fabric_port_max [get_ports {scan_out[*]}]
+set_output_delay {*}$fabric_reference -min 0.0              [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
-# Clock crossings and asynchronous resets
+# Functional crossings and asynchronous resets
 # ------------------------------------------------------------------
+
+# Both clocks come from the one shift clock, so the crossings are timed as
+# paths of one clock, the chain's through the lockup latches included.
+# The core tree is the later by a few hundred ps, so the functional
+# fabric_clk to core_clk paths below miss hold by up to that much. They
+# end at D pins, which the held scan_en deselects, so their hold checks
+# are cut. Setup stays checked.
+
+# FIFO words into the search control's pending header
+set_false_path -hold -from [get_cells {u_cdc_fifo.gen_entry*entry_data*}] \
+                     -to   [get_pins {u_search_control.pending_flit*/D}]
+# Write pointer into the first stages of its synchronizers
+set_false_path -hold -from [get_cells {u_cdc_fifo.write_gray*}] \
+                     -to   [get_pins {u_cdc_fifo.gen_write_sync*.u_write_sync.first_stage*/D}]
 
 set crossing_bound 740.0
-
-# The functional crossings keep their bound of the functional mode. The
-# two clock pins have no fixed phase, and with scan_en high no flop
-# captures its functional input, so a hold check between the domains has
-# no meaning. The chain crosses from the fabric segment to the core
-# segment through the lockup latch, which holds its data for half a shift
-# period.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# No hold check from core_clk to fabric_clk either, as above.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # The reset pins are asynchronous in shift as in functional operation and
 # are released through the synchronizers of each domain.
