@@ -83,8 +83,10 @@ module tmu_scan_tb;
   // Chain reports
   // ----------------------------------------------------------------
 
-  int length    [CHAINS];
-  int inverting [CHAINS];
+  int length        [CHAINS];
+  int inverting     [CHAINS];
+  int own_length    [CHAINS];
+  int own_inverting [CHAINS];
   int errors;
 
   task automatic read_report(input string path, output int lengths [CHAINS],
@@ -120,8 +122,8 @@ module tmu_scan_tb;
     end
   endtask
 
-  // At the top each chain runs through the top's own flops and then
-  // through all eight slices in turn.
+  // At the top each chain runs through all eight slices in turn and then
+  // through the top's own flops.
   initial begin : chains
     string own_report;
     string slice_report;
@@ -132,6 +134,8 @@ module tmu_scan_tb;
       $fatal(1, "BENCH FAIL no +chain_report");
     end
     read_report(own_report, length, inverting);
+    own_length    = length;
+    own_inverting = inverting;
     if (TOP_LEVEL) begin
       if (!$value$plusargs("slice_chain_report=%s", slice_report)) begin
         $fatal(1, "BENCH FAIL no +slice_chain_report");
@@ -140,6 +144,52 @@ module tmu_scan_tb;
       foreach (length[k]) begin
         length[k]    += SLICES * slice_length[k];
         inverting[k] += SLICES * slice_inverting[k];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Chain order at the top
+  // ----------------------------------------------------------------
+
+  // Each chain must enter u_slice_0 straight from scan_in, and scan_out
+  // must give the last slice's output one own segment later. Both are
+  // sampled at the falling edge, half a cycle away from the flops.
+  int order_compared [2];
+  int order_missed   [2];
+
+  if (TOP_LEVEL) begin : order
+    logic tail [CHAINS][$];
+
+    always @(negedge scan_clk) begin
+      for (int k = 0; k < CHAINS; k++) begin
+        int   source;
+        logic expected;
+
+        order_compared[0]++;
+        if (level.dut.u_slice_0.scan_in[k] !== scan_in[k]) begin
+          order_missed[0]++;
+          errors++;
+          if (order_missed[0] <= 4) begin
+            $error("chain %0d: u_slice_0/scan_in %b, scan_in %b", k,
+                   level.dut.u_slice_0.scan_in[k], scan_in[k]);
+          end
+        end
+
+        tail[k].push_back(level.dut.u_slice_7.scan_out[k]);
+        source = tail[k].size() - 1 - own_length[k];
+        if (source >= 0 && !$isunknown(tail[k][source])) begin
+          expected = tail[k][source] ^ own_inverting[k][0];
+          order_compared[1]++;
+          if (scan_out[k] !== expected) begin
+            order_missed[1]++;
+            errors++;
+            if (order_missed[1] <= 4) begin
+              $error("chain %0d: scan_out %b, expected %b from u_slice_7/scan_out %0d cycles earlier",
+                     k, scan_out[k], expected, own_length[k]);
+            end
+          end
+        end
       end
     end
   end
@@ -234,6 +284,16 @@ module tmu_scan_tb;
                compared[k][1] - missed[k][1], compared[k][1]);
       if (compared[k][0] < length[k] || compared[k][1] < length[k]) begin
         $error("chain %0d: too few bits compared", k);
+        errors++;
+      end
+    end
+
+    if (TOP_LEVEL) begin
+      $display("order  slice 0 input %0d/%0d, own segment after slice 7 %0d/%0d",
+               order_compared[0] - order_missed[0], order_compared[0],
+               order_compared[1] - order_missed[1], order_compared[1]);
+      if (order_compared[1] < CHAINS * longest) begin
+        $error("too few bits compared after slice 7");
         errors++;
       end
     end
