@@ -40,13 +40,15 @@ Port                Dir   Width  Clock           Edge   External delay
 ``unx_ready``       in    1      ``core_clk``    east   330 ps
 ``scan_en``         in    1      constant        west
 ``test_mode``       in    1      constant        west
-``scan_in``         in    8      shift only      west   3,000 ps (shift)
-``scan_out``        out   8      shift only      west   3,000 ps (shift)
+``scan_in``         in    8      ``core_clk``    west   148.1 ps
+``scan_out``        out   8      ``fabric_clk``  west   200 ps
 ==================  ====  =====  ==============  =====  =====================
 
 Every external driver is ``BUFx4_ASAP7_75t_L`` and every external load is
 5 fF. ``scan_en`` and ``test_mode`` are 0 in ``func`` mode and 1 in
-``shift`` mode.
+``shift`` mode. The external delays above hold in ``func`` mode. In
+``shift`` mode one tester clock drives both clock pins, and every port has
+an external delay of 5,000 ps.
 
 2 Link protocols
 ================

@@ -502,35 +502,38 @@ specification, section 5.
 Each budget is the clock period less the external delay and the setup
 uncertainty. The external delays count from the mean clock arrival at the
 registers of the clock, so the budget is what the design has between the pin
-and the port register, beyond that mean. The shift-mode budget applies the
-same external delays to the 10 ns shift clock.
+and the port register, beyond that mean. In ``shift`` mode every port has
+an external delay of half the 10 ns shift period, so each shift budget is
+10,000 - 5,000 - 300 = 4,700 ps.
 
 =================  ======================  ==========  ========  =============================  ==========
 Interface          Ports                   Clock       Ext. ps   Budget, func (ps)              Shift (ps)
 =================  ======================  ==========  ========  =============================  ==========
-Header link in     ``hdr_valid``,          fabric_clk  400       1,000 - 400 - 30 = 570         9,300
+Header link in     ``hdr_valid``,          fabric_clk  400       1,000 - 400 - 30 = 570         4,700
                    ``hdr_flit``
-Header link out    ``hdr_credit``          fabric_clk  400       1,000 - 400 - 30 = 570         9,300
-Posting link in    ``post_valid``,         core_clk    480       740.7 - 480 - 22.2 = 238.5     9,220
+Header link out    ``hdr_credit``          fabric_clk  400       1,000 - 400 - 30 = 570         4,700
+Posting link in    ``post_valid``,         core_clk    480       740.7 - 480 - 22.2 = 238.5     4,700
                    ``post_data``
-Posting link out   ``post_ready``          core_clk    480       740.7 - 480 - 22.2 = 238.5     9,220
-Result link out    ``res_valid``,          core_clk    480       740.7 - 480 - 22.2 = 238.5     9,220
+Posting link out   ``post_ready``          core_clk    480       740.7 - 480 - 22.2 = 238.5     4,700
+Result link out    ``res_valid``,          core_clk    480       740.7 - 480 - 22.2 = 238.5     4,700
                    ``res_data``
-Result link in     ``res_ready``           core_clk    480       740.7 - 480 - 22.2 = 238.5     9,220
-Unexpected out     ``unx_valid``,          core_clk    330       740.7 - 330 - 22.2 = 388.5     9,370
+Result link in     ``res_ready``           core_clk    480       740.7 - 480 - 22.2 = 238.5     4,700
+Unexpected out     ``unx_valid``,          core_clk    330       740.7 - 330 - 22.2 = 388.5     4,700
                    ``unx_data``
-Unexpected in      ``unx_ready``           core_clk    330       740.7 - 330 - 22.2 = 388.5     9,370
-Scan               ``scan_in``,            shift only  3,000     not timed                      6,700
-                   ``scan_out``
+Unexpected in      ``unx_ready``           core_clk    330       740.7 - 330 - 22.2 = 388.5     4,700
+Scan in            ``scan_in``             core_clk    148.1     740.7 - 148.1 - 22.2 = 570.4   4,700
+Scan out           ``scan_out``            fabric_clk  200       1,000 - 200 - 30 = 770         4,700
 =================  ======================  ==========  ========  =============================  ==========
 
 The unexpected queue gives no input budget for ``unx_ready``, so its 330 ps
 output delay is applied in both directions. Every external driver is
 ``BUFx4_ASAP7_75t_L`` and every external load is 5 fF. The plan gives no
-budget for the scan ports, and this specification sets 3,000 ps (30% of the
-shift period) in and out. In ``func`` mode ``scan_out`` carries flop state of
-no use outside, so it has no output delay there. ``scan_en`` and
-``test_mode`` are constant in both modes by case analysis.
+budget for the scan ports, and this specification sets 20% of the clock
+period in ``func`` mode, in and out. ``scan_in`` is timed against
+``core_clk`` because each chain enters slice 0 first, and ``scan_out``
+against ``fabric_clk`` because each chain leaves from the top's fabric
+flops. ``scan_en`` and ``test_mode`` are constant in both modes by case
+analysis.
 
 The posting and result links are the tight ones. On an output, the 238.5 ps
 cover the port register's clock offset from the mean, its clock-to-output
@@ -610,15 +613,26 @@ the ``win_*`` output registers.
 --------
 
 Each slice has eight scan chains, stitched at layout. Top chain k runs from
-``scan_in[k]`` through the top segment k and then chain k of slices 0 to 7,
-in that order, to ``scan_out[k]``. Within the top segment the fabric flops
-come first, then a lockup latch, then the core flops, so the fabric and core
-segments are separated by the latch. No chain ends on the first stage of a
-synchronizer. ``scan_en`` is buffered as a tree from the west pin along the
-spine to the top segments and the eight slice pins. It is constant by case
-analysis in both modes, so its tree is held to transition and fanout limits
-only. The shift time is set by the longest chain, which the first synthesis
-and floorplan gives.
+``scan_in[k]`` through chain k of slices 0 to 7, in that order and as the RTL
+connects them, and then through the top's own segment k to ``scan_out[k]``.
+Scan insertion therefore rewires the ``scan_out`` ports and no slice pin.
+Within the top segment the core flops come first, then a lockup latch, then
+the fabric flops. The latch takes the clock of the last core flop and is open
+while that clock is low, so the fabric flops take data that is stable over
+their edge. No chain starts or ends on a synchronizer stage. ``scan_en`` is
+buffered as a tree from the west pin along the spine to the top segments and
+the eight slice pins. It is constant by case analysis in both modes, so its
+tree is held to transition and fanout limits only. The shift time is set by
+the longest chain, which the first synthesis and floorplan gives.
+
+In ``shift`` mode one tester clock drives both clock pins, so ``core_clk``
+and ``fabric_clk`` have the same period and waveform and are timed together,
+the path through each lockup latch included. The core tree is later than
+the fabric tree by a few hundred ps, so the functional ``fabric_clk`` to
+``core_clk`` paths miss hold in this mode. They end at D pins, which the held
+``scan_en`` deselects, and only their hold checks are cut: the FIFO words
+into the search control's pending header, and the FIFO write pointer into
+its synchronizers.
 
 In the RTL the slice drives ``scan_out`` to 0 and the top connects the chains
 between slices. ``test_mode`` is 0 in ``func`` and 1 in ``shift`` and marks

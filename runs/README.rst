@@ -53,6 +53,7 @@ Supply vias cut at grid      slice     eco        -29.8 ps   -1,118    +9.0 ps  
 Port registers no reset      top       layout     -3.9 ps    -6        -0.5 ps    0      not read   23,688 cells, trial
 Slice scan inputs gated      top       layout     -23.6 ps   -825      +0.0 ps    0      not read   withdrawn
 SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps    0      not read   23,743 cells, 83.4 %
+Slices first in each chain   top       layout     -3.1 ps    -12       -9.7 ps    0      not read   21,081 cells, 83.3 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -60,7 +61,8 @@ figures of the latest full runs (``second_signoff.rst``), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
-``routing.rst``, ``slice_channels.rst`` and ``slice_routing.rst``, and for
+``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
+``scan_order.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -72,7 +74,9 @@ and ``Top against routed slice`` are the build of commit f3a2844, whose
 sign-off figures are in ``first_signoff.rst``. The rows from ``Repair per
 corner`` on are described in ``closure.rst``; ``Repair per corner`` and
 ``SLVT hold buffers`` are the build of commit 8dfa697, whose sign-off
-runs are in ``second_signoff.rst``. Their DRC column is the router's count after
+runs are in ``second_signoff.rst``. ``Slices first in each chain`` is the
+build of commit 8c1721f, rebuilt from placement with the new scan chain
+order (``scan_order.rst``). Their DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
 

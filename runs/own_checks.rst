@@ -39,11 +39,13 @@ another (``SCAN_SLICE_STAGE``, ``SCAN_TOP_STAGE``, ``SCAN_SLICE_NETLIST``,
 
 The stitch script writes ``scan_chains.rpt`` into the stage folder, one
 line a chain with its length and its number of inverting stages, counted
-from the level's ``scan_in`` to the end of its own segment. Every SDFH flop
-feeds the chain from QN, so each flop inverts; the lockup latch and the
-chain-end buffers do not. At the top the testbench adds eight times the
-slice's figures, because each chain runs through ``u_slice_0`` to
-``u_slice_7`` in turn.
+over the level's own segment (from ``scan_in`` in a slice, from
+``u_slice_7/scan_out`` at the top). Every SDFH flop feeds the chain from
+QN, so each flop inverts; the lockup latch and the chain-end buffers do
+not. At the top the testbench adds eight times the slice's figures,
+because each chain runs through ``u_slice_0`` to ``u_slice_7`` before the
+top's own segment. Since the chain order changed, the testbench also checks
+that order (``scan_order.rst``); the results below are of the older order.
 
 The netlist runs in the four-state simulator with the kit's cell models,
 without specify paths or timing checks, and the SRAMs by their behavioural
