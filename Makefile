@@ -521,10 +521,13 @@ scan-sim-top:
 
 # Flat timing of the top with the slice's own netlist in every instance.
 # Routed stages bring extracted SPEF; before routing, each level's placed
-# database gives estimates, and the report says so.
+# database gives estimates, and the report says so. Each mode and corner
+# first times the top alone with the slice views, whose port budget
+# reference register the flat session then takes over.
 FLAT_SLICE_STAGE ?= $(SLICE_DIR)/layout
 FLAT_TOP_STAGE   ?= $(TOP_DIR)/layout
 FLAT_CLOCK_TREE  ?= $(if $(filter %/place,$(FLAT_TOP_STAGE)),0,1)
+FLAT_CORNERS     ?= SS TT FF
 FLAT_DIR         := $(OWN_DIR)/flat
 
 # Four threads, since layout runs share the machine
@@ -532,30 +535,36 @@ flat_env = $(pnr_env) NUM_CORES=4 SLICE_NETLIST=$(FLAT_DIR)/$(SLICE).v TOP_NETLI
            SLICE_SPEF=$(FLAT_DIR)/$(SLICE).spef TOP_SPEF=$(FLAT_DIR)/$(TOP).spef CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE)
 
 flat-timing:
-	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/views
 	cp $(FLAT_SLICE_STAGE)/$(SLICE).v $(FLAT_SLICE_STAGE)/$(SLICE).odb $(FLAT_DIR)/
 	cp $(FLAT_TOP_STAGE)/$(TOP).v $(FLAT_TOP_STAGE)/$(TOP).odb $(FLAT_DIR)/
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(addprefix $(SLICE_VIEWS)/$(SLICE)_,$(addsuffix .lib,$(FLAT_CORNERS))) $(FLAT_DIR)/views/
 	if [ -f $(FLAT_SLICE_STAGE)/$(SLICE).spef ] && [ -f $(FLAT_TOP_STAGE)/$(TOP).spef ]; then \
 	  cp $(FLAT_SLICE_STAGE)/$(SLICE).spef $(FLAT_TOP_STAGE)/$(TOP).spef $(FLAT_DIR)/; \
 	  echo "extracted SPEF" > $(FLAT_DIR)/parasitics.txt; \
 	else \
 	  $(flat_env) STEP=estimate INPUT_DB=$(FLAT_DIR)/$(SLICE).odb SPEF_OUT=$(FLAT_DIR)/$(SLICE).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_slice.log); \
-	  $(flat_env) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) STEP=estimate \
+	  $(flat_env) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views STEP=estimate \
 	    INPUT_DB=$(FLAT_DIR)/$(TOP).odb SPEF_OUT=$(FLAT_DIR)/$(TOP).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_top.log); \
 	  echo "placement estimates, not extracted" > $(FLAT_DIR)/parasitics.txt; \
 	fi
 	@status=0; \
 	for mode in func shift; do \
-	  for corner in SS FF; do \
+	  for corner in $(FLAT_CORNERS); do \
 	    run=$(FLAT_DIR)/$${mode}_$${corner}; \
-	    $(flat_env) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
-	      PARASITICS="$$(cat $(FLAT_DIR)/parasitics.txt)" RESULT_FILE=$$run.txt \
+	    rm -f $$run.txt; \
+	    $(flat_env) STEP=reference MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	      BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views INPUT_DB=$(FLAT_DIR)/$(TOP).odb \
+	      REFERENCE_FILE=$$run.reference $(call run_pnr,scripts/flat_timing.tcl,$$run.reference.log) \
+	    && $(flat_env) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	      PARASITICS="$$(cat $(FLAT_DIR)/parasitics.txt)" REFERENCE_FILE=$$run.reference RESULT_FILE=$$run.txt \
 	      $(call run_pnr,scripts/flat_timing.tcl,$$run.log) || status=1; \
 	    if [ -s $$run.txt ]; then cat $$run.txt; else echo "FAIL  $$mode $$corner did not finish ($$run.log)"; status=1; fi; \
 	  done; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  flat-timing"; else echo "FAIL  flat-timing"; fi; \
 	exit $$status
 
 # Utilization and threshold mix of each routed level. The SLVT share is
