@@ -419,21 +419,25 @@ check-floorplan: $(SLICE_DIR)/place/$(SLICE).odb $(TOP_DIR)/place/$(TOP).odb
 check-rebank:
 	bash scripts/check_rebank.sh
 
-# Clock arrival at the port registers of each mode and corner, and the
-# east branch. The database is the routed one unless MEASURE_DB names
-# another, such as a clock tree stage's.
-MEASURE_DB ?= $(TOP_DIR)/route/$(TOP).odb
-MEASURE_DIR = $(dir $(MEASURE_DB))clocks
+# Clock arrival and insertion delay at the port registers of each mode
+# and corner. The database is the routed and repaired layout unless
+# MEASURE_DB names another, such as a clock tree stage's.
+MEASURE_DB      ?= $(TOP_DIR)/layout/$(TOP).odb
+MEASURE_DIR      = $(dir $(MEASURE_DB))clocks
+MEASURE_CORNERS ?= SS TT FF
 
 measure-clocks:
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
 	for mode in func shift; do \
+	  rm -f $(MEASURE_DIR)/clocks_$$mode.txt; \
 	  $(top_env) INPUT_DB=$(MEASURE_DB) SDC_FILE=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
-	  CORNERS="$(REPAIR_CORNERS)" STAGE_DIR=$(MEASURE_DIR) REPORT_FILE=$(MEASURE_DIR)/clocks_$$mode.txt \
+	  CORNERS="$(MEASURE_CORNERS)" STAGE_DIR=$(MEASURE_DIR) REPORT_FILE=$(MEASURE_DIR)/clocks_$$mode.txt \
 	  $(call run_pnr,scripts/measure_clocks.tcl,$(MEASURE_DIR)/log_$$mode.txt) || status=1; \
-	  cat $(MEASURE_DIR)/clocks_$$mode.txt; \
+	  if [ -s $(MEASURE_DIR)/clocks_$$mode.txt ]; then cat $(MEASURE_DIR)/clocks_$$mode.txt; \
+	  else tail -n 5 $(MEASURE_DIR)/log_$$mode.txt; echo "FAIL  $$mode wrote no report"; status=1; fi; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  measure-clocks"; else echo "FAIL  measure-clocks"; fi; \
 	exit $$status
 
 model:

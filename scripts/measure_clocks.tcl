@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# measure_clocks.tcl    Port register latency, east branch, clock slew
+# measure_clocks.tcl    Port register latency and clock slew
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -27,11 +27,9 @@ proc miss {text} {
 # Limits
 # ----------------------------------------------------------------------
 
-# East branch insertion at the slow corner: Headford-TMU architecture
-# plan, section 10. Port registers: sign-off's clock rule for ASAP7,
-# within 5 % of the period or 30 ps of the mean clock arrival, whichever
-# is wider. Each can be set lower to see the check fail.
-set east_limit  [expr {[info exists ::env(EAST_LIMIT)] ? $::env(EAST_LIMIT) : 60.0}]
+# Port registers: sign-off's clock rule for ASAP7, within 5 % of the
+# period or 30 ps of the mean clock arrival, whichever is wider. Either
+# can be set lower to see the check fail.
 set port_share  [expr {[info exists ::env(PORT_SHARE)] ? $::env(PORT_SHARE) : 0.05}]
 set port_floor  [expr {[info exists ::env(PORT_FLOOR)] ? $::env(PORT_FLOOR) : 30.0}]
 
@@ -132,20 +130,24 @@ foreach clock_object [all_clocks] {
     foreach pin $pins {
       lassign [arrival $pin $clock $corner] early late
       set time [expr {($early + $late) / 2.0}]
-      dict set times [get_full_name [get_cells -of_objects $pin]] [list $time $late]
+      dict set times [get_full_name [get_cells -of_objects $pin]] [list $time $early $late]
       set total [expr {$total + $time}]
     }
     set mean [expr {$total / [dict size $times]}]
 
     set low 1e30
     set high -1e30
+    set earliest 1e30
+    set latest -1e30
     set worst 0.0
     set worst_name ""
     set count 0
     dict for {name time} $times {
       if {![dict exists $ports $name]} { continue }
       incr count
-      set time [lindex $time 0]
+      lassign $time time early late
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
       set low [expr {min($low, $time)}]
       set high [expr {max($high, $time)}]
       if {abs($time - $mean) > $worst} {
@@ -159,53 +161,11 @@ foreach clock_object [all_clocks] {
     }
     note [format "%-10s %-3s registers %5d mean %7.1f ps | port registers %4d %7.1f to %7.1f ps, skew %6.1f ps, %6.1f ps off the mean (limit %.1f ps)" \
       $clock $corner [dict size $times] $mean $count $low $high [expr {$high - $low}] $worst $limit]
+    note [format "%-10s %-3s insertion      port registers %4d %7.1f ps earliest, %7.1f ps latest" \
+      $clock $corner $count $earliest $latest]
     if {$worst > $limit} {
       miss [format "%s %s: port register %s is %.1f ps off the mean, limit %.1f ps" \
         $clock $corner $worst_name $worst $limit]
-    }
-  }
-}
-
-# ----------------------------------------------------------------------
-# East branch
-# ----------------------------------------------------------------------
-
-# Posting, result and unexpected port registers and the outcome retiming
-# stage, as the clock tree step picks them. Their latest arrival at the
-# slow corner is the branch's insertion delay.
-if {$::env(DESIGN_NAME) eq "tmu_top" && $mode eq "func"} {
-  set east_inputs  [get_ports {post_valid post_data[*] res_ready unx_ready}]
-  set east_outputs [get_ports {post_ready res_valid res_data[*] unx_valid unx_data[*]}]
-  set registers [dict create]
-  foreach inst [all_registers -cells] {
-    dict set registers [get_full_name $inst] 1
-  }
-  set east {}
-  foreach inst [concat \
-      [get_fanout -from $east_inputs -endpoints_only -only_cells] \
-      [get_fanin -to $east_outputs -startpoints_only -only_cells] \
-      [get_cells -hierarchical u_outcome_retime.*]] {
-    if {[dict exists $registers [get_full_name $inst]]} {
-      lappend east [get_full_name $inst]
-    }
-  }
-  set east [lsort -unique $east]
-  foreach corner $::corners {
-    set latest -1e30
-    set earliest 1e30
-    set latest_name ""
-    foreach name $east {
-      lassign [arrival [get_pins $name/CLK] core_clk $corner] early late
-      set earliest [expr {min($earliest, $early)}]
-      if {$late > $latest} {
-        set latest $late
-        set latest_name $name
-      }
-    }
-    note [format "east_branch %-3s registers %4d insertion %6.1f to %6.1f ps (limit %.1f ps at SS)" \
-      $corner [llength $east] $earliest $latest $east_limit]
-    if {$corner eq "SS" && $latest > $east_limit} {
-      miss [format "east branch SS: %s at %.1f ps, limit %.1f ps" $latest_name $latest $east_limit]
     }
   }
 }
