@@ -173,12 +173,14 @@ D10   Compaction reads before the consume. A  Open    The consume drops the entr
       in the buffered tail row.                       the wait. The protocol and slice models keep
                                                       compaction quiet in the wait, so this path
                                                       is not model-checked.
-D14   East ports on the trunk. The trunk      Open    The port budgets count from the mean clock    Top clock tree record       fails
-      insertion of up to about 585 ps is              arrival, and the port registers lie 5.8 ps    (trunk, routed)
-      taken from the 238.5 ps port budget.            from it on the trunk. The top does not meet
-                                                      setup yet (-155.8 ps at SS on global routes
-                                                      after repair), and the flow still builds the
-                                                      branch by default.
+D14   East ports on the trunk. The trunk      No      Sign-off counts the port budgets from the     ``make measure-clocks``     passes
+      insertion of up to about 630 ps is              mean clock arrival, so the trunk insertion
+      taken from the 238.5 ps port budget.            is not taken from the budget. The plan
+                                                      withdrew its 60 ps east branch, and the
+                                                      port registers stay on the balanced trunk,
+                                                      8.9 ps from the mean at SS against 37 ps.
+                                                      Their insertion delay at each corner is in
+                                                      the own checks record.
 D15   Routing gaps between macro rows. The    No      The outline is sized at 62% and then grown    Slice routing record,       passes
       taller slice breaks the 2:1 top or its          for the gaps and a 36 um band, 10 um wider    floorplan check
       12 um channels, or a cell lands in a            than high. The top is 622.080 x 311.040 um

@@ -572,18 +572,32 @@ registers and their retiming stage are placed at the east edge, with their
 pins within 60 um of the spine (section 10.4), but they are clocked from the
 balanced trunk like every other core register.
 
-The Headford-TMU architecture plan puts these registers on a short branch at
-the pin, with insertion of at most 60 ps. That is not met, and it is a
-deviation from the plan (section 13). Sign-off counts the port budgets from
-the mean clock arrival and requires the port registers within 5% of the
-period of that mean, and within 30 ps at least (37 ps on ``core_clk``). On a
-short branch they arrived 436.9 ps ahead of the
-mean at SS, the input paths lost that much setup, and the paths from the
-branch into the trunk needed as much hold delay. On the trunk they lie
-5.8 ps from the mean. Both figures are from the top clock tree record and
-the clock measurement record in runs/. The trunk reaches the top registers
-at up to about 585 ps at SS (top clock tree record), and none of it is taken
-from the port budgets.
+The Headford-TMU architecture plan first put these registers on a short
+branch at the pin, with insertion of at most 60 ps, and withdrew that branch
+in its section 10. Sign-off counts the port budgets from the mean clock
+arrival and requires the port registers within 5% of the period of that
+mean, and within 30 ps at least (37 ps on ``core_clk``). On a short branch
+they arrived 436.9 ps ahead of the mean at SS, the input paths lost that
+much setup, and the paths from the branch into the trunk needed as much
+hold delay. On the trunk they lie 8.9 ps from the mean at SS, and none of
+the trunk insertion is taken from the port budgets.
+
+The chip must clock the far end of each link to match the port registers.
+The following table gives their clock insertion delay, from the clock pin
+to the register clock pins with the derates of the functional
+constraints, as ``make measure-clocks`` read it on the routed layout of
+commit 8dfa697.
+
+==============  ======  ===============  ===============
+Clock           Corner  Earliest (ps)    Latest (ps)
+==============  ======  ===============  ===============
+``core_clk``    SS      540.5            629.2
+``core_clk``    TT      406.8            471.0
+``core_clk``    FF      329.4            383.4
+``fabric_clk``  SS      233.7            286.6
+``fabric_clk``  TT      176.1            213.2
+``fabric_clk``  FF      143.3            172.7
+==============  ======  ===============  ===============
 
 A retiming register stage sits between the port registers and the spine
 logic, so that each port register has only a flop and a select behind it. It
@@ -878,8 +892,8 @@ No.   Decision                                                             Secti
 13    The stamp base search starts after the epoch of the last stamp       4.4
       given out, and a cut equal to the base covers every live entry.
 14    The east port registers and their retiming stage are clocked from    9.1
-      the balanced trunk. The plan's east insertion of at most 60 ps is
-      not met (deviation).
+      the balanced trunk. The plan's east branch of at most 60 ps is
+      withdrawn.
 15    The search macro rows stand 4.32 um apart, and the gaps carry M2     10.1, 10.2,
       and M4 wires between the channels. The slice outline grows from      10.3, 10.4
       the 62% sizing to 145.368 x 135.540 um (51.4%), and the top to
