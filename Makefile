@@ -81,7 +81,7 @@ TOP_SCAN_ORDER ?= gate
 SLICE_VIEWS ?= $(SLICE_DIR)/views
 SLICE_CORNERS := SS TT FF
 
-.PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
+.PHONY: all flow place ci signoff sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
         finish-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
 
@@ -95,6 +95,14 @@ place: place-slice place-top
 # Checks of a clean checkout
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, a whole sign-off run of each and every own check,
+# with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow,
+# signoff or checks.
+SIGNOFF_PARTS ?= flow signoff checks
+
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh $(SIGNOFF_PARTS)
 
 # ----------------------------------------------------------------------
 # Content-based reruns
