@@ -21,8 +21,11 @@ Target             Script                         Fails when
                                                   inversion, or is unknown; a chain report,
                                                   netlist or cell model is missing
 ``scan-sim-top``   the same                       the same, through the top and eight slices
-``flat-timing``    ``scripts/flat_timing.tcl``    any (mode, corner) has negative slack, or
-                                                  a run ends without its result line
+``flat-timing``    ``scripts/flat_timing.tcl``    any mode, corner and check has negative
+                                                  slack, a clock or the paths between spine
+                                                  and slices have no paths, a reference is
+                                                  missing or unparsed, or a run ends without
+                                                  its result lines
 ``cell-mix``       ``scripts/cell_mix.py``        the SLVT share of a level or of the whole
                                                   chip is over 35 %, or a DEF, LEF size or
                                                   section is missing
@@ -80,13 +83,121 @@ placement in ``build/top/place``, whose chains have the same lengths.
 ``scripts/flat_timing.tcl`` reads the slice and top netlists, links the top
 with its hierarchy kept, reads the top's SPEF and the slice's SPEF once for
 each ``u_slice_N`` (``read_spef -path``) and then the SDC of one mode, in
-one router session for each mode and corner. Setup is reported at SS and
-hold at FF. No level is routed yet, so each level's placed database wrote
-its placement estimates as SPEF, and every result line says so. Clocks are
-ideal at placement.
+one router session for each mode and corner (SS, TT and FF). Each session
+reports the worst setup and hold slack and the total negative slack of
+every clock. It also reports, on their own, the worst setup and hold slack
+of the paths from top registers through the slice input pins to slice
+registers and from slice registers through the slice output pins to top
+registers. The top's own run times those paths against the slice views, so
+the flat run is their check. Before routing, each level's placed database
+writes its placement estimates as SPEF, and every result line says so.
 
-The following lines come from ``make flat-timing`` on the placed databases
-of ``build/owncheck/`` (slack in ps).
+3.1 Port budget reference
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC counts every port budget from the register that the sign-off
+helper's ``at_mean_arrival`` returns, the one nearest the mean clock
+arrival of the level's registers. In the flat netlist the slices' registers
+count among those sinks, so the reference moved away from that of the top's
+own run. The earlier flat runs on the routed layouts therefore missed at
+the top's ports (func SS setup -59.3 ps on the result link outputs, FF hold
+-25.9 ps on the posting link inputs).
+
+Each mode and corner now first runs a session of the top alone, with the
+slice views of that corner, the top's SPEF and the same SDC, as sign-off
+times the top. It writes the reference register of each clock and its clock
+arrival to ``build/owncheck/flat/<mode>_<corner>.reference``. Once the flat
+session's SDC has sourced the helper, ``at_mean_arrival`` is replaced by a
+procedure that returns the register from that file, so every input and
+output delay of the SDC counts from the same pin as in the top's own run.
+The SDC and the helper are not changed. The flat session fails when the
+file has no line for a clock of the SDC, when a line is unparsed, or when
+the SDC never asks for the reference of a clock in the file. Each ``ref``
+line of the result gives the register and its arrival in both sessions.
+
+The router and sign-off's timer do not pick the same register. In the
+sign-off run of the top at SS, sign-off chose
+``u_merge.gen_column[3].u_column.column_relative[10]`` at its mean of
+598.5 ps, while the router session chose
+``u_result_buffer.entry0_data[18]`` at its own mean of 586.5 ps. The router
+puts the sign-off register at 583.7 ps, 2.8 ps from its mean. The two
+timers differ by about 12 ps in clock arrival at the same registers, so the
+flat run counts from the router's mean, not from sign-off's.
+
+3.2 Results on the routed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing THREADS=4`` ran on a copy of the build of commit 8dfa697
+(slice and top ``layout`` stages with their extracted SPEF, slice views of
+the same build). The following table gives the worst slack and total
+negative slack of each clock (ps). Shift mode gives the same hold figures
+as the functional mode at every corner, and its setup slack is over
+4,200 ps.
+
+====== ====== ============ ============ ============= ============ ============ =============
+Mode   Corner Setup        Setup        Setup         Hold         Hold         Hold
+              core_clk     core_clk TNS fabric_clk    core_clk     core_clk TNS fabric_clk
+====== ====== ============ ============ ============= ============ ============ =============
+func   SS     -0.2         -1.9         +304.5        -3.4         -5.7         +31.4
+func   TT     +68.2        0.0          +380.5        -4.7         -10.2        +18.2
+func   FF     +99.0        0.0          +402.5        -4.8         -57.7        +10.3
+====== ====== ============ ============ ============= ============ ============ =============
+
+The following table gives the paths between the spine and the slices, in
+the functional mode. Every figure passes.
+
+====== ====================== ========== ================================================================
+Corner Paths                  Worst      Worst path
+====== ====================== ========== ================================================================
+SS     into slices, setup     +109.9 ps  ``u_spine_insert.ins_entry[30]`` to ``u_slice_0/arrival_word[30]``
+SS     out of slices, setup   +2.3 ps    ``u_slice_5/u_winner.win_stamp[8]`` to
+                                         ``u_merge.gen_column[1].u_column.column_handle[11]``
+TT     out of slices, setup   +205.7 ps  the same path
+FF     into slices, hold      +82.8 ps   ``u_merge.cons_take[1]`` to ``u_slice_1/consume_take``
+FF     out of slices, hold    +38.3 ps   ``u_slice_4/u_winner.win_valid`` to
+                                         ``u_merge.gen_column[0].u_column.column_relative[8]``
+====== ====================== ========== ================================================================
+
+The check fails. Every flat miss also appears without the slice netlists:
+
+* Setup at SS misses by 0.24 ps on the eight slices' clock gate enable
+  ``u_winner.u_found_gate`` from ``u_sequencer.walk_waiting``, the figure
+  that the slice's own flow extraction reads (sign-off reads +4.2 ps on the
+  slice).
+* Hold misses only on paths from top input ports: ``res_ready`` to
+  ``u_result_buffer.full`` and ``u_result_buffer.occupied`` at every
+  corner, and at FF ``post_valid`` and 28 ``post_data`` bits to their port
+  registers (31 endpoints, ``post_data[38]`` the worst). A session of the
+  top alone with the slice views gives the same worst slack and the same
+  endpoint count at each corner (2 at SS, 4 at TT, 31 at FF). These are
+  the top's known port hold misses, which sign-off reads at -1.4 ps (FF)
+  and -1.2 ps (TT) and the router reads 2 to 3 ps worse.
+
+The worst setup path out of the slices reads +1.66 ps in the top alone,
+where the slice view stands in for ``u_winner.win_stamp[8]``, and +2.3 ps
+flat. The following table sets the earlier reference against the new one.
+
+================================= ========================= ==========================
+Figure                            Reference with slices     Top-alone reference
+================================= ========================= ==========================
+func SS setup core_clk            -59.3 ps (TNS -4,257.3)   -0.2 ps (TNS -1.9)
+func FF hold core_clk             -25.9 ps (TNS -1,793.1)   -4.8 ps (TNS -57.7)
+func FF hold endpoints below 0    91                        31
+shift SS setup core_clk           +4,178.3 ps               +4,222.7 ps
+================================= ========================= ==========================
+
+The check was seen to fail on a bad input: the flat session for func FF
+read a copy of ``func_FF.reference`` without its ``fabric_clk`` line and
+stopped with exit status 1 and ``flat_timing: the top-alone session gave
+no reference for fabric_clk``. The negative slack above fails ``make
+flat-timing`` with ``FAIL  flat-timing`` and make's exit status 2.
+
+3.3 Placement
+~~~~~~~~~~~~~
+
+Before the reference change, the check ran on the placed databases of
+``build/owncheck/``, with ideal clocks, so no reference register applied.
+The following lines come from that run (slack in ps).
 
 ::
 
@@ -95,20 +206,9 @@ of ``build/owncheck/`` (slack in ps).
   shift  SS  setup  core_clk   wns   4176.0 tns        0.0  fabric_clk wns   4398.3 tns        0.0  (placement estimates, not extracted)
   shift  FF  hold   core_clk   wns      6.0 tns        0.0  fabric_clk wns     14.8 tns        0.0  (placement estimates, not extracted)
 
-The following table sets the flat figures beside those of each level alone
-at the same placement.
-
-====================== ================ ================ ==============
-Figure (func, SS)      Slice alone      Top alone        Flat
-====================== ================ ================ ==============
-core_clk WNS           -35.3 ps         +45.5 ps         -35.3 ps
-core_clk TNS           -465.5 ps        0.0 ps           -3,723.6 ps
-fabric_clk WNS         none             +328.6 ps        +328.6 ps
-====================== ================ ================ ==============
-
-The flat TNS is eight times the slice's, so the failing paths lie inside
-the slices and no path across the slice boundary fails at placement. The
-check fails at this stage because of the slice's own setup miss.
+The flat TNS was eight times the slice's alone (-465.5 ps), so the failing
+paths lay inside the slices and no path across the slice boundary failed at
+placement.
 
 4. Utilization and threshold mix
 --------------------------------
@@ -189,22 +289,51 @@ Check                          Result   Figures
                                         233,591 cells; utilization slice 56.4 %, top 83.4 %
 ``make check-rebank``          pass     24 netlists, none instantiates ``fakeram7_64x256``
 ``make ir-top``                pass     VDD 1.270 %, VSS 1.373 % against 2.0 % (section 7)
-``make flat-timing``           fail     func SS setup core_clk -59.3 ps (TNS -4,257.3),
-                                        FF hold core_clk -25.9 ps (TNS -1,793.1); shift
-                                        SS setup +4,178.3 ps, FF hold -25.9 ps
-``make measure-clocks``        fail     port registers 9.2 ps off the mean at SS (limit
-                                        37.0 ps); east branch 530 to 638 ps at SS against
-                                        the plan's 60 ps
+``make flat-timing``           fail     first run: func SS setup core_clk -59.3 ps (TNS
+                                        -4,257.3), FF hold -25.9 ps (TNS -1,793.1); with
+                                        the top-alone reference (section 3.2): SS setup
+                                        -0.2 ps, FF hold -4.8 ps (TNS -57.7)
+``make measure-clocks``        pass     port registers 8.9 ps off the mean at SS (limit
+                                        37.0 ps), on the ``layout`` stage
 ============================== ======== ==================================================
 
-The flat setup miss lies on the result link outputs, and every one of the
-91 flat hold misses starts at a top input port (``post_data[38]`` to its
-port register is the worst, -25.9 ps) and none lies inside a slice. The
-SDC measures the port budgets from the register nearest the mean clock
-arrival, and in the flat netlist the slices' registers count among the
-sinks, so the reference moves against the top's own timing, where the same
-ports miss hold by 1.4 ps at most. The hold paths were listed in a
-separate session on the flat netlists of ``build/owncheck/flat``.
+The first flat setup miss lay on the result link outputs, and every one of
+its 91 hold misses started at a top input port. Section 3.1 gives the cause
+and the change of reference.
+
+Clock measurement
+~~~~~~~~~~~~~~~~~
+
+The plan's 60 ps east branch is withdrawn, so ``make measure-clocks`` no
+longer checks it. The port registers stay on the balanced trunk, and the
+check holds them within 5 % of the period or 30 ps, whichever is wider, of
+the mean clock arrival of the level's registers, at each corner. It now
+reads the routed and repaired database (``build/top/layout``) at SS, TT
+and FF in one session, and gives the port registers' insertion delay, the
+earliest and the latest clock arrival at their clock pins with the
+functional SDC's derates. The following table gives ``make measure-clocks
+THREADS=4`` on the copy of the build of commit 8dfa697. The shift mode gives
+the same arrivals against a limit of 500 ps.
+
+========== ====== ========= ========== ======== ============ ============ ==========
+Clock      Corner Port      Mean       Off the  Limit        Insertion    Insertion
+                  registers (ps)       mean     (ps)         earliest     latest
+========== ====== ========= ========== ======== ============ ============ ==========
+core_clk   SS     110       586.5      8.9      37.0         540.5        629.2
+core_clk   TT     110       441.2      6.9      37.0         406.8        471.0
+core_clk   FF     110       358.5      7.1      37.0         329.4        383.4
+fabric_clk SS     140       258.7      7.9      50.0         233.7        286.6
+fabric_clk TT     140       193.5      4.7      50.0         176.1        213.2
+fabric_clk FF     140       157.2      3.8      50.0         143.3        172.7
+========== ====== ========= ========== ======== ============ ============ ==========
+
+The route stage had given 109 port registers on ``core_clk``, 9.2 ps off the
+mean at SS. The check was seen to fail with ``PORT_SHARE=0.0 PORT_FLOOR=5``
+(a 5 ps limit): ``MISS  core_clk SS: port register
+u_post_receiver.port_data[46]$_DFF_P_ is 8.9 ps off the mean, limit 5.0
+ps``, four misses in the functional mode, ``FAIL  measure-clocks`` and
+make's exit status 2. These arrivals come from the router's timer, which
+reads the clock about 12 ps earlier than sign-off's at SS (section 3.1).
 
 The floorplan check's new exemption for routing gaps was seen to fail on
 a bad input: the placed slice DEF with its placement blockages removed
@@ -213,14 +342,44 @@ channel_keepouts``. The new assertion ``first_column_follows`` failed in
 ``+test=compaction`` when the abandon term was dropped from the register's
 next value in a copy of the RTL.
 
+Whole check target
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` (``scripts/signoff.sh``) rebuilds both levels to GDS, runs
+a whole sign-off of the slice and then of the top, each with its own
+``--out`` under ``build/signoff_make``, and then every own check. Each step
+runs after a failure, a level passes only on ``SIGNOFF PASS``, and the
+result lines go to ``build/signoff_make/summary.txt``. The whole target was
+not run. ``make signoff SIGNOFF_PARTS=checks THREADS=4`` ran the own checks
+on the copy of the build of commit 8dfa697 in 101 s and exited with status 2
+after these lines::
+
+  PASS  scan_sim_slice            2 s
+  PASS  scan_sim_top             12 s
+  PASS  reset_sim                 0 s
+  FAIL  flat_timing              54 s   (build/signoff_make/flat_timing.log)
+  PASS  measure_clocks            9 s
+  PASS  cell_mix                  3 s
+  PASS  ir_top                    7 s
+  PASS  rebank                    1 s
+  PASS  rebank_selftest           0 s
+  PASS  floorplan                 2 s
+  PASS  equiv                    11 s
+  10 passed, 1 failed (parts: checks)
+
+The sign-off part was run once with ``signoff`` left off the path, and both
+levels failed with ``no verdict line, exit 127``, which is how the script
+treats a run that ends without a verdict.
+
 7. Static IR drop of the top
 ----------------------------
 
 The top's static IR drop is limited to 2.0 % of 0.7 V on each rail, its
 share of the 3 % per rail, and the slice keeps the other 1.0 %. Sign-off
-puts the whole current of each slice into one node at the slice centre,
-so its top figure (11.22 % on VDD, 10.76 % on VSS) stands as a 'tool:'
-row, and ``make ir-top`` stands in for it.
+feeds each slice's whole current into one node at the middle of each of
+its 27 M5 supply straps (section 7.1), so its top figure (11.22 % on VDD,
+10.76 % on VSS) stands as a 'tool:' row, and ``make ir-top`` stands in for
+it.
 
 ``scripts/check_ir_top.tcl`` reads the kit views, the slice abstract and
 the routed top database, with the functional SDC, the top's SPEF and the
@@ -285,10 +444,60 @@ both rails. The failing runs ended with exit status 1 and these lines::
 Together with the 0.57 % of the slice's own run, fed over the same
 straps, the worse rail comes to at most 1.94 % of the 3 %.
 
+7.1 Where sign-off puts the slice current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current file of sign-off's top IR check
+(``build/signoff/tmu_top/ir/VDD.current.csv`` and ``VSS.current.csv`` of
+the full top run of the build of commit 8dfa697) lists every resistor of the
+supply network with its two nodes and its current. It was read with pandas,
+together with the slice origins of the top DEF and the VDD and VSS pin
+shapes of the slice LEF. Inside each slice outline the network holds the 27
+M5 straps of each rail with 25 V5 vias each (675 vias), and one extra M5
+node on each strap with no via, where the slice current enters. The
+following table gives these nodes for VDD.
+
+========= ================ ====== ============= ===== ========== ========== =================
+Slice     Origin (um)      Orient Node y (die,  Nodes Current    Per node   Node x on the
+                                  um)                 (mA)       (mA)       27 strap centres
+========= ================ ====== ============= ===== ========== ========== =================
+u_slice_0 4.320, 0.000     N      67.77         27    177.4      6.6        27 of 27
+u_slice_1 160.272, 0.000   N      67.77         27    177.4      6.6        27 of 27
+u_slice_2 316.224, 0.000   N      67.77         27    177.4      6.6        27 of 27
+u_slice_3 472.176, 0.000   N      67.77         27    177.4      6.6        27 of 27
+u_slice_4 4.320, 175.500   FS     243.27        27    177.4      6.6        27 of 27
+u_slice_5 160.272, 175.500 FS     243.27        27    177.4      6.6        27 of 27
+u_slice_6 316.224, 175.500 FS     243.27        27    177.3      6.6        27 of 27
+u_slice_7 472.176, 175.500 FS     243.27        27    177.4      6.6        27 of 27
+========= ================ ====== ============= ===== ========== ========== =================
+
+The straps lie at x = 0.3 to 140.7 um of the slice on a 5.4 um pitch, and
+each runs the slice's full height. The node on each strap is the middle of
+its pin shape, 67.77 um from the slice's south edge. VSS gives the same
+picture, with its straps 0.192 um further east and its nodes within 7 nm of
+the same height. 124.1 mW at 0.7 V is 177.3 mA, so each slice's whole
+current enters at these 27 nodes.
+
+From each node the current runs along the strap to the nearest vias. The
+two via rows beside the node row carry 65 to 69 % of each slice's current
+through 54 of its 675 vias, and the most loaded via of each slice carries
+3.6 to 5.0 mA, or 43 to 59 mV across its 11.8 ohm alone. The run's worst
+drop is 78.5 mV (VDD), and the voltage file reports it as the slice's single
+pin voltage at the slice centre (74.82, 67.77 um for ``u_slice_0``), which
+is where the earlier reading of one node came from.
+
+The command therefore spreads each slice's current across its straps, but
+not along them, while the slice's cells draw it through their own grid from
+the full length of every strap. More than half of the 78.5 mV lies across
+the first vias beside the 27 feed nodes. The 'tool:' row stays, with its reason
+corrected from one node to one node on each strap. The own check, which
+spreads the current over the 564 nodes of each strap, stands in.
+
 The following points were not checked or rest on assumptions:
 
 * The M9 pin shapes run the full height of the die, so every M9 node is a
-  source and M9's resistance plays no part. A probe run without the SDC
+  source and M9's resistance plays no part. The plan feeds the top at bump
+  sites on M9, which neither this check nor sign-off's models. A probe run without the SDC
   (top cells at about 2.4 mW) fed each VDD
   M9 strap at a single 1.6 um square at its middle and gave 41.6 %, so the
   result holds only where the package meets the M9 pins along their
@@ -304,12 +513,15 @@ The following points were not checked or rest on assumptions:
 8. Open items
 -------------
 
-* Flat timing fails on the routed layouts (section 6). Both the setup
-  miss on the result link outputs and the hold misses at the top's input
-  ports come from the mean-arrival reference of the port budgets in a flat
-  netlist. No flat path inside a slice misses.
+* Flat timing fails on the routed layouts (section 3.2). With the top-alone
+  reference, its misses are the slices' clock gate enable at SS (-0.24 ps)
+  and the top's port hold paths (-4.8 ps at FF), both also seen without
+  the slice netlists. The paths between the spine and the slices pass.
+* The flat run and the clock measurement count from the router's mean
+  clock arrival, which lies about 12 ps earlier than sign-off's at SS, and
+  the router picks another reference register than sign-off (section 3.1).
 * The own IR check assumes that the package feeds the M9 pins along their
-  whole length (section 7).
+  whole length, where the plan gives bump sites (section 7).
 * The scan simulation has zero delays, so it checks the chain order and
   inversion, not shift hold timing, which is left to the shift-mode hold
   checks of sign-off and of the flat run.
