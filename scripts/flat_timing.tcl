@@ -90,9 +90,9 @@ if {[dict size $references] == 0} {
   error "flat_timing: no references in $::env(REFERENCE_FILE)"
 }
 
-# The SDC asks the sign-off helper for the register nearest the mean
-# clock arrival, and in the flat netlist the slices' registers count
-# among those sinks. Once the SDC has sourced the helper, its
+# The SDC asks sign-off's at_mean_arrival for the register nearest the
+# mean clock arrival, and in the flat netlist the slices' registers count
+# among those sinks. Once the SDC has sourced sign-off's SDC procedures,
 # at_mean_arrival is replaced by one that returns the register of the
 # top-alone session, so every port budget counts from the same pin as
 # in the top's own run.
