@@ -95,8 +95,8 @@ writes its placement estimates as SPEF, and every result line says so.
 3.1 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SDC counts every port budget from the register that the sign-off
-helper's ``at_mean_arrival`` returns, the one nearest the mean clock
+The SDC counts every port budget from the register that sign-off's SDC
+procedure ``at_mean_arrival`` returns, the one nearest the mean clock
 arrival of the level's registers. In the flat netlist the slices' registers
 count among those sinks, so the reference moved away from that of the top's
 own run. The earlier flat runs on the routed layouts therefore missed at
@@ -107,10 +107,10 @@ Each mode and corner now first runs a session of the top alone, with the
 slice views of that corner, the top's SPEF and the same SDC, as sign-off
 times the top. It writes the reference register of each clock and its clock
 arrival to ``build/owncheck/flat/<mode>_<corner>.reference``. Once the flat
-session's SDC has sourced the helper, ``at_mean_arrival`` is replaced by a
+session's SDC has sourced sign-off's SDC procedures, ``at_mean_arrival`` is replaced by a
 procedure that returns the register from that file, so every input and
 output delay of the SDC counts from the same pin as in the top's own run.
-The SDC and the helper are not changed. The flat session fails when the
+Neither the SDC nor sign-off's procedures are changed. The flat session fails when the
 file has no line for a clock of the SDC, when a line is unparsed, or when
 the SDC never asks for the reference of a clock in the file. Each ``ref``
 line of the result gives the register and its arrival in both sessions.
