@@ -91,7 +91,7 @@ TOP_SCAN_ORDER ?= gate
 SLICE_VIEWS ?= $(SLICE_DIR)/views
 SLICE_CORNERS := SS TT FF
 
-.PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
+.PHONY: all flow place ci signoff sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
         finish-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
 
@@ -105,6 +105,14 @@ place: place-slice place-top
 # Checks of a clean checkout
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, a whole sign-off run of each and every own check,
+# with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow,
+# signoff or checks.
+SIGNOFF_PARTS ?= flow signoff checks
+
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh $(SIGNOFF_PARTS)
 
 # ----------------------------------------------------------------------
 # Content-based reruns
@@ -429,21 +437,25 @@ check-floorplan: $(SLICE_DIR)/place/$(SLICE).odb $(TOP_DIR)/place/$(TOP).odb
 check-rebank:
 	bash scripts/check_rebank.sh
 
-# Clock arrival at the port registers of each mode and corner, and the
-# east branch. The database is the routed one unless MEASURE_DB names
-# another, such as a clock tree stage's.
-MEASURE_DB ?= $(TOP_DIR)/route/$(TOP).odb
-MEASURE_DIR = $(dir $(MEASURE_DB))clocks
+# Clock arrival and insertion delay at the port registers of each mode
+# and corner. The database is the routed and repaired layout unless
+# MEASURE_DB names another, such as a clock tree stage's.
+MEASURE_DB      ?= $(TOP_DIR)/layout/$(TOP).odb
+MEASURE_DIR      = $(dir $(MEASURE_DB))clocks
+MEASURE_CORNERS ?= SS TT FF
 
 measure-clocks:
 	mkdir -p $(MEASURE_DIR)
 	status=0; \
 	for mode in func shift; do \
+	  rm -f $(MEASURE_DIR)/clocks_$$mode.txt; \
 	  $(top_env) INPUT_DB=$(MEASURE_DB) SDC_FILE=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
-	  CORNERS="$(REPAIR_CORNERS)" STAGE_DIR=$(MEASURE_DIR) REPORT_FILE=$(MEASURE_DIR)/clocks_$$mode.txt \
+	  CORNERS="$(MEASURE_CORNERS)" STAGE_DIR=$(MEASURE_DIR) REPORT_FILE=$(MEASURE_DIR)/clocks_$$mode.txt \
 	  $(call run_pnr,scripts/measure_clocks.tcl,$(MEASURE_DIR)/log_$$mode.txt) || status=1; \
-	  cat $(MEASURE_DIR)/clocks_$$mode.txt; \
+	  if [ -s $(MEASURE_DIR)/clocks_$$mode.txt ]; then cat $(MEASURE_DIR)/clocks_$$mode.txt; \
+	  else tail -n 5 $(MEASURE_DIR)/log_$$mode.txt; echo "FAIL  $$mode wrote no report"; status=1; fi; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  measure-clocks"; else echo "FAIL  measure-clocks"; fi; \
 	exit $$status
 
 model:
@@ -531,10 +543,13 @@ scan-sim-top:
 
 # Flat timing of the top with the slice's own netlist in every instance.
 # Routed stages bring extracted SPEF; before routing, each level's placed
-# database gives estimates, and the report says so.
+# database gives estimates, and the report says so. Each mode and corner
+# first times the top alone with the slice views, whose port budget
+# reference register the flat session then takes over.
 FLAT_SLICE_STAGE ?= $(SLICE_DIR)/layout
 FLAT_TOP_STAGE   ?= $(TOP_DIR)/layout
 FLAT_CLOCK_TREE  ?= $(if $(filter %/place,$(FLAT_TOP_STAGE)),0,1)
+FLAT_CORNERS     ?= SS TT FF
 FLAT_DIR         := $(OWN_DIR)/flat
 
 # Four threads, since layout runs share the machine
@@ -542,30 +557,36 @@ flat_env = $(pnr_env) NUM_CORES=4 SLICE_NETLIST=$(FLAT_DIR)/$(SLICE).v TOP_NETLI
            SLICE_SPEF=$(FLAT_DIR)/$(SLICE).spef TOP_SPEF=$(FLAT_DIR)/$(TOP).spef CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE)
 
 flat-timing:
-	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/views
 	cp $(FLAT_SLICE_STAGE)/$(SLICE).v $(FLAT_SLICE_STAGE)/$(SLICE).odb $(FLAT_DIR)/
 	cp $(FLAT_TOP_STAGE)/$(TOP).v $(FLAT_TOP_STAGE)/$(TOP).odb $(FLAT_DIR)/
+	cp $(SLICE_VIEWS)/$(SLICE).lef $(addprefix $(SLICE_VIEWS)/$(SLICE)_,$(addsuffix .lib,$(FLAT_CORNERS))) $(FLAT_DIR)/views/
 	if [ -f $(FLAT_SLICE_STAGE)/$(SLICE).spef ] && [ -f $(FLAT_TOP_STAGE)/$(TOP).spef ]; then \
 	  cp $(FLAT_SLICE_STAGE)/$(SLICE).spef $(FLAT_TOP_STAGE)/$(TOP).spef $(FLAT_DIR)/; \
 	  echo "extracted SPEF" > $(FLAT_DIR)/parasitics.txt; \
 	else \
 	  $(flat_env) STEP=estimate INPUT_DB=$(FLAT_DIR)/$(SLICE).odb SPEF_OUT=$(FLAT_DIR)/$(SLICE).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_slice.log); \
-	  $(flat_env) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) STEP=estimate \
+	  $(flat_env) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views STEP=estimate \
 	    INPUT_DB=$(FLAT_DIR)/$(TOP).odb SPEF_OUT=$(FLAT_DIR)/$(TOP).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_top.log); \
 	  echo "placement estimates, not extracted" > $(FLAT_DIR)/parasitics.txt; \
 	fi
 	@status=0; \
 	for mode in func shift; do \
-	  for corner in SS FF; do \
+	  for corner in $(FLAT_CORNERS); do \
 	    run=$(FLAT_DIR)/$${mode}_$${corner}; \
-	    $(flat_env) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
-	      PARASITICS="$$(cat $(FLAT_DIR)/parasitics.txt)" RESULT_FILE=$$run.txt \
+	    rm -f $$run.txt; \
+	    $(flat_env) STEP=reference MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	      BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views INPUT_DB=$(FLAT_DIR)/$(TOP).odb \
+	      REFERENCE_FILE=$$run.reference $(call run_pnr,scripts/flat_timing.tcl,$$run.reference.log) \
+	    && $(flat_env) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	      PARASITICS="$$(cat $(FLAT_DIR)/parasitics.txt)" REFERENCE_FILE=$$run.reference RESULT_FILE=$$run.txt \
 	      $(call run_pnr,scripts/flat_timing.tcl,$$run.log) || status=1; \
 	    if [ -s $$run.txt ]; then cat $$run.txt; else echo "FAIL  $$mode $$corner did not finish ($$run.log)"; status=1; fi; \
 	  done; \
 	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  flat-timing"; else echo "FAIL  flat-timing"; fi; \
 	exit $$status
 
 # Utilization and threshold mix of each routed level. The SLVT share is
