@@ -79,11 +79,11 @@ TOP_SCAN_ORDER ?= gate
 # folder with a copy of the views pins them, and the top then runs without
 # rebuilding the slice.
 SLICE_VIEWS ?= $(SLICE_DIR)/views
-SLICE_CORNERS := SS TT FF
+VIEW_CORNERS := SS TT FF
 
 .PHONY: all flow place ci sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
-        finish-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
+        finish-top views-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
 
 all: flow
 
@@ -233,7 +233,7 @@ $(SLICE_VIEW_SDC): $(SLICE_DIR)/views/inputs.md5
 # Each corner in a session of its own: with several corners loaded, the
 # fast view would take the slow corner's clock-to-output delays.
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/views/inputs.md5 $(SLICE_VIEW_SDC)
-	for corner in $(SLICE_CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  $(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/$(SLICE_VIEW_SOURCE)/$(SLICE).odb \
 	  VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
@@ -366,28 +366,45 @@ $(TOP_DIR)/layout/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_GDS)
 
 HANDOFF := $(BUILD)/handoff
 
-handoff: finish-slice finish-top views-slice $(TOP_DIR)/views/$(TOP).lef
-	mkdir -p $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP)
-	cp $(SLICE_DIR)/layout/$(SLICE).gds $(SLICE_DIR)/layout/$(SLICE).v $(SLICE_DIR)/layout/$(SLICE).spef \
-	   $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_*.lib $(HANDOFF)/$(SLICE)/
-	cp constraints/$(SLICE)_*.sdc $(HANDOFF)/$(SLICE)/
-	cp $(TOP_DIR)/layout/$(TOP).gds $(TOP_DIR)/layout/$(TOP).v $(TOP_DIR)/layout/$(TOP).spef \
-	   $(TOP_DIR)/views/$(TOP).lef $(TOP_DIR)/views/$(TOP)_*.lib $(HANDOFF)/$(TOP)/
-	cp constraints/$(TOP)_*.sdc $(HANDOFF)/$(TOP)/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
-	@cat $(HANDOFF)/SHA256SUMS
+# Top views: the slice's recipe on the routed top, with every slice view
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_SDC := $(TOP_VIEW_DIR)/views.sdc
 
-TOP_VIEW_SDC := $(TOP_DIR)/views/views.sdc
+views-top: $(TOP_VIEW_DIR)/$(TOP).lef
 
-$(TOP_VIEW_SDC): $(TOP_DIR)/layout/$(TOP).odb
-	mkdir -p $(@D)
+$(TOP_VIEW_DIR)/inputs.md5: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_LEF) FORCE
+	$(call record_inputs,$< $(TOP_SDC) $(KIT_RECORD) $(TOP_SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl,source=layout)
+
+$(TOP_VIEW_SDC): $(TOP_VIEW_DIR)/inputs.md5
 	grep -v 'set_driving_cell' $(TOP_SDC) > $@
 
-$(TOP_DIR)/views/$(TOP).lef: $(TOP_DIR)/layout/$(TOP).odb $(TOP_VIEW_SDC)
-	for corner in $(SLICE_CORNERS); do \
+$(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/inputs.md5 $(TOP_VIEW_SDC)
+	for corner in $(VIEW_CORNERS); do \
 	  $(top_env) INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SOURCE=layout \
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
 	done
+
+# Hand-off set of one level: $(call handoff_level,level,layout folder,view folder)
+# The SPEF of each corner is the one its Liberty was written from. The
+# kit's extraction rules hold one RC corner, so the three carry the same
+# parasitics.
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/$(1).gds $(2)/$(1).v $(3)/$(1).lef $(HANDOFF)/$(1)/
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(3)/$(1)_$$corner.lib $(3)/$(1)_$$corner.spef $(HANDOFF)/$(1)/; \
+	done
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | \
+	  while read -r name; do \
+	    printf '%s  %12d  %s\n' "$$(sha256sum "$$name" | cut -d' ' -f1)" "$$(stat -c %s "$$name")" "$$name"; \
+	  done > MANIFEST
+	@cat $(HANDOFF)/$(1)/MANIFEST
+endef
+
+handoff: finish-slice finish-top views-slice views-top
+	$(call handoff_level,$(SLICE),$(SLICE_DIR)/layout,$(SLICE_DIR)/views)
+	$(call handoff_level,$(TOP),$(TOP_DIR)/layout,$(TOP_VIEW_DIR))
 
 # Layout pictures from each level's routed DEF, drawn by OpenROAD
 PICTURES := $(BUILD)/pictures
@@ -416,7 +433,7 @@ check-floorplan: $(SLICE_DIR)/place/$(SLICE).odb $(TOP_DIR)/place/$(TOP).odb
 	$(call run_pnr,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log) || { cat $(TOP_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(TOP_DIR)/check_floorplan.log
 
-check-rebank:
+check-rebank: handoff
 	bash scripts/check_rebank.sh
 
 # Clock arrival at the port registers of each mode and corner, and the

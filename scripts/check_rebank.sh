@@ -7,9 +7,9 @@ set -uo pipefail
 withdrawn=fakeram7_64x256
 
 # Netlists to read
-# With no argument every synthesis and layout netlist of both levels is
-# read. Each level must have a synthesized netlist and a layout DEF, so
-# that a missing netlist fails.
+# With no argument every synthesis, layout and hand-off netlist of both
+# levels is read. Each level must have a synthesized netlist, a layout
+# DEF and a hand-off netlist, so that a missing netlist fails.
 netlists=("$@")
 missing=0
 if (( ${#netlists[@]} == 0 )); then
@@ -30,7 +30,12 @@ if (( ${#netlists[@]} == 0 )); then
       echo "check_rebank: no layout DEF under build/$level" >&2
       missing=1
     fi
-    netlists+=("${synth[@]}" "${layout[@]}")
+    handoff=build/handoff/tmu_$level/tmu_$level.v
+    if [[ ! -f $handoff ]]; then
+      echo "check_rebank: no hand-off netlist $handoff" >&2
+      missing=1
+    fi
+    netlists+=("${synth[@]}" "${layout[@]}" "$handoff")
   done
 fi
 
