@@ -406,6 +406,30 @@ handoff: finish-slice finish-top views-slice views-top
 	$(call handoff_level,$(SLICE),$(SLICE_DIR)/layout,$(SLICE_DIR)/views)
 	$(call handoff_level,$(TOP),$(TOP_DIR)/layout,$(TOP_VIEW_DIR))
 
+# Top Liberty at the east ports against the routed top's own timing at
+# SS, from the finish stage's SPEF and the functional constraints
+HANDOFF_CHECK := $(BUILD)/handoff_check
+EAST_PORTS    := post_* res_* unx_*
+
+.PHONY: check-handoff check-handoff-selftest
+
+check-handoff: handoff
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	$(top_env) CORNER=SS INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
+	  SDC_FILE=$(TOP_SDC) PORTS="$(EAST_PORTS)" REPORT_FILE=$(HANDOFF_CHECK)/east_ports_SS.rpt \
+	  $(call run_pnr,scripts/east_port_paths.tcl,$(HANDOFF_CHECK)/log.txt) \
+	  || { tail -n 20 $(HANDOFF_CHECK)/log.txt; exit 1; }
+	python3 scripts/check_handoff_arcs.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
+	  --report $(HANDOFF_CHECK)/east_ports_SS.rpt --sdc $(TOP_SDC) --ports '(post|res|unx)_.*' \
+	  --result $(HANDOFF_CHECK)/east_arcs.txt > /dev/null \
+	  || { grep -m 20 -E '^(MISS|FAIL)' $(HANDOFF_CHECK)/east_arcs.txt; exit 1; }
+	@tail -n 4 $(HANDOFF_CHECK)/east_arcs.txt
+
+# The same comparison on copies spoilt on purpose, which must fail
+check-handoff-selftest:
+	python3 scripts/check_handoff_selftest.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
+	  --report $(HANDOFF_CHECK)/east_ports_SS.rpt --sdc $(TOP_SDC) --out $(HANDOFF_CHECK)/selftest
+
 # Layout pictures from each level's routed DEF, drawn by OpenROAD
 PICTURES := $(BUILD)/pictures
 

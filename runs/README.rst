@@ -60,7 +60,8 @@ figures of the latest full runs (``second_signoff.rst``), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
-``routing.rst``, ``slice_channels.rst`` and ``slice_routing.rst``, and for
+``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
+``handoff.rst`` (hand-off views and their east port arcs), and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
