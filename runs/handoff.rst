@@ -141,3 +141,27 @@ check lists them without a miss.
   that times the block with a different derate will see other delays.
 * The model leaves out the exceptions with ``-to`` (the crossing bounds),
   as the view session warns, which matters to no east port path.
+
+5. Clock arrival for the integration notes
+------------------------------------------
+
+The insertion delays of the integration notes come from
+``scripts/measure_clocks.tcl`` on ``build/top/layout/tmu_top.odb`` with
+``CORNERS="SS TT FF"``, run once with ``build/top/views/views.sdc`` and
+once with the shift constraints less their ``set_driving_cell`` lines, so
+that the clock pins see an ideal edge. The script extracts the routed
+wires itself. Both runs give the same arrivals. The func run ends in its
+known east branch miss (the plan's 60 ps branch, listed as pending). The
+following lines are from the func run.
+
+.. code-block:: text
+
+   core_clk   SS  registers  2940 mean   562.6 ps | port registers  110   553.7 to   566.5 ps, skew   12.8 ps,    8.9 ps off the mean (limit 37.0 ps)
+   core_clk   TT  registers  2940 mean   427.0 ps | port registers  110   420.1 to   429.0 ps, skew    8.8 ps,    6.9 ps off the mean (limit 37.0 ps)
+   core_clk   FF  registers  2940 mean   349.6 ps | port registers  110   342.5 to   351.3 ps, skew    8.8 ps,    7.1 ps off the mean (limit 37.0 ps)
+   fabric_clk SS  registers  2209 mean   235.8 ps | port registers  140   227.9 to   241.9 ps, skew   14.1 ps,    7.9 ps off the mean (limit 50.0 ps)
+
+``make measure-clocks`` with ``MEASURE_DB=build/top/layout/tmu_top.odb``
+and ``REPAIR_CORNERS="SS TT FF"``, which keeps the ``BUFx4`` driver of the
+constraints, gives 586.5, 441.2 and 358.5 ps on ``core_clk`` and 258.7 ps
+on ``fabric_clk`` at SS. These runs are not a make target of their own.
