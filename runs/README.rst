@@ -62,7 +62,8 @@ compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
 ``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
-``scan_order.rst``, and for
+``scan_order.rst``, ``handoff.rst`` (hand-off views and their east port
+arcs), and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
