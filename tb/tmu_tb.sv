@@ -1067,26 +1067,51 @@ module tmu_tb;
 
   task automatic test_workload();
     longint interval;
-    watchdog_ns = 90_000.0;
+    int unsigned live_low;
+    int unsigned live_high;
+    watchdog_ns = 180_000.0;
     void'($value$plusargs("headers=%d", workload_headers));
     post_gap = 10;
 
-    repeat (2400) post_random(4, 64, 256, 10);
+    // Every slice filled to its 1,024 entries
+    repeat (CAPACITY) post_random(4, 64, 256, 10);
     wait_posts_done();
     wait_core(50);
+    if (model.live.size() != CAPACITY) begin
+      fail($sformatf("workload: %0d receives live after the fill, %0d expected", model.live.size(), CAPACITY));
+    end
 
-    // Header link kept full, one post per header
+    // Header link kept full. A post follows each header, so that every
+    // freed tail slot is taken again and each search reads all 64 rows.
     measure = 1'b1;
+    live_low = CAPACITY;
+    live_high = 0;
     for (int i = 0; i < workload_headers; i++) begin
       wait_header_queue(6);
       header(random_target_key(75, 0));
-      post_random(4, 64, 256, 10);
+      if (post_queue.size() < 4) begin
+        post_random(4, 64, 256, 10);
+      end
       if (chance(1)) begin
         post_other();
       end
+      live_low  = (model.live.size() < live_low) ? model.live.size() : live_low;
+      live_high = (model.live.size() > live_high) ? model.live.size() : live_high;
+    end
+    wait_header_queue(1);
+    while (pending.size() != 0 || hdr_valid) begin
+      @(posedge core_clk);
+    end
+    measure = 1'b0;
+    $display("NOTE workload: %0d to %0d receives accepted and not consumed while headers were sent", live_low, live_high);
+
+    // Waiting posts need freed slots
+    while (post_queue.size() != 0 && model.live.size() != 0) begin
+      wait_header_queue(2);
+      header(key_for(model.live[model.live.size() - 1]));
+      wait_core(100);
     end
     wait_quiet();
-    measure = 1'b0;
 
     if (interval_samples == 0 || latency_samples == 0) begin
       fail("workload figures not measured");
@@ -1733,6 +1758,56 @@ module tmu_tb;
     if (model.slice_mask != 8'hFF) begin
       fail("bench: mask not restored");
     end
+
+    threshold_pass(0, 16);
+    threshold_pass(5, 5);
+  endtask
+
+  // One slice at 1,008 entries, exactly the threshold consumed from its
+  // head, then time for the pass. The pass frees those slots, so as many
+  // posts as the 16 free slots and the freed ones go in without a stall.
+  task automatic threshold_pass(int unsigned slice, int unsigned threshold);
+    int unsigned waited;
+    int unsigned posts;
+    logic [61:0] key;
+    watchdog_ns += 8_000.0;
+    core_reset_pulse();
+    wait_core(10);
+    configure(0, threshold);
+    configure(1, 32'(1) << slice);
+    for (int k = 0; k < 1008; k++) begin
+      post_key(unique_key(16'h410 + slice, k));
+    end
+    wait_posts_done();
+    wait_core(60);
+    for (int k = 0; k < threshold; k++) begin
+      key = unique_key(16'h410 + slice, k);
+      header_expect_hit(key, handle_of(key));
+    end
+    wait_quiet();
+    wait_core(3 * PASS_CYCLES);
+
+    posts = 16 + threshold;
+    for (int k = 0; k < posts; k++) begin
+      post_key(unique_key(16'h418 + slice, k));
+    end
+    waited = 0;
+    while (post_queue.size() != 0 || post_valid) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > posts + 150) begin
+        fail($sformatf("slice %0d, threshold %0d: %0d posts still waiting %0d cycles after the pass should have freed %0d slots",
+                       slice, threshold, post_queue.size() + (post_valid ? 1 : 0), waited, threshold));
+        break;
+      end
+    end
+    wait_posts_done();
+    wait_core(60);
+    key = unique_key(16'h418 + slice, posts - 1);
+    header_expect_hit(key, handle_of(key));
+    configure(0, 16);
+    configure(1, 32'hFF);
+    wait_quiet();
   endtask
 
   // ----------------------------------------------------------------
@@ -1768,6 +1843,44 @@ module tmu_tb;
     configure(0, 16);
     wait_quiet();
     $display("NOTE tail rows: %0d posts, %0d live", model.posts, model.live.size());
+
+    group_probe();
+  endtask
+
+  // One slice at a time filled to 1,008 entries, below the full-slice pass.
+  // In every group of four valid rows and in each channel, the first slot is
+  // consumed and then the group's last filled slot must still hit. Consumes
+  // go in slot order, so a write that disturbs a later bit of its group is
+  // seen.
+  task automatic group_probe();
+    logic [61:0] key;
+    int unsigned last_row;
+    watchdog_ns += 50_000.0;
+    for (int slice = 0; slice < 8; slice++) begin
+      core_reset_pulse();
+      wait_core(10);
+      configure(0, 2047);
+      configure(1, 32'(1) << slice);
+      for (int k = 0; k < 1008; k++) begin
+        post_key(unique_key(16'h820 + slice, k));
+      end
+      wait_posts_done();
+      wait_core(60);
+      for (int group = 0; group < 16; group++) begin
+        last_row = (4 * group + 3 < 62) ? 4 * group + 3 : 62;
+        for (int channel = 0; channel < 2; channel++) begin
+          wait_header_queue(8);
+          key = unique_key(16'h820 + slice, 64 * group + 8 * channel);
+          header_expect_hit(key, handle_of(key));
+          key = unique_key(16'h820 + slice, 16 * last_row + 8 * channel + 7);
+          header_expect_hit(key, handle_of(key));
+        end
+      end
+      wait_quiet();
+    end
+    configure(0, 16);
+    configure(1, 32'hFF);
+    wait_quiet();
   endtask
 
   // ----------------------------------------------------------------
@@ -2076,10 +2189,15 @@ module tmu_tb;
     bit          spread_consumed;
     logic [15:0] spare_handle[3];
     int unsigned spares_used;
+    bit          gap_done;
+    bit          gap_checked;
+    logic [61:0] key;
     watchdog_ns = 9_000_000.0;
     target = 0;
     spread_renumbered = 1'b0;
     spread_consumed = 1'b0;
+    gap_done = 1'b0;
+    gap_checked = 1'b0;
     void'($value$plusargs("wrap_posts=%d", target));
     if (target == 0) begin
       target = 196_708;
@@ -2120,6 +2238,29 @@ module tmu_tb;
         continue;
       end
 
+      // Slice 0 with its tail in row 18 or 19 and no live entry from row 1
+      // to row 5, so that the walk of the last pass crosses empty rows
+      // sixteen rows below its tail row. Slice 0 then takes no more posts
+      // until the checks after the pass.
+      if (!gap_done && model.renumber_passes == 2 && (upcoming % 65536) > 64000) begin
+        gap_done = 1'b1;
+        wait_quiet();
+        configure(0, 1024);
+        configure(1, 32'h01);
+        for (int k = 0; k < 300; k++) begin
+          post_key(unique_key(16'h620, k));
+        end
+        configure(1, 32'hFE);
+        wait_posts_done();
+        wait_core(50);
+        for (int k = 8; k < 104; k++) begin
+          header(unique_key(16'h620, k));
+          wait_header_queue(8);
+        end
+        wait_quiet();
+        continue;
+      end
+
       // Keep every pass predictable
       if ((upcoming % EPOCH_SIZE) >= EPOCH_SIZE - 4) begin
         wait_posts_done();
@@ -2136,6 +2277,11 @@ module tmu_tb;
           wait_core(60);
           header_expect_hit(unique_key(16'h602, spares_used), spare_handle[spares_used]);
           spares_used++;
+          wait_quiet();
+
+          // Still no post: the newest receive, one stamp below the cut
+          key = unique_key(16'h601, 32'(posted - 1));
+          header_expect_hit(key, handle_of(key));
           wait_quiet();
         end
         if (spread_done && !spread_renumbered && model.renumber_due()) begin
@@ -2183,6 +2329,24 @@ module tmu_tb;
     wait_quiet();
     header_expect_hit(held_key, held_handle);
     wait_quiet();
+
+    // Receives beyond the empty rows carry their renumbered stamps
+    if (gap_done) begin
+      for (int k = 0; k < 300; k++) begin
+        if (k < 8 || k >= 104) begin
+          key = unique_key(16'h620, k);
+          header_expect_hit(key, handle_of(key));
+          wait_header_queue(8);
+        end
+      end
+      wait_quiet();
+      configure(1, 32'hFF);
+      wait_quiet();
+      gap_checked = 1'b1;
+    end
+    if (!gap_checked) begin
+      fail("bench: the case with empty rows before the last pass did not run");
+    end
     if (spares_used != 3) begin
       fail($sformatf("bench: %0d of 3 headers sent at an epoch start with a live receive", spares_used));
     end
