@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# mutant_copy.py    Scratch RTL copy with run-time selected mutants
+# ------------------------------------------------------------------
+"""Write a copy of rtl/ in which each listed mutant is switched on by the
+plusarg +mutant=N. Usage: mutant_copy.py PROJECT_ROOT OUTPUT_FOLDER.
+The copy is for bench studies only and never enters the repository."""
+
+import os
+import shutil
+import sys
+
+SELECT = '''
+  int    mutant_id = 0;
+  string mutant_path;
+  initial begin
+    void'($value$plusargs("mutant=%d", mutant_id));
+    mutant_path = $sformatf("%m");
+  end
+'''
+
+SLICE_0 = "tmu_tb.dut.u_slice_0"
+
+
+def active(number, path=None):
+    condition = f"(mutant_id == {number})"
+    if path:
+        condition += f' && (mutant_path == "{path}")'
+    return "(" + condition + ")"
+
+
+# File, anchor line after which the selection is declared, and edits.
+# Mutants 16 and 17 put back the two halves of the epoch wrap finding M1
+# (design review, section 3): the base scan starting after the epoch of
+# next_stamp, and a cut equal to the base hiding every receive.
+MUTANTS = [
+    ("rtl/slice/tmu_slice_valid.sv", "logic [15:0] group_enable;", [
+        ("assign group_enable[g] = |row_enable[4*g +: 4];",
+         "assign group_enable[g] = (|row_enable[4*g +: 4]) ^ (g == 15 && CHANNEL == 1'b1 && "
+         + active(9, "tmu_tb.dut.u_slice_7.u_row_store.g_channel[1].u_channel.u_valid") + ");"),
+        ("bits <= (bits & ~(({8{clear_a_rows[R]}} & clear_a_columns) |",
+         "bits <= (bits & ~(((({8{clear_a_rows[R]}} & clear_a_columns)) ^ ((R == 55 && CHANNEL == 1'b1 && "
+         + active(1, SLICE_0 + ".u_row_store.g_channel[1].u_channel.u_valid") + ") ? 8'h80 : 8'h00)) |"),
+    ]),
+    ("rtl/slice/tmu_slice.sv", "logic credit_port_clock;", [
+        (".enable      (credit_valid | ~reset_n),",
+         ".enable      (credit_valid | (" + active(2, SLICE_0) + " ? reset_n : ~reset_n)),"),
+    ]),
+    ("rtl/slice/tmu_slice_walker.sv", "logic        at_last;", [
+        ("assign live_bits      = row_bits & (16'hFFFF << position[3:0]);",
+         "assign live_bits      = row_bits & (16'hFFFF << position[3:0]) & ("
+         + active(7, "tmu_tb.dut.u_slice_4.u_walker") + " ? 16'hFBFF : 16'hFFFF);"),
+        ("assign at_last        = position[10:4] == tail_last_row;",
+         "assign at_last        = (" + active(3, SLICE_0 + ".u_walker")
+         + " ? {position[10:9], 1'b1, position[7:4]} : position[10:4]) == tail_last_row;"),
+    ]),
+    ("rtl/slice/tmu_slice_compact.sv", "logic [10:0] row_end;", [
+        ("assign threshold_floor = (threshold == 11'd0) ? 11'd1 : threshold;",
+         "assign threshold_floor = ((threshold == 11'd0) ? 11'd1 : threshold) | ("
+         + active(4, SLICE_0 + ".u_compact") + " ? 11'd8 : 11'd0);"),
+        ("assign queue_enable = ((issued_lanes != 2'b00) | write_go | drop) | ~rst_n;",
+         "assign queue_enable = ((issued_lanes != 2'b00) | write_go | drop) | ~rst_n | "
+         + active(5, SLICE_0 + ".u_compact") + ";"),
+        ("assign credit_valid = pass_end & (tail != write_pointer);",
+         "assign credit_valid = pass_end & ((tail != write_pointer) | "
+         + active(10, "tmu_tb.dut.u_slice_4.u_compact") + ");"),
+    ]),
+    ("rtl/top/tmu_merge.sv", "  logic [3:0][15:0] column_relative;\n", [
+        ("if (search_start) begin\n        armed <= 1'b1;",
+         "if (search_start ^ " + active(6) + ") begin\n        armed <= 1'b1;"),
+    ]),
+    ("rtl/common/tmu_reset_sync.sv", "logic second_stage;", [
+        ("      first_stage  <= 1'b0;\n      second_stage <= 1'b0;",
+         "      if (!" + active(8, "tmu_tb.dut.u_reset_control.u_fabric_gate")
+         + ") first_stage <= 1'b0;\n      second_stage <= 1'b0;"),
+    ]),
+    ("rtl/top/tmu_insert_dispatcher.sv", "  // Tail credits\n  // ------------------------------------------------------------------\n", [
+        (".enable      (dispatch | (credit_valid != 8'd0) | reset),",
+         ".enable      (dispatch | ((credit_valid != 8'd0) | " + active(11) + ") | reset),"),
+    ]),
+    ("rtl/top/tmu_merge_column.sv", "logic [1:0][15:0] relative;", [
+        ("assign visible[s] = hit[s] & (renumber | (relative_cut == 16'd0) | (relative[s] < relative_cut));",
+         "assign visible[s] = hit[s] & (renumber | ((relative_cut == 16'd0) & ~" + active(17)
+         + ") | (relative[s] < relative_cut) | " + active(12) + ");"),
+    ]),
+    ("rtl/top/tmu_search_control.sv", "  logic [2:0]   base_epoch;\n", [
+        ("assign rotated         = candidate_twice[(4'(last_epoch_copy) + 4'd1) +: 8];",
+         "assign rotated         = candidate_twice[(4'(" + active(16) + " ? stamp_copy[15:13] : last_epoch_copy) + 4'd1) +: 8];"),
+        ("assign base_epoch = last_epoch_copy + 3'd1 + base_offset;",
+         "assign base_epoch = (" + active(16) + " ? stamp_copy[15:13] : last_epoch_copy) + 3'd1 + base_offset;"),
+    ]),
+    ("rtl/top/tmu_stamp_unit.sv", "  // Increment and decrement are formed in parallel and picked late\n", [
+        ("epoch_down[e] = consume_valid & (consume_epoch == 3'(e));",
+         "epoch_down[e] = consume_valid & (consume_epoch == 3'(e)) & ~" + active(15) + ";"),
+        ("end else if (epoch_down[e] & ~epoch_up[e]) begin",
+         "end else if (epoch_down[e] & (" + active(13) + " ? epoch_up[e] : ~epoch_up[e])) begin"),
+    ]),
+    ("rtl/slice/tmu_slice_sequencer.sv", "  logic walk_step;\n", [
+        ("end else if (scan_issue || phase != PHASE_SCAN) begin",
+         "end else if (scan_issue || " + active(14, "tmu_tb.dut.u_slice_6.u_sequencer")
+         + " || phase != PHASE_SCAN) begin"),
+    ]),
+]
+
+
+def main():
+    root, output = sys.argv[1], sys.argv[2]
+    if os.path.exists(output):
+        shutil.rmtree(output)
+    shutil.copytree(os.path.join(root, "rtl"), os.path.join(output, "rtl"))
+
+    for name, anchor, edits in MUTANTS:
+        path = os.path.join(output, name)
+        text = open(path).read()
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit(f"{name}: expected one '{old}', found {text.count(old)}")
+            text = text.replace(old, new)
+        if text.count(anchor) != 1:
+            sys.exit(f"{name}: anchor not found once")
+        text = text.replace(anchor, anchor + SELECT, 1)
+        open(path, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
