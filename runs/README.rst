@@ -59,6 +59,7 @@ SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps  
 figures of the latest full runs (``second_signoff.rst``), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
+``mutants.rst`` (surviving mutants and the full-list workload),
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
 ``routing.rst``, ``slice_channels.rst`` and ``slice_routing.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,

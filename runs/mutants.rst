@@ -1,0 +1,300 @@
+Surviving mutants, full-list workload and the wrap case at M1
+==============================================================
+
+1. Method
+---------
+
+The mutant draws of the second sign-off runs (``second_signoff.rst``,
+section 4) left survivors in both levels. Each was put back by hand into a
+scratch copy of ``rtl/`` outside the repository, written by
+``tb/mutant_copy.py``, in which the plusarg ``+mutant=N`` switches on
+mutant N in the named instance only. The RTL itself was not changed. The
+copy was run with the bench of commit 85d5fe4 (old) and with the bench of
+commit 3b39e5b (new), in a two-state build with the options of the sign-off
+bench and in the four-state simulator. Every run of both benches passes
+with no mutant on (``+mutant=0``), the wrap run included.
+
+The sign-off mutant runs read the RTL without its assertions, so a run
+counts as catching a mutant only when a bench check fails (an ``ERROR``
+line and ``BENCH FAIL``). A run that stops on an RTL assertion is listed
+as such and does not count.
+
+The following table gives the form of each mutant in the scratch copy.
+Numbers 1 to 12 follow the list of survivors, 13 to 15 are further
+survivors of the top's draw that section 4 of the sign-off record leaves
+out, and 16 and 17 put back the two halves of finding M1.
+
+==== ========= ================================= =================================================
+No.  Run       Place                             Mutation in the scratch copy
+==== ========= ================================= =================================================
+1    slice     ``tmu_slice_valid.sv:80``         bit 7 of row 55's clear-a mask inverted, channel
+                                                 1 of ``u_slice_0`` (slot 895)
+2    slice     ``tmu_slice.sv:450``              ``~reset_n`` inverted in the credit port gate
+                                                 enable, ``u_slice_0``
+3    slice     ``tmu_slice_walker.sv:32``        ``position[8]`` stuck at 1 in ``at_last``,
+                                                 ``u_slice_0``
+4    slice     ``tmu_slice_compact.sv:93``       ``threshold_floor[3]`` stuck at 1, ``u_slice_0``
+5    slice     ``tmu_slice_compact.sv:268``      ``queue_enable`` stuck at 1, ``u_slice_0``
+6    top       ``tmu_merge.sv:140``              ``srch_valid`` inverted where ``armed`` is set
+7    top       ``tmu_slice_walker.sv:30``        ``live_bits[10]`` stuck at 0, ``u_slice_4``
+8    top       ``tmu_reset_sync.sv:14``          ``first_stage`` never reset in ``u_fabric_gate``
+9    top       ``tmu_slice_valid.sv:61``         ``group_enable[15]`` inverted, channel 1 of
+                                                 ``u_slice_7``
+10   top       ``tmu_slice_compact.sv:336``      ``tail != write_pointer`` stuck at 1,
+                                                 ``u_slice_4``
+11   top       ``tmu_insert_dispatcher.sv:125``  credit gate enable stuck at 1
+12   bench     ``tmu_merge_column.sv:84``        cut filter dropped: every slice winner is
+                                                 visible
+13   top       ``tmu_stamp_unit.sv:71``          ``~epoch_up[e]`` inverted in the decrement
+14   top       ``tmu_slice_sequencer.sv:221``    ``scan_issue`` stuck at 1 in the ``scan_row``
+                                                 clear, ``u_slice_6``
+15   top       ``tmu_stamp_unit.sv:64``          ``consume_epoch == e`` stuck at 0
+16   M1        ``tmu_search_control.sv:64, 75``  base scan starts after the epoch of
+                                                 ``next_stamp``
+17   M1        ``tmu_merge_column.sv:84``        a relative cut of 0 no longer covers every entry
+==== ========= ================================= =================================================
+
+2. Results
+----------
+
+The following table gives the outcome of each mutant in the eleven sign-off
+bench runs and in the wrap run, which is not a sign-off bench run (section
+6). Mutants 1 to 15 ran in both builds, 16 and 17 in the four-state
+simulator only.
+
+==== ======================================= ================================================
+No.  Old bench                               New bench
+==== ======================================= ================================================
+1    passes; assertion stops config, full,   caught by tail (group probe): ``directed case
+     compaction                              expected handle 231f, got a miss`` (slot 895)
+2    passes                                  passes (equivalent at the top ports, section 3)
+3    passes, wrap too                        caught by wrap only: ``receive handle fe54
+                                             (posting 196175) returned stamp 9, expected 205``
+4    passes                                  caught by config (threshold pass): ``slice 0,
+                                             threshold 16: 12 posts still waiting 183 cycles
+                                             after the pass should have freed 16 slots``
+5    passes                                  passes (equivalent, section 3)
+6    passes                                  passes (equivalent, section 3)
+7    passes; caught by wrap                  caught by wrap only: ``directed case expected
+                                             handle fa47, got a miss``
+8    passes                                  passes (equivalent for legal resets, section 3)
+9    caught by tail: ``directed case         caught by tail, as before, and by the group
+     expected handle 1eef, got a miss``      probe
+10   passes                                  passes (equivalent at the top ports, section 3)
+11   passes                                  passes (equivalent, section 3)
+12   passes                                  passes (not caught, section 3)
+13   passes; four-state assertion stops      passes; four-state assertion stops full and
+     full and wrap                           wrap
+14   passes                                  passes (equivalent, section 3)
+15   passes, wrap too                        passes, wrap too (not caught, section 3)
+16   caught by wrap (spare header missed)    caught by wrap
+17   caught by wrap (spare header missed)    caught by wrap, also by the newest-receive header
+==== ======================================= ================================================
+
+Mutant 9 in the form above is already caught by the tail run of the old
+bench, although the sign-off draw reported it as a survivor, and the draw's
+mutant 95 survives the new bench too (section 6). Its tail and compaction
+runs, repeated with the draw's own command and ``+signoff_mutant=95``,
+pass. The draw's form of the mutant therefore differs from the scratch
+copy in a way that was not found.
+
+The new tests are the following:
+
+* Group probe (tail run). Each slice in turn is filled to 1,008 entries
+  with a threshold of 2,047, so that no pass moves an entry. For each group
+  of four valid rows and each channel, the first slot of the group is
+  consumed and then the group's last filled slot must hit, in slot order.
+* Threshold pass (config run). One slice holds 1,008 entries, exactly the
+  threshold is consumed from its head (16 in slice 0, then 5 in slice 5),
+  and after three pass lengths 16 plus the threshold posts must go in
+  within 150 cycles more than their count.
+* Empty rows before the last renumbering pass (wrap run). Slice 0 takes 300
+  posts with its tail in row 18 or 19, the posts in rows 1 to 5 are
+  consumed, and slice 0 takes no further posts. After the third pass every
+  remaining receive must hit with its renumbered stamp.
+* Newest receive at the epoch start (wrap run), section 4.
+
+3. Mutants that the sign-off bench does not catch
+---------------------------------------------
+
+Mutants 2, 10 and 11 change the slice's credit outputs only while
+``ins_credit_valid`` is low, or add a zero credit. The spine stage that
+carries the credit east (``tmu_spine_insert.sv``) forces the count to 0
+when the valid bit is low, and ``credit_live`` is recomputed from the same
+sum, so the dispatcher's tail credits do not change. The interface gives no
+value for ``ins_credit_count`` while ``ins_credit_valid`` is low, and the
+bench reaches the slice only through the top, so these mutants are
+equivalent at the ports of ``tmu_top``. A slice-level bench with a rule for
+that output would be needed to catch 2 and 10 in the slice run.
+
+Mutant 5 clocks the move queue's column and handle registers in every
+cycle. Those registers are read only while their lane bits (clocked
+separately) are set, and while a lane is set and no write or drop is due
+the registers reload their own value, so no output changes.
+
+Mutant 6 keeps ``armed`` set between searches. ``fire`` also needs all
+eight holding registers loaded, and they load only from ``win_valid`` in
+answer to a search, so the merge fires at the same edges.
+
+Mutant 8 lets the fabric handshake gate open one fabric edge after
+``fabric_rst_n`` rises instead of two. ``credit_pulse`` is held clear by
+the fabric write reset until at least the third edge after the release,
+so ``hdr_credit`` is the same for every reset of at least the minimum
+length of the specification, section 7.3. Only a shorter fabric reset
+pulse shows the difference, and the specification gives no behaviour for
+one.
+
+Mutant 14 clears ``scan_row`` one cycle early, in the cycle in which the
+found hit moves the sequencer from scan to wait. ``scan_row`` is read only
+while ``scan_now`` is set, which cannot happen in the wait phase, so the
+mutant is equivalent.
+
+Mutant 12 (the cut filter dropped) changes an outcome only for a slice
+winner stamped at or above the cut, which is an insert drained at edge A
+that was dispatched in the last two edges before the launch. The insert
+queue holds such a backlog only after a full-length search has held its
+inserts, and a backlog long enough to last to the next search stalls the
+posting link, so the bench cannot place the dispatch edge from the port
+acceptance time. The interface's scoreboard rule (Headford-TMU interface
+specification, section 6.3) accepts any receive taken before the outcome
+is presented, and the bench applies that rule. A bound from the port
+acceptance time alone (result edge at least 17 edges after it) was tried
+and never failed on the mutant, because it only bites for an unstalled
+search with a drained insert, which the design cannot produce. It was
+removed. Catching this mutant needs the launch edge of each search, which
+the ports do not show.
+
+Mutants 13 and 15 stop the epoch counters from counting down. Between
+renumbering passes this changes only the base epoch, which moves to an
+older epoch and leaves every relative order and the cut unchanged, and it
+adds a renumbering pass only when the stamps come round to an epoch that
+was emptied. The wrap run holds a receive in epoch 0 through all three
+passes, so that never happens, and a fourth wrap would add about 65,536
+posts. In the four-state simulator the stamp unit's assertions on the live
+flags (``tmu_stamp_unit.sv:130`` and ``:132``) stop the full and wrap runs
+on mutant 13, but the two-state build does not stop, and the sign-off
+mutant runs leave assertions out.
+
+Mutants 3 and 7 act only in a renumbering pass, which only the wrap run
+reaches (65,536 posts). The wrap run takes 71 s alone in the two-state
+build, more than the 40 s that all sign-off bench runs may take together,
+so it stays out of the sign-off bench and the sign-off mutant check will
+still count 3 and 7 as survivors. Both are caught in ``make sim``.
+
+4. Wrap case at M1
+------------------
+
+Finding M1 is the state in which ``next_stamp`` stands on the first stamp
+of an epoch that still holds a live receive and no post has yet asked for
+the renumbering pass. The wrap run reaches that state before each of its
+three passes and sends a header that must hit a receive posted in epoch 0
+(the spare receive, added in commit b848898). The row M1 of the design
+review, which says that only headers matching nothing reach that state,
+predates that case. The new bench adds a second header in the same state,
+with no post between, for the newest receive, whose stamp is one below the
+cut. Both are checked against the reference model with their stamps.
+
+Mutants 16 and 17 show that the case runs in the state of M1. With the
+base scan starting after the epoch of ``next_stamp`` (16) the spare header
+misses at each pass, and with a relative cut of 0 hiding every receive
+(17) both the spare header and the newest-receive header miss.
+
+5. Full-list workload
+---------------------
+
+The workload run now fills all 8,192 entries with random receives and then
+keeps the header link full for 1,200 headers, each followed by a post
+while fewer than four posts wait, so that each freed tail slot is taken
+again and every slice keeps its tail at or near 1,024. Between 7,807 and
+8,196 receives were accepted and not consumed while the headers were sent
+(the upper figure counts up to four posts in the skid buffer). The
+following table gives the figures of the runs named.
+
+================================= ================ ============ ============== =====================
+Run                               Interval (mean)  Interval     Latency (max)  Goal
+================================= ================ ============ ============== =====================
+Sign-off bench, top (two-state)   75.07 cycles     75 cycles    75 cycles      76 cycles, both met
+``make sim`` (four-state)         74.71 cycles     75 cycles    75 cycles      76 cycles, both met
+Old workload, about 300 per slice                  34 cycles    34 cycles
+================================= ================ ============ ============== =====================
+
+Both figures come from the run of ``signoff run signoff/tmu_top.toml
+--only lock,design,bench -j 4 --out build/so_bench_top`` on commit
+3b39e5b, lines from its workload log:
+
+.. code-block:: text
+
+   NOTE workload: 7807 to 8196 receives accepted and not consumed while headers were sent
+   NOTE search interval mean 75.07 cycles over 1199 searches, latency over 1199 results
+   FIGURE search_interval_cycles 75
+   FIGURE result_latency_cycles 75
+
+The latency of 75 is the full-list hit of the specification's latency
+table. No search in this run met the case of a drained insert in front of
+64 rows (design review, row D8c), which would give 77. The ``[power]``
+workload of both configurations names this run, so the power figures will
+change at the next full sign-off, which was not run here.
+
+6. Sign-off runs
+----------------
+
+The following table gives the sign-off runs on commit 3b39e5b, each from
+the worktree's root with ``-j 4``.
+
+======================================================== ================= ==================================
+Command (``signoff run ...``)                            Verdict           Figures
+======================================================== ================= ==================================
+``signoff/tmu_top.toml --only lock,design,bench``        PARTIAL, bench    11 runs pass, 31.9 s of simulation
+``--out build/so_bench_top``                             passes            (29.7 s before)
+``signoff/tmu_slice.toml --only lock,design,bench``      PARTIAL, bench    11 runs pass, 35.9 s of simulation
+``--out build/so_bench_slice``                           passes            (32.6 s before)
+``signoff/tmu_top.toml --only coverage,mutants``         PARTIAL, both     lines 97.0 %, branches 94.7 %;
+``--out build/so_mut_top``                               pass              mutants 90 % of 30, 70 % of 20
+``signoff/tmu_slice.toml --only coverage,mutants``       PARTIAL, both     lines 96.0 %, branches 93.7 %;
+``--out build/so_mut_slice``                             pass              mutants 93.3 % of 30, 95 % of 20
+======================================================== ================= ==================================
+
+The mutant checks took 1,302 s (top) and 483 s (slice). The slice draw
+now catches its survivors 2 (by the tail run) and 24 (by the config run)
+and leaves 7, 8 and 101, which are mutants 2, 3 and 5 of section 1. The
+top draw leaves the same nine survivors as before: 7, 21, 29, 95, 96, 98,
+103, 105 and 109, which are mutants 6, 7, 8, 9, 10, 11, 13, 14 and 15. The
+following lines come from the two runs.
+
+.. code-block:: text
+
+   tmu_slice  PASS  mutants  93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+                             95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   tmu_top    PASS  mutants  90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+                             70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+The two bench runs ran side by side with other simulations, so the
+simulation times are upper figures. The lock check had no lock file to
+compare and reported N/A. The following table gives the time of each
+bench run of the top, as the simulator printed it.
+
+============== ======== ============== ========
+Run            CPU (s)  Run            CPU (s)
+============== ======== ============== ========
+workload       4.2      full           8.9
+wildcard       0.4      tail           2.3
+backpressure   1.0      reset_core     2.7
+order          2.2      reset_fabric   2.2
+compaction     5.2      reset_both     1.4
+config         1.3
+============== ======== ============== ========
+
+7. Open items
+-------------
+
+* Mutants 2, 5, 6, 8, 10, 11 and 14 are argued equivalent in section 3 and
+  have no test. No proof was run for them.
+* Mutant 12 (cut filter) is not caught by any run.
+* Mutants 3 and 7 are caught only by the wrap run, outside the sign-off
+  bench, and 13 and 15 by no bench check.
+* The top's control mutants stand at exactly the bar (14 of 20), and
+  mutant 9 (draw 95) survives although its scratch form is caught, so the
+  form that the draw used is not known.
+* The sign-off mutant runs leave the RTL assertions out, so a mutant that
+  only an assertion stops (13, and 1 in three of its runs) counts on the
+  bench checks alone there.
