@@ -115,7 +115,7 @@ The new tests are the following:
 * Newest receive at the epoch start (wrap run), section 4.
 
 3. Mutants that the sign-off bench does not catch
----------------------------------------------
+-------------------------------------------------
 
 Mutants 2, 10 and 11 change the slice's credit outputs only while
 ``ins_credit_valid`` is low, or add a zero credit. The spine stage that
