@@ -60,6 +60,7 @@ Slices first in each chain   top       layout     -3.1 ps    -12       -9.7 ps  
 figures of the latest full runs (``second_signoff.rst``), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
+``mutants.rst`` (surviving mutants and the full-list workload),
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
 ``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
 ``scan_order.rst``, ``handoff.rst`` (hand-off views and their east port
