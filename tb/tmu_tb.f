@@ -14,6 +14,7 @@ rtl/slice/tmu_slice_handle_store.sv
 rtl/slice/tmu_slice_insert.sv
 rtl/slice/tmu_slice_channel.sv
 rtl/slice/tmu_slice_row_store.sv
+rtl/slice/tmu_slice_exchange.sv
 rtl/slice/tmu_slice_sequencer.sv
 rtl/slice/tmu_slice_valid.sv
 rtl/slice/tmu_slice_walker.sv

@@ -175,6 +175,7 @@ module tmu_slice (
   logic [3:0]    compact_write_column1;
   logic [9:0]    compact_write_target0;
   logic [9:0]    compact_write_target1;
+  logic          compact_exchange_load;
   logic [10:0]   tail;
   logic [3:0]    handle_enable;
   logic [3:0]    handle_write;
@@ -221,7 +222,8 @@ module tmu_slice (
     .move_column0   (compact_write_column0),
     .move_column1   (compact_write_column1),
     .move_target0   (compact_write_target0),
-    .move_target1   (compact_write_target1)
+    .move_target1   (compact_write_target1),
+    .exchange_load  (compact_exchange_load)
   );
 
   tmu_slice_handle_store u_handle_store (
@@ -293,6 +295,7 @@ module tmu_slice (
     .write_column1    (compact_write_column1),
     .write_handle0    (compact_write_handle0),
     .write_handle1    (compact_write_handle1),
+    .exchange_load    (compact_exchange_load),
     .tail_load        (compact_tail_load),
     .tail_value       (compact_tail_value),
     .credit_valid     (credit_valid),

@@ -43,6 +43,7 @@ module tmu_slice_channel #(
   input  logic [3:0]   source_column1,
   output logic [63:0]  candidate0,
   output logic [63:0]  candidate1,
+  // Other channel's candidates, one cycle late
   input  logic [63:0]  far_candidate0,
   input  logic [63:0]  far_candidate1
 );
@@ -224,8 +225,9 @@ module tmu_slice_channel #(
   // ----------------------------------------------------------------
 
   // Each lane takes its entry from this channel's buffer or from the
-  // other channel's candidate, so only two entries cross between the
-  // channels in each direction. An insert and a move never write in one
+  // other channel's candidate, registered in the spine band one cycle
+  // earlier, so only two entries cross between the channels in each
+  // direction. An insert and a move never write in one
   // cycle, so the insert entry shares the first bus with lane 0.
   assign write_entry0 = insert_go ? insert_entry
                       : ((source_column0[3] == CHANNEL) ? candidate0 : far_candidate0);

@@ -35,6 +35,7 @@ module tmu_slice_compact (
   output logic [3:0]    write_column1,
   output logic [31:0]   write_handle0,
   output logic [31:0]   write_handle1,
+  output logic          exchange_load,
   output logic          tail_load,
   output logic [10:0]   tail_value,
   output logic          credit_valid,
@@ -55,6 +56,7 @@ module tmu_slice_compact (
   logic [4:0]  cursor;
   logic        cancel_valid;
   logic [3:0]  cancel_column;
+  logic [3:0]  first_column;
 
   // Pick stage: up to two entries of the buffered row, by column
   logic [1:0]  pick_lanes;
@@ -311,8 +313,28 @@ module tmu_slice_compact (
                            | (pick_lanes[1] ? (4'd1 << pick_column1[1:0]) : 4'd0);
   assign write_macros      = (4'd1 << write_pointer[1:0]) | (write_lane1 ? (4'd1 << second_target_low) : 4'd0);
 
+  // Exchange between the channels
+  // An entry written into the other search channel comes from the
+  // exchange register, which took the candidates of the previous cycle.
+  // Such a write waits until that cycle had the row buffered and the same
+  // source columns, which costs one cycle after each change of the head.
+  logic       exchange_filled;
+  logic [3:0] exchange_column0;
+  logic [3:0] exchange_column1;
+  logic       second_channel;
+  logic       lane0_across;
+  logic       lane1_across;
+  logic       exchange_wait;
+
+  assign second_channel = write_pointer[3] ^ (write_pointer[2:0] == 3'd7);
+  assign lane0_across   = first_column[3] != write_pointer[3];
+  assign lane1_across   = write_lane1 & (head_column1[3] != second_channel);
+  assign exchange_wait  = (lane0_across & ~(exchange_filled & (exchange_column0 == first_column)))
+                        | (lane1_across & ~(exchange_filled & (exchange_column1 == head_column1)));
+  assign exchange_load  = buffered;
+
   // Writes start in the cycle after the consume or release
-  assign write_go   = head_valid & buffered & ~hold & ~insert_go;
+  assign write_go   = head_valid & buffered & ~hold & ~insert_go & ~exchange_wait;
   assign conflict   = write_go & ((read_macros & write_macros) != 4'd0);
   assign queue_room = ~(head_present & next_present) & ~((head_present | next_present) & capture_present);
   assign issue      = pick_valid & ~abandon & ~handle_busy & ~insert_go & ~conflict & queue_room;
@@ -358,6 +380,9 @@ module tmu_slice_compact (
       issued_column1 <= 4'd0;
       head_lanes     <= 2'b00;
       next_lanes     <= 2'b00;
+      exchange_filled  <= 1'b0;
+      exchange_column0 <= 4'd0;
+      exchange_column1 <= 4'd0;
     end else begin
       if (start) begin
         pass_active <= 1'b1;
@@ -433,6 +458,10 @@ module tmu_slice_compact (
         head_lanes <= head_lanes_new;
         next_lanes <= next_lanes_new;
       end
+
+      exchange_filled  <= buffered;
+      exchange_column0 <= first_column;
+      exchange_column1 <= head_column1;
     end
   end
 
@@ -497,7 +526,6 @@ module tmu_slice_compact (
   // The column of the first lane is a register of its own, loaded with
   // the value that head_lanes and the head columns will take, because its
   // select fans out to every write multiplexer of both channels.
-  logic [3:0] first_column;
   logic       first_lane0_next;
   logic [3:0] first_column0_next;
   logic [3:0] first_column1_next;

@@ -35,11 +35,14 @@ module tmu_slice_row_store (
   input  logic [3:0]  move_column0,
   input  logic [3:0]  move_column1,
   input  logic [9:0]  move_target0,
-  input  logic [9:0]  move_target1
+  input  logic [9:0]  move_target1,
+  input  logic        exchange_load
 );
 
-  logic [63:0] candidate0 [2];
-  logic [63:0] candidate1 [2];
+  logic [127:0] candidate0;
+  logic [127:0] candidate1;
+  logic [127:0] exchange0;
+  logic [127:0] exchange1;
 
   // Channel 0 holds entry columns 0 to 7 and their valid bits, channel 1
   // columns 8 to 15
@@ -76,12 +79,28 @@ module tmu_slice_row_store (
       .insert_entry   (insert_entry),
       .source_column0 (move_column0),
       .source_column1 (move_column1),
-      .candidate0     (candidate0[k]),
-      .candidate1     (candidate1[k]),
-      .far_candidate0 (candidate0[1-k]),
-      .far_candidate1 (candidate1[1-k])
+      .candidate0     (candidate0[64*k +: 64]),
+      .candidate1     (candidate1[64*k +: 64]),
+      .far_candidate0 (exchange0[64*(1-k) +: 64]),
+      .far_candidate1 (exchange1[64*(1-k) +: 64])
     );
   end
+
+  // ----------------------------------------------------------------
+  // Exchange between the channels
+  // ----------------------------------------------------------------
+
+  // Entries that change channel pass through a register in the spine
+  // band, one cycle after the candidate pick
+  tmu_slice_exchange u_exchange (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load       (exchange_load),
+    .candidate0 (candidate0),
+    .candidate1 (candidate1),
+    .exchange0  (exchange0),
+    .exchange1  (exchange1)
+  );
 
   // Insert and move share the first write bus
 `ifndef SYNTHESIS
@@ -108,7 +127,27 @@ module tmu_slice_row_store (
     @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(insert_go && move_go);
   endproperty
 
+  // An entry written across the channels must equal the present pick of
+  // its own channel, so a stale exchange register shows here.
+  logic lane0_across;
+  logic lane1_across;
+
+  assign lane0_across = move_go & (move_column0[3] != move_target0[3]);
+  assign lane1_across = move_go & move_lane1 & (move_column1[3] != move_target1[3]);
+
+  property exchange_current0;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      lane0_across |-> exchange0[64*move_column0[3] +: 64] === candidate0[64*move_column0[3] +: 64];
+  endproperty
+
+  property exchange_current1;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+      lane1_across |-> exchange1[64*move_column1[3] +: 64] === candidate1[64*move_column1[3] +: 64];
+  endproperty
+
   assert property (insert_or_move);
+  assert property (exchange_current0);
+  assert property (exchange_current1);
 `endif
 
 endmodule
