@@ -52,6 +52,9 @@ EAST_BRANCH ?= 0
 # Placement density targets
 SLICE_DENSITY ?= 0.62
 
+# Slice global placement seed; empty keeps the placer's own draw
+SLICE_PLACE_SEED ?=
+
 # Slice routing gaps between search macro rows, least spine band height
 # (um), and routability-driven global placement (1) or not (0)
 SLICE_ROW_GAP     ?= 4.32
@@ -159,11 +162,12 @@ $(SLICE_DIR)/pdn/$(SLICE).odb: $(SLICE_DIR)/pdn/inputs.md5
 place-slice: $(SLICE_DIR)/place/$(SLICE).odb
 
 $(SLICE_DIR)/place/inputs.md5: $(SLICE_DIR)/pdn/$(SLICE).odb FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/scan_stitch.tcl flow/slice/4_place.tcl,density=$(SLICE_DENSITY) routability=$(SLICE_ROUTABILITY))
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) $(PNR_HOOK) flow/common/setup.tcl flow/common/report.tcl flow/common/scan_stitch.tcl flow/slice/4_place.tcl,density=$(SLICE_DENSITY) routability=$(SLICE_ROUTABILITY) seed=$(SLICE_PLACE_SEED))
 
 $(SLICE_DIR)/place/$(SLICE).odb: $(SLICE_DIR)/place/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/pdn/$(SLICE).odb SDC_FILE=$(SLICE_SDC) \
-	PLACE_DENSITY=$(SLICE_DENSITY) ROUTABILITY=$(SLICE_ROUTABILITY) STAGE_DIR=$(@D) $(call run_pnr,flow/slice/4_place.tcl,$(@D)/log.txt)
+	PLACE_DENSITY=$(SLICE_DENSITY) ROUTABILITY=$(SLICE_ROUTABILITY) PLACE_SEED=$(SLICE_PLACE_SEED) \
+	STAGE_DIR=$(@D) $(call run_pnr,flow/slice/4_place.tcl,$(@D)/log.txt)
 	@cat $(@D)/place_figures.txt
 
 cts-slice: $(SLICE_DIR)/cts/$(SLICE).odb

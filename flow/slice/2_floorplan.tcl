@@ -270,5 +270,35 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} \
 
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 
+# ----------------------------------------------------------------------
+# Exchange register region
+# ----------------------------------------------------------------------
+
+# The registers between the two search channels are held in the spine
+# band over the line where the search pairs meet, so that each entry
+# crosses in the band. Left free, they sat beside one channel's row
+# buffers and the other half of the wire still ran across the macros.
+# The swap makes every flop anew, so the region comes after it.
+set exchange_w 16.0
+set exchange_h 10.8
+set exchange_x0 [expr {$key_x - $exchange_w / 2}]
+set exchange_y0 [expr {$macro_span_y + 1.08}]
+set exchange_region [odb::dbRegion_create $block exchange]
+odb::dbBox_create $exchange_region [expr {round($exchange_x0 * $dbu)}] [expr {round($exchange_y0 * $dbu)}] \
+  [expr {round(($exchange_x0 + $exchange_w) * $dbu)}] [expr {round(($exchange_y0 + $exchange_h) * $dbu)}]
+set exchange_group [odb::dbGroup_create $exchange_region exchange]
+set exchange_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_row_store.u_exchange/*} [$inst getName]]} {
+    $exchange_group addInst $inst
+    incr exchange_cells
+  }
+}
+if {$exchange_cells == 0} {
+  error "floorplan: no exchange register cells found for the region"
+}
+puts [format "exchange       %d cells in %.2f %.2f %.2f %.2f" $exchange_cells \
+  $exchange_x0 $exchange_y0 [expr {$exchange_x0 + $exchange_w}] [expr {$exchange_y0 + $exchange_h}]]
+
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def

@@ -26,7 +26,11 @@ set routability {}
 if {$::env(ROUTABILITY)} {
   set routability -routability_driven
 }
-global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
+set seed {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -timing_driven {*}$routability {*}$seed -density $::env(PLACE_DENSITY)
 
 # Scan chains by location
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
