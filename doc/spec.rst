@@ -141,12 +141,18 @@ Write buses            Two of 64 bits. The first carries the insert entry or the
 =====================  ==============================================================
 
 The insert shares the first write bus with lane 0 because an insert and a
-compaction write never fall in one cycle. The lane choice outside the
-channels takes each lane's entry from one of the two channels by the high bit
-of its source column, so two entries leave each channel and two come back in
-a write cycle. The first hit is formed from the 16 hit bits of both channels.
-Assertions check that each macro has at most one user in a cycle and that an
-insert and a compaction write never meet.
+compaction write never fall in one cycle. Each channel takes a lane's entry
+from its own candidate or, by the high bit of the source column, from the
+other channel's. Entries that change channel pass through the exchange
+register (``tmu_slice_exchange``, 4 x 64 flops), which is placed in the spine
+band between the two search channels and loads both candidates of both
+channels in every cycle with a row buffered. Two entries thus leave each
+channel and two come back in a write cycle, one cycle after their pick. The
+exchange carries compaction entries only, and the first hit is formed from
+the 16 hit bits of both channels without a register between them.
+Assertions check that each macro has at most one user in a cycle, that an
+insert and a compaction write never meet, and that an entry written across
+the channels equals the present pick of its own channel.
 
 4 Search pipeline
 =================
@@ -371,7 +377,9 @@ Search arrives              The move in progress is abandoned at edge A. A
                             moved. A search never waits for compaction.
 Writes during a search      None from edge A until the consume or release
                             has been applied. Writes start in the cycle
-                            after it, the first at edge C + 2.
+                            after it, the first at edge C + 2, or at C + 3
+                            when it moves across the channels and the
+                            queue head changed in the cycle before.
 Consume                     A consume of an entry in the buffered row drops
                             that entry from the move. Its buffered valid bit
                             is masked and it leaves the pick and the move
@@ -381,6 +389,13 @@ Renumbering arrives         The move is abandoned and compaction is held
 Entry moved                 Search word, handle word, new valid bit set and
                             old valid bit cleared in one cycle, at most two
                             entries per cycle.
+Move across the channels    A write with an entry whose source and
+                            destination columns lie in different search
+                            channels waits until the exchange register was
+                            loaded in the previous cycle with the row
+                            buffered and the same source columns. It costs
+                            one cycle after each change of the queue head,
+                            and none while the head waits for a consume.
 Set and clear together      Where one valid bit is set and cleared in one
                             cycle, the set wins.
 Tail row                    While the row that holds slot tail or tail - 1
@@ -398,9 +413,11 @@ Threshold write             Applies to the next pass start. A running pass
 
 Under back-to-back full-length searches the row read and the handle reads of
 a move fall in the wait before the consume, and two write cycles follow it
-(edges 78 and 79), so a pass advances by at most four entries per search. At
+(edges 78 and 79, or 78 and 80 when the second moves across the channels),
+so a pass advances by at most four entries per search. At
 one search every 76 cycles the slice compaction bench moved about 3.5 entries
-per interval (slice compaction record in runs/). Nothing deadlocks, because a
+per interval before the exchange register was added (slice compaction record
+in runs/), and it has not been run since. Nothing deadlocks, because a
 search never waits for compaction and an abandoned move keeps wp and rp.
 
 7 Resets
