@@ -53,6 +53,9 @@ Supply vias cut at grid      slice     eco        -29.8 ps   -1,118    +9.0 ps  
 Port registers no reset      top       layout     -3.9 ps    -6        -0.5 ps    0      not read   23,688 cells, trial
 Slice scan inputs gated      top       layout     -23.6 ps   -825      +0.0 ps    0      not read   withdrawn
 SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps    0      not read   23,743 cells, 83.4 %
+Landed RTL, no gaps          slice     cts        +2.1 ps    0         +10.0 ps   none   11,408     26,385 cells, 68.1 %
+Exchange register, no gaps   slice     cts        -0.4 ps    -0.4      +0.0 ps    none   9,419      29,686 cells, 69.4 %
+Same, seed 5                 slice     cts        +0.2 ps    0         +10.0 ps   none   4,563      26,919 cells, 68.0 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -60,7 +63,8 @@ figures of the latest full runs (``second_signoff.rst``), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
-``routing.rst``, ``slice_channels.rst`` and ``slice_routing.rst``, and for
+``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
+``slice_exchange_register.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -73,8 +77,10 @@ sign-off figures are in ``first_signoff.rst``. The rows from ``Repair per
 corner`` on are described in ``closure.rst``; ``Repair per corner`` and
 ``SLVT hold buffers`` are the build of commit 8dfa697, whose sign-off
 runs are in ``second_signoff.rst``. Their DRC column is the router's count after
-detailed routing. The rows marked as trials ran the clock tree and global
-route stages only.
+detailed routing. The last three rows are trials without routing gaps at
+62 % utilization (Slice exchange register, section 3), whose route stage
+stopped at the global route. The rows marked as trials ran the clock tree
+and global route stages only.
 
 RTL freeze
 ----------
@@ -83,4 +89,7 @@ The RTL is frozen at commit c37aaca, the last change to ``rtl/`` (the
 posting port registers without reset, called for by the top's setup
 report in ``first_signoff.rst``). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-The testbench, the constraints and the flow are not frozen.
+The testbench, the constraints and the flow are not frozen. Commit
+4fb3a80 changes ``rtl/slice`` for the exchange register between the search
+channels, for the reason given in its message and in the record Slice
+exchange register, section 1.
