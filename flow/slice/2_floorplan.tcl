@@ -172,8 +172,11 @@ foreach pair {0 2 4} {
 }
 
 # Routing gaps
-# A hard blockage over each gap between two macros of one column, so that
-# the gap keeps its tracks for wires.
+# A hard blockage over each gap between two search macros of one column,
+# so that the gap keeps its tracks for wires. The space between the two
+# handle macros of a column is left to cells and keeps its taps. With
+# 2.16 um gaps its rows run on into the handle channel, and removing their
+# taps left 317 cells there without a tap on their well.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -186,7 +189,7 @@ foreach lower $macro_boxes {
   lassign $lower lx0 ly0 lx1 ly1
   foreach upper $macro_boxes {
     lassign $upper ux0 uy0 ux1 uy1
-    if {$ux0 == $lx0 && $uy0 > $ly1 && $uy0 - $ly1 < $search_h * $dbu} {
+    if {$ux0 == $lx0 && $uy0 > $ly1 && $uy0 - $ly1 < $search_h * $dbu && $ly1 - $ly0 == round($search_h * $dbu)} {
       create_blockage -region [list [expr {double($lx0) / $dbu}] [expr {double($ly1) / $dbu}] \
         [expr {double($lx1) / $dbu}] [expr {double($uy0) / $dbu}]]
       lappend gap_boxes [list $lx0 $ly1 $lx1 $uy0]
