@@ -56,6 +56,7 @@ SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps  
 Landed RTL, no gaps          slice     cts        +2.1 ps    0         +10.0 ps   none   11,408     26,385 cells, 68.1 %
 Exchange register, no gaps   slice     cts        -0.4 ps    -0.4      +0.0 ps    none   9,419      29,686 cells, 69.4 %
 Same, seed 5                 slice     cts        +0.2 ps    0         +10.0 ps   none   4,563      26,919 cells, 68.0 %
+Exchange, gaps 2.16 um       slice     layout     +19.9 ps   0         +10.2 ps   0      2,022      29,760 cells, 69.6 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -77,9 +78,10 @@ sign-off figures are in ``first_signoff.rst``. The rows from ``Repair per
 corner`` on are described in ``closure.rst``; ``Repair per corner`` and
 ``SLVT hold buffers`` are the build of commit 8dfa697, whose sign-off
 runs are in ``second_signoff.rst``. Their DRC column is the router's count after
-detailed routing. The last three rows are trials without routing gaps at
-62 % utilization (Slice exchange register, section 3), whose route stage
-stopped at the global route. The rows marked as trials ran the clock tree
+detailed routing. The last four rows are trials at 62 % utilization
+(Slice exchange register, sections 3 and 5): three without routing gaps,
+whose route stage stopped at the global route, and one with gaps of
+2.16 um, which went through the flow. The rows marked as trials ran the clock tree
 and global route stages only.
 
 RTL freeze

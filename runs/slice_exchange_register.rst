@@ -75,7 +75,8 @@ The following table gives the overflow of the route log and the gcell
 edges short of tracks. Overflow by place is summed from the congestion
 report by ``scripts/congestion_by_place.py``, which holds the last round
 only, so its totals differ from the log's by up to 2 %. Horizontal (H) and
-vertical (V) are given where both count.
+vertical (V) are given where both count, and the handle column figure adds
+the space between its two macros to the overflow over them.
 
 =========== ======== ======= ========== ============ ============ ============ ========
 Run         Overflow Short   Band H     Channel A V  Channel B V  Macros H     Handle H
@@ -164,22 +165,136 @@ exchange register inputs keep 141 ps of setup slack at SS.
 region is the lighter block in the band over the middle of the search
 macros.
 
-5. Open
+5. Routing gaps of 2.16 um
+--------------------------
+
+At 62 % the outline leaves room for gaps of 2.16 um between the search
+macro rows: the macros then span 92.88 um of the 123.660 um height, and the
+band keeps 30.78 um. Each run below went through ``make route-slice
+THREADS=4 SLICE_ROW_GAP=2.16 SLICE_MIN_BAND=30``, with the seed where
+given, into a build folder of its own, and through ``make finish-slice``
+where named. Overflow is the route log's figure at the end of the global
+route. The following table gives the results.
+
+=========== ======== ====== =========== ====================================
+Run         Overflow Short  Router      Result
+=========== ======== ====== =========== ====================================
+Landed, 1   9,701    1      not started global route stopped
+Landed, 2   8,455    0      28          violations left after routing
+Landed, 5   10,607   19     not started global route stopped
+Exchange, 1 4,269    0      0           the repair on the routed database
+                                        left 2 violations, and extraction
+                                        stopped on 4 shorts (RCX-0577)
+Exchange, 2 1,056    0      1           finish not run
+Exchange, 5 365      0      0           finished, 0 violations
+=========== ======== ====== =========== ====================================
+
+The landed RTL ran at 132.894 x 123.120 um (61.8 %). Summed by place, the
+exchange runs keep 571 to 3,039 tracks in the band, at most 490 in a search
+channel and 115 to 264 in the gaps, against 3,001 in the gaps and 3,630 in
+channel B for the landed RTL's seed 1.
+
+The exchange run of seed 5 ended the flow with +5.1 ps of setup at SS and
++18.3 ps (SS) and +8.3 ps (FF) of hold on extracted wires, 0 router
+violations, 32,663 placed cells (70.8 %) and 12.3 % SLVT cells. Sign-off
+(``signoff run signoff/tmu_slice.toml`` with the selection given) ran on
+its layout with the following results.
+
+================================================ ===================================
+Selection                                        Result
+================================================ ===================================
+``--only slack``                                 PASS, 36 of 36, setup +3.2 ps, hold
+                                                 +7.8 ps
+``--only electrical,constrained,exceptions,``    PASS for the six checks, goals
+``macros,grid,routing,goals -j 4``               ERROR because that selection
+                                                 measures no die area
+``--only placement,goals``                       goals PASS (``die_area_um2``
+                                                 16,500); placement FAIL
+================================================ ===================================
+
+The placement check failed with the following line.
+
+.. code-block:: text
+
+   fail taps: 317 cells lie on a well with no tap cell (LEF class CORE
+   WELLTAP): _08701_ at (112.104, 43.47), ...
+
+Those cells sit in the handle channel at the height of the space between
+the two handle macros of a column. The floorplan removes the taps of every
+row that crosses a gap, and with 2.16 um gaps those rows run from the space
+between the handle macros on into the handle channel, so they lost all
+their taps. A first try that kept the taps under the blockage failed the
+placement step's own check (34 fixed cells under a placement blockage,
+DPL-0033). The floorplan now makes blockages and removes taps
+only in the gaps between search macros, and leaves the space between the
+handle macros to cells with their taps. The runs below repeat the gaps of
+2.16 um with that floorplan.
+
+=========== ======== ====== =========== ====================================
+Run         Overflow Short  Router      Result
+=========== ======== ====== =========== ====================================
+Exchange, 1 2,022    0      0           finished, 0 violations
+Exchange, 2 5,560    0      0           finished, 0 violations, setup
+                                        -55.7 ps at SS on 495 ends
+Exchange, 5 1,312    0      9           the repair on the routed database
+                                        stopped on the violations
+=========== ======== ====== =========== ====================================
+
+The run of seed 1, the placer's own draw, ended the flow with +19.9 ps of
+setup at SS and +11.6 ps (SS) and +10.2 ps (FF) of hold, 0 router
+violations, 29,760 placed cells (69.6 %) and 12.1 % SLVT cells. Sign-off
+gave placement 4 of 4 and goals PASS (``die_area_um2`` 16,500) with
+``--only placement,goals``, and ``--only slack`` passed 36 of 36 items
+with +27.4 ps of setup and +9.4 ps of hold. With ``--only
+electrical,constrained,exceptions,macros,grid,routing -j 4`` five checks
+passed and electrical failed on slew in both modes.
+
+.. code-block:: text
+
+   fail slew/func/SS: 32 pins over; worst u_insert.g_entry[7].u_gate.u_gate/SE
+   0.3468 ns (at most 0.32), u_insert.g_entry[6].u_gate.u_gate/SE 0.3467 ns
+
+TT and FF had 1 and 3 pins over, the worst 0.3214 ns at a channel 0 cell.
+The scan enable net of the insert queue's clock gates is the main miss, and
+it was not repaired.
+
+``doc/images/tmu_slice_exchange_gaps_routed.png`` shows this routed layout,
+drawn from its final DEF like the picture of section 4. The draws at the
+same settings differ as much as in section 3. Two draws of three routed
+with 0 violations and one of them met timing, which shows that the outline
+can route, not that every draw will.
+
+The flow's defaults (gaps of 4.32 um, 145.368 x 135.540 um) with the new
+RTL and the first floorplan ended global route with 803 tracks of overflow,
+detailed routing with 0 violations, and the flow at +4.4 ps of setup at SS
+and +9.2 ps of hold at FF (29,722 placed cells, 58.1 %). With the present
+floorplan the route stage gave 594 tracks and 0 violations, and the later
+stages were not run. The landed layout has -0.2 ps and 2,702 tracks.
+
+6. Open
 -------
 
-* No run reached detailed routing, so there is no router violation count,
-  no routed slack and no sign-off figure of this layout. The flow's
-  defaults still open the routing gaps (``SLICE_ROW_GAP`` 4.32 um), so the
-  landed layout and its 19,703 um2 die are unchanged.
-* The short edges left in one search channel (12 to 25) come from the
-  channels' own vertical demand. Neither density, nor a larger region, nor
-  a narrower handle channel removed them.
+* No run without gaps reached detailed routing. The short edges left in
+  one search channel (12 to 25) come from the channels' own vertical
+  demand, and neither density, nor a larger region, nor a narrower handle
+  channel removed them.
+* With gaps of 2.16 um one draw of three routed clean and met timing
+  through the flow at 16,500 um2. Seed 2 missed setup by 55.7 ps at SS and
+  seed 5 kept 9 router violations. The flow's defaults still open gaps of 4.32 um, so the die
+  stays at 19,703 um2 until ``SLICE_ROW_GAP`` and ``SLICE_MIN_BAND`` change.
+  No full sign-off run was made of either layout, and the checks listed
+  in section 5 are the only ones run. The clean draw fails the electrical
+  check on slew (32 pins at SS, most of them the scan enable of the insert
+  queue's clock gates).
+* The floorplan change at the handle macros also moves cells and taps in
+  the default floorplan. Only its route stage was run (594 tracks, 0
+  violations).
 * Hold at FF after the tree missed by 3.1 ps in seed 4 and came to 0.0 ps
-  in seed 1.
+  in seed 1 (section 4).
 * Coverage, mutants, equivalence, scan shift and gate-level runs were not
   run on the new RTL. The exchange register carries no reset. The
   four-state runs pass with it because a write reads it only after a load,
   and the reset run checks control outputs only.
 * The one-cycle wait lowers the compaction rate by an amount that was only
-  counted in the bench's runs above, not measured under back-to-back
-  searches.
+  counted in the bench's runs of section 2, not measured under
+  back-to-back searches.

@@ -61,9 +61,12 @@ def main():
         if y >= band_y:
             return "spine band"
         for box in boxes:
-            if box[1] <= x <= box[3]:
+            if box[1] <= x <= box[3] and box[2] <= y <= box[4]:
                 kind = "search" if box[0] == "fakeram7_128x64" else "handle"
                 return "over the %s macro columns" % kind
+        for box in boxes:
+            if box[1] <= x <= box[3]:
+                return "between macros of a column"
         for x0, x1, name in channels:
             if x0 <= x <= x1:
                 return name
