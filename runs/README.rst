@@ -54,6 +54,10 @@ Port registers no reset      top       layout     -3.9 ps    -6        -0.5 ps  
 Slice scan inputs gated      top       layout     -23.6 ps   -825      +0.0 ps    0      not read   withdrawn
 SLVT hold buffers            top       layout     -3.6 ps    -7        -0.5 ps    0      not read   23,743 cells, 83.4 %
 Slices first in each chain   top       layout     -3.1 ps    -12       -9.7 ps    0      not read   21,081 cells, 83.3 %
+Landed RTL, no gaps          slice     cts        +2.1 ps    0         +10.0 ps   none   11,408     26,385 cells, 68.1 %
+Exchange register, no gaps   slice     cts        -0.4 ps    -0.4      +0.0 ps    none   9,419      29,686 cells, 69.4 %
+Same, seed 5                 slice     cts        +0.2 ps    0         +10.0 ps   none   4,563      26,919 cells, 68.0 %
+Exchange, gaps 2.16 um       slice     layout     +19.9 ps   0         +10.2 ps   0      2,022      29,760 cells, 69.6 %
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -64,7 +68,8 @@ compare against it. The records are ``first_signoff.rst``,
 ``floorplan.rst`` (outlines and placement), ``clock_trees.rst``,
 ``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
 ``scan_order.rst``, ``handoff.rst`` (hand-off views and their east port
-arcs), and for
+arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
+``slice_arrangement.rst``, and for
 the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -81,6 +86,12 @@ build of commit 8c1721f, rebuilt from placement with the new scan chain
 order (``scan_order.rst``). Their DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
+runs are in ``second_signoff.rst``. Their DRC column is the router's count after
+detailed routing. The last four rows are trials at 62 % utilization
+(Slice exchange register, sections 3 and 5): three without routing gaps,
+whose route stage stopped at the global route, and one with gaps of
+2.16 um, which went through the flow. The rows marked as trials ran the clock tree
+and global route stages only.
 
 RTL freeze
 ----------
@@ -89,4 +100,7 @@ The RTL is frozen at commit c37aaca, the last change to ``rtl/`` (the
 posting port registers without reset, called for by the top's setup
 report in ``first_signoff.rst``). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-The testbench, the constraints and the flow are not frozen.
+The testbench, the constraints and the flow are not frozen. Commit
+4fb3a80 changes ``rtl/slice`` for the exchange register between the search
+channels, for the reason given in its message and in the record Slice
+exchange register, section 1.

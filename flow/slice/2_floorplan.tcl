@@ -206,8 +206,11 @@ foreach pair {0 2 4} {
 }
 
 # Routing gaps
-# A hard blockage over each gap between two macros of one column, so that
-# the gap keeps its tracks for wires.
+# A hard blockage over each gap between two search macros of one column,
+# so that the gap keeps its tracks for wires. The space between the two
+# handle macros of a column is left to cells and keeps its taps. With
+# 2.16 um gaps its rows run on into the handle channel, and removing their
+# taps left 317 cells there without a tap on their well.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -220,7 +223,7 @@ foreach lower $macro_boxes {
   lassign $lower lx0 ly0 lx1 ly1
   foreach upper $macro_boxes {
     lassign $upper ux0 uy0 ux1 uy1
-    if {$ux0 == $lx0 && $uy0 > $ly1 && $uy0 - $ly1 < $search_h * $dbu} {
+    if {$ux0 == $lx0 && $uy0 > $ly1 && $uy0 - $ly1 < $search_h * $dbu && $ly1 - $ly0 == round($search_h * $dbu)} {
       create_blockage -region [list [expr {double($lx0) / $dbu}] [expr {double($ly1) / $dbu}] \
         [expr {double($lx1) / $dbu}] [expr {double($uy0) / $dbu}]]
       lappend gap_boxes [list $lx0 $ly1 $lx1 $uy0]
@@ -303,6 +306,36 @@ place_pins -hor_layers M4 -ver_layers {M3 M5} \
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# ----------------------------------------------------------------------
+# Exchange register region
+# ----------------------------------------------------------------------
+
+# The registers between the two search channels are held in the spine
+# band over the line where the search pairs meet, so that each entry
+# crosses in the band. Left free, they sat beside one channel's row
+# buffers and the other half of the wire still ran across the macros.
+# The swap makes every flop anew, so the region comes after it.
+set exchange_w 16.0
+set exchange_h 10.8
+set exchange_x0 [expr {$key_x - $exchange_w / 2}]
+set exchange_y0 [expr {$macro_span_y + 1.08}]
+set exchange_region [odb::dbRegion_create $block exchange]
+odb::dbBox_create $exchange_region [expr {round($exchange_x0 * $dbu)}] [expr {round($exchange_y0 * $dbu)}] \
+  [expr {round(($exchange_x0 + $exchange_w) * $dbu)}] [expr {round(($exchange_y0 + $exchange_h) * $dbu)}]
+set exchange_group [odb::dbGroup_create $exchange_region exchange]
+set exchange_cells 0
+foreach inst [$block getInsts] {
+  if {[string match {u_row_store.u_exchange/*} [$inst getName]]} {
+    $exchange_group addInst $inst
+    incr exchange_cells
+  }
+}
+if {$exchange_cells == 0} {
+  error "floorplan: no exchange register cells found for the region"
+}
+puts [format "exchange       %d cells in %.2f %.2f %.2f %.2f" $exchange_cells \
+  $exchange_x0 $exchange_y0 [expr {$exchange_x0 + $exchange_w}] [expr {$exchange_y0 + $exchange_h}]]
 
 write_db $::env(STAGE_DIR)/$::env(DESIGN_NAME).odb
 write_def $::env(STAGE_DIR)/$::env(DESIGN_NAME).def
