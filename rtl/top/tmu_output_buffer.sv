@@ -32,7 +32,33 @@ module tmu_output_buffer #(
   // The ready input reaches only the read pointer and the two occupancy
   // flags, one or two gates from the port, because it arrives 480 ps into
   // the cycle. The entries are written by push alone.
-  assign taken = occupied & gate_n & port_ready;
+  // Next state with and without a transfer at the port
+  // port_ready selects between them in the last gate before each
+  // register, because the port's input budget and the hold buffers that
+  // the fast corner needs leave the slow corner no time for more logic.
+  logic can_take;
+  logic occupied_kept;
+  logic full_kept;
+  logic occupied_ready;
+  logic full_ready;
+  logic read_pointer_ready;
+
+  assign can_take = occupied & gate_n;
+  assign taken    = can_take & port_ready;
+
+  always_comb begin
+    occupied_kept = push ? 1'b1 : occupied;
+    full_kept     = push ? occupied : full;
+    if (can_take) begin
+      occupied_ready     = push ? occupied : full;
+      full_ready         = push & full;
+      read_pointer_ready = ~read_pointer;
+    end else begin
+      occupied_ready     = occupied_kept;
+      full_ready         = full_kept;
+      read_pointer_ready = read_pointer;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -45,30 +71,11 @@ module tmu_output_buffer #(
         write_pointer <= ~write_pointer;
       end
 
-      if (taken) begin
-        read_pointer <= ~read_pointer;
-      end
-
-      case ({push, taken})
-        2'b10: begin
-          occupied <= 1'b1;
-          full     <= occupied;
-        end
-        2'b01: begin
-          occupied <= full;
-          full     <= 1'b0;
-        end
-        default: begin
-          occupied <= occupied;
-          full     <= full;
-        end
-      endcase
+      occupied     <= port_ready ? occupied_ready : occupied_kept;
+      full         <= port_ready ? full_ready : full_kept;
+      read_pointer <= port_ready ? read_pointer_ready : read_pointer;
     end
   end
-
-  // ------------------------------------------------------------------
-  // Entries
-  // ------------------------------------------------------------------
 
   tmu_clock_gate u_entry0_gate (
     .clk         (core_clk),
