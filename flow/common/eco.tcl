@@ -238,10 +238,8 @@ proc worst_slack {kind args} {
 set early_limit [expr {[info exists ::env(ECO_EARLY_LAUNCH)] ? $::env(ECO_EARLY_LAUNCH) : 0}]
 set candidates {}
 if {$early_limit > 0} {
-  # Paths inside the setup margin count too, since the views written from
-  # this database must carry no negative slack at the top.
   foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
-                      -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+                      -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     # The start point is the launch register's output pin
     set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
     if {$start_cell ne "" && [get_full_name $start_cell] ni $candidates} {
@@ -250,19 +248,18 @@ if {$early_limit > 0} {
   }
 }
 
-set early_moved {}
-foreach register $candidates {
-  if {[llength $early_moved] >= $early_limit} { break }
+proc early_move {register} {
+  global block margin_ps touched
   set inst [$block findInst $register]
-  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { continue }
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { return 0 }
   set clock_iterm [$inst findITerm CLK]
   set leaf_net [$clock_iterm getNet]
   set driver [$leaf_net getFirstOutput]
-  if {$driver eq "NULL"} { continue }
+  if {$driver eq "NULL"} { return 0 }
   set leaf [$driver getInst]
-  if {![regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} { continue }
+  if {![regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} { return 0 }
   set upper_net [[$leaf findITerm A] getNet]
-  if {$upper_net eq "NULL"} { continue }
+  if {$upper_net eq "NULL"} { return 0 }
   set before [get_property [get_pins $register/CLK] arrival_max_rise]
 
   $clock_iterm disconnect
@@ -275,10 +272,9 @@ foreach register $candidates {
     $clock_iterm disconnect
     $clock_iterm connect $leaf_net
     puts "eco_early_skip $line"
-    continue
+    return 0
   }
   puts "eco_early      $line"
-  lappend early_moved $register
   dict set touched [$upper_net getName] $upper_net
   set left 0
   foreach iterm [$leaf_net getITerms] {
@@ -291,12 +287,115 @@ foreach register $candidates {
   } else {
     dict set touched [$leaf_net getName] $leaf_net
   }
+  return 1
+}
+
+set early_moved {}
+foreach register $candidates {
+  if {[llength $early_moved] >= $early_limit} { break }
+  if {[early_move $register]} {
+    lappend early_moved $register
+  }
 }
 puts [format "eco_early      %d registers one level up" [llength $early_moved]]
 
+# Later clock for capture registers
+# Registers whose inputs miss setup get a clock buffer in front of their
+# clock pins, one for the failing registers of each leaf net. The move is
+# kept only where their inputs gain, the paths that they launch keep the
+# setup margin and their inputs keep the hold margin, at every corner.
+set late_cell BUFx4_ASAP7_75t_L
+set late_moves 0
+set late_groups [dict create]
+set late_enabled [expr {[info exists ::env(ECO_LATE_CAPTURE)] && $::env(ECO_LATE_CAPTURE)}]
+foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
+                    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  if {!$late_enabled} { break }
+  set pin_name [get_full_name [$path_end pin]]
+  if {![regexp {^(\S+)/(D|SI)$} $pin_name -> register]} { continue }
+  set inst [$block findInst $register]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} { continue }
+  set leaf_net [[$inst findITerm CLK] getNet]
+  if {$leaf_net eq "NULL"} { continue }
+  dict lappend late_groups [$leaf_net getName] $register
+}
+dict for {leaf_name registers} $late_groups {
+  set leaf_net [$block findNet $leaf_name]
+  set cells [get_cells $registers]
+  set before [worst_slack max -to $cells]
+
+  incr late_moves
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $late_cell] eco_late_clock_$late_moves]
+  set buffer_net [odb::dbNet_create $block eco_late_clock_net_$late_moves]
+  $buffer_net setSigType CLOCK
+  lassign [[$block findInst [lindex $registers 0]] getLocation] first_x first_y
+  $buffer setLocation $first_x $first_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach register $registers {
+    set clock_iterm [[$block findInst $register] findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $buffer_net
+  }
+  global_connect
+
+  # Hold on the data inputs must stay met; the hold repair below then
+  # restores its margin, and scan inputs, with setup to spare, get theirs
+  # from it too.
+  set after [worst_slack max -to $cells]
+  set launch [worst_slack max -from $cells]
+  set capture [worst_slack min -to [get_pins -of_objects $cells -filter "name == D"]]
+  set line [format "%s %d registers, input setup %.1f to %.1f ps, launch setup %.1f, data hold %.1f" \
+    $leaf_name [llength $registers] $before $after $launch $capture]
+  if {$after <= $before || $launch < $::env(ECO_SETUP_MARGIN) || $capture < 0.0} {
+    foreach register $registers {
+      set clock_iterm [[$block findInst $register] findITerm CLK]
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr late_moves -1
+    puts "eco_late_skip  $line"
+    continue
+  }
+  puts "eco_late       $line"
+  dict set touched $leaf_name $leaf_net
+  dict set touched [$buffer_net getName] $buffer_net
+}
+puts [format "eco_late       %d leaf groups clocked later" $late_moves]
+
 # The resizer times the unchanged nets on the extracted wires and the
 # nets it changes on placement estimates.
+# Slew and load limits on the extracted wires
+# The scan enable tree is built at placement on estimates, and at the
+# slice's 62 % outline its routed leaves reached 0.347 ns at SS against
+# the 0.32 ns limit. The case ports are repaired here as well.
+repair_design -case_ports -slew_margin 5 -cap_margin 5
+detailed_placement
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+
+# Clock gate enables left inside the margin after the repair: their
+# launch registers get the earlier clock too, in the same way.
+if {$early_limit > 0} {
+  set gate_starts {}
+  foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
+                      -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $::env(ECO_SETUP_MARGIN)] {
+    if {![string match */ENA [get_full_name [$path_end pin]]]} { continue }
+    set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {$start_cell ne "" && [get_full_name $start_cell] ni $gate_starts && [get_full_name $start_cell] ni $early_moved} {
+      lappend gate_starts [get_full_name $start_cell]
+    }
+  }
+  foreach register $gate_starts {
+    if {[early_move $register]} {
+      lappend early_moved $register
+    }
+  }
+  puts [format "eco_early      %d registers after the repair" [llength $gate_starts]]
+}
 detailed_placement
 
 collect_changed
@@ -350,7 +449,9 @@ proc setup_slack {pin} {
 # Fine steps where a whole buffer costs more setup than the path has
 # SLVT buffers on the failing path go back to LVT, nearest the endpoint
 # first, while setup at every corner stays met. A swap keeps the cell's
-# footprint, so nothing is routed again.
+# footprint and needs no new wires, so the steps come after the last
+# route. Inside an incremental routing session the router drops the wires
+# of a swapped cell, and rerouting them left two nets open.
 proc worst_hold {pin} {
   set slack 1.0
   foreach corner $::corners {
@@ -425,11 +526,7 @@ while {$rounds < 3} {
       incr count -1
     }
     if {$count == 0} {
-      if {[fine_hold $pin $margin]} {
-        puts "eco_fine       $pin_name"
-      } else {
-        puts "eco_skip       $pin_name setup slack too small for 1 buffer"
-      }
+      puts "eco_skip       $pin_name setup slack too small for 1 buffer"
       continue
     }
     if {$count < $wanted} {
@@ -469,6 +566,29 @@ while {$rounds < 3} {
 }
 global_route -end_incremental
 
+# Nets without wires
+# Closing the incremental session drops the detailed wires of every net
+# whose pins changed in it, also where a trial swap was undone or the
+# round ended without routing (four such nets after a fine hold step).
+# They keep their global routes and are wired here.
+proc wireless_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+  }
+  return $names
+}
+set wireless [wireless_nets]
+if {[llength $wireless] > 0} {
+  puts [format "eco_rewire     %d nets: %s" [llength $wireless] [join [lrange $wireless 0 9]]]
+  detailed_route -output_drc $dir/route_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  extract_layout $dir/$name.spef
+  set rounds [expr {max($rounds, 1)}]
+}
+
 # Nets left with router violations lose their wires and are routed again
 proc violation_nets {file} {
   set names {}
@@ -502,6 +622,15 @@ while {$rounds > 0 && $retries < 2} {
 if {$retries > 0} {
   extract_layout $dir/$name.spef
 }
+
+# Fine hold steps on the routed wires
+set fine_count 0
+dict for {pin_name slack} [hold_misses $margin] {
+  if {[fine_hold [get_pins $pin_name] $margin]} {
+    incr fine_count
+  }
+}
+puts [format "eco_fine       %d endpoints" $fine_count]
 
 # ----------------------------------------------------------------------
 # Results
