@@ -59,8 +59,8 @@ SLICE_PLACE_SEED ?=
 
 # Slice routing gaps between search macro rows, least spine band height
 # (um), and routability-driven global placement (1) or not (0)
-SLICE_ROW_GAP     ?= 4.32
-SLICE_MIN_BAND    ?= 36
+SLICE_ROW_GAP     ?= 2.16
+SLICE_MIN_BAND    ?= 30
 SLICE_ROUTABILITY ?= 1
 
 # Macro columns with routing gaps (all, or middle for the two columns
