@@ -75,6 +75,10 @@ SLICE_HANDLE_CHANNEL ?=
 # reads a few ps worse in flat timing than alone. The setup margin covers
 # the nets that the repair changes, which it times on placement estimates.
 ECO_HOLD_MARGIN  ?= 8
+# The top's port paths fit between setup at SS and hold at FF with a few
+# ps to spare, and the flow reads their hold 2 to 3 ps worse than sign-off
+# does, so the top's repair keeps a smaller hold margin.
+TOP_ECO_HOLD_MARGIN ?= 3
 ECO_SETUP_MARGIN ?= 10
 
 # Most registers that the slice's repair stage moves one clock tree level
@@ -113,9 +117,11 @@ ci:
 # with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow,
 # signoff or checks.
 SIGNOFF_PARTS ?= flow signoff checks
+# 1 writes the sign-off runs' main figures into runs/signoff.csv
+SIGNOFF_RECORD ?= 0
 
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh $(SIGNOFF_PARTS)
+	THREADS=$(THREADS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) bash scripts/signoff.sh $(SIGNOFF_PARTS)
 
 # ----------------------------------------------------------------------
 # Content-based reruns
@@ -357,11 +363,11 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
-	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
 finish-top: $(TOP_DIR)/layout/$(TOP).gds

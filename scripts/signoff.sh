@@ -53,14 +53,22 @@ signoff_level() {
   local level=$1
   local log="$LOG_DIR/signoff_$level.log"
   local start=$SECONDS
-  signoff run "signoff/$level.toml" --out "$LOG_DIR/$level" > "$log" 2>&1
+  local jobs=6
+  if [ "$level" = tmu_top ]; then
+    jobs=12
+  fi
+  local record=()
+  if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    record=(--record)
+  fi
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" --out "$LOG_DIR/$level" > "$log" 2>&1
   local status=$?
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
   if [ -z "$verdict" ]; then
     verdict="no verdict line, exit $status"
   fi
-  if [ "$verdict" = "SIGNOFF PASS" ] && [ $status -eq 0 ]; then
+  if [[ "$verdict" == "SIGNOFF PASS"* ]] && [ $status -eq 0 ]; then
     passed=$((passed + 1))
     report "$(printf 'PASS  %-20s %6d s   %s' "$level" $((SECONDS - start)) "$verdict")"
   else
