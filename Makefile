@@ -79,6 +79,14 @@ ECO_HOLD_MARGIN  ?= 8
 # ps to spare, and the flow reads their hold 2 to 3 ps worse than sign-off
 # does, so the top's repair keeps a smaller hold margin.
 TOP_ECO_HOLD_MARGIN ?= 3
+
+# The top's repair moves slice clock pins up to this many tree levels
+# earlier where the paths out of the slice miss setup, and clocks failing
+# capture registers later (1) where their other paths allow. The slice
+# views give the tree builder the slice's earliest insertion, so paths
+# from the slice's late registers reach the merge early.
+TOP_ECO_EARLY_BLOCKS ?= 3
+TOP_ECO_LATE_CAPTURE ?= 1
 ECO_SETUP_MARGIN ?= 10
 
 # Most registers that the slice's repair stage moves one clock tree level
@@ -363,11 +371,12 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
-	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
 finish-top: $(TOP_DIR)/layout/$(TOP).gds

@@ -299,6 +299,52 @@ foreach register $candidates {
 }
 puts [format "eco_early      %d registers one level up" [llength $early_moved]]
 
+# Earlier clock for hardened blocks
+# A block's views give its clock pin the insertion of its own tree, and
+# the tree builder balances the pin against the earliest of it, so paths
+# launched from the block's late registers reach the top's registers
+# early. With ECO_EARLY_BLOCKS, each block clock pin whose outgoing paths
+# miss setup moves up the tree, one level at a time, while the paths into
+# the block keep the setup margin and the paths out of it keep the hold
+# margin.
+set early_blocks [expr {[info exists ::env(ECO_EARLY_BLOCKS)] ? $::env(ECO_EARLY_BLOCKS) : 0}]
+set block_moves 0
+foreach inst [$block getInsts] {
+  if {$early_blocks == 0} { break }
+  if {![[$inst getMaster] isBlock] || [$inst findITerm core_clk] eq "NULL"} { continue }
+  set block_name [$inst getName]
+  set clock_iterm [$inst findITerm core_clk]
+  for {set level 0} {$level < $early_blocks} {incr level} {
+    set out_setup [worst_slack max -from [get_cells $block_name]]
+    if {$out_setup >= $::env(ECO_SETUP_MARGIN)} { break }
+    set leaf_net [$clock_iterm getNet]
+    set driver [$leaf_net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set leaf [$driver getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$leaf getMaster] getName]]} { break }
+    set upper_net [[$leaf findITerm A] getNet]
+    if {$upper_net eq "NULL"} { break }
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    set after_setup [worst_slack max -from [get_cells $block_name]]
+    set in_setup [worst_slack max -to [get_cells $block_name]]
+    set out_hold [worst_slack min -from [get_cells $block_name]]
+    set line [format "%s level %d out setup %.1f to %.1f ps, in setup %.1f, out hold %.1f" \
+      $block_name $level $out_setup $after_setup $in_setup $out_hold]
+    if {$after_setup <= $out_setup || $in_setup < $::env(ECO_SETUP_MARGIN) || $out_hold < $margin_ps} {
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      puts "eco_block_skip $line"
+      break
+    }
+    puts "eco_block      $line"
+    incr block_moves
+    dict set touched [$upper_net getName] $upper_net
+    dict set touched [$leaf_net getName] $leaf_net
+  }
+}
+puts [format "eco_block      %d block clock moves" $block_moves]
+
 # Later clock for capture registers
 # Registers whose inputs miss setup get a clock buffer in front of their
 # clock pins, one for the failing registers of each leaf net. The move is
