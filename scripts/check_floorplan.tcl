@@ -193,6 +193,7 @@ if {$level eq "slice"} {
     }
   }
   set routing_gaps 0
+  set tapped_gaps 0
   foreach inst $macros {
     set box [$inst getBBox]
     if {[$box yMin] == [$core yMin] || [lsearch [lmap m $macros {[$m getBBox] yMax}] [$box yMin]] >= 0} {
@@ -205,13 +206,31 @@ if {$level eq "slice"} {
         set covered 1
       }
     }
+    # A gap left to cells passes where tap cells stand in it
+    set tapped 0
+    if {!$covered} {
+      foreach other $macros {
+        set below [$other getBBox]
+        if {[$below xMin] != [$box xMin] || [$below yMax] >= [$box yMin]} { continue }
+        foreach tap [$block getInsts] {
+          if {![string match TAPCELL* [[$tap getMaster] getName]]} { continue }
+          set tap_box [$tap getBBox]
+          if {[$tap_box yMin] >= [$below yMax] && [$tap_box yMax] <= [$box yMin]} {
+            set tapped 1
+            break
+          }
+        }
+      }
+    }
     if {$covered} {
       incr routing_gaps
+    } elseif {$tapped} {
+      incr tapped_gaps
     } else {
       set flush 0
     }
   }
-  result $flush macro_flush "no gap under 14 um beside a macro but $routing_gaps blocked routing gaps"
+  result $flush macro_flush "no gap under 14 um beside a macro but $routing_gaps blocked routing gaps and $tapped_gaps gaps with tap cells"
 
   # Channel keep-outs: a soft blockage at the mouth of each channel
   # Partial density limits are no longer used, because legalization
