@@ -181,11 +181,20 @@ D14   East ports on the trunk. The trunk      No      Sign-off counts the port b
                                                       8.9 ps from the mean at SS against 37 ps.
                                                       Their insertion delay at each corner is in
                                                       the own checks record.
-D15   Routing gaps between macro rows. The    No      The outline is sized at 62% and then grown    Slice routing record,       passes
-      taller slice breaks the 2:1 top or its          for the gaps and a 36 um band, 10 um wider    floorplan check
-      12 um channels, or a cell lands in a            than high. The top is 622.080 x 311.040 um
-      gap row with no tap.                            with 10.584 um channels. Each gap has a hard
-                                                      blockage and its tap cells are removed.
+D15   Routing gaps between macro rows. The    Yes     Gaps of 2.16 um and a 30 um band fit within   Slice exchange register     open
+      gaps make the slice taller and break            the 62% sizing, so the slice stays 10 um      record, section 5;
+      the 2:1 top or its 12 um channels, or           wider than high at 133.434 x 123.660 um       floorplan logs of the
+      a cell lands in a gap row with no tap.          (61.9%). The top is 574.560 x 287.280 um      present build
+                                                      with 10.422 um channels. The gaps between
+                                                      search macros have a hard blockage and no
+                                                      tap cells. With the taps removed between
+                                                      the handle macros as well, 317 cells had
+                                                      no tap, so that space keeps cells and
+                                                      taps. The floorplan check was not run on
+                                                      this floorplan. Its macro rule accepts a
+                                                      macro only on the core edge, another macro
+                                                      or a blocked gap, and the upper handle
+                                                      macros stand on none of these.
 ====  ======================================  ======  ============================================  ==========================  ========
 
 In the Fault column, Yes means the case failed against the plan or an earlier
@@ -224,9 +233,69 @@ M5    Tail hold. An insert that lands in the    Inserts wait while the row that 
       above the new tail when the pass ends.                                                  model
 ====  ========================================  ============================================  ==========================  ========
 
-The wrap run reaches the state of M1 only with headers that match nothing,
-and the protocol model checks its own form of the fix (renumbering requested
-as soon as ``next_stamp`` reaches a live epoch, with no search launched until
-the pass ends). The rule that a cut equal to the base covers every live
-entry is therefore not yet shown by a run with a matching header (planned: a
-wrap case with a matching header launched in that state).
+The wrap run sends matching headers in the state of M1: a spare receive
+matched there, and a second header matches the newest receive, one stamp
+below the cut, checked against the reference model with its stamp. Putting
+back either half of the M1 fault makes the wrap run fail
+(``runs/mutants.rst``, section 3).
+
+4 Review of the outline and closure changes
+===========================================
+
+The plan was changed after the first full layout pass: a die area goal at
+both levels with the slice laid out again at 62 %, the withdrawn east clock
+branch, the chain order with both clocks timed together in shift mode, the
+flat timing reference and the full-list workload. One reviewer who had no
+part in the change read the requirements and the change and reported
+findings 18 to 20. The items of the closure work follow them.
+
+====  ======================================  ======  ============================================  ==========================  ========
+No.   Case                                    Fault   Resolution                                    Test or run                 Status
+====  ======================================  ======  ============================================  ==========================  ========
+18    The 16,400 um2 slice goal leaves no     Yes     The goal is 16,700 um2. The slice with the    Floorplan log of each       passes
+      room for tap cells and an exchange              exchange register starts at 61.9 % in         attempt, sign-off goals
+      register at 62 %.                               133.434 x 123.660 um (16,500 um2).
+19    A register stage on the candidates      Yes     Only the compaction exchange is registered;   ``+test=workload`` (full    passes
+      makes the interval 77 cycles.                   hits and columns stay in cycle 69. The        list), FIGURE lines
+                                                      full-list workload reads 75 and 75 cycles.
+20    The plan's top outline was 580 x 290    Yes     About 576 x 288 um in the plan. Built:        Top floorplan log           passes
+      um, over the 168,000 um2 goal.                  574.560 x 287.280 um (165,060 um2) from
+                                                      133.434 x 123.660 um slices, 10.422 um
+                                                      channels and a 39.96 um spine.
+C1    The slice at 62 %: nets between the     Yes     Three attempts. Gaps on the middle columns    Slice arrangement, narrow   passes
+      search channels cross the middle                only: 13,563 tracks over. The exchange        and exchange register
+      macro columns at mid-height.                    narrowed to one entry a way: 9,031 to         records
+                                                      10,596. The exchange registered in the band
+                                                      with gaps of 2.16 um: routed, 0 violations.
+C2    East port hold misses of 1.2 to 1.4     Yes     The repair times SS, TT and FF and takes      ``runs/closure_62.rst``     open
+      ps, and paths that move by tens of ps           fine SLVT-to-LVT steps; the output buffers'
+      with the placer's draw.                         ready selects in the last gate. Registers
+                                                      placed by script at the east edge lost 5 to
+                                                      40 ps of setup and were not adopted.
+C3    Four open nets after the repair with    Yes     A swap inside the router's incremental        ``runs/closure_62.rst``     passes
+      the TT corner.                                  session dropped the cell's wires. Swaps now
+                                                      follow the last route, and dropped nets are
+                                                      routed again.
+C4    The slice view's -0.24 ps minimum       Yes     On the old slice neither a later clock for    ``runs/closure_62.rst``     passes
+      period at the top.                              the gate nor an earlier one for its launch
+                                                      register was possible. The slice at 62 %
+                                                      closes with +11.1 ps at SS in the flow, and
+                                                      its view's minimum period is 729.7 ps.
+C5    The top's scan segment came before      Yes     Each chain runs through slices 0 to 7 and     ``runs/scan_order.rst``,    passes
+      slice 0 and rewired a slice pin.                then the top's own segment. Sign-off's equiv  sign-off equiv and rtl
+                                                      and rtl pass.
+C6    Shift mode cut hold between the two     Yes     Both clocks share period and waveform; hold   ``runs/scan_order.rst``     passes
+      clocks, so the lockup latch was never           is cut only on paths that the held scan
+      hold-checked.                                   enable deselects, each written out.
+C7    Flat timing counted the slices'         Yes     The flat run takes the reference register of  ``runs/own_checks.rst``     open
+      registers into the port reference.              a top-alone session and reports the paths
+                                                      between the slices and the spine apart.
+C8    The east branch check held the          Yes     The limit and its pending row are gone; the   ``make measure-clocks``     passes
+      withdrawn 60 ps branch.                         port registers' distance from the mean
+                                                      stays, with their insertion per corner.
+C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full; 75 and 75 cycles.   ``+test=workload``          passes
+C10   Eleven surviving mutants and the cut    Open    Two are caught by new cases, seven are        ``runs/mutants.rst``        open
+      filter mutant.                                  argued equivalent at the ports, two are
+                                                      caught only by the wrap run, and the cut
+                                                      filter mutant is caught by nothing.
+====  ======================================  ======  ============================================  ==========================  ========

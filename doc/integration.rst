@@ -5,7 +5,7 @@ Headford-TMU integration notes (draft)
 1 Design
 ========
 
-Headford-TMU (``tmu_top``) is a hard block of 622.080 x 311.040 um in
+Headford-TMU (``tmu_top``) is a hard block of 574.560 x 287.280 um in
 ASAP7 that contains eight hardened slices (``tmu_slice``) with 160 SRAM
 macros. It runs on two asynchronous clocks, ``core_clk`` at 1.35 GHz and
 ``fabric_clk`` at 1.0 GHz. The header link enters at the west edge on
@@ -20,6 +20,16 @@ of each level (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF at
 each corner, constraints of both modes) is listed with its sizes and
 SHA-256 sums in its ``MANIFEST`` and in the hand-off record in runs/.
 
+The outline and the pin positions of section 2 are those of the floorplan
+of the present build, whose slice holds the compaction exchange register
+and routing gaps of 2.16 um. Its commit is named in the run records in
+runs/. These figures were read from the top's floorplan log and DEF,
+because no hand-off views of this floorplan have been written. The final
+DEF of the present top has every signal pin where the floorplan placed
+it. The clock, timing, scan and power figures of sections 3 to 7 are
+still those of commit 8dfa697 and its 622.080 x 311.040 um outline, and
+were not repeated on the present build.
+
 2 Physical
 ==========
 
@@ -27,12 +37,13 @@ SHA-256 sums in its ``MANIFEST`` and in the hand-off record in runs/.
 ----------------------
 
 The block is a rectangle with its origin at the lower left corner. The
-following table gives its outline and layers, read from the hand-off LEF.
+following table gives its outline, from the top floorplan log of the
+present build, and its layers, from the hand-off LEF.
 
 ======================  ================================================
 Item                    Value
 ======================  ================================================
-Outline                 622.080 x 311.040 um (193,492 um2)
+Outline                 574.560 x 287.280 um (165,060 um2)
 Signal routing          M1 to M7
 Power only              M8 and M9
 Signal pins             M4, on the east and west edges
@@ -52,35 +63,36 @@ chip's placement of neighbouring blocks must allow for.
 2.3 Pin map
 -----------
 
-All 478 signal pins are on M4 at a pitch of 0.384 um. The east pins take
-125.95 um centred on the spine (y = 135.540 to 175.500 um), and the west
-pins 57.6 um. Buses are interleaved, so the table gives the y range that
-each bus spans. It was produced by ``scripts/pin_map.py`` from the hand-off
-LEF.
+All 478 signal pins are on M4, at least 0.144 um apart and within 15 um of
+the spine (y = 123.660 to 163.620 um). The 328 east pins span y = 108.732
+to 178.572 um and the 150 west pins y = 123.132 to 164.172 um. Buses are
+interleaved, so the table gives the y range of the pin centres that each
+bus spans. It was read from the PINS section of the top floorplan DEF of
+the present build.
 
 ========  ==================  =====  ====  ===============  ============  ====================
 Edge      Port                Width  Dir   y from (um)      y to (um)     Clock domain
 ========  ==================  =====  ====  ===============  ============  ====================
-east      ``post_data``       128    in    120.540          190.380       ``core_clk``
-east      ``post_valid``      1      in    151.212                        ``core_clk``
-east      ``post_ready``      1      out   151.356                        ``core_clk``
-east      ``res_data``        64     out   144.588          164.172       ``core_clk``
-east      ``res_valid``       1      out   151.644                        ``core_clk``
-east      ``res_ready``       1      in    152.796                        ``core_clk``
-east      ``unx_data``        128    out   134.508          174.828       ``core_clk``
-east      ``unx_valid``       1      out   134.220                        ``core_clk``
-east      ``unx_ready``       1      in    134.364                        ``core_clk``
-east      ``core_rst_n``      1      in    149.484                        asynchronous
-east      ``core_clk``        1      in    174.972                        clock
-west      ``hdr_flit``        128    in    139.548          171.516       ``fabric_clk``
-west      ``hdr_valid``       1      in    147.468                        ``fabric_clk``
-west      ``hdr_credit``      1      out   147.756                        ``fabric_clk``
-west      ``fabric_rst_n``    1      in    148.764                        asynchronous
-west      ``fabric_clk``      1      in    153.516                        clock
-west      ``scan_en``         1      in    154.956                        constant
-west      ``test_mode``       1      in    155.532                        constant
-west      ``scan_in``         8      in    134.940          135.948       shift only
-west      ``scan_out``        8      out   174.972          175.980       shift only
+east      ``post_data``       128    in    108.732          178.572       ``core_clk``
+east      ``post_valid``      1      in    151.932                        ``core_clk``
+east      ``post_ready``      1      out   149.772                        ``core_clk``
+east      ``res_data``        64     out   136.812          154.524       ``core_clk``
+east      ``res_valid``       1      out   151.212                        ``core_clk``
+east      ``res_ready``       1      in    149.196                        ``core_clk``
+east      ``unx_data``        128    out   125.004          165.324       ``core_clk``
+east      ``unx_valid``       1      out   165.612                        ``core_clk``
+east      ``unx_ready``       1      in    165.468                        ``core_clk``
+east      ``core_rst_n``      1      in    148.620                        asynchronous
+east      ``core_clk``        1      in    124.860                        clock
+west      ``hdr_flit``        128    in    128.748          159.852       ``fabric_clk``
+west      ``hdr_valid``       1      in    146.172                        ``fabric_clk``
+west      ``hdr_credit``      1      out   144.300                        ``fabric_clk``
+west      ``fabric_rst_n``    1      in    144.876                        asynchronous
+west      ``fabric_clk``      1      in    145.020                        clock
+west      ``scan_en``         1      in    144.732                        constant
+west      ``test_mode``       1      in    143.436                        constant
+west      ``scan_in``         8      in    123.132          124.140       shift only
+west      ``scan_out``        8      out   163.164          164.172       shift only
 ========  ==================  =====  ====  ===============  ============  ====================
 
 The bits ``post_data[123:80]`` reach no register (the posting word ignores

@@ -700,12 +700,30 @@ Utilization                           10,682.91 / 17,236.62                 62.0
 ====================================  ====================================  ==============
 
 The outline is kept 10 um wider than high, so that four slices across and
-two rows high give a 2:1 top (section 10.4). With the first synthesis count
-(2,944.3 um2 of cells) the 62% sizing gives 132.90 x 122.90 um. The search
-macro rows then get three routing gaps of 4.32 um and the spine band at
-least 36 um (section 10.3), which sets the height at 135.54 um and the
-outline at 145.368 x 135.540 um (2,692 sites by 502 rows), 51.4%
-utilization at floorplan.
+two rows high give a 2:1 top (section 10.4). The die area goal of the slice
+is 16,700 um2. The floorplan step sizes the outline from the netlist by the
+same rule, then rounds it up to whole sites and rows. The following table
+gives the sizing of the present build, read from its slice floorplan log.
+The cell count is that of synthesis with the exchange register.
+
+====================================  ====================================  ====================
+Item                                  Arithmetic                            Value
+====================================  ====================================  ====================
+Macros                                as above                              7,182.9 um2
+Standard cells, present synthesis     20,769 cells                          3,023.8 um2
+Placed area at floorplan              7,182.9 + 3,023.8                     10,206.7 um2
+Core area at 62%                      10,206.7 / 0.62                       16,462.4 um2
+Sized outline                         h x (h + 10) = 16,462.4               133.403 x 123.403 um
+Search macro rows in y                4 x 21.60 + 3 x 2.16                  92.88 um
+Least height                          92.88 + 30 (spine band)               122.88 um
+Outline                               2,471 sites x 0.054, 458 rows x 0.27  133.434 x 123.660 um
+Core area                             133.434 x 123.660                     16,500.4 um2
+Utilization                           10,206.7 / 16,500.4                   61.9%
+====================================  ====================================  ====================
+
+The routing gaps of 2.16 um and the band of at least 30 um (section 10.3)
+fit within the sized height, so the outline is the 62% sizing rounded up
+to the site and row grid. It lies about 200 um2 below the goal.
 
 10.2 Slice floorplan
 --------------------
@@ -718,41 +736,58 @@ pins are on one long side, so the west column of each pair is mirrored (MY)
 and both columns face the channel. The outer columns are flush with the
 core edge and the backs of neighbouring pairs abut, so that no row shorter
 than 14 um (which would get no tap cells) is left beside a macro. The table
-gives the x positions.
+gives the x positions of the present build, from its slice floorplan log.
 
 =====================  ==================  ================  ==================
 Region                 x from (um)         x to (um)         Contents
 =====================  ==================  ================  ==================
 Search column 0        0.000               16.720            macros 0 to 3, MY
-Search channel A       16.720              37.294            20.574 um
-Search column 1        37.294              54.014            macros 4 to 7, R0
-Search column 2        54.014              70.734            macros 8 to 11, MY
-Search channel B       70.734              91.308            20.574 um
-Search column 3        91.308              108.028           macros 12 to 15, R0
-Handle column 0        108.028             116.388           handle 0, 1, MY
-Handle channel C       116.388             137.008           20.620 um
-Handle column 1        137.008             145.368           handle 2, 3, R0
+Search channel A       16.720              33.298            16.578 um
+Search column 1        33.298              50.018            macros 4 to 7, R0
+Search column 2        50.018              66.738            macros 8 to 11, MY
+Search channel B       66.738              83.316            16.578 um
+Search column 3        83.316              100.036           macros 12 to 15, R0
+Handle column 0        100.036             108.396           handle 0, 1, MY
+Handle channel C       108.396             125.074           16.678 um
+Handle column 1        125.074             133.434           handle 2, 3, R0
 =====================  ==================  ================  ==================
 
-In y, the search macros of a column stand at 0, 25.92, 51.84 and 77.76 um,
-with a routing gap of 4.32 um above each of the lower three, and end at
-99.36 um. The handle macros stand at 0 and 51.84 um, so the gap between them
-(42.00 to 51.84 um) meets the middle search gap. The spine band covers
-99.36 to 135.54 um (36.18 um).
+In y, the search macros of a column stand at 0, 23.76, 47.52 and 71.28 um,
+with a routing gap of 2.16 um above each of the lower three, and end at
+92.88 um. The handle macros stand at 0 and 47.52 um, level with search rows
+0 and 2, so the space between them (42.00 to 47.52 um) takes in the height
+of the middle search gap. The spine band covers 92.88 to 123.66 um
+(30.78 um).
 
 The search channels hold the channel datapath of section 3.3 beside their
 eight macros, and the handle channel holds the handle read and write paths
 and the move queue. The spine band holds the port registers, the insert
 queue, the valid array, the scan sequencer, the winner unit, the compaction
-pointers and the lane choice.
+pointers, the lane choice and the exchange register. The exchange register
+cells (513 in the present build) are kept in a region of 16.0 x 10.8 um
+(x = 42.02 to 58.02 um, y = 93.96 to 104.76 um), centred on the line
+between the search pairs and 1.08 um above the macros, so that each entry
+changes channel within the band.
 
 Macro obstructions cover M1 to M4 and the slice routes on M1 to M5, so no
-horizontal layer (M2, M4) crosses a macro. The routing gaps hold no cells
-(a hard placement blockage, and no tap cells) and carry M2 and M4 wires
-between the channels at mid-height. The 258 signal pins are placed on M3 and
-M5, clear of the M5 supply straps, in three groups over the units they feed
-(the key over the line between the search pairs, the insert word west of the
-handle pair, the handle, stamp and winner pins over the handle pair).
+horizontal layer (M2, M4) crosses a macro. Each of the 12 routing gaps
+between two search macros of a column holds no cells (a hard placement
+blockage, and its tap cells are removed) and carries M2 and M4 wires
+between the channels at mid-height. The space between the two handle
+macros of a column is not blocked and keeps its tap cells. Its rows run on
+into the handle channel, and with their taps removed 317 cells there were
+left with no tap on their well (slice exchange register record in runs/,
+section 5). The 258 signal pins are placed on M3 (132) and M5 (126), clear
+of the M5 supply straps, in three groups over the units they feed. The
+following table gives their x range in the present floorplan.
+
+========================  ==================================  ===========  ===========
+Group                     Over                                x from (um)  x to (um)
+========================  ==================================  ===========  ===========
+Key                       Line between the search pairs       38.457       57.612
+Insert word               Search column 3, handle column 0    82.089       103.980
+Handle, stamp and winner  Handle pair                         104.121      121.692
+========================  ==================================  ===========  ===========
 
 10.3 Channel openings and routing gaps
 --------------------------------------
@@ -771,60 +806,81 @@ those that leave it:
 * Out: the eight hit bits and the two 64-bit candidates (128).
 
 Without gaps, every such wire had to pass the channel's opening into the
-band. The placement count gives 1,556 and 1,876 nets with pins inside and
-outside channels A and B against 971 vertical tracks each, so the global
-route did not close (9,496 tracks of overflow at best). Three gaps of 4.32 um
-give each pair of columns about 540 more horizontal tracks at mid-height. The
-table gives the route of the slice with the gaps, from the slice routing
-record in runs/ (section 7).
+band. In the slice routing record in runs/ (section 7) the placement count
+gave 1,556 and 1,876 nets with pins inside and outside channels A and B
+against 971 vertical tracks each, and the global route did not close
+(9,496 tracks of overflow at best). The exchange register takes the entries
+that change channel off the macro columns, but without gaps 12 to 25 gcell
+edges in one search channel stayed short of tracks (slice exchange register
+record in runs/, section 3). Each gap of 2.16 um holds 8 rows of 6 M2
+tracks and 45 M4 tracks, so the three gaps give each pair of columns about
+280 more horizontal tracks at mid-height. The table gives the route of the
+slice of the present build, from its route and repair logs.
 
 =============================  =============================  =============================================
 Item                           Count                          Result
 =============================  =============================  =============================================
-Global route, M2 to M5         2,369 tracks over capacity,    Accepted by the router, detailed route
-                               no gcell edge short            follows
-Detailed route, M1 to M5       0 violations                   after the hold repair on the routed
-                                                              database, also 0
-Outline                        145.368 x 135.540 um           51.4% at floorplan, from 62% before the
-                                                              gaps and the band
+Global route, M2 to M5         2,022 tracks over capacity     Accepted by the router, detailed route
+                               on 1,616 gcell edges, no       follows
+                               edge short of tracks
+Detailed route, M1 to M5       0 violations                   after the repair on the routed database,
+                                                              also 0
+Outline                        133.434 x 123.660 um           61.9% at floorplan (section 10.1)
 =============================  =============================  =============================================
+
+The present build takes the placer's own draw. With the same floorplan,
+placement seed 2 missed setup by 55.7 ps at SS and seed 5 kept 9 router
+violations (slice exchange register record in runs/, section 5), so the
+outline can route but not every draw does.
 
 10.4 Top floorplan
 ------------------
 
-The top is a 2:1 outline of 622.080 x 311.040 um. Two rows of four slices
-stand on either side of a central spine running west to east. The south row
-is placed N and the north row MX, so that every slice has its pin edge on
-the spine. The plain channels between slices are 10.584 um wide and carry no
-cells. Slices land on a grid of 0.432 um in x and 2.16 um in y, which keeps
-their pins on the top's tracks and their rows in step with the top's rows.
-The width comes from four slices, three 10 um channels and the least margins,
-and the spine takes the height that the 2:1 outline then leaves.
+The top is a 2:1 outline of 574.560 x 287.280 um (165,060 um2) in the
+present build, against a die area goal of 168,000 um2. Two rows of four
+slices stand on either side of a central spine running west to east. The
+south row is placed N and the north row MX, so that every slice has its pin
+edge on the spine. The plain channels between slices are 10.422 um wide and
+carry no cells. Slices land on a grid of 0.432 um in x and 2.16 um in y,
+which keeps their pins on the top's tracks and their rows in step with the
+top's rows. The width comes from four slices, three 10 um channels and the
+least margins of 4.32 um, and the spine takes the height that the 2:1
+outline then leaves (at least 30 um). The table gives the figures of the
+present build, from its top floorplan log.
 
-==================  =========================================  ==============
-Item                Arithmetic                                 Size (um)
-==================  =========================================  ==============
-Width               2 x height                                 622.080
-Height              2 x 135.540 + spine, on the 2.16 um grid   311.040
-South row (N)       y = 0 to 135.540
-Spine               y = 135.540 to 175.500                     39.960
-North row (MX)      y = 175.500 to 311.040
-Slice column c      x = 4.320 + 155.952 c, c = 0 to 3          4.320, 160.272,
-                                                               316.224, 472.176
-East margin         x = 617.544 to 622.080                     4.536
-==================  =========================================  ==============
+==================  ===============================================  ==============
+Item                Arithmetic                                       Size (um)
+==================  ===============================================  ==============
+Least width         4 x 133.434 + 3 x 10 + 2 x 4.32                  572.376
+Least height        2 x 123.660 + 30                                 277.320
+Height              572.376 / 2, up to the 2.16 um grid              287.280
+Width               2 x height                                       574.560
+South row (N)       y = 0 to 123.660
+Spine               y = 123.660 to 163.620                           39.960
+North row (MX)      y = 163.620 to 287.280
+Slice pitch         (574.560 - 2 x 4.32 - 133.434) / 3, down to      143.856
+                    the 0.432 um grid
+Channel             143.856 - 133.434                                10.422
+West margin         (574.560 - 3 x 143.856 - 133.434) / 2, down      4.752
+                    to the 0.432 um grid
+Slice column c      x = 4.752 + 143.856 c, c = 0 to 3                4.752, 148.608,
+                                                                     292.464, 436.320
+East margin         x = 569.754 to 574.560                           4.806
+==================  ===============================================  ==============
 
 The header link, the fabric clock pin and the CDC logic (header input, FIFO,
 synchronizers) are at the west end of the spine, beside slice column 0. The
 posting, result and unexpected ports, their registers and the ``core_clk``
-pin are at the east end. The 328 east pins (326 signal pins, ``core_clk``
-and ``core_rst_n``) are placed on M4 at a pitch of 0.384 um. They take
-125.95 um of the east edge centred on the spine, so the farthest pin is
-43.0 um from the spine, inside the 60 um limit. The 150 west pins take
-57.6 um at the same pitch.
+pin are at the east end. The port registers, the retiming stage and the
+logic between them (1,215 cells) are kept in a region over the last 40 um
+of the spine. The 328 east pins (326 signal pins, ``core_clk`` and
+``core_rst_n``) are placed on M4, at least 0.144 um apart and within 15 um
+of the spine. In the present floorplan they span y = 108.732 to
+178.572 um, so the farthest pin is 14.95 um from the spine, inside the
+60 um limit. The 150 west pins span y = 123.132 to 164.172 um.
 
 The top routes signals on M1 to M7. Its spine demand and the east margin
-strip are checked as follows.
+strip of the present floorplan are checked as follows.
 
 =========================  =========================================  ==================================  ======  =====
 Cut                        Wires                                      Tracks                              Demand  Use
@@ -833,8 +889,8 @@ Spine at columns 1 to 2    Key, cut and command 80, flit 128,         M4 39.96 /
                            insert bus 100, ready and credit 52,       M6 39.96 / 0.064 = 624 less 10%
                            consume 24, configuration 12, merge 74,    straps = 562, total 1,394
                            scan 24, scan enable and reset 2
-East margin, each side     East pins outside the spine span,          M3 126, M5 94, M7 70, total 290     127     44%
-                           (328 - 75) / 2
+East margin, each side     East pins outside the spine span, 26       M3 133, M5 100, M7 75, total 308    32      10%
+                           south and 32 north
 =========================  =========================================  ==================================  ======  =====
 
 11 Power
@@ -925,8 +981,9 @@ No.   Decision                                                             Secti
 14    The east port registers and their retiming stage are clocked from    9.1
       the balanced trunk. The plan's east branch of at most 60 ps is
       withdrawn.
-15    The search macro rows stand 4.32 um apart, and the gaps carry M2     10.1, 10.2,
-      and M4 wires between the channels. The slice outline grows from      10.3, 10.4
-      the 62% sizing to 145.368 x 135.540 um (51.4%), and the top to
-      622.080 x 311.040 um.
+15    The search macro rows stand 2.16 um apart, and the gaps carry M2     3.3, 10.1,
+      and M4 wires between the channels. With the exchange register in     10.2, 10.3,
+      the spine band, the gaps and a band of at least 30 um fit within     10.4
+      the 62% sizing. The slice is 133.434 x 123.660 um (61.9%) and the
+      top 574.560 x 287.280 um.
 ====  ===================================================================  ========
