@@ -444,6 +444,71 @@ if {$early_limit > 0} {
 }
 detailed_placement
 
+# The resizer's setup moves can weaken drivers: slew and load again
+repair_design -case_ports -slew_margin 5 -cap_margin 5
+detailed_placement
+
+# Slew on the extracted wires
+# The resizer judges slew on placement estimates, which missed nets that
+# cross from one search channel to the other (0.385 ns at SS against 0.32
+# ns at sign-off). Drivers of pins over the limit on the extracted wires
+# take a stronger cell of their kind.
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] && $pin_name ni $pins} {
+      lappend pins $pin_name
+    }
+  }
+  return $pins
+}
+
+# Drive strength of a cell name, as in AND2x4 or BUFx12f
+proc drive_of {name} {
+  if {[regexp {x(\d+)(p(\d+))?f?_ASAP7_75t_} $name -> whole part fraction]} {
+    return [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction"))}]
+  }
+  return -1
+}
+
+proc fix_slew {} {
+  set stronger 0
+  set done {}
+  foreach pin_name [slew_violators] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[get_full_name $cell] in $done} { continue }
+      lappend done [get_full_name $cell]
+      set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
+      if {![regexp {^(.+x)\d+(p\d+)?(f?)(_ASAP7_75t_\w+)$} $master -> stem part suffix tail]} { continue }
+      # The smallest cell with at least twice the drive: the strongest
+      # one (INVx13 for an INVx3) left a short after the reroute.
+      set best $master
+      set wanted [expr {2.0 * [drive_of $master]}]
+      foreach lib_cell [get_lib_cells -quiet */${stem}*${tail}] {
+        set candidate [get_name $lib_cell]
+        if {![string match "${stem}*" $candidate] || [string first x [string range $candidate [string length $stem] end]] >= 0} { continue }
+        set drive [drive_of $candidate]
+        if {$drive >= $wanted && ($best eq $master || $drive < [drive_of $best])} {
+          set best $candidate
+        }
+      }
+      if {$best ne $master} {
+        replace_cell $cell $best
+        incr stronger
+        puts "eco_slew       [get_full_name $cell] $master to $best"
+      }
+    }
+  }
+  puts [format "eco_slew       %d drivers made stronger" $stronger]
+  return $stronger
+}
+fix_slew
+detailed_placement
+
 collect_changed
 puts [format "eco_resized    %d nets touched" [dict size $touched]]
 
@@ -556,6 +621,12 @@ proc fine_hold {pin margin} {
 while {$rounds < 3} {
   set misses [hold_misses $margin]
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
+
+  # Slew on the wires of the last route
+  if {[fix_slew] > 0} {
+    detailed_placement
+    collect_changed
+  }
   if {[dict size $misses] == 0 && [dict size $touched] == 0} { break }
   set inserted $eco_count
 
@@ -704,6 +775,7 @@ foreach net [$block getNets] {
 }
 
 corner_report eco_after
+report_check_types -max_slew -max_capacitance -violators > $dir/eco_electrical.rpt
 set figures [open $dir/eco_figures.txt w]
 puts $figures [format "%-22s %10d" hold_buffers $eco_count]
 puts $figures [format "%-22s %10d" eco_rounds $rounds]
