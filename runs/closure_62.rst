@@ -1,0 +1,142 @@
+Closure at the 62 % outline
+===========================
+
+1. Design
+---------
+
+The slice now holds the compaction exchange register in the spine band
+and is laid out at 133.434 x 123.660 um (16,500 um2, 61.9 % at floorplan)
+with routing gaps of 2.16 um (``slice_exchange_register.rst``). The top's
+outline follows from the slice at 2:1. This record covers the top's port
+timing, the repair stage and the slice view, from the trials that led to
+the build of the closing commit. Every figure below is the flow's own,
+after the repair stage on extracted wires, unless it names sign-off.
+
+2. Top port paths
+-----------------
+
+The posting and result link inputs must fit between hold at FF and setup
+at SS. With the 5 % derates on about 580 ps of insertion at SS and 360 ps
+at FF, and with the port budgets counted from a reference register, a
+path from ``post_data`` to its port register may take at most about 150 ps
+at SS and needs at least about 60 ps at FF. Hold buffers take about twice
+as long at SS as at FF, and complex gates (OA33, OA331) about three times,
+so these paths have a window of 10 to 20 ps. The build of commit 8dfa697
+read +1.0 ps of setup and -1.4 ps of hold at sign-off.
+
+The following trials ran the top from placement to the repair stage in
+build folders of their own (``make BUILD=build/NAME finish-top``), the
+first four on the synthesized netlist and slice views of commit 8dfa697.
+
+=============================================== ========== ========== ==========
+Trial                                           Setup SS   Hold TT    Hold FF
+=============================================== ========== ========== ==========
+Landed repair (SS and FF)                       -3.6 ps    not timed  -0.5 ps
+Repair at SS, TT and FF                         -3.6 ps    +0.2 ps    -0.5 ps
+Port buffers and registers placed at the edge   -9.1 ps    -7.4 ps    -8.5 ps
+Same, with the gates of each port's cone        -47.4 ps   +15.3 ps   +7.2 ps
+New chain order and constraints, resynthesized  -38.3 ps   +14.7 ps   +7.7 ps
+Same, synthesis margin of 150 ps on ready ports -37.5 ps   +7.2 ps    +3.3 ps
+Same, synthesis margin of 220 ps                -56.4 ps   +11.6 ps   +3.2 ps
+Output buffers with ready in the last gate      -7.3 ps    +6.5 ps    +2.5 ps
+Same, repair hold margin of 3 ps                -3.2 ps    +4.8 ps    +0.8 ps
+=============================================== ========== ========== ==========
+
+Placing the port cells by script beside their pins took the wire out of
+the input paths. A wire is as slow at FF as at SS, so it is the cheapest
+hold delay there is, and without it the repair needed more buffers than
+setup allowed. With the gates of the ready ports' cones placed in the same
+rows, those cones stretched over 10 um and more. Neither placement was
+adopted, and the ports' registers stay in the east region of the
+floorplan, where the placer puts them.
+
+After resynthesis, ``res_ready`` reached ``u_result_buffer.full`` through
+four gates (AND2, OR3, OA331, NOR2), 27 to 38 ps short at SS while the path
+needs hold buffers at FF. Tighter input delays for synthesis alone did not
+move the port to the last gate, and the 220 ps margin made synthesis miss
+that path by 142 ps and spread its structure. The RTL of the output
+buffers now forms the next state with and without a transfer and lets the
+port's ready select between them, which left -7.3 ps on four posting
+data registers. The flow reads these ports' hold 2 to 3 ps worse than
+sign-off (``own_checks.rst``, section 3), and the top is the last level,
+so its repair keeps a hold margin of 3 ps instead of 8. That lets the
+repair take 104 hold buffers out and swap 290 buffers to SLVT.
+
+3. Repair stage
+---------------
+
+The repair stage times SS, TT and FF. On the top of commit 8dfa697 that
+alone changed nothing (-3.6 ps and -0.5 ps, TT hold +0.2 ps), and left no
+open net. The open nets came with the fine hold steps: an SLVT buffer
+swapped back to LVT inside the router's incremental session lost its
+wires when the session closed, and the stage stopped with four unrouted
+nets (``net9727``, ``net9885``, ``net9886``, ``net10018``, the nets of two
+swapped hold buffers). Routed again, two of them stayed open
+(``RCX-0570``). The same cause explains the four open nets of the earlier
+trial with SLVT hold cells. The swaps now come after the last route, where
+a cell of the same footprint needs no new wires, and any net left without
+wires when the session closes is routed again before extraction.
+
+4. Slice view
+-------------
+
+The slice's views carry the flow's worst setup slack as their minimum
+period, and the top reads it at ``u_slice_*/core_clk``. The worst path is
+the winner clock gate's enable (``u_winner.u_found_gate``), from
+``u_sequencer.walk_waiting`` through the search channel's hit logic. Two
+fixes were tried in the repair stage and both were refused by its own
+checks: a clock buffer in front of the gate moved the enable from -21.8 to
++1.0 ps, but the gated registers' paths then missed by 14.7 ps; an earlier
+clock for ``walk_waiting`` gained 35.0 ps, but its own input then missed
+by 21.3 ps.
+
+On the slice at 62 % the repair closes setup with +11.1 ps at SS in the
+flow (hold +11.2, +12.9 and +10.2 ps at SS, TT and FF), and the view's
+minimum period is 729.7 ps against the 740.7 ps period, so the top reads
+no negative slack from it.
+
+5. Slice slew
+-------------
+
+The first sign-off run of the slice at 62 % (``build/so3_slice``, on the
+build of commit 3969419) passed 27 checks and failed electrical: 28 pins
+over the 0.32 ns slew limit at SS, the worst 0.385 ns at
+``u_row_store.g_channel[1].u_channel/_11475_/A``. That net runs from an
+INVx3 in the first search channel to loads in the second, across the
+middle macro columns. The resizer in the repair stage judges slew on
+placement estimates and found 2 violations there; on the extracted wires
+the flow itself reads 0.397 ns. The repair stage now reads the slew
+violators on the extracted wires at each round and gives their drivers
+the smallest cell of their kind with at least twice the drive. The
+strongest cell (INVx13) was tried first and left a short after the
+reroute, so the extraction stopped.
+
+6. Top at the new outline
+-------------------------
+
+The top at 574.560 x 287.280 um (165,060 um2) with the new slice views
+missed setup at SS by 38.7 ps on 228 endpoints after the repair. The
+slice's tree now spans 267 to 385 ps of insertion at SS (198 to 292 ps
+before), and its clock-to-output on ``win_stamp`` rose from 351 to 442
+ps. The tree builder balances the slice pin against the earliest of that
+insertion, so the slice's late registers launch into the merge about
+120 ps before the merge registers capture. The repair stage now moves a
+slice clock pin up the tree where the paths out of the slice miss setup
+(``TOP_ECO_EARLY_BLOCKS``), and clocks failing capture registers later
+where their other paths allow (``TOP_ECO_LATE_CAPTURE``).
+
+=============================================== ========== ========== ==========
+Repair on the same routed top                   Setup SS   Hold TT    Hold FF
+=============================================== ========== ========== ==========
+Hold margin 8 ps                                -38.7 ps   +13.1 ps   +5.9 ps
+Hold margin 3 ps                                -38.7 ps   +7.6 ps    +3.0 ps
+Same, later capture registers                   -29.5 ps   +7.9 ps    +3.0 ps
+Same, slice clock pins earlier                  -37.5 ps   +7.5 ps    +1.6 ps
+=============================================== ========== ========== ==========
+
+The last row has 68 failing endpoints against 94 and 152 in the rows
+above, but its worst path, ``res_ready`` to ``u_result_buffer.full``,
+again runs through four gates after synthesis (AO32, AO221, AO21, INV),
+and the merge column of slices 0 and 4 keeps -26.7 ps from
+``u_slice_0/win_valid`` through an eight-inverter fanout chain. These
+remain open in signoff/pending.
