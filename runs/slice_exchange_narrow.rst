@@ -26,7 +26,10 @@ writes it to the new write pointer. The read pointer then advances past
 lane 0 only, so an abandoned move fetches lane 1 again. Two lanes that cross
 in opposite directions are still written together.
 
-The following table gives the RTL changes (commit b7406bd).
+The attempt was not adopted, so its RTL is kept as a patch on commit
+85d5fe4 (``runs/patches/exchange_narrow.patch``), and the commit names
+below refer to it and to the settings that went with it. The following
+table gives the RTL changes (commit b7406bd).
 
 ==================== ==========================================================
 Part                 Change
