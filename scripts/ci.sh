@@ -49,7 +49,7 @@ step sim                 make sim
 # ----------------------------------------------------------------------
 
 step slice_function      signoff_partial $LOG_DIR/slice_function signoff/tmu_slice.toml --only lock,design,bench
-step top_function        signoff_partial $LOG_DIR/top_function signoff/tmu_top.toml --only lock,design,bench,goals
+step top_function        signoff_partial $LOG_DIR/top_function signoff/tmu_top.toml --only lock,design,bench
 step top_mutants         signoff_partial $LOG_DIR/top_mutants signoff/tmu_top.toml --only coverage,mutants -j 6
 
 # ----------------------------------------------------------------------
@@ -71,9 +71,11 @@ step top_early           signoff_partial $LOG_DIR/top_early signoff/tmu_top.toml
 # Routed levels: slack, unconstrained endpoints, exceptions that match
 # nothing, macros, supplies and unrouted nets. A failure that
 # signoff/pending does not list fails the step.
-ROUTED_CHECKS=slack,constrained,exceptions,macros,grid,routing
-step slice_routed        signoff_partial $LOG_DIR/slice_routed signoff/tmu_slice.toml --only $ROUTED_CHECKS -j 6
-step top_routed          signoff_partial $LOG_DIR/top_routed signoff/tmu_top.toml --only $ROUTED_CHECKS -j 6
+# The goals need the die area, which the placement check measures, and at
+# the top the two bench figures as well.
+ROUTED_CHECKS=slack,constrained,exceptions,macros,grid,routing,placement
+step slice_routed        signoff_partial $LOG_DIR/slice_routed signoff/tmu_slice.toml --only $ROUTED_CHECKS,goals -j 6
+step top_routed          signoff_partial $LOG_DIR/top_routed signoff/tmu_top.toml --only $ROUTED_CHECKS,bench,goals -j 6
 
 # ----------------------------------------------------------------------
 # Summary
