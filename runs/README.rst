@@ -58,6 +58,11 @@ Landed RTL, no gaps          slice     cts        +2.1 ps    0         +10.0 ps 
 Exchange register, no gaps   slice     cts        -0.4 ps    -0.4      +0.0 ps    none   9,419      29,686 cells, 69.4 %
 Same, seed 5                 slice     cts        +0.2 ps    0         +10.0 ps   none   4,563      26,919 cells, 68.0 %
 Exchange, gaps 2.16 um       slice     layout     +19.9 ps   0         +10.2 ps   0      2,022      29,760 cells, 69.6 %
+Middle-column gaps, band 28  slice     cts        -0.5 ps    -0.5      +10.0 ps   none   13,563     27,739 cells, 68.5 %
+Ready in the last gate       top       eco        -7.3 ps    -59 ends  +2.5 ps    0      not read   old slice views, trial
+Top hold margin 3 ps         top       eco        -3.2 ps    -10 ends  +0.8 ps    0      not read   old slice views, trial
+Slice at 62 %, slew repair   slice     eco        +9.0 ps    0         +10.2 ps   0      2,022      commit 4cd5e0c
+Top at the 62 % slices       top       eco        -37.5 ps   -68 ends  +1.6 ps    0      not read   165,060 um2 outline
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
