@@ -63,10 +63,12 @@ Ready in the last gate       top       eco        -7.3 ps    -59 ends  +2.5 ps  
 Top hold margin 3 ps         top       eco        -3.2 ps    -10 ends  +0.8 ps    0      not read   old slice views, trial
 Slice at 62 %, slew repair   slice     eco        +9.0 ps    0         +10.2 ps   0      2,022      commit 4cd5e0c
 Top at the 62 % slices       top       eco        -37.5 ps   -68 ends  +1.6 ps    0      not read   165,060 um2 outline
+Top, make signoff build      top       eco        -16.4 ps   -67 ends  -8.0 ps    0      not read   commit fda4584, clean clone
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
-figures of the latest full runs (``second_signoff.rst``), and later runs
+figures of the latest full runs (``third_signoff.rst``, the ``make signoff``
+run of commit fda4584), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``mutants.rst`` (surviving mutants and the full-list workload),
@@ -74,8 +76,9 @@ compare against it. The records are ``first_signoff.rst``,
 ``routing.rst``, ``slice_channels.rst``, ``slice_routing.rst`` and
 ``scan_order.rst``, ``handoff.rst`` (hand-off views and their east port
 arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
-``slice_arrangement.rst``, and for
-the top ``top_pin_access.rst``, ``top_route.rst``,
+``slice_arrangement.rst``, ``closure_62.rst`` (the port paths, the
+repair stage and the top at the new outline), ``third_signoff.rst``, and
+for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
 routes after repair, because extraction of the routed top failed on slice
@@ -88,15 +91,14 @@ corner`` on are described in ``closure.rst``; ``Repair per corner`` and
 ``SLVT hold buffers`` are the build of commit 8dfa697, whose sign-off
 runs are in ``second_signoff.rst``. ``Slices first in each chain`` is the
 build of commit 8c1721f, rebuilt from placement with the new scan chain
-order (``scan_order.rst``). Their DRC column is the router's count after
+order (``scan_order.rst``). The rows from ``Landed RTL, no gaps`` to
+``Exchange, gaps 2.16 um`` are trials at 62 % utilization (Slice exchange
+register, sections 3 and 5), ``Middle-column gaps`` is the first trial of
+the slice arrangement record, and the last five rows are described in
+``closure_62.rst``. ``Slice at 62 %, slew repair`` and the last row are the
+build whose ``make signoff`` run is in ``third_signoff.rst``. The DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
-runs are in ``second_signoff.rst``. Their DRC column is the router's count after
-detailed routing. The last four rows are trials at 62 % utilization
-(Slice exchange register, sections 3 and 5): three without routing gaps,
-whose route stage stopped at the global route, and one with gaps of
-2.16 um, which went through the flow. The rows marked as trials ran the clock tree
-and global route stages only.
 
 RTL freeze
 ----------
@@ -105,7 +107,7 @@ The RTL is frozen at commit c37aaca, the last change to ``rtl/`` (the
 posting port registers without reset, called for by the top's setup
 report in ``first_signoff.rst``). From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
-The testbench, the constraints and the flow are not frozen. Commit
-4fb3a80 changes ``rtl/slice`` for the exchange register between the search
-channels, for the reason given in its message and in the record Slice
-exchange register, section 1.
+The testbench, the constraints and the flow are not frozen. Two RTL
+changes followed, each with its reason in its commit: the compaction
+exchange register for the 62 % slice (``slice_exchange_register.rst``)
+and the output buffers' ready in the last gate (``closure_62.rst``).

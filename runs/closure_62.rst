@@ -140,3 +140,12 @@ again runs through four gates after synthesis (AO32, AO221, AO21, INV),
 and the merge column of slices 0 and 4 keeps -26.7 ps from
 ``u_slice_0/win_valid`` through an eight-inverter fanout chain. These
 remain open in signoff/pending.
+
+The slice with the slew repair of commit 4cd5e0c gave new views, and the
+top, synthesized again against them, is a different draw. In the clean
+clone of commit fda4584 its repair ended at -16.4 ps of setup at SS on 67
+endpoints, now mostly the posting link inputs and ``res_data`` outputs,
+and with hold misses of -7.5, -8.0 and -6.6 ps at SS, TT and FF on the
+``res_ready`` cone (``u_result_buffer.full``), where setup left no room
+for a delay buffer. Sign-off read -14.1 ps and -7.0 ps on the same build
+(``third_signoff.rst``).
