@@ -467,6 +467,37 @@ check-handoff-selftest:
 	python3 scripts/check_handoff_selftest.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
 	  --report $(HANDOFF_CHECK)/east_ports_SS.rpt --sdc $(TOP_SDC) --out $(HANDOFF_CHECK)/selftest
 
+# The check's differences split by cause: the Liberty's output tables
+# against the routed top at their own points, interpolation, the port
+# driver, the timer's own reading of the Liberty, and the input arcs at
+# grid slews. It reads the report of the last check-handoff run.
+HANDOFF_TRACE := $(BUILD)/handoff_trace
+TRACE_GRID    := 0 40 80
+trace_arcs    = python3 scripts/trace_handoff_arcs.py $(1) --liberty $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
+  --report $(HANDOFF_CHECK)/east_ports_SS.rpt --sdc $(TOP_SDC) --ports '(post|res|unx)_.*'
+trace_env     = $(top_env) CORNER=SS INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef
+
+.PHONY: trace-handoff
+
+trace-handoff: handoff
+	@test -f $(HANDOFF_CHECK)/east_ports_SS.rpt || { echo "trace-handoff: no report, run check-handoff first"; exit 1; }
+	rm -rf $(HANDOFF_TRACE) && mkdir -p $(HANDOFF_TRACE)
+	$(call trace_arcs,prepare) --views-sdc $(TOP_VIEW_SDC) --grid $(TRACE_GRID) --out $(HANDOFF_TRACE)
+	$(trace_env) SDC_FILE=$(TOP_VIEW_SDC) POINTS_FILE=$(HANDOFF_TRACE)/points.txt RESULT_FILE=$(HANDOFF_TRACE)/points_SS.txt \
+	  $(call run_pnr,scripts/east_port_points.tcl,$(HANDOFF_TRACE)/log_points.txt) \
+	  || { tail -n 20 $(HANDOFF_TRACE)/log_points.txt; exit 1; }
+	for slew in $(TRACE_GRID); do \
+	  $(trace_env) SDC_FILE=$(HANDOFF_TRACE)/grid_$$slew.sdc PORTS="$(EAST_PORTS)" REPORT_FILE=$(HANDOFF_TRACE)/grid_$$slew.rpt \
+	    $(call run_pnr,scripts/east_port_paths.tcl,$(HANDOFF_TRACE)/log_grid_$$slew.txt) \
+	    || { tail -n 20 $(HANDOFF_TRACE)/log_grid_$$slew.txt; exit 1; }; \
+	done
+	LIBERTY_FILE=$(HANDOFF)/$(TOP)/$(TOP)_SS.lib WRAPPER_FILE=$(HANDOFF_TRACE)/wrapper.v WRAPPER_NAME=$(TOP)_wrapper \
+	  SDC_FILE=$(HANDOFF_TRACE)/readback.sdc PORT_PATTERN='^(post|res|unx)_' RESULT_FILE=$(HANDOFF_TRACE)/readback_SS.txt \
+	  $(call run_pnr,scripts/model_readback.tcl,$(HANDOFF_TRACE)/log_readback.txt) \
+	  || { tail -n 20 $(HANDOFF_TRACE)/log_readback.txt; exit 1; }
+	$(call trace_arcs,report) --points $(HANDOFF_TRACE)/points_SS.txt --readback $(HANDOFF_TRACE)/readback_SS.txt \
+	  $(foreach slew,$(TRACE_GRID),--grid-report $(slew)=$(HANDOFF_TRACE)/grid_$(slew).rpt) --result $(HANDOFF_TRACE)/trace.txt
+
 # Layout pictures from each level's routed DEF, drawn by OpenROAD
 PICTURES := $(BUILD)/pictures
 
