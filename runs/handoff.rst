@@ -79,16 +79,23 @@ arc of ``post_valid`` taken out, and failed with the report missing.
 3. Result
 ---------
 
-The check fails. Of 1,128 arcs at 282 ports, 33 differ by more than 1 ps,
-all at ``unx_data``. The result, ``build/handoff_check/east_arcs.txt``, ends
-as follows.
+3.1 Check
+~~~~~~~~~
+
+``make handoff check-handoff THREADS=4`` was run on the build of commit
+fda4584, the build of its ``make signoff`` run, copied into a build folder
+of its own and not rebuilt (the flow files are those of this branch). The
+check fails. Of 1,128 arcs at 282 ports, 90 differ by more than 1 ps, and
+every one is a clock-to-output arc on the pessimistic side (the late arc
+later, the early arc earlier than the routed top). The summary lines of
+``build/handoff_check/east_arcs.txt`` are the following.
 
 .. code-block:: text
 
    ports          326 in the Liberty, 326 in the report
-   compared       1128 arcs, 33 over 1.0 ps
-   worst          1.638 ps at unx_data[101] rise max
-   FAIL  east port arcs, 33 misses
+   compared       1128 arcs, 90 over 1.0 ps
+   worst          1.517 ps at unx_data[120] rise max
+   FAIL  east port arcs, 90 misses
 
 The following table gives the differences (Liberty less report) by bus and
 check.
@@ -96,47 +103,130 @@ check.
 ================ ========= ====== ===================== =====================
 Ports            Check     Arcs   Difference (ps)       Over 1 ps
 ================ ========= ====== ===================== =====================
-``post_data``    setup     168    -0.02 to +0.82        0
-``post_data``    hold      168    -0.76 to -0.02        0
-``post_valid``   setup     2      +0.10 to +0.12        0
-``post_valid``   hold      2      -0.13 to -0.12        0
-``res_ready``    setup     2      -0.30 to +0.20        0
-``res_ready``    hold      2      -0.23 to +0.18        0
-``unx_ready``    setup     2      +0.07 to +0.43        0
-``unx_ready``    hold      2      -0.42 to -0.11        0
-``post_ready``   late      2      +0.10 to +0.69        0
-``post_ready``   early     2      -0.77 to -0.29        0
-``res_valid``    late      2      +0.10 to +0.31        0
-``res_valid``    early     2      -0.88 to -0.39        0
-``res_data``     late      128    +0.03 to +0.81        0
-``res_data``     early     128    -0.91 to -0.29        0
-``unx_valid``    late      2      +0.82 to +0.83        0
-``unx_valid``    early     2      -0.82 to -0.29        0
-``unx_data``     late      256    +0.53 to +1.64        29
-``unx_data``     early     256    -1.13 to -0.27        4
+``post_data``    setup     168    -0.35 to +0.77        0
+``post_data``    hold      168    -0.72 to +0.25        0
+``post_valid``   setup     2      +0.02 to +0.11        0
+``post_valid``   hold      2      -0.13 to -0.06        0
+``res_ready``    setup     2      -0.48 to +0.21        0
+``res_ready``    hold      2      -0.31 to +0.34        0
+``unx_ready``    setup     2      +0.48 to +0.64        0
+``unx_ready``    hold      2      -0.60 to -0.47        0
+``post_ready``   late      2      +0.13 to +0.52        0
+``post_ready``   early     2      -1.07 to -0.48        1
+``res_valid``    late      2      +0.15 to +0.32        0
+``res_valid``    early     2      -0.99 to -0.52        0
+``res_data``     late      128    +0.76 to +1.47        12
+``res_data``     early     128    -1.14 to -0.48        62
+``unx_valid``    late      2      +0.86 to +0.92        0
+``unx_valid``    early     2      -0.60 to -0.58        0
+``unx_data``     late      256    +0.64 to +1.52        15
+``unx_data``     early     256    -0.77 to +0.01        0
 ================ ========= ====== ===================== =====================
 
-The 33 misses are listed as ``MISS`` lines in the result. Every one lies on
-the pessimistic side (the late arc later, the early arc earlier than the
-routed top), and the 29 late ones start at
-``u_unexpected_buffer.read_pointer``, which selects all 128 ``unx_data``
-bits. Their cause was not traced. The tables of those arcs have columns at
-5.27 and 11.52 fF and rows at 40 and 80 ps, so the reading at about 10 fF
-and 47 ps is an interpolation, and an error of that size from the table
-grid was not ruled out. The input arcs read their hold constraint up to
-0.76 ps lower than the routed top, which is the optimistic side.
+The 27 late misses start at the two read pointers
+(``u_unexpected_buffer.read_pointer`` 15, ``u_result_buffer.read_pointer``
+12). The 63 early ones start at the entry registers of the result buffer
+and, for ``post_ready``, at the core reset synchronizer. The build of
+commit 8dfa697 had given 33 misses, all at ``unx_data``, worst 1.638 ps.
+``make check-handoff-selftest`` passed on the new views and report (0 of 4
+cases wrong).
 
 The 44 pins ``post_data[123:80]`` have neither a path nor an arc, because
 no register reads them (the posting word ignores those bits), and the
 check lists them without a miss.
 
+3.2 Cause
+~~~~~~~~~
+
+``make trace-handoff`` splits each output difference into three parts
+(``scripts/trace_handoff_arcs.py``). It times the routed top from the view
+constraints, which have no driver on the inputs, at every slew and load of
+the Liberty's own output tables (``scripts/east_port_points.tcl``, 4,674
+points), and once more at the check's clock slews (49.453 ps late,
+47.411 ps early) with the 5 fF load. It also times the Liberty as one cell
+of a wrapper netlist (``scripts/model_readback.tcl``). The following table
+gives its result on the same build, in ps with the derates applied as the
+check applies them. For each arc the check's difference is the table's
+offset at its own points, read at the check's point, plus the
+interpolation, plus the part of the driving cell.
+
+============== ===== ================== ================== ================== ==============
+Ports          Arc   Check              Offset at points   Interpolation      Driving cell
+============== ===== ================== ================== ================== ==============
+``post_ready`` late  +0.13 to +0.52     +1.03 to +1.29     -1.35 to -0.70     +0.19
+``post_ready`` early -1.07 to -0.48     -0.01 to +0.01     -1.23 to -0.64     +0.16
+``res_valid``  late  +0.15 to +0.32     +0.86 to +1.23     -1.27 to -0.74     +0.19
+``res_valid``  early -0.99 to -0.52     -0.01 to +0.01     -1.16 to -0.68     +0.16
+``res_data``   late  +0.76 to +1.47     +1.15 to +1.66     -1.08 to -0.26     +0.19
+``res_data``   early -1.14 to -0.48     -0.01 to +0.01     -1.29 to -0.64     +0.16
+``unx_valid``  late  +0.86 to +0.92     +1.57 to +1.61     -0.91 to -0.88     +0.19
+``unx_valid``  early -0.60 to -0.58     -0.00 to +0.01     -0.76 to -0.74     +0.16
+``unx_data``   late  +0.64 to +1.52     +1.12 to +1.75     -1.20 to -0.23     +0.19
+``unx_data``   early -0.77 to +0.01     -0.01 to +0.01     -0.93 to -0.15     +0.16
+============== ===== ================== ================== ================== ==============
+
+The check reads the tables as a timer does. The timer's own reading of the
+Liberty, which adds the pin's capacitance to the 5 fF load, agrees with the
+check's reading within 0.002 ps on all 780 output arcs. The early tables
+agree with the routed top within 0.007 ps at every one of their points.
+
+The late misses come from the writing of the model. Every late
+clock-to-output table lies above the routed top's late arrival at its own
+points, by a constant of 0.86 to 1.75 ps for each table that varies by at
+most 0.014 ps over its slews and loads. The offset is found at every
+output, at the ports that start at the reset synchronizer as at those
+behind the read pointers, so it does not come from the read pointer's
+fanout. It does not come from the view session's timing either. A session
+set up by hand as ``flow/common/views.tcl`` sets it up, with its own
+extraction, reports the routed top's figure in ``report_checks`` and then
+writes the same Liberty (``unx_valid`` rise at slew 0 and no outside load
+is 897.371 ps with the derates, 854.639 ps without, where the table holds
+856.16 ps). A session without the ``set_timing_derate`` lines, on the
+finish stage's SPEF, wrote the same output tables. Where the model writer
+adds the offset was not found.
+
+The early misses come from the table grid. Between its points a table is
+read by linear interpolation, while the delay is concave in both slew and
+load. The check's slew lies between the rows at 20 and 80 ps (the early
+``res_data`` tables and those of ``res_valid`` and ``post_ready``) or 40
+and 80 ps, and its load between columns such as 7.13 and 23.04 fF, so the
+reading is 0.15 to 1.29 ps low. The same interpolation takes 0.23 to 1.35 ps off the
+late arcs and hides part of their offset.
+
+The constraints' ``BUFx4`` driver on ``core_clk`` adds 0.16 ps (early)
+and 0.19 ps (late) to every output difference. The report times the wire
+behind the clock port from that driver, while the Liberty stands for an
+ideal ramp of the same slew at the pin.
+
+``write_timing_model`` takes no index points. Its options name the scene or
+corner, the library and the cell, in the router's help and in OpenROAD's,
+and the writer chooses the points itself, so ``flow/common/views.tcl`` was
+not changed. A finer grid would not pass the check either. With the
+interpolation taken out, every late arc would lie 1.06 to 1.94 ps over the
+report (390 of 390 over 1 ps) and every early arc within 0.17 ps.
+
+The input arcs pass at the check's points. At the grid points of
+``make trace-handoff`` (0, 40 and 80 ps on the clock and the data pin, no
+driver) the hold tables agree within 0.006 ps, and the setup tables agree
+at 0 ps but read up to 1.67 ps below the routed top at 40 and 80 ps, on the
+optimistic side (``res_ready`` -1.65 to -1.67 ps, ``post_data`` down to
+-1.51 ps on 6 arcs, ``unx_ready`` -0.66 ps). At the check's own points,
+with the constraints' driver on every input, the same tables pass.
+
 4. Not checked
 --------------
 
+* The check still fails on the build of commit fda4584. The limit of 1 ps
+  is unchanged, and no change to the view session or the check was found
+  that removes the late offset.
+* The cause of the late offset inside the model writer was not traced.
+* The setup tables that read below the routed top at 40 and 80 ps
+  (section 3.2) lie on the optimistic side and are not mended.
+* The output tables were compared at all their points at SS. The input
+  tables were compared at the check's points and at the three grid points
+  with equal slews on the clock and the data pin only.
 * The TT and FF Liberty, the shift mode, the west ports and every slice
   view were not compared with a timing report.
-* The comparison holds at the slews of the interface's ``BUFx4`` driver and
-  the 5 fF load only. Other points of the tables were not checked.
 * The 5 % derate of the clock-to-output arcs is not in the Liberty. A chip
   that times the block with a different derate will see other delays.
 * The model leaves out the exceptions with ``-to`` (the crossing bounds),
