@@ -448,20 +448,92 @@ detailed_placement
 repair_design -case_ports -slew_margin 5 -cap_margin 5
 detailed_placement
 
+# Nets left with router violations lose their wires and are routed again
+proc violation_nets {file} {
+  set names {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+# A detailed route, then up to two retries on the nets that the router
+# left with violations. Extraction stops on a short (RCX-0577), so each
+# repair round routes clean before it extracts.
+proc route_clean {dir top_layer} {
+  detailed_route -output_drc $dir/route_drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  set retries 0
+  while {$retries < 2} {
+    set names [violation_nets $dir/route_drc.rpt]
+    if {[llength $names] == 0} { break }
+    incr retries
+    global_route -start_incremental
+    foreach net_name $names {
+      set net [$::block findNet [string map {\\ {}} $net_name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts [format "eco_retry      %d nets %d" $retries [llength $names]]
+    global_route -end_incremental
+    detailed_route -output_drc $dir/route_drc.rpt \
+      -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  }
+  return $retries
+}
+
 # Slew on the extracted wires
 # The resizer judges slew on placement estimates, which missed nets that
 # cross from one search channel to the other (0.385 ns at SS against 0.32
 # ns at sign-off). Drivers of pins over the limit on the extracted wires
-# take a stronger cell of their kind.
-proc slew_violators {} {
-  set pins {}
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name] && $pin_name ni $pins} {
-      lappend pins $pin_name
+# take a stronger cell of their kind, and their nets are routed again.
+# Where the same cell in SLVT meets the limit, the swap waits until after
+# the last route instead, since it keeps the footprint and needs no new
+# wires. A stronger buffer on the scan enable net moved its neighbours,
+# and their reroute left a short that two retries of the router did not
+# remove.
+# The timer checks no slew on a net that case analysis holds constant,
+# yet sign-off does: the scan enable's net53 left 25 pins at 0.346 ns
+# against 0.32 ns at SS. The case ports are freed while slew is read and
+# repaired, and held at their value again after.
+proc free_case_ports {} {
+  set case_ports {}
+  foreach port [get_ports -quiet {scan_en test_mode}] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend case_ports $port $value
+      unset_case_analysis $port
     }
   }
-  return $pins
+  return $case_ports
+}
+
+proc slew_violators {} {
+  set limits [dict create]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([\d.]+)\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name limit]
+        && ![dict exists $limits $pin_name]} {
+      dict set limits $pin_name $limit
+    }
+  }
+  return $limits
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
 }
 
 # Drive strength of a cell name, as in AND2x4 or BUFx12f
@@ -472,10 +544,37 @@ proc drive_of {name} {
   return -1
 }
 
-proc fix_slew {} {
-  set stronger 0
+# Same cell in SLVT, or nothing
+proc slvt_twin {master} {
+  if {![regexp {^(.+_ASAP7_75t_)(\w+)$} $master -> stem vt] || $vt eq "SL"} { return "" }
+  if {[get_lib_cells -quiet */${stem}SL] eq ""} { return "" }
+  return ${stem}SL
+}
+
+# The smallest cell of the same kind with at least twice the drive: the
+# strongest one (INVx13 for an INVx3) left a short after the reroute.
+proc stronger_cell {master} {
+  if {![regexp {^(.+x)\d+(p\d+)?f?(_ASAP7_75t_\w+)$} $master -> stem part tail]} { return "" }
+  set best ""
+  set wanted [expr {2.0 * [drive_of $master]}]
+  foreach lib_cell [get_lib_cells -quiet */${stem}*${tail}] {
+    set candidate [get_name $lib_cell]
+    if {[string first x [string range $candidate [string length $stem] end]] >= 0} { continue }
+    set drive [drive_of $candidate]
+    if {$drive >= $wanted && ($best eq "" || $drive < [drive_of $best])} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# Mode resize: stronger cells, ahead of a route. Mode swap: SLVT twins
+# only, after the last route.
+proc fix_slew {mode} {
+  set case_ports [free_case_ports]
+  set changed 0
   set done {}
-  foreach pin_name [slew_violators] {
+  dict for {pin_name limit} [slew_violators] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
     if {$net eq ""} { continue }
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
@@ -483,30 +582,43 @@ proc fix_slew {} {
       if {[get_full_name $cell] in $done} { continue }
       lappend done [get_full_name $cell]
       set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
-      if {![regexp {^(.+x)\d+(p\d+)?(f?)(_ASAP7_75t_\w+)$} $master -> stem part suffix tail]} { continue }
-      # The smallest cell with at least twice the drive: the strongest
-      # one (INVx13 for an INVx3) left a short after the reroute.
-      set best $master
-      set wanted [expr {2.0 * [drive_of $master]}]
-      foreach lib_cell [get_lib_cells -quiet */${stem}*${tail}] {
-        set candidate [get_name $lib_cell]
-        if {![string match "${stem}*" $candidate] || [string first x [string range $candidate [string length $stem] end]] >= 0} { continue }
-        set drive [drive_of $candidate]
-        if {$drive >= $wanted && ($best eq $master || $drive < [drive_of $best])} {
-          set best $candidate
+      set before [worst_load_slew $net]
+
+      set twin [slvt_twin $master]
+      set twin_meets 0
+      if {$twin ne ""} {
+        replace_cell $cell $twin
+        set twin_meets [expr {[worst_load_slew $net] <= $limit}]
+        if {$mode eq "resize" || !$twin_meets} {
+          replace_cell $cell $master
         }
       }
-      if {$best ne $master} {
-        replace_cell $cell $best
-        incr stronger
-        puts "eco_slew       [get_full_name $cell] $master to $best"
+      set chosen $master
+      if {$mode eq "swap" && $twin_meets} {
+        set chosen $twin
+      } elseif {$mode eq "resize" && $twin_meets} {
+        puts "eco_slew_late  [get_full_name $cell] $master to $twin after the last route"
+      } elseif {$mode eq "resize"} {
+        set stronger [stronger_cell $master]
+        if {$stronger ne ""} {
+          replace_cell $cell $stronger
+          set chosen $stronger
+        }
+      } else {
+        puts [format "eco_slew_left  %s %s %.1f (limit %.1f)" [get_full_name $cell] $master $before $limit]
+      }
+      if {$chosen ne $master} {
+        incr changed
+        puts [format "eco_slew       %s %s to %s, %.1f to %.1f (limit %.1f)" [get_full_name $cell] \
+          $master $chosen $before [worst_load_slew $net] $limit]
       }
     }
   }
-  puts [format "eco_slew       %d drivers made stronger" $stronger]
-  return $stronger
+  foreach {port value} $case_ports { set_case_analysis $value $port }
+  puts [format "eco_slew       %d drivers changed (%s)" $changed $mode]
+  return $changed
 }
-fix_slew
+fix_slew resize
 detailed_placement
 
 collect_changed
@@ -623,7 +735,7 @@ while {$rounds < 3} {
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
 
   # Slew on the wires of the last route
-  if {[fix_slew] > 0} {
+  if {[fix_slew resize] > 0} {
     detailed_placement
     collect_changed
   }
@@ -675,8 +787,7 @@ while {$rounds < 3} {
   }
   puts [format "eco_nets       %d" [dict size $touched]]
   global_route -end_incremental
-  detailed_route -output_drc $dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  route_clean $dir $top_layer
   extract_layout $dir/$name.spef
   set touched [dict create]
   global_route -start_incremental
@@ -704,19 +815,6 @@ if {[llength $wireless] > 0} {
     -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
   extract_layout $dir/$name.spef
   set rounds [expr {max($rounds, 1)}]
-}
-
-# Nets left with router violations lose their wires and are routed again
-proc violation_nets {file} {
-  set names {}
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $name
-    }
-  }
-  close $channel
-  return [lsort -unique $names]
 }
 
 set retries 0
@@ -748,6 +846,9 @@ dict for {pin_name slack} [hold_misses $margin] {
   }
 }
 puts [format "eco_fine       %d endpoints" $fine_count]
+
+# Slew by SLVT twins on the wires of the last route
+fix_slew swap
 
 # ----------------------------------------------------------------------
 # Results

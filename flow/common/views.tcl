@@ -73,7 +73,9 @@ proc blockage_rects {outline windows} {
 # track pitches around it on its own layer. One pitch was too little on
 # M5, because the router spaces wires from a blockage as from wide metal
 # (72 nm on M5), and the access via on M6 reaches 91 nm into the north
-# row. The slice keeps its own wires of other nets out of these windows.
+# row. Windows of neighbouring pins merge into one open band along the
+# edge, and nothing keeps the slice's own wires of other nets out of it,
+# so the top's router can land on one there.
 proc open_pin_windows {file} {
   set tech [ord::get_db_tech]
   set channel [open $file]
