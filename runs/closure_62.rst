@@ -149,3 +149,49 @@ and with hold misses of -7.5, -8.0 and -6.6 ps at SS, TT and FF on the
 ``res_ready`` cone (``u_result_buffer.full``), where setup left no room
 for a delay buffer. Sign-off read -14.1 ps and -7.0 ps on the same build
 (``third_signoff.rst``).
+
+7. Scan enable slew
+-------------------
+
+The slice of the ``make signoff`` run of commit fda4584 failed only
+electrical: 25 pins over the 0.32 ns slew limit at SS in both modes, the
+worst 0.346 ns at ``u_insert.g_entry[7].u_gate.u_gate/SE``. All 25 lie
+on ``net53``, which a BUFx2 (``rebuffer53``) drives into 54 fF, 31 fF
+of it wire, spread over 47 um of the scan enable tree. The repair
+stage's timer reports no slew on a net that case analysis holds
+constant, and the flow's constraints hold ``scan_en`` and ``test_mode``
+at 0, so the stage never saw it. Sign-off reports it in both modes.
+
+The repair stage now frees the two case ports while it reads and
+repairs slew, and holds them again after. The flow then reads 0.355 ns
+on ``net53`` (sign-off 0.346 ns). Three forms of the fix were run on the
+routed slice of the same build, each from ``build/slice/route``:
+
+=============================================== ============== ======================================
+Driver of ``net53``                             Slew (flow)    Routing of the repair
+=============================================== ============== ======================================
+BUFx4, before the repair's route                0.204 ns       not closed: the moved neighbours left
+                                                               7 to 21 violations at (33, 93) um
+BUFx3, before the repair's route                0.253 ns       1 violation after the first route and
+                                                               after a retry, run stopped
+BUFx2 in SLVT, after the last route             0.310 ns       the repair's route unchanged, 0
+                                                               violations
+=============================================== ============== ======================================
+
+A stronger buffer is wider, so the legalizer moves its neighbours and
+the nets that the repair routes again change. The router then met a
+crowded spot beside the first search column at (33, 93) um, far from the
+buffer, which the unchanged run had passed. The SLVT twin keeps the
+footprint, so the swap comes after the last route and needs no new
+wires. The stage now makes that swap wherever it alone meets the limit,
+and gives other drivers the stronger cell before a route, as before.
+Each round's route also retries the nets that the router left with
+violations before it extracts, since extraction stops on a short
+(RCX-0577).
+
+The routed slice of the third row is the routed slice of commit fda4584
+with one cell swapped: its repair reports, stage figures and timing
+views are byte for byte those of that build, and its flow slack is
+unchanged (setup +9.0 ps at SS, hold +10.2 ps at FF). The SLVT twin
+reads 0.310 ns in the flow, 3 % under the limit. The flow reads this
+net 2.5 % above sign-off, which puts sign-off's figure near 0.30 ns.

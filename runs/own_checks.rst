@@ -512,6 +512,23 @@ The following points were not checked or rest on assumptions:
 * The kit's RC settings give M1 to M4 1.1 to 2.3 times the sheet
   resistance of the extraction rules. The flow's values were kept.
 
+7.2 Sign-off 1.6d
+~~~~~~~~~~~~~~~~
+
+The installed sign-off command, now at version 1.6d, passes the top's IR
+check on the routed top of commit fda4584 (``signoff run
+signoff/tmu_top.toml --only ir --out build/so_ir_top``, the same layout
+as the build of section 7.1's figures): 0.481 % on ``VDD`` (3.36 mV at
+``clkbuf_5_1__f_core_clk``, 376.38, 143.91 um) and 0.434 % on ``VSS``,
+against the top's 2 % share. Its notes say that nothing fails under the
+pending row, and the 'tool:' row has been taken out of the pending list.
+
+Sign-off's figure lies below that of ``make ir-top`` (1.503 % and 1.504 %
+on the same layout), which spreads each slice's current over the full
+length of its straps and feeds the grid from the M9 pins. The difference
+was not traced. The own check stays among the checks of ``make
+signoff``.
+
 8. Open items
 -------------
 
