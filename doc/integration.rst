@@ -6,29 +6,45 @@ Headford-TMU integration notes (draft)
 ========
 
 Headford-TMU (``tmu_top``) is a hard block of 574.560 x 287.280 um in
-ASAP7 that contains eight hardened slices (``tmu_slice``) with 160 SRAM
-macros. It runs on two asynchronous clocks, ``core_clk`` at 1.35 GHz and
-``fabric_clk`` at 1.0 GHz. The header link enters at the west edge on
-``fabric_clk``, and the posting, result and unexpected links use the east
-edge on ``core_clk``. Port functions and formats are given in the
-Headford-TMU interface specification.
+ASAP7 that contains eight hardened slices (``tmu_slice``, 133.434 x
+123.660 um each) with 160 SRAM macros. It runs on two asynchronous clocks,
+``core_clk`` at 1.35 GHz and ``fabric_clk`` at 1.0 GHz. The header link
+enters at the west edge on ``fabric_clk``, and the posting, result and
+unexpected links use the east edge on ``core_clk``. Port functions and
+formats are given in the Headford-TMU interface specification.
 
-Every figure in these notes comes from the landed build of commit 8dfa697
-unless stated otherwise. The views are those of ``make handoff``, and the
-run behind each other figure is named where it is given. The hand-off set
-of each level (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF at
-each corner, constraints of both modes) is listed with its sizes and
-SHA-256 sums in its ``MANIFEST`` and in the hand-off record in runs/.
+The notes describe the build of commit c36e626. Its top layout is the
+same as that of commit fda4584, and its slice differs from that build's
+only by one scan enable buffer swapped to its SLVT twin after the last
+route (Closure at the 62 % outline, section 7). Figures from the
+``make signoff`` run of commit fda4584 are therefore given where no run
+of the present build exists, and each table names its run. The block is
+not signed off (section 7).
 
-The outline and the pin positions of section 2 are those of the floorplan
-of the present build, whose slice holds the compaction exchange register
-and routing gaps of 2.16 um. Its commit is named in the run records in
-runs/. These figures were read from the top's floorplan log and DEF,
-because no hand-off views of this floorplan have been written. The final
-DEF of the present top has every signal pin where the floorplan placed
-it. The clock, timing, scan and power figures of sections 3 to 7 are
-still those of commit 8dfa697 and its 622.080 x 311.040 um outline, and
-were not repeated on the present build.
+The hand-off set of each level is written by ``make handoff`` into
+``build/handoff/``, with the size and SHA-256 sum of every file in its
+``MANIFEST``. The following table gives the set of ``make handoff`` on the
+build of commit c36e626.
+
+=========================== ============= =========================== =============
+``tmu_top``                 Bytes         ``tmu_slice``               Bytes
+=========================== ============= =========================== =============
+``tmu_top.gds``             140,597,258   ``tmu_slice.gds``           61,124,714
+``tmu_top.lef``             118,472       ``tmu_slice.lef``           50,426
+``tmu_top.v``               28,072,925    ``tmu_slice.v``             11,923,711
+``tmu_top_SS.lib``          1,149,510     ``tmu_slice_SS.lib``        718,641
+``tmu_top_TT.lib``          1,117,183     ``tmu_slice_TT.lib``        712,823
+``tmu_top_FF.lib``          1,121,786     ``tmu_slice_FF.lib``        700,057
+``tmu_top_SS.spef``         40,806,273    ``tmu_slice_SS.spef``       59,241,536
+``tmu_top_TT.spef``         40,806,272    ``tmu_slice_TT.spef``       59,241,531
+``tmu_top_FF.spef``         40,806,278    ``tmu_slice_FF.spef``       59,241,647
+``tmu_top_func.sdc``        5,652         ``tmu_slice_func.sdc``      4,267
+``tmu_top_shift.sdc``       5,851         ``tmu_slice_shift.sdc``     4,054
+=========================== ============= =========================== =============
+
+The top's GDS holds the eight slices merged in. The kit has one set of
+extraction rules, so the three SPEF files of a level carry the same
+parasitics.
 
 2 Physical
 ==========
@@ -37,8 +53,13 @@ were not repeated on the present build.
 ----------------------
 
 The block is a rectangle with its origin at the lower left corner. The
-following table gives its outline, from the top floorplan log of the
-present build, and its layers, from the hand-off LEF.
+slices sit in two rows, the south row at y = 0 and the north row mirrored
+at y = 163.620 um, with the spine between them (y = 123.660 to
+163.620 um). The following table gives the outline, from the top
+floorplan log of the build of commit c36e626, and the pins, from its
+hand-off LEF. The routing layers are those of the top's routing check in
+the ``make signoff`` run of commit fda4584, which found no signal wire
+above M7.
 
 ======================  ================================================
 Item                    Value
@@ -46,57 +67,65 @@ Item                    Value
 Outline                 574.560 x 287.280 um (165,060 um2)
 Signal routing          M1 to M7
 Power only              M8 and M9
-Signal pins             M4, on the east and west edges
-Supply pins             ``VDD``, ``VSS``, on M9 (and at the die edge on
-                        M1, M2, M6 and M8)
+Signal pins             478, on M4, at the east and west edges, each
+                        0.084 x 0.024 um
+Supply pins             ``VDD``, ``VSS``, on M9 (section 6), and at the
+                        die edge on M1, M2, M6 and M8
 ======================  ================================================
 
 2.2 Blockages and halos
 -----------------------
 
-The LEF obstructs M1 to M9 over the whole outline, except a window of two
-track pitches around each signal pin on its own layer. The chip's router
-reaches each pin through its window and can route nothing over the block. The block sets no halo of its own. Note that the router spaces
-wires from the obstruction as from wide metal (72 nm on M5), which the
-chip's placement of neighbouring blocks must allow for.
+The LEF obstructs M1 to M9 and the threshold voltage layers over the
+whole outline. On M4 it leaves a window at each signal pin, 0.180 um deep
+from the edge and 0.108 um above and below the pin centre. The windows of
+neighbouring pins merge into bands along each edge. The chip's router
+reaches each pin through its window and can route nothing over the block.
+The block sets no halo of its own. Note that the router spaces wires from
+an obstruction as from wide metal (Access to the slice pins at the top,
+section 3), which the placement of neighbouring blocks must allow for.
 
 2.3 Pin map
 -----------
 
-All 478 signal pins are on M4, at least 0.144 um apart and within 15 um of
-the spine (y = 123.660 to 163.620 um). The 328 east pins span y = 108.732
-to 178.572 um and the 150 west pins y = 123.132 to 164.172 um. Buses are
-interleaved, so the table gives the y range of the pin centres that each
-bus spans. It was read from the PINS section of the top floorplan DEF of
-the present build.
+All 478 signal pins are on M4, with their centres at x = 574.518 um on the
+east edge and x = 0.042 um on the west edge, at least 0.144 um apart. The
+328 east pins span y = 108.732 to 178.572 um and the 150 west pins
+y = 123.132 to 164.172 um, within 15 um of the spine. Buses are
+interleaved, so the following table gives the y range of the pin centres
+that each bus spans. It was read from the PINS section of the top
+floorplan DEF of the build of commit c36e626. The final DEF and the
+hand-off LEF of that build place every signal pin at the same point on
+the same layer.
 
 ========  ==================  =====  ====  ===============  ============  ====================
 Edge      Port                Width  Dir   y from (um)      y to (um)     Clock domain
 ========  ==================  =====  ====  ===============  ============  ====================
 east      ``post_data``       128    in    108.732          178.572       ``core_clk``
-east      ``post_valid``      1      in    151.932                        ``core_clk``
-east      ``post_ready``      1      out   149.772                        ``core_clk``
-east      ``res_data``        64     out   136.812          154.524       ``core_clk``
-east      ``res_valid``       1      out   151.212                        ``core_clk``
-east      ``res_ready``       1      in    149.196                        ``core_clk``
-east      ``unx_data``        128    out   125.004          165.324       ``core_clk``
-east      ``unx_valid``       1      out   165.612                        ``core_clk``
-east      ``unx_ready``       1      in    165.468                        ``core_clk``
-east      ``core_rst_n``      1      in    148.620                        asynchronous
-east      ``core_clk``        1      in    124.860                        clock
-west      ``hdr_flit``        128    in    128.748          159.852       ``fabric_clk``
-west      ``hdr_valid``       1      in    146.172                        ``fabric_clk``
-west      ``hdr_credit``      1      out   144.300                        ``fabric_clk``
-west      ``fabric_rst_n``    1      in    144.876                        asynchronous
-west      ``fabric_clk``      1      in    145.020                        clock
-west      ``scan_en``         1      in    144.732                        constant
-west      ``test_mode``       1      in    143.436                        constant
-west      ``scan_in``         8      in    123.132          124.140       shift only
-west      ``scan_out``        8      out   163.164          164.172       shift only
+east      ``post_valid``      1      in    138.684                        ``core_clk``
+east      ``post_ready``      1      out   140.556                        ``core_clk``
+east      ``res_data``        64     out   135.516          152.076       ``core_clk``
+east      ``res_valid``       1      out   139.548                        ``core_clk``
+east      ``res_ready``       1      in    140.268                        ``core_clk``
+east      ``unx_data``        128    out   123.132          163.452       ``core_clk``
+east      ``unx_valid``       1      out   122.844                        ``core_clk``
+east      ``unx_ready``       1      in    122.988                        ``core_clk``
+east      ``core_rst_n``      1      in    141.708                        asynchronous
+east      ``core_clk``        1      in    163.596                        clock
+west      ``hdr_flit``        128    in    128.172          162.588       ``fabric_clk``
+west      ``hdr_valid``       1      in    136.956                        ``fabric_clk``
+west      ``hdr_credit``      1      out   140.412                        ``fabric_clk``
+west      ``fabric_rst_n``    1      in    142.716                        asynchronous
+west      ``fabric_clk``      1      in    142.284                        clock
+west      ``scan_en``         1      in    143.148                        constant
+west      ``test_mode``       1      in    143.724                        constant
+west      ``scan_in``         8      in    123.132          124.140       ``core_clk``
+west      ``scan_out``        8      out   163.164          164.172       ``fabric_clk``
 ========  ==================  =====  ====  ===============  ============  ====================
 
 The bits ``post_data[123:80]`` reach no register (the posting word ignores
-them) and have no timing arc in the Liberty.
+them). They, ``scan_en`` and ``test_mode`` have no timing arc in the
+Liberty.
 
 3 Clocks and port timing
 ========================
@@ -104,41 +133,79 @@ them) and have no timing arc in the Liberty.
 3.1 Insertion delay
 -------------------
 
+``core_clk`` has a period of 740.74 ps and ``fabric_clk`` of 1,000 ps.
 Each clock pin drives a balanced tree to every register of its domain,
-the port registers included. The following table gives the clock arrival
-at the registers from the pin, with extracted wires, an ideal edge at the
-pin (no driving cell) and the functional constraints, from
-``scripts/measure_clocks.tcl`` on the routed top at each corner (hand-off
-record in runs/, section 5). The mean is over all registers of the clock.
+the port registers included. The architecture plan's 60 ps east branch
+is not used. The following table gives the clock arrival at the
+registers, from ``make measure-clocks`` on the build of commit c36e626,
+with extracted wires and the functional constraints (their 5 % derates
+and the ``BUFx4_ASAP7_75t_L`` driver on the clock pin). The mean and the
+port register range use the mean of the early and late arrival of each
+register. The earliest and latest columns are the insertion delay to the
+port registers with the derates applied.
 
-==============  ======  ============  ===========================  ============
-Clock           Corner  Mean (ps)     Port registers (ps)          Off mean
-==============  ======  ============  ===========================  ============
-``core_clk``    SS      562.6         553.7 to 566.5 (110)         8.9 ps
-``core_clk``    TT      427.0         420.1 to 429.0               6.9 ps
-``core_clk``    FF      349.6         342.5 to 351.3               7.1 ps
-``fabric_clk``  SS      235.8         227.9 to 241.9 (140)         7.9 ps
-``fabric_clk``  TT      179.6         174.9 to 183.7               4.7 ps
-``fabric_clk``  FF      148.2         144.4 to 151.5               3.8 ps
-==============  ======  ============  ===========================  ============
+==============  ======  ==========  ======================  ==========  ==========  ==========
+Clock           Corner  Mean (ps)   Port registers (ps)     Earliest    Latest      Off mean
+                                                            (ps)        (ps)        (ps)
+==============  ======  ==========  ======================  ==========  ==========  ==========
+``core_clk``    SS      633.0       629.3 to 641.0 (98)     587.4       684.0       8.0
+``core_clk``    TT      473.3       470.0 to 479.1          439.3       510.7       5.9
+``core_clk``    FF      382.9       379.5 to 387.1          355.2       412.1       4.2
+``fabric_clk``  SS      276.9       269.7 to 280.1 (139)    251.9       302.4       7.2
+``fabric_clk``  TT      206.9       201.7 to 209.6          188.6       226.0       5.2
+``fabric_clk``  FF      166.9       162.2 to 169.8          151.9       182.7       4.7
+==============  ======  ==========  ======================  ==========  ==========  ==========
 
-With the interface's ``BUFx4_ASAP7_75t_L`` driving the pin, the arrival
-at SS is about 23 ps later (586.5 ps mean on ``core_clk``, 258.7 ps on
-``fabric_clk``), which includes that driver's own delay. The Liberty's
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables give the
-spread over all sinks against the pin's slew.
+The mean is taken over 2,940 ``core_clk`` and 2,209 ``fabric_clk``
+registers, with macros and clock gates left out. The port registers must
+lie within 37.0 ps (``core_clk``) and 50.0 ps (``fabric_clk``) of the
+mean. The shift mode run gives the same arrivals.
 
-3.2 Port budgets
-----------------
+3.2 Budget reference
+--------------------
 
 The external delays of the block's constraints count from the clock edge
-at the block's mean register arrival (the register nearest that mean at
-every corner is the reference). The far end of each link must therefore
-be clocked so that its link registers see the edge at the block's pin
-arrival plus the mean of section 3.1 (562.6 ps at SS on ``core_clk``,
-235.8 ps on ``fabric_clk``), and it must meet the external delay below
-from that edge. The derivation of the budgets is in the Headford-TMU
-specification, section 8.
+at the block's mean register arrival. The constraints take it from the
+sign-off command's SDC procedure ``at_mean_arrival``, which gives the
+delays a reference register at that mean at every corner, so the chip's
+timing sessions must provide that procedure. The far end of each link
+must be clocked so that its link registers see the edge at the block's
+clock pin arrival plus this mean, and it must meet the external delay of
+section 3.3 from that edge.
+
+The following table gives the mean that the far end must match, in ps.
+The first column is the ``make measure-clocks`` run of section 3.1, which
+includes the ``BUFx4_ASAP7_75t_L`` driver. The second is the same script
+run with the view constraints, which have no driver, on the same layout
+of the build of commit c36e626, so the edge is ideal at the pin. The third is the reference that the
+``make signoff`` run of commit fda4584 read on the same top layout.
+
+==============  ======  ================  ================  ==================
+Clock           Corner  With driver       Ideal edge        Sign-off reference
+==============  ======  ================  ================  ==================
+``core_clk``    SS      633.0             605.6             637.5
+``core_clk``    TT      473.3             456.6             478.7
+``core_clk``    FF      382.9             372.3             388.9
+``fabric_clk``  SS      276.9             263.5             282.6
+``fabric_clk``  TT      206.9             198.1             212.2
+``fabric_clk``  FF      166.9             160.7             171.7
+==============  ======  ================  ================  ==================
+
+The driver adds 10.6 to 27.4 ps on ``core_clk`` and 6.2 to 13.4 ps on
+``fabric_clk``. At SS sign-off's reference registers are
+``u_spine_search.search_flit[31]`` and
+``u_cdc_fifo.gen_entry[8].entry_data[124]``. Its reference lies 4.5 to
+6.0 ps after the measured mean at every corner. The difference was not
+traced, and sign-off judges the block against its own reference. The
+Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables give
+the spread over all sinks against the slew at the pin.
+
+3.3 Port budgets
+----------------
+
+Each budget is the clock period less the external delay and the setup
+uncertainty, derived in the Headford-TMU specification, section 8. The
+following table gives the functional budgets.
 
 =====================  ==========================================  ==============  ===============  ================
 Link                   Ports                                       Clock           External (ps)    Inside (ps)
@@ -149,32 +216,66 @@ Posting                ``post_valid``, ``post_data``,              ``core_clk`` 
                        ``post_ready``
 Result                 ``res_valid``, ``res_data``, ``res_ready``  ``core_clk``    480              238.5
 Unexpected             ``unx_valid``, ``unx_data``, ``unx_ready``  ``core_clk``    330              388.5
+Scan in                ``scan_in``                                 ``core_clk``    148.1            570.4
+Scan out               ``scan_out``                                ``fabric_clk``  200              770
 =====================  ==========================================  ==============  ===============  ================
 
-Each external delay holds both ways (input and output) with a minimum of
-0 ps. Each driver is taken as ``BUFx4_ASAP7_75t_L`` and each load as 5 fF.
-The two clocks are asynchronous, and every crossing is inside the block.
-The constraints source the sign-off command's SDC helper
-(``at_mean_arrival``), which the chip's timing sessions must provide.
+The external delay of a link holds for its inputs and outputs alike,
+with a minimum of 0 ps. Each driver is taken as ``BUFx4_ASAP7_75t_L`` and each load as
+5 fF. In ``shift`` mode every port has 5,000 ps. The two clocks are
+asynchronous, and every crossing is inside the block. The reset pins
+are bounded to 740 ps into the block, with no hold check.
 
-3.3 Liberty views
+3.4 Timing at the ports
+-----------------------
+
+The block does not yet meet its own port budgets. The following table
+gives the port paths of the top's sign-off timing in the ``make signoff``
+run of commit fda4584.
+
+=====================  ===============================================================
+Check                  Worst slack
+=====================  ===============================================================
+Input setup, SS        -14.1 ps, ``post_data[75]`` to
+                       ``u_post_receiver.port_data[75]``
+Output setup, SS       +39.8 ps, ``u_result_buffer.read_pointer`` to ``res_data[29]``
+Hold                   -4.1 ps (SS), -6.0 ps (TT), -7.0 ps (FF, 8 endpoints), all
+                       from ``res_ready`` to ``u_result_buffer.full``
+Recovery, SS           +652.4 ps, ``fabric_rst_n`` to
+                       ``u_reset_control.u_fabric_gate.first_stage``
+Shift setup, SS        +501.0 ps
+=====================  ===============================================================
+
+The hold misses show in ``shift`` mode too. Among the 74 setup misses
+are the posting link inputs and ``res_ready``, and the rest lie inside
+the block between the slices and the merge.
+
+3.5 Liberty views
 -----------------
 
 The Liberty of each corner was written in a session of its own from the
 functional constraints without ``set_driving_cell``. Its clock-to-output
-arcs hold no on-chip variation derate, and its setup and hold arcs hold the
-block's 5 % derate. A chip session that applies ``set_timing_derate
--cell_delay`` 1.05 late and 0.95 early to the block sees the routed
-block's own times. At SS the east port arcs were compared with the routed
-top's timing (``make check-handoff``). Of 1,128 arcs, 1,095 agree within
-1 ps, and 33 at ``unx_data`` differ by 1.0 to 1.6 ps, on the pessimistic
-side (hand-off record in runs/, section 3). The TT and FF views, the west
-ports and shift mode were not compared.
+arcs hold no on-chip variation derate, and its setup and hold arcs hold
+the block's 5 % derate. A chip session that applies
+``set_timing_derate -cell_delay`` 1.05 late and 0.95 early to the block
+sees the routed block's own times.
 
-Hold at the east ports is not closed at the block (section 7).
+At SS the east port arcs were compared with the routed top's timing by
+``make check-handoff`` on the build of commit c36e626. Of 1,128 arcs, 90
+differ by more than 1 ps, the worst by 1.517 ps at ``unx_data[120]``
+rise max, and every one is a clock-to-output arc on the pessimistic
+side. This is the result recorded for the build of commit fda4584 (Hand-off
+views and the east port arc check, section 3). That record also finds
+setup tables of the input ports up to 1.67 ps below the routed top at
+clock and data slews of 40 and 80 ps, on the optimistic side. The TT and
+FF views, the west ports, shift mode and the slice views were not
+compared.
 
 4 Resets
 ========
+
+4.1 Minimum length
+------------------
 
 Both resets are active low, assert asynchronously and release through
 synchronizers inside the block. The following table gives the minimum
@@ -188,126 +289,211 @@ Reset               Minimum low time                                    Clocks r
                     (4.44 ns)
 ==================  ==================================================  ================
 
-The following table gives the behaviour of each port group, from the
-Headford-TMU interface specification, section 5, and the specification,
-section 7.
+``post_ready``, ``res_valid`` and ``unx_valid`` fall with ``core_rst_n``,
+and ``hdr_credit`` with ``fabric_rst_n``, so no transfer completes at an
+edge where a reset pin is low. A result or unexpected word that has not
+been accepted when ``core_rst_n`` falls is lost.
 
-================================  ==========================================  ==========================================
-Port group                        While its reset is low                      First transfer after release
-================================  ==========================================  ==========================================
-``post_valid``, ``post_data``     ``post_ready`` falls with ``core_rst_n``    A post may be offered from the first
-                                                                              cycle; ``post_ready`` rises after the
-                                                                              fourth ``core_clk`` edge at the earliest
-``res_*``, ``unx_*``              ``res_valid``, ``unx_valid`` fall with      When an outcome is presented; the ready
-                                  ``core_rst_n``, and a word not accepted     inputs may be held at any value
-                                  is lost
-``hdr_valid``, ``hdr_flit``       ``hdr_credit`` falls with                   No flit before the eighth ``fabric_clk``
-                                  ``fabric_rst_n``                            cycle; the sender then holds 16 credits
-================================  ==========================================  ==========================================
+4.2 Reset of one domain
+-----------------------
 
-A reset of one domain alone leaves the other link running. After
-``core_rst_n`` alone the header link goes on, flits are still written to
-the FIFO and searched against an empty list after the release, and a
-header already read whose word was not accepted is lost. After
-``fabric_rst_n`` alone the posted receives are kept, headers queued in the
-FIFO are lost, a launched search completes and its word is delivered, and
-the sender restarts with 16 credits.
+A reset of one domain alone leaves the other link running. The following
+table gives the effect at the ports, from the Headford-TMU specification,
+section 7.2, and the Headford-TMU interface specification, sections 5
+and 7.
 
-These figures follow from the synchronizer depths of the RTL and are given
-by the specifications. No figure here was measured from a simulation. The
-testbench runs ``reset_core``, ``reset_fabric`` and ``reset_both`` of
-``make sim`` offer posts from the first cycle after release and flits from
-the eighth fabric cycle, and their logs in the landed build end in
-``BENCH PASS``. They were not repeated for these notes.
+====================  ==============================================  ==============================================
+Port group            ``core_rst_n`` alone                            ``fabric_rst_n`` alone
+====================  ==============================================  ==============================================
+Posting link          Held off, posted receives and configuration     Runs, posted receives are kept
+                      cleared
+Result, unexpected    Outputs cleared, a header already read whose    Run, a launched search completes and its word
+                      word was not accepted is lost                   is delivered
+Header link           Runs, flits are written to the FIFO and         Held off, headers queued in the FIFO are lost,
+                      searched after the release against an empty     the sender restarts with 16 credits
+                      list, credits of earlier reads are returned
+====================  ==============================================  ==============================================
+
+4.3 First transfer after release
+--------------------------------
+
+The following table gives, for each port group, the rule of the
+Headford-TMU interface specification, section 5, what the testbench does,
+and the edge that a probe measured. The probe ran the ``reset_core``,
+``reset_fabric`` and ``reset_both`` bench runs on the RTL of commit
+c36e626 with seeds 1, 2 and 3, with a monitor added to a copy of the
+testbench that counted the edges from each release to the first edge at
+which ``post_ready`` was high or the FIFO write reset was low. The
+release at power-on is counted, and each run ended in ``BENCH PASS``.
+
+=====================  ==========================================  ==========================================  ==========================================
+Port group             Interface rule                              Testbench                                   Probe
+=====================  ==========================================  ==========================================  ==========================================
+``post_valid``,        A post may be offered from the first        Offers a post in the first cycle and        ``post_ready`` high at the 5th
+``post_data``          cycle, ``post_ready`` rises after the       checks that the handshakes stay low at      ``core_clk`` edge after every one of 111
+                       fourth ``core_clk`` edge at the earliest    the first two edges                         releases per seed
+``res_*``, ``unx_*``   A word is presented when an outcome is      Checks that ``res_valid`` and               not measured
+                       ready, the ready inputs may be held at      ``unx_valid`` stay low at the first two
+                       any value                                   edges
+``hdr_valid``,         No flit before the eighth ``fabric_clk``    Sends no flit before the eighth             FIFO write side out of reset at the 5th
+``hdr_flit``           cycle, the sender then holds 16 credits     ``fabric_clk`` cycle                        ``fabric_clk`` edge after every one of
+                                                                                                               129 releases per seed
+=====================  ==========================================  ==========================================  ==========================================
+
+The first post is therefore accepted at the fifth ``core_clk`` edge after
+``core_rst_n`` rises. The header rule of eight cycles binds, and the probe
+shows three cycles of margin at the bench's clock periods and phase. The
+probe is a zero-delay RTL simulation and is not part of the bench. The
+same three bench runs ended in ``BENCH PASS`` in the sign-off bench check
+of the ``make signoff`` run of commit fda4584, whose RTL is the same.
 
 5 Scan
 ======
 
 The block has eight scan chains, shifted with ``scan_en`` = 1 and
 ``test_mode`` = 1 on both clock pins, driven from one shift clock of
-100 MHz (10 ns). Both are 0 in functional mode. Chain k runs as follows:
+100 MHz (10 ns). Both are 0 in functional mode and are held constant by
+case analysis in both. Chain k runs as follows:
 
-1. ``scan_in[k]``;
-2. chain k of slices 0 to 7, in that order;
-3. the top's own segment k;
-4. ``scan_out[k]``.
+1. ``scan_in[k]``
+2. chain k of slices 0 to 7, in that order
+3. the top's core flops of segment k
+4. a lockup latch on the clock of the last core flop, open while that
+   clock is low
+5. the top's fabric flops of segment k
+6. ``scan_out[k]``
 
-Each top segment holds a lockup latch (``DLLx1`` or ``DLLx2``) between its
-fabric and core flops. The following table gives the chain lengths in
-flops of the build of commit 8dfa697, from the stitch reports at
-placement. That build still has the earlier order, with the top segment
-first, so the lengths are the same and the latch position within the
-segment is to be confirmed when the new order is built.
+The following table gives the chain lengths in flops from the stitch
+reports of the place stage of the build of commit c36e626, and the cell of
+the lockup latch ``scan_lockup_k`` of chain k from its routed netlist. In
+the ``make signoff`` run of commit fda4584, ``make scan-sim-top`` shifted
+the same totals and ``make check-floorplan`` found the domain order above
+in every chain.
 
-======  ===============  ===============  ==============
-Chain   Slice segment    Top segment      Total
-======  ===============  ===============  ==============
-0       8 x 521          642              4,810
-1       8 x 521          643              4,811
-2       8 x 521          643              4,811
-3       8 x 521          644              4,812
-4       8 x 521          643              4,811
-5       8 x 521          643              4,811
-6       8 x 521          643              4,811
-7       8 x 522          644              4,820
-======  ===============  ===============  ==============
+======  ===============  ===============  ==============  =================================
+Chain   Slice segment    Top segment      Total           Lockup latch
+======  ===============  ===============  ==============  =================================
+0       8 x 554          642              5,074           ``DLLx1_ASAP7_75t_L``
+1       8 x 554          643              5,075           ``DLLx1_ASAP7_75t_L``
+2       8 x 554          643              5,075           ``DLLx1_ASAP7_75t_L``
+3       8 x 555          644              5,084           ``DLLx3_ASAP7_75t_L``
+4       8 x 554          643              5,075           ``DLLx2_ASAP7_75t_L``
+5       8 x 554          643              5,075           ``DLLx3_ASAP7_75t_L``
+6       8 x 554          643              5,075           ``DLLx2_ASAP7_75t_L``
+7       8 x 555          644              5,084           ``DLLx1_ASAP7_75t_L``
+======  ===============  ===============  ==============  =================================
 
-A full load takes 4,820 shift cycles (48.2 us at 100 MHz). Every scan flop
-inverts (it feeds the chain from ``QN``), so a chain inverts once per flop.
-The shift-mode constraints give ``scan_in`` and ``scan_out`` 3,000 ps of
-external delay.
+A full load takes 5,084 shift cycles (50.84 us at 100 MHz). Every scan
+flop feeds the chain from ``QN``, so a chain inverts once per flop. The
+latch adds no shift cycle. ``scan_en`` is buffered as a tree from the
+west pin along the spine to the top segments and the eight slice pins.
+
+The following table gives the shift timing of the lockup latch paths,
+from the top's sign-off path lists in ``shift`` mode of the ``make
+signoff`` run of commit fda4584.
+
+================================  ===============  ===============
+Path                              SS               FF
+================================  ===============  ===============
+Core flop to latch D, hold        +47.9 ps         +18.7 ps
+Latch D, setup                    +4,589 ps        +4,638 ps
+Latch Q to fabric SI, setup       +4,037 ps        +4,295 ps
+Latch Q to fabric SI, hold        +5,380 ps        +5,226 ps
+================================  ===============  ===============
+
+The slice of the build of commit c36e626 has +4,467 ps setup and +9.5 ps
+hold in ``shift`` mode at SS, and its scan enable tree reads 0.306 ns
+against the 0.32 ns slew limit, from sign-off's electrical, slack and
+clocks checks on that slice.
 
 6 Power
 =======
 
-The supply pins are ``VDD`` and ``VSS``, each 25 M9 straps 1.6 um wide at
-a pitch of 25 um across the full height of the block. The following table
-gives the power and the static IR drop.
+The supply pins are ``VDD`` and ``VSS``, each 23 M9 straps 1.6 um wide at
+a pitch of 25 um across the full height of the block, ``VDD`` from
+x = 4.2 um and ``VSS`` from x = 6.8 um. The static IR drop is limited to
+3 % of 0.7 V on each rail, of which the top takes 2 % and each slice 1 %.
+The following table gives the power at the full-list workload, which
+keeps every slice full, and the IR drop.
 
 =============================  ===============================  ==========================================
-Figure                         Value                            Source
+Figure                         Value                            Run
 =============================  ===============================  ==========================================
-Power per slice                124.1 mW (SRAMs 121.4 mW)        slice sign-off run, workload, SS
-Power of the block             998.0 mW                         top sign-off run, workload, slices at
-                                                                124.1 mW each
-IR drop, slice share (1 %)     0.568 % (4.0 mV)                 slice sign-off run
-IR drop, top share (2 %)       1.270 % ``VDD``,                 ``make ir-top``, percent of 0.70 V
-                               1.373 % ``VSS``
+Power per slice                124.65 mW (SRAMs 121.41 mW,      slice sign-off, ``make signoff`` run of
+                               leakage 2.67 mW), TT             commit fda4584
+Power of the block             1,001.7 mW, TT, each slice at    top sign-off, same run
+                               124.65 mW, top cells 4.5 mW
+IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice sign-off, same run
+                               ``VSS`` (3.04 mV)
+IR drop, top share (2 %)       1.503 % ``VDD``, 1.504 %         ``make ir-top``, same run
+                               ``VSS`` (10.53 mV)
+IR drop, top, sign-off         0.481 % ``VDD`` (3.36 mV),       sign-off 1.6d IR check on the routed top
+                               0.434 % ``VSS``                  of commit fda4584
 =============================  ===============================  ==========================================
 
-The top's figure assumes that the package feeds every M9 supply strap
-along its whole length (4,875 source squares per rail). A feed through
-bumps at discrete sites will give a larger drop, and the chip's package
-design must hold the top's 2 % share with the bumps it places. The check
-counts each slice at 124.1 mW spread over its M5 supply straps and the top
-cells at an input activity of 0.1 (1,035.5 mW in all).
+The slice's figure is fed at its 25 M5 pin shapes of each rail. Both top
+figures assume that the package feeds every M9 supply strap along its
+whole length. ``make ir-top`` takes 4,140 source squares of 1.6 um on the
+23 straps of each rail, and sign-off takes the 23 pin shapes as ideal
+supplies. A feed through bumps at discrete sites will give a larger drop,
+and the chip's package design must hold the top's 2 % share with the
+bumps it places. On an earlier layout, a probe that fed each ``VDD``
+strap at one square at its middle gave 41.6 % (Own checks on the placed
+and routed design, section 7.1), and it was not repeated on this layout.
+
+``make ir-top`` counts each slice at 124.1 mW spread along its M5 supply
+straps, 0.4 % below the present slice figure, and the top's cells at an
+input activity of 0.1 (33.3 mW, 1,026.1 mW in all). Together with the
+slice's 0.435 %, the worse rail comes to 1.94 % of the 3 %. Sign-off's
+top figure lies at a third of the own check's on the same layout, and
+the difference was not traced (Own checks on the placed and routed
+design, section 7.2).
 
 7 Estimates and open items
 ==========================
 
-The following rest on estimates or are not met in the build of commit
-8dfa697:
+The following figures rest on estimates:
 
 * The SRAMs have a typical Liberty view only, which stands for every
-  corner with a 10 % derate. Every path through them is an estimate.
-* DRC was judged in the drawn windows only, 42 of 210 in the slice and 404
-  of 2,016 in the top.
-* Hold at the top misses by 1.4 ps at FF on six posting link port
-  registers and by 1.2 ps at TT at ``u_result_buffer.occupied`` from
-  ``res_ready``, in both modes. The slice view's minimum period reads
-  0.24 ps over the core period.
-* The sign-off equivalence and RTL checks of the top are open on the first
-  slice's scan inputs, which the top's own segment rewires. The project's
-  own equivalence run and scan shift simulation stand in.
-* The sign-off IR check of the top puts each slice's current into one node
-  and reads 11.2 %. The top's figure of section 6 is the project's own
-  check.
-* Flat timing across the hierarchy misses at the top's ports (setup
-  -59.3 ps at SS on the result link outputs, hold -25.9 ps at FF on the
-  posting and result link inputs), because the budget reference moves when
-  the slices' registers count among the sinks.
-* The architecture plan's 60 ps east clock branch is not used. The east
-  port registers sit on the balanced trunk.
-* 33 east port arcs of the top's SS Liberty differ from the routed top by
-  more than 1 ps (section 3.3).
-* The new scan order of section 5 is not yet built.
+  corner with a 10 % derate. Every path through them is an estimate, and
+  so is their power, which is what their Liberty states.
+* The power comes from a zero-delay workload run, so glitch power is left
+  out.
+* The DRC deck of the ``make signoff`` run of commit fda4584 ran on the
+  windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
+  in the top.
+* The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
+  ``test_mode`` = 0 only and leave out ``scan_out``. The scan shift
+  simulation, which has zero delays, stands in for the chain order.
+
+The following items of the pending list of commit c36e626 are not met:
+
+* The top misses setup by 14.1 ps at SS on 74 of 11,941 endpoints (TNS
+  -470.1 ps) and hold by 7.0 ps at FF on 8 endpoints from ``res_ready``
+  (section 3.4), in both modes, in the ``make signoff`` run of commit
+  fda4584.
+* ``make flat-timing`` on the routed layouts of commit fda4584 misses
+  setup by 13.8 ps at SS and hold by 2.8 ps (SS), 7.1 ps (TT) and 6.6 ps
+  (FF) on the top's port paths. The paths between the spine and the slices pass.
+* The top's mutant score is 83.3 % of 30 against 85 %, and the five
+  survivors have no better test.
+* The top's LVS finds one short, ``net489`` into ``u_slice_3``, not
+  traced.
+* The top's DRC finds ``M5.S.2`` twice at (250.96, 163.70) um and
+  ``V0.M1.AUX.3`` at (313.28, 147.83) and (541.66, 94.64) um in the drawn
+  windows, not traced.
+* The top's block check fails with the slice's own sign-off run, whose
+  only miss was the scan enable slew. Sign-off's electrical check passes
+  every slew and capacitance item on the slice of commit c36e626, but no
+  whole sign-off run of that slice has been made.
+
+The following are also open:
+
+* 90 east port arcs of the top's SS Liberty differ from the routed top by
+  more than 1 ps (section 3.5).
+* Sign-off's budget reference and the measured mean differ by up to
+  6.0 ps, and the two top IR figures by a factor of three, neither traced
+  (sections 3.2 and 6).
+* The top IR figures hold only for a feed along the whole M9 straps
+  (section 6).
+* No release has been made.
