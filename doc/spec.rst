@@ -110,6 +110,8 @@ Scan sequencer         Row address, insert drain, valid bits of the row read,
 Winner unit            Winner slot register, handle read, ``win_*`` outputs
 Compaction unit        Write and read pointers, entry pick, handle reads into a
                        two-deep move queue, lane choice, credit return
+Exchange register      4 x 64 flops in the spine band, for compaction entries that
+                       change search channel (section 3.3)
 Renumber walker        Presents live entries in slot order, writes new stamps
 =====================  ==============================================================
 
@@ -211,7 +213,24 @@ in any of them, but it writes only after the consume has been applied and
 before the next search arrives (commits at edges 78 and 79), so it moves at
 most four entries per search (section 6). The workload run of the testbench
 prints ``FIGURE search_interval_cycles`` and ``FIGURE result_latency_cycles``,
-and both are held to 76.
+and both are held to 76. It runs with every slice full, so each search reads
+all 64 rows. The table gives the figures of the runs named.
+
+==========================================  ===============  ========  =========
+Run                                         Interval (mean)  Interval  Latency
+==========================================  ===============  ========  =========
+Sign-off bench of ``make signoff``, commit  74.99 cycles     75        75
+fda4584
+Sign-off bench, commit 3b39e5b              75.07 cycles     75        75
+``make sim`` (four-state), commit 3b39e5b   74.71 cycles     75        75
+==========================================  ===============  ========  =========
+
+The RTL of commit 3b39e5b has neither the exchange register nor the
+change of the output buffers (section 13), and that of commit fda4584 has
+both. A latency of 75 is the
+full-list hit of the table in section 4.1. No search in these runs met a
+drained insert in front of 64 rows, which would give 77. Only the workload
+run measures the two figures.
 
 4.3 Search cut
 --------------
@@ -413,12 +432,16 @@ Threshold write             Applies to the next pass start. A running pass
 
 Under back-to-back full-length searches the row read and the handle reads of
 a move fall in the wait before the consume, and two write cycles follow it
-(edges 78 and 79, or 78 and 80 when the second moves across the channels),
-so a pass advances by at most four entries per search. At
-one search every 76 cycles the slice compaction bench moved about 3.5 entries
-per interval before the exchange register was added (slice compaction record
-in runs/), and it has not been run since. Nothing deadlocks, because a
-search never waits for compaction and an abandoned move keeps wp and rp.
+(edges 78 and 79), so a pass advances by at most four entries per search.
+When the second write cycle moves an entry across the channels, it waits
+one cycle for the exchange register and would fall at edge 80. The next
+search has arrived at edge 79 and abandons it, so the pass advances by at
+most two entries in that interval. At one search every 76 cycles the slice
+compaction bench moved about 3.5 entries per interval before the exchange
+register was added (slice compaction record in runs/). That bench is not
+in the repository, and the rate with the exchange register has not been
+measured. Nothing deadlocks, because a search never waits for compaction
+and an abandoned move keeps wp and rp.
 
 7 Resets
 ========
@@ -637,8 +660,8 @@ stages, the skid buffer entries, the output buffers, the retiming stage and
 the merge holding registers at the top. In each slice they include the input
 port registers, the insert queue entries, the hit register of each channel,
 the row buffer (one gate per four columns), the valid array (one gate per
-four rows), the compaction move queue and pointers, the winner register and
-the ``win_*`` output registers.
+four rows), the compaction move queue and pointers, the exchange register,
+the winner register and the ``win_*`` output registers.
 
 9.3 Scan
 --------
