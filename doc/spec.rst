@@ -577,12 +577,16 @@ analysis.
 
 The posting and result links are the tight ones. On an output, the 238.5 ps
 cover the port register's clock offset from the mean, its clock-to-output
-delay, the handshake AND gate where there is one, and the wire to the pin. On
-an input, they cover the offset, the wire from the pin and the register
-setup. ``res_ready`` and ``unx_ready`` are not registered at the port. Each
-drives only the load enables of its output buffer (the valid flags and the
-clock gate enables of the port and spare registers), and its budget covers
-that path.
+delay, the handshake AND gate or the entry select where there is one, and
+the wire to the pin. ``res_data`` and ``unx_data`` leave through a 2:1
+select of the two buffer entries, driven by the read pointer. On an input,
+they cover the offset, the wire from the pin and the register setup.
+``res_ready`` and ``unx_ready`` are not registered at the port. Each drives
+only the last gate in front of its buffer's occupancy flags and read
+pointer, which selects the next state with or without a transfer, and,
+through one AND gate, the first spine stage that returns the buffer's
+credit. The entries are written
+by the push alone. The budget covers that path.
 
 Slice ports are budgeted at 60% of the core period outside the slice
 (444.4 ps external delay in and out), which leaves 740.7 - 444.4 - 22.2 =
@@ -611,9 +615,19 @@ Fabric tree           ``fabric_clk`` pin      Header input, FIFO storage and wri
 
 The trunk is a buffered line along the spine from the east pin to the west
 end, with a tap at each slice column. The posting, result and unexpected port
-registers and their retiming stage are placed at the east edge, with their
-pins within 60 um of the spine (section 10.4), but they are clocked from the
-balanced trunk like every other core register.
+registers and their retiming stage are kept in a placement region at the
+east end of the spine, with their pins within 60 um of the spine (section
+10.4), but they are clocked from the balanced trunk like every other core
+register. The placer chooses their places inside the region. Placement by
+script beside the pins cost 5.5 ps of setup at SS, and 43.8 ps with the
+gates of the ready ports' cones, so it was not adopted (closure record at
+the 62 % outline in runs/, section 2).
+
+The tree builder balances each slice clock pin against the earliest
+insertion of the slice views. After routing, the repair stage moves the
+clock pins of slices whose output paths miss setup up the tree, and clocks
+failing capture registers later where their other paths allow (the same
+record, section 6).
 
 The Headford-TMU architecture plan first put these registers on a short
 branch at the pin, with insertion of at most 60 ps, and withdrew that branch
@@ -622,25 +636,28 @@ arrival and requires the port registers within 5% of the period of that
 mean, and within 30 ps at least (37 ps on ``core_clk``). On a short branch
 they arrived 436.9 ps ahead of the mean at SS, the input paths lost that
 much setup, and the paths from the branch into the trunk needed as much
-hold delay. On the trunk they lie 8.9 ps from the mean at SS, and none of
-the trunk insertion is taken from the port budgets.
+hold delay. On the trunk they lie 8.0 ps from the mean at SS in the build
+of commit fda4584, and none of the trunk insertion is taken from the port
+budgets.
 
 The chip must clock the far end of each link to match the port registers.
-The following table gives their clock insertion delay, from the clock pin
-to the register clock pins with the derates of the functional
+The following table gives their offset from the mean clock arrival and
+their clock insertion delay, from the clock pin to the register clock pins with the derates of the functional
 constraints, as ``make measure-clocks`` read it on the routed layout of
-commit 8dfa697.
+commit fda4584 in its ``make signoff`` run (third sign-off record in runs/,
+section 4). The router's timer reads the clock about 12 ps earlier than
+sign-off at SS.
 
-==============  ======  ===============  ===============
-Clock           Corner  Earliest (ps)    Latest (ps)
-==============  ======  ===============  ===============
-``core_clk``    SS      540.5            629.2
-``core_clk``    TT      406.8            471.0
-``core_clk``    FF      329.4            383.4
-``fabric_clk``  SS      233.7            286.6
-``fabric_clk``  TT      176.1            213.2
-``fabric_clk``  FF      143.3            172.7
-==============  ======  ===============  ===============
+==============  ======  ==============  ===============  ===============
+Clock           Corner  Off mean (ps)   Earliest (ps)    Latest (ps)
+==============  ======  ==============  ===============  ===============
+``core_clk``    SS      8.0             587.4            684.0
+``core_clk``    TT      5.9             439.3            510.7
+``core_clk``    FF      4.2             355.2            412.1
+``fabric_clk``  SS      7.2             251.9            302.4
+``fabric_clk``  TT      5.2             188.6            226.0
+``fabric_clk``  FF      4.7             151.9            182.7
+==============  ======  ==============  ===============  ===============
 
 A retiming register stage sits between the port registers and the spine
 logic, so that each port register has only a flop and a select behind it. It
@@ -895,7 +912,7 @@ The header link, the fabric clock pin and the CDC logic (header input, FIFO,
 synchronizers) are at the west end of the spine, beside slice column 0. The
 posting, result and unexpected ports, their registers and the ``core_clk``
 pin are at the east end. The port registers, the retiming stage and the
-logic between them (1,215 cells) are kept in a region over the last 40 um
+logic between them (1,224 cells) are kept in a region over the last 40 um
 of the spine. The 328 east pins (326 signal pins, ``core_clk`` and
 ``core_rst_n``) are placed on M4, at least 0.144 um apart and within 15 um
 of the spine. In the present floorplan they span y = 108.732 to
@@ -912,8 +929,8 @@ Spine at columns 1 to 2    Key, cut and command 80, flit 128,         M4 39.96 /
                            insert bus 100, ready and credit 52,       M6 39.96 / 0.064 = 624 less 10%
                            consume 24, configuration 12, merge 74,    straps = 562, total 1,394
                            scan 24, scan enable and reset 2
-East margin, each side     East pins outside the spine span, 26       M3 133, M5 100, M7 75, total 308    32      10%
-                           south and 32 north
+East margin, each side     East pins outside the spine span, 32       M3 133, M5 100, M7 75, total 308    32      10%
+                           south and 18 north
 =========================  =========================================  ==================================  ======  =====
 
 11 Power
@@ -925,19 +942,27 @@ East margin, each side     East pins outside the spine span, 26       M3 133, M5
 Static IR drop is held to 3% per rail in total, split 1% in the slice and 2%
 at the top, because the drops of the two levels add.
 
+Both IR analyses run at the typical corner, so the shares are taken of
+0.7 V.
+
 ==============  ==============  ==============
-Level           Share           At 0.63 V
+Level           Share           At 0.7 V
 ==============  ==============  ==============
-Slice           1%              6.3 mV
-Top             2%              12.6 mV
-Total           3%              18.9 mV
+Slice           1%              7.0 mV
+Top             2%              14.0 mV
+Total           3%              21.0 mV
 ==============  ==============  ==============
 
-The macro power is taken as 2.5 mW for each ``fakeram7_128x64`` and 1.5 mW
-for each ``fakeram7_256x32``: 16 x 2.5 + 4 x 1.5 = 46 mW per slice
-(73.0 mA at 0.63 V) and 368 mW for the block (584 mA). Cell power comes from
-the power analysis with the activity of the workload run, which has not been
-run yet.
+The macro power of the statement of work is 2.5 mW for each
+``fakeram7_128x64`` and 1.5 mW for each ``fakeram7_256x32``:
+16 x 2.5 + 4 x 1.5 = 46 mW per slice (73.0 mA at 0.63 V) and 368 mW for
+the block (584 mA). Sign-off's power analysis takes the macros from their
+Liberty views instead, with the activity of the full-list workload run. In
+the ``make signoff`` run of commit fda4584 it gave 124.65 mW per slice at
+TT, 121.4 mW of it in the macros, and 1,002 mW for the top with its eight
+slices. The IR checks use these figures, which lie above the statement of
+work's. They are estimates, because the macro views are typical only and
+the activity comes from a simulation without cell delays.
 
 11.2 Grid
 ---------
@@ -950,10 +975,23 @@ pins.
 
 The top adds M6 horizontal and M7 vertical straps, which cross the slice M5
 straps and connect to them, and an M8 and M9 mesh that carries power only.
-The supply is applied at bump sites on M9, not over whole straps. The bump
-sites form a 40 um grid over the die with VDD and VSS alternating. The IR
-analysis of each level uses these sources, and the slice result is taken with
-its 1% share.
+The package is to feed the supply at bump sites on M9, which form a 40 um
+grid over the die with VDD and VSS alternating. Neither IR analysis models
+these sites. Sign-off feeds the slice over its M5 supply pins and the top
+over its M9 pin shapes, and ``make ir-top`` feeds the top's M9 pins along
+their whole length, with each slice's current spread over the length of
+its M5 straps. The top figures therefore hold only where the package feeds
+the M9 pins along their length. The table gives the results on the layout
+of commit fda4584 (third sign-off and own checks records in runs/).
+
+==============  =======================  ================  ================  =======
+Level           Run                      VDD               VSS               Limit
+==============  =======================  ================  ================  =======
+Slice           sign-off, ``make         0.428%            0.435%            1%
+                signoff``
+Top             ``make ir-top``          1.503%            1.504%            2%
+Top             sign-off ``--only ir``   0.481%            0.434%            2%
+==============  =======================  ================  ================  =======
 
 12 Sizes
 ========
@@ -963,7 +1001,16 @@ and with 20% for repair, hold buffers and clock trees about 258,000 placed
 cells: (8 x 25,000 + 15,000) x 1.2 = 258,000. The first synthesis gives the
 real count, and logic is not padded to reach the 300,000 of the Statement of
 work: Headford-TMU. The block has 160 macros (8 x 20), inside the range of
-160 to 330.
+160 to 330. The table gives the counts of the build of commit fda4584, from
+its ``make signoff`` run. Placed cells exclude taps, fillers and macros.
+
+======================  ===========  ==========  ==============================
+Count                   Slice        Top         Block
+======================  ===========  ==========  ==============================
+Synthesized cells       20,769       11,914      8 x 20,769 + 11,914 = 178,066
+Placed cells (routed)   29,763       23,600      8 x 29,763 + 23,600 = 261,704
+SLVT share              12.1%        14.6%       12.3%
+======================  ===========  ==========  ==============================
 
 13 Changes from the architecture plan
 =====================================
@@ -997,16 +1044,21 @@ No.   Decision                                                             Secti
       after the consume.
 11    The slice registers ``rst_n`` at its pin, and the top delays its     7.1
       own core reset by one stage to match.
-12    The output buffers use ``res_ready`` and ``unx_ready`` only on       8
-      their load enables. The skid buffer has four entries.
+12    The output buffers use ``res_ready`` and ``unx_ready`` only in the   8
+      last gate in front of their occupancy flags and read pointer, and
+      in the credit return. The skid buffer has four entries.
 13    The stamp base search starts after the epoch of the last stamp       4.4
       given out, and a cut equal to the base covers every live entry.
 14    The east port registers and their retiming stage are clocked from    9.1
       the balanced trunk. The plan's east branch of at most 60 ps is
-      withdrawn.
+      withdrawn. The registers are kept in a region at the east end and
+      are not placed by script.
 15    The search macro rows stand 2.16 um apart, and the gaps carry M2     3.3, 10.1,
       and M4 wires between the channels. With the exchange register in     10.2, 10.3,
       the spine band, the gaps and a band of at least 30 um fit within     10.4
       the 62% sizing. The slice is 133.434 x 123.660 um (61.9%) and the
       top 574.560 x 287.280 um.
+16    Compaction entries that change search channel pass through the       3.3, 6,
+      exchange register in the spine band and are written one cycle        10.2
+      after their pick. Search hits and columns keep their cycle.
 ====  ===================================================================  ========
