@@ -694,7 +694,9 @@ their edge. No chain starts or ends on a synchronizer stage. ``scan_en`` is
 buffered as a tree from the west pin along the spine to the top segments and
 the eight slice pins. It is constant by case analysis in both modes, so its
 tree is held to transition and fanout limits only. The shift time is set by
-the longest chain, which the first synthesis and floorplan gives.
+the longest chain. In the build of commit fda4584 each slice chain holds 554
+or 555 flops and each top chain 5,074 to 5,084, so one load takes about
+51 us at 100 MHz (``make scan-sim-top`` in its ``make signoff`` run).
 
 In ``shift`` mode one tester clock drives both clock pins, so ``core_clk``
 and ``fabric_clk`` have the same period and waveform and are timed together,
@@ -1062,3 +1064,34 @@ No.   Decision                                                             Secti
       exchange register in the spine band and are written one cycle        10.2
       after their pick. Search hits and columns keep their cycle.
 ====  ===================================================================  ========
+
+14 Rebank results
+=================
+
+The statement of work asks for two results of the rebank (Headford-TMU
+memory map, section 4). Both were measured on the build of commit fda4584
+in its ``make signoff`` run (third sign-off record in runs/), whose RTL and
+testbench are those of the present design. The set-up step removes
+``fakeram7_64x256`` from the run-time copy of the kit before any stage
+runs, so a netlist that used it could not be built.
+
+===========================  ==============================  ==============================================
+Result                       Run                             Outcome
+===========================  ==============================  ==============================================
+No netlist instantiates      ``make check-rebank``           pass: 26 netlists of both levels (synthesis,
+``fakeram7_64x256``                                          each layout stage's DEF and netlist, hand-off),
+                                                             none instantiates it
+Check seen to fail           rebank self-test                pass: the check rejects
+                                                             ``tests/cases/rebank_withdrawn_macro.v``
+Testbench against the        sign-off bench of ``tmu_top``   pass: 11 runs, each outcome checked against
+reference model                                              the reference model, full-list workload at
+                                                             75 cycles interval and latency (at most 76)
+Gate level                   sign-off gate-level runs of     pass: the 11 runs from four start states
+                             the synthesized netlists
+Wrap run and four-state      ``make sim`` on the present     pass: 13 runs, the wrap run and the reset
+build                        RTL (commit 48ae95b)            check included
+===========================  ==============================  ==============================================
+
+Only the workload run measures the latency and the interval. The directed
+runs check each outcome against the reference model, but their latency is
+not checked against 76 cycles.
