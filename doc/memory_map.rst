@@ -95,4 +95,6 @@ macro unused: 16 x 361.15 = 5,778 um2 per slice against 4 x 1,556.1 =
 macros take 40 mW per slice, against 48 x 1.2 = 57.6 mW for the 64x28 shape.
 
 A rebank check looks for the withdrawn shape in every netlist, and the set-up
-step removes it from the run-time copy of the kit.
+step removes it from the run-time copy of the kit. Its result and that of the
+testbench against the reference model are given in the Headford-TMU
+specification, section 14.
