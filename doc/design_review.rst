@@ -19,10 +19,12 @@ models of the matching protocol. A listed model passes with the fix in place,
 and its counterexamples with each fix switched off are given in that
 document, section 6. Flow runs are named by their record in runs/.
 
-A status of passes means that the run passed on the present RTL. The eleven
-testbench runs and the reset check all passed in one ``make sim`` on the
-channel-local slice RTL (slice datapath record in runs/). Fails names the
-run that shows the miss, and planned means that no run exists yet.
+A status of passes means that the run passed on the present RTL, that of
+commit 48ae95b. On it the eleven sign-off bench runs passed in the ``make
+signoff`` run of commit fda4584 (third sign-off record in runs/), and
+``make sim`` passed the twelve testbench runs, wrap included, and the reset
+check. Fails names the run that shows the miss, and planned means that no
+run exists yet.
 
 ====  ======================================  ========  ==========================================  ==========================  ========
 No.   Failing case                            Severity  Fix or reason for none                      Test or run                 Status
@@ -62,14 +64,16 @@ No.   Failing case                            Severity  Fix or reason for none  
       against about 737 tracks.                         buses, candidates, selects and hit bits
                                                         leave through the opening or the routing
                                                         gaps between macro rows (change D15).
-9     A balanced clock tree at the east pin   Serious   The port budgets count from the mean clock  Top clock tree record,      fails
-      leaves the posting and result outputs             arrival, and the east port registers and    clock measurement record
-      short of their 238.5 ps budget.                   retiming stage are on the balanced trunk
-                                                        within 37 ps of that mean, so the trunk
-                                                        insertion is not taken from the budget.
-                                                        Their pins lie within 60 um of the spine.
-                                                        The plan's 60 ps branch is not met (change
-                                                        D14).
+9     A balanced clock tree at the east pin   Serious   The port budgets count from the mean clock  ``make measure-clocks``,    fails
+      leaves the posting and result outputs             arrival, and the east port registers and    sign-off slack (third
+      short of their 238.5 ps budget.                   retiming stage stay on the balanced trunk   sign-off record)
+                                                        (change D14), 8.0 ps from that mean at SS
+                                                        against 37 ps, so the trunk insertion is
+                                                        not taken from the budget. Their pins lie
+                                                        within 15 um of the spine. The plan's 60
+                                                        ps branch is withdrawn. Sign-off still
+                                                        reads -14.1 ps of setup at SS on the
+                                                        posting link inputs.
 10    A synchronously reset ``post_ready``    Serious   The handshake outputs are ANDed with the    ``+test=reset_core``,       passes
       stays high after the reset pin falls,             reset synchronizer output, which falls      ``+test=reset_both``
       so a transfer completes into logic in             with the pin.
@@ -98,13 +102,21 @@ No.   Failing case                            Severity  Fix or reason for none  
 =================================
 
 Six further failing cases were found in the plan with the first fixes
-applied (R1 to R6). Decisions 7 to 15 of the Headford-TMU specification,
+applied (R1 to R6). Decisions 7 to 16 of the Headford-TMU specification,
 section 13, changed the architecture afterwards, and the rows marked D give
 the failing cases that they could cause and why the design holds or what
-remains open. D9, D10, D14 and D15 are decisions 9, 10, 14 and 15. Decision 13 is
-finding M1 of section 3. Decisions 11 and 12 change no protocol, and the
-runs ``+test=reset_core``, ``+test=reset_both`` and ``+test=backpressure``
-cover them.
+remains open. D9, D10, D12, D14, D15 and D16 are decisions 9, 10, 12, 14,
+15 and 16. Decision 13 is finding M1 of section 3. Decision 11 changes no
+protocol, and the runs ``+test=reset_core`` and ``+test=reset_both`` cover
+it.
+
+Rows D12 and D16 cover the two RTL changes after the RTL freeze at commit
+c37aaca: the output buffers' ready in the last gate (commit 48ae95b, from
+the setup report of the routed top) and the exchange register (commit
+4fb3a80, from finding 19 and the slice route reports). Finding 19 asked
+for the exchange register before it was written. No review of either
+change by reviewers outside it is recorded, so these rows give the failing
+cases with the checks that were run.
 
 ====  ======================================  ======  ============================================  ==========================  ========
 No.   Case                                    Fault   Resolution                                    Test or run                 Status
@@ -140,12 +152,16 @@ D7a   Two lanes need one macro in the same    No      Slots wp and wp + 1 lie in
 D7b   A move holds a handle word read before  No      An abandoned move drops the row buffer and    ``+test=wrap``              passes
       a renumbering pass rewrote it.                  the move queue, and the next move reads the
                                                       handle store again.
-D7c   Compaction gets only two cycles         Yes     Change D10. Compaction reads in the consume   Slice compaction record     passes
+D7c   Compaction gets only two cycles         Yes     Change D10. Compaction reads in the consume   Slice compaction record     open
       between the consume and the next                wait and writes at edges 78 and 79, at most
-      search, less than one move needs, so            four entries per search. About 3.5 entries
-      under back-to-back full searches a              per interval at one search every 76 cycles.
-      pass stops advancing and posting into
-      a full slice stalls.
+      search, less than one move needs, so            four entries per search. The record measured
+      under back-to-back full searches a              about 3.5 entries per interval at one search
+      pass stops advancing and posting into           every 76 cycles before the exchange
+      a full slice stalls.                            register. With the register a second write
+                                                      cycle across the channels falls after the
+                                                      next search (D16), and the bench of the
+                                                      record is not in the repository, so the
+                                                      present rate is not measured.
 D7d   The lane crossbar overloads the spine   No      Change D9 keeps row data in its channel, and  Slice routing record        passes
       band cut between the two search                 change D15 adds three routing gaps across
       channels.                                       the macro columns. The slice routes with 0
@@ -158,7 +174,8 @@ D8b   A slice stops at its tail row before    No      The held inserts are writt
 D8c   Drained inserts push the last row read  Open    The bound holds where drained inserts plus    ``+test=workload``          passes
       past edge 67, so the result misses 76           rows read are at most 64, which includes
       cycles.                                         every full slice. Otherwise it is a case of
-                                                      contention with posting.
+                                                      contention with posting. The full-list
+                                                      workload met no such search.
 D9    Channel-local datapath. The insert and  No      An insert and a compaction write never fall   ``+test=compaction``,       passes
       lane 0 share a write bus and meet in            in one cycle. The hit register loads only on  ``+test=workload``,
       one cycle, a compaction read loads the          search reads and the row buffer only on       per-macro and
@@ -173,28 +190,53 @@ D10   Compaction reads before the consume. A  Open    The consume drops the entr
       in the buffered tail row.                       the wait. The protocol and slice models keep
                                                       compaction quiet in the wait, so this path
                                                       is not model-checked.
+D12   Ready in the last gate. The next state  Open    The occupancy flags and read pointer take     ``+test=backpressure``,     fails
+      formed with and without a transfer              the state with a transfer when the port's     ``make sim``, sign-off
+      loses or repeats a word where a push            ready is high and the state without one       slack (third sign-off
+      and a transfer meet, or the ready path          otherwise, and the entries are written by     record)
+      still misses setup at SS or hold at             the push alone. The function was checked by
+      FF.                                             simulation only, in the runs of ``make
+                                                      sim``. The flow's setup at SS went from
+                                                      -37.5 to -7.3 ps on the same slice views.
+                                                      Sign-off of the build of commit fda4584
+                                                      reads hold -7.0 ps at FF from ``res_ready``
+                                                      to ``u_result_buffer.full``.
 D14   East ports on the trunk. The trunk      No      Sign-off counts the port budgets from the     ``make measure-clocks``     passes
-      insertion of up to about 630 ps is              mean clock arrival, so the trunk insertion
+      insertion of up to about 630 ps is              mean clock arrival, so the trunk insertion    (third sign-off record)
       taken from the 238.5 ps port budget.            is not taken from the budget. The plan
-                                                      withdrew its 60 ps east branch, and the
-                                                      port registers stay on the balanced trunk,
-                                                      8.9 ps from the mean at SS against 37 ps.
-                                                      Their insertion delay at each corner is in
-                                                      the own checks record.
-D15   Routing gaps between macro rows. The    Yes     Gaps of 2.16 um and a 30 um band fit within   Slice exchange register     open
-      gaps make the slice taller and break            the 62% sizing, so the slice stays 10 um      record, section 5;
-      the 2:1 top or its 12 um channels, or           wider than high at 133.434 x 123.660 um       floorplan logs of the
-      a cell lands in a gap row with no tap.          (61.9%). The top is 574.560 x 287.280 um      present build
-                                                      with 10.422 um channels. The gaps between
+                                                      withdrew its 60 ps east branch, and the port
+                                                      registers stay on the balanced trunk, 8.0 ps
+                                                      from the mean at SS against 37 ps in the
+                                                      build of commit fda4584. Their insertion
+                                                      delay at each corner is in the Headford-TMU
+                                                      specification, section 9.1.
+D15   Routing gaps between macro rows. The    Yes     Gaps of 2.16 um and a 30 um band fit within   Slice exchange register     passes
+      gaps make the slice taller and break            the 62% sizing, so the slice stays 10 um      record, section 5,
+      the 2:1 top or its 12 um channels, or           wider than high at 133.434 x 123.660 um       floorplan check, sign-off
+      a cell lands in a gap row with no tap.          (61.9%). The top is 574.560 x 287.280 um      placement and goals (third
+                                                      with 10.422 um channels. The gaps between     sign-off record)
                                                       search macros have a hard blockage and no
-                                                      tap cells. With the taps removed between
-                                                      the handle macros as well, 317 cells had
-                                                      no tap, so that space keeps cells and
-                                                      taps. The floorplan check was not run on
-                                                      this floorplan. Its macro rule accepts a
-                                                      macro only on the core edge, another macro
-                                                      or a blocked gap, and the upper handle
-                                                      macros stand on none of these.
+                                                      tap cells. With the taps removed between the
+                                                      handle macros as well, 317 cells had no tap,
+                                                      so that space keeps cells and taps. In the
+                                                      build of commit fda4584 the floorplan check
+                                                      passes with that space as a gap with taps,
+                                                      and sign-off finds no cell more than 24.7 um
+                                                      from a tap (at most 30).
+D16   Exchange register. A write across the   Open    A write across the channels waits until the   ``+test=compaction``,       open
+      channels takes an entry loaded for              register was loaded in the previous cycle     ``+test=workload``,
+      another queue head, the register slows          with the row buffered and the same source     exchange assertions,
+      searches past 76 cycles, or its extra           columns. The assertions                       sign-off mutants (third
+      cycle stalls compaction.                        ``exchange_current0`` and ``_1`` compare      sign-off record)
+                                                      each such write with the present pick, and
+                                                      fired in a copy of the RTL without the wait.
+                                                      Hits and columns keep cycle 69, and the
+                                                      full-list workload reads 75 and 75 cycles.
+                                                      The compaction rate with the register is not
+                                                      measured (D7c). The sign-off mutant runs
+                                                      leave the assertions out, and the top's draw
+                                                      leaves ``exchange0[87]`` stuck at 0
+                                                      uncaught, with no better test yet.
 ====  ======================================  ======  ============================================  ==========================  ========
 
 In the Fault column, Yes means the case failed against the plan or an earlier
@@ -236,18 +278,22 @@ M5    Tail hold. An insert that lands in the    Inserts wait while the row that 
 The wrap run sends matching headers in the state of M1: a spare receive
 matched there, and a second header matches the newest receive, one stamp
 below the cut, checked against the reference model with its stamp. Putting
-back either half of the M1 fault makes the wrap run fail
-(``runs/mutants.rst``, section 3).
+back either half of the M1 fault makes the wrap run fail (surviving
+mutants record in runs/, sections 2 and 4).
 
 4 Review of the outline and closure changes
 ===========================================
 
-The plan was changed after the first full layout pass: a die area goal at
-both levels with the slice laid out again at 62 %, the withdrawn east clock
-branch, the chain order with both clocks timed together in shift mode, the
-flat timing reference and the full-list workload. One reviewer who had no
-part in the change read the requirements and the change and reported
-findings 18 to 20. The items of the closure work follow them.
+The plan was changed at the RTL freeze, after the first full layout pass,
+in four parts: the planned size, a die area goal at both levels with the
+slice laid out again at 62 %, the withdrawn east clock branch, and the chain
+order with both clocks timed together in shift mode. These changes were
+reviewed from the requirements and the changes alone, outside the work on
+them, and the review reported findings 18 to 20 (Design review of the
+architecture plan, section Review of the changes at RTL freeze). It found
+no fault in the withdrawal of the branch or in the chain order. The items
+C1 to C10 of the closure work follow the findings. No review of them is
+recorded.
 
 ====  ======================================  ======  ============================================  ==========================  ========
 No.   Case                                    Fault   Resolution                                    Test or run                 Status
@@ -255,9 +301,10 @@ No.   Case                                    Fault   Resolution                
 18    The 16,400 um2 slice goal leaves no     Yes     The goal is 16,700 um2. The slice with the    Floorplan log of each       passes
       room for tap cells and an exchange              exchange register starts at 61.9 % in         attempt, sign-off goals
       register at 62 %.                               133.434 x 123.660 um (16,500 um2).
-19    A register stage on the candidates      Yes     Only the compaction exchange is registered;   ``+test=workload`` (full    passes
-      makes the interval 77 cycles.                   hits and columns stay in cycle 69. The        list), FIGURE lines
-                                                      full-list workload reads 75 and 75 cycles.
+19    A register stage on the candidates      Yes     Only the compaction exchange is registered    ``+test=workload`` (full    passes
+      makes the interval 77 cycles.                   (D16), and hits and columns stay in cycle     list), sign-off goals
+                                                      69. The full-list workload reads 75 and 75
+                                                      cycles.
 20    The plan's top outline was 580 x 290    Yes     About 576 x 288 um in the plan. Built:        Top floorplan log           passes
       um, over the 168,000 um2 goal.                  574.560 x 287.280 um (165,060 um2) from
                                                       133.434 x 123.660 um slices, 10.422 um
@@ -267,35 +314,50 @@ C1    The slice at 62 %: nets between the     Yes     Three attempts. Gaps on th
       macro columns at mid-height.                    narrowed to one entry a way: 9,031 to         records
                                                       10,596. The exchange registered in the band
                                                       with gaps of 2.16 um: routed, 0 violations.
-C2    East port hold misses of 1.2 to 1.4     Yes     The repair times SS, TT and FF and takes      ``runs/closure_62.rst``     open
-      ps, and paths that move by tens of ps           fine SLVT-to-LVT steps; the output buffers'
-      with the placer's draw.                         ready selects in the last gate. Registers
-                                                      placed by script at the east edge lost 5 to
-                                                      40 ps of setup and were not adopted.
-C3    Four open nets after the repair with    Yes     A swap inside the router's incremental        ``runs/closure_62.rst``     passes
-      the TT corner.                                  session dropped the cell's wires. Swaps now
+C2    East port hold misses of 1.2 to 1.4     Yes     The repair times SS, TT and FF and takes      Closure at the 62 %         fails
+      ps, and paths that move by tens of ps           fine SLVT-to-LVT steps, and the output        outline and third sign-off
+      with the placer's draw.                         buffers' ready selects in the last gate       records
+                                                      (D12). Registers placed by script at the
+                                                      east edge lost 5.5 and 43.8 ps of setup and
+                                                      were not adopted. Sign-off of the build of
+                                                      commit fda4584 reads hold -7.0 ps at FF and
+                                                      setup -14.1 ps at SS on the port paths.
+C3    Four open nets after the repair with    Yes     A swap inside the router's incremental        Closure at the 62 %         passes
+      the TT corner.                                  session dropped the cell's wires. Swaps now   outline record
                                                       follow the last route, and dropped nets are
                                                       routed again.
-C4    The slice view's -0.24 ps minimum       Yes     On the old slice neither a later clock for    ``runs/closure_62.rst``     passes
-      period at the top.                              the gate nor an earlier one for its launch
-                                                      register was possible. The slice at 62 %
-                                                      closes with +11.1 ps at SS in the flow, and
-                                                      its view's minimum period is 729.7 ps.
-C5    The top's scan segment came before      Yes     Each chain runs through slices 0 to 7 and     ``runs/scan_order.rst``,    passes
-      slice 0 and rewired a slice pin.                then the top's own segment. Sign-off's equiv  sign-off equiv and rtl
-                                                      and rtl pass.
-C6    Shift mode cut hold between the two     Yes     Both clocks share period and waveform; hold   ``runs/scan_order.rst``     passes
-      clocks, so the lockup latch was never           is cut only on paths that the held scan
+C4    The slice view's -0.24 ps minimum       Yes     On the old slice neither a later clock for    Closure at the 62 %         passes
+      period at the top.                              the gate nor an earlier one for its launch    outline and third sign-off
+                                                      register was possible. The slice at 62 % of   records
+                                                      commit fda4584 closes with +9.0 ps at SS in
+                                                      the flow, and sign-off of the top reads its
+                                                      view's minimum period with +9.0 ps of slack.
+C5    The top's scan segment came before      Yes     Each chain runs through slices 0 to 7 and     Top scan chain order        passes
+      slice 0 and rewired a slice pin.                then the top's own segment. Sign-off's equiv  record, sign-off equiv and
+                                                      and rtl pass, also in the build of commit     rtl
+                                                      fda4584.
+C6    Shift mode cut hold between the two     Yes     Both clocks share period and waveform. Hold   Top scan chain order        passes
+      clocks, so the lockup latch was never           is cut only on paths that the held scan       record
       hold-checked.                                   enable deselects, each written out.
-C7    Flat timing counted the slices'         Yes     The flat run takes the reference register of  ``runs/own_checks.rst``     open
-      registers into the port reference.              a top-alone session and reports the paths
+C7    Flat timing counted the slices'         Yes     The flat run takes the reference register of  Own checks record, third    open
+      registers into the port reference.              a top-alone session and reports the paths     sign-off record
                                                       between the slices and the spine apart.
-C8    The east branch check held the          Yes     The limit and its pending row are gone; the   ``make measure-clocks``     passes
+                                                      Those paths pass, and the check fails on the
+                                                      top's own port paths (-13.8 ps of setup at
+                                                      SS in the build of commit fda4584).
+C8    The east branch check held the          Yes     The limit and its pending row are gone. The   ``make measure-clocks``     passes
       withdrawn 60 ps branch.                         port registers' distance from the mean
                                                       stays, with their insertion per corner.
-C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full; 75 and 75 cycles.   ``+test=workload``          passes
-C10   Eleven surviving mutants and the cut    Open    Two are caught by new cases, seven are        ``runs/mutants.rst``        open
-      filter mutant.                                  argued equivalent at the ports, two are
-                                                      caught only by the wrap run, and the cut
-                                                      filter mutant is caught by nothing.
+C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full, and the run reads   ``+test=workload``          passes
+                                                      75 and 75 cycles.
+C10   Surviving mutants of the second         Open    Of mutants 1 to 15 of the surviving mutants   Surviving mutants record,   fails
+      sign-off draws, the cut filter mutant           record, 1 and 4 are caught by new cases and   sign-off mutants (third
+      among them.                                     9 by the tail run. Mutants 2, 5, 6, 8, 10,    sign-off record)
+                                                      11 and 14 are argued equivalent at the
+                                                      ports, with no proof. Mutants 3 and 7 are
+                                                      caught only by the wrap run, 13 and 15 by no
+                                                      bench check, and the cut filter mutant 12 by
+                                                      nothing. The top's draw in the build of
+                                                      commit fda4584 caught 25 of 30 (83.3 %
+                                                      against 85 %).
 ====  ======================================  ======  ============================================  ==========================  ========
