@@ -746,6 +746,8 @@ two rows high give a 2:1 top (section 10.4). The die area goal of the slice
 is 16,700 um2. The floorplan step sizes the outline from the netlist by the
 same rule, then rounds it up to whole sites and rows. The following table
 gives the sizing of the present build, read from its slice floorplan log.
+In this section the present build is that of commit fda4584, made by its
+``make signoff`` run (third sign-off record in runs/).
 The cell count is that of synthesis with the exchange register.
 
 ====================================  ====================================  ====================
