@@ -1460,6 +1460,7 @@ module tmu_tb;
     consume_moving();
     consume_in_flight();
     hole_patterns();
+    exchange_patterns();
     for (int slice = 0; slice < 8; slice++) begin
       slice_resumes(slice);
     end
@@ -1595,6 +1596,94 @@ module tmu_tb;
       end
       wait_quiet();
     end
+    configure(0, 16);
+    wait_quiet();
+  endtask
+
+  // Keys of the exchange case by slot. The all-ones and index keys of one
+  // column are complements, so that every bit of an entry crosses the
+  // exchange register as 1 and as 0. The wildcard row is matched by
+  // context alone, and each column shares its context across the slices.
+  localparam logic [61:0] KEY_ONES        = '1;
+  localparam logic [61:0] KEY_ALTERNATING = 62'h2AAA_AAAA_AAAA_AAAA;
+
+  function automatic logic [61:0] exchange_key(int unsigned slice, int unsigned slot);
+    logic [61:0] index;
+    index = 62'(16 * slice + slot % 16);
+    case (slot / 16)
+      0:       return KEY_ALTERNATING ^ index;
+      1:       return KEY_ONES ^ index;
+      2:       return index;
+      default: return {16'hC0C0 + 16'(slot % 16), KEY_ALTERNATING[45:0]};
+    endcase
+  endfunction
+
+  function automatic logic [61:0] exchange_wildcard_key(int unsigned column);
+    return {16'hC0C0 + 16'(column), ~KEY_ALTERNATING[45:0]};
+  endfunction
+
+  // Two holes at the head of every slice and one pass over four rows. In
+  // rows 1 to 3, columns 0 and 1 move into the row above, across to
+  // channel 1, and columns 8 and 9 move across to channel 0, one entry in
+  // each lane and direction. Row 0 adds the alternating key in columns 8
+  // and 9. Every entry is then matched with its handle and stamp checked.
+  // The threshold stays at 1 meanwhile, so each consume starts another pass.
+  task automatic exchange_patterns();
+    logic [15:0] handles[8][64];
+    logic [61:0] key;
+    int unsigned crossing[4] = '{0, 1, 8, 9};
+    watchdog_ns += 15_000.0;
+    core_reset_pulse();
+    wait_core(10);
+
+    // Holes made with a threshold above their count, so that the pass
+    // starts only when the threshold drops and finds both holes
+    configure(0, 2047);
+    for (int slice = 0; slice < 8; slice++) begin
+      configure(1, 32'(1) << slice);
+      for (int slot = 0; slot < 64; slot++) begin
+        post_receive(exchange_key(slice, slot), slot >= 48, slot >= 48, handles[slice][slot]);
+      end
+    end
+    configure(1, 32'hFF);
+    wait_posts_done();
+    wait_core(60);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        header_expect_hit(exchange_key(slice, slot), handles[slice][slot]);
+      end
+    end
+    wait_quiet();
+    configure(0, 1);
+    wait_posts_done();
+    wait_core(400);
+
+    // Crossed all-ones entries with one source or tag bit changed must miss
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (crossing[c]) begin
+        key = exchange_key(slice, 16 + crossing[c]);
+        wait_header_queue(8);
+        header_expect_miss(key ^ (62'd1 << 24));
+        header_expect_miss(key ^ (62'd1 << 23));
+      end
+    end
+    wait_quiet();
+
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int slot = 2; slot < 48; slot++) begin
+        wait_header_queue(8);
+        header_expect_hit(exchange_key(slice, slot), handles[slice][slot]);
+      end
+    end
+
+    // Wildcard entries by context, oldest slice first
+    for (int column = 0; column < 16; column++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        wait_header_queue(8);
+        header_expect_hit(exchange_wildcard_key(column), handles[slice][48 + column]);
+      end
+    end
+    wait_quiet();
     configure(0, 16);
     wait_quiet();
   endtask
@@ -2354,6 +2443,14 @@ module tmu_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Exchange case alone, for mutant studies
+  // ----------------------------------------------------------------
+  task automatic test_exchange();
+    watchdog_ns = 10_000.0;
+    exchange_patterns();
+  endtask
+
+  // ----------------------------------------------------------------
   // Test selection
   // ----------------------------------------------------------------
   task automatic run_test();
@@ -2370,6 +2467,7 @@ module tmu_tb;
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
       "wrap":         test_wrap();
+      "exchange":     test_exchange();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
