@@ -29,6 +29,37 @@ def active(number, path=None):
     return "(" + condition + ")"
 
 
+# Mutant 18 holds one output bit of a slice's exchange register at a
+# value, chosen by +exchange_slice=S, +exchange_bit=B (0 to 127 for
+# exchange0, 128 to 255 for exchange1) and +exchange_value=V; the
+# defaults are the draw's exchange0[87] stuck at 0 in u_slice_4.
+EXCHANGE_STUCK = '''
+  logic [127:0] exchange0_q;
+  logic [127:0] exchange1_q;
+  logic         stuck_on = 1'b0;
+  int unsigned  stuck_slice = 4;
+  int unsigned  stuck_bit = 87;
+  int unsigned  stuck_value = 0;
+  int           stuck_id = 0;
+
+  initial begin
+    void'($value$plusargs("mutant=%d", stuck_id));
+    void'($value$plusargs("exchange_slice=%d", stuck_slice));
+    void'($value$plusargs("exchange_bit=%d", stuck_bit));
+    void'($value$plusargs("exchange_value=%d", stuck_value));
+    stuck_on = (stuck_id == 18)
+            && ($sformatf("%m") == $sformatf("tmu_tb.dut.u_slice_%0d.u_row_store.u_exchange", stuck_slice));
+  end
+
+  assign {exchange1, exchange0} = !stuck_on ? {exchange1_q, exchange0_q}
+                                : (stuck_value != 0) ? ({exchange1_q, exchange0_q} | (256'd1 << stuck_bit))
+                                : ({exchange1_q, exchange0_q} & ~(256'd1 << stuck_bit));
+
+  always_ff @(posedge exchange_clock) begin
+    exchange0_q <= candidate0;
+    exchange1_q <= candidate1;
+  end'''
+
 # File, anchor line after which the selection is declared, and edits.
 # Mutants 16 and 17 put back the two halves of the epoch wrap finding M1
 # (design review, section 3): the base scan starting after the epoch of
@@ -64,6 +95,12 @@ MUTANTS = [
         ("assign credit_valid = pass_end & (tail != write_pointer);",
          "assign credit_valid = pass_end & ((tail != write_pointer) | "
          + active(10, "tmu_tb.dut.u_slice_4.u_compact") + ");"),
+        ("      first_column <= 4'd0;",
+         "      first_column <= " + active(19, "tmu_tb.dut.u_slice_1.u_compact") + " ? 4'd8 : 4'd0;"),
+    ]),
+    ("rtl/slice/tmu_slice_exchange.sv", "  logic exchange_clock;\n", [
+        ("  always_ff @(posedge exchange_clock) begin\n    exchange0 <= candidate0;\n    exchange1 <= candidate1;\n  end",
+         EXCHANGE_STUCK),
     ]),
     ("rtl/top/tmu_merge.sv", "  logic [3:0][15:0] column_relative;\n", [
         ("if (search_start) begin\n        armed <= 1'b1;",
