@@ -22,7 +22,9 @@ as such and does not count.
 The following table gives the form of each mutant in the scratch copy.
 Numbers 1 to 12 follow the list of survivors, 13 to 15 are further
 survivors of the top's draw that section 4 of the sign-off record leaves
-out, and 16 and 17 put back the two halves of finding M1.
+out, and 16 and 17 put back the two halves of finding M1. Numbers 18 and 19
+are survivors of the top's draw of the RTL with the exchange register
+(section 7).
 
 ==== ========= ================================= =================================================
 No.  Run       Place                             Mutation in the scratch copy
@@ -52,6 +54,11 @@ No.  Run       Place                             Mutation in the scratch copy
 16   M1        ``tmu_search_control.sv:64, 75``  base scan starts after the epoch of
                                                  ``next_stamp``
 17   M1        ``tmu_merge_column.sv:84``        a relative cut of 0 no longer covers every entry
+18   top       ``tmu_slice_exchange.sv:29``      one output bit of the exchange register stuck
+                                                 at 0 or 1, any slice (default ``exchange0[87]``
+                                                 stuck at 0, ``u_slice_4``)
+19   top       ``tmu_slice_compact.sv:539``      ``first_column`` reset to 8 instead of 0,
+                                                 ``u_slice_1``
 ==== ========= ================================= =================================================
 
 2. Results
@@ -175,6 +182,22 @@ flags (``tmu_stamp_unit.sv:130`` and ``:132``) stop the full and wrap runs
 on mutant 13, but the two-state build does not stop, and the sign-off
 mutant runs leave assertions out.
 
+Mutant 19 resets ``first_column`` to 8 instead of 0. Bits 2 to 0, which
+pick the candidate column in each channel, do not change, so only bit 3
+differs. The register is loaded in every cycle out of reset from the head
+of the move queue and never from itself, so the wrong value stands only
+while the slice's reset is held and in the first cycle after it, and
+``exchange_column0`` copies it for one cycle more. Bit 3 of both registers
+is read only by a move write: the write multiplexer of each channel, the
+valid-bit clear, which takes its slot from ``write_source0`` only when
+``write_go`` is set, and the exchange wait term, which is part of
+``write_go``. A move write needs a compaction pass, and a pass needs a hole
+that a consume leaves, which cannot happen within two cycles of the
+release. No output changes for any input, so the mutant is equivalent. No
+proof was run. With the RTL assertions on, ``first_column_follows`` in
+``tmu_slice_compact.sv`` stops every run at the first edge after the
+power-on reset, but the sign-off mutant runs leave assertions out.
+
 Mutants 3 and 7 act only in a renumbering pass, which only the wrap run
 reaches (65,536 posts). The wrap run takes 71 s alone in the two-state
 build, more than the 40 s that all sign-off bench runs may take together,
@@ -284,17 +307,136 @@ compaction     5.2      reset_both     1.4
 config         1.3
 ============== ======== ============== ========
 
-7. Open items
+7. Exchange register case
+-------------------------
+
+The top's draw of the RTL with the exchange register (``make signoff`` of
+commit fda4584, Third sign-off record) caught 25 of 30 mutants. The
+following table gives its five survivors with their scratch numbers.
+
+===== ======================================================= ===========
+Draw  Place and change                                        Scratch
+===== ======================================================= ===========
+0     ``tmu_slice_compact.sv:539``, ``first_column`` reset    19
+      value, bit 3, ``u_slice_1``
+7     ``tmu_slice_exchange.sv:29``, ``exchange0[87]`` stuck   18
+      at 0, ``u_slice_4``
+8     ``tmu_merge.sv:140``, ``srch_valid`` inverted where     6
+      ``armed`` is set
+22    ``tmu_slice_walker.sv:30``, ``live_bits[10]`` stuck at  7
+      0, ``u_slice_4``
+30    ``tmu_reset_sync.sv:14``, ``first_stage`` of the        8
+      fabric gate never reset
+===== ======================================================= ===========
+
+Bit 87 of ``exchange0`` is bit 23 of the tag of an entry that lane 0 moves
+from channel 1 to channel 0. Every earlier case used keys with small
+numbers in the tag and source fields, so the upper bits of the exchange
+word were 0 in every move, and a bit stuck at 0 there changed nothing.
+
+The new case (``exchange_patterns`` in the compaction run, commit 31209b0)
+posts 64 entries into each slice with a threshold of 2,047, consumes the
+first two of each slice and then sets the threshold to 1, so that one pass
+moves every entry down by two slots. In rows 1 to 3 the entries of columns
+0 and 1 move to columns 14 and 15 of the row above and those of columns 8
+and 9 to columns 6 and 7, which is one entry in each lane and each
+direction across the channels. Row 1 holds all-ones keys and row 2 their
+complements, with the slice and column in the low tag bits of both, so
+every key bit crosses each path as 1 and as 0. Row 3 holds entries with
+both wildcards set, and row 0 alternating keys. Headers that change one
+source bit or one tag bit of each crossed all-ones entry must miss. Every
+entry is then matched with its handle and stamp checked, the wildcard row
+by context in posting order across the slices. The threshold stays at 1
+during the checks, so each consume starts a further pass. The case also
+runs alone as ``+test=exchange``, which is not a sign-off bench run.
+
+The scratch copy was built in two-state with the options of the sign-off
+bench and run with the RTL assertions switched off at run time, so that
+only bench checks count. The following table gives the outcomes.
+
+==================================== ==================================================
+Scratch run                          Outcome
+==================================== ==================================================
+No mutant (``+mutant=0``), every     pass
+sign-off run and ``+test=exchange``
+Mutant 18, ``+test=compaction``      caught (lines below)
+Mutant 18, ``+test=exchange``, every caught, 4,096 of 4,096 (256 bits, stuck at 0 and
+bit of both registers in each slice  at 1, 8 slices)
+Mutant 19, every sign-off run and    pass, equivalent (section 3); with assertions
+``+test=exchange``                   on, ``first_column_follows`` stops each run at
+                                     14 ns
+==================================== ==================================================
+
+The first lines of mutant 18 in the compaction run are the following. The
+first header changes tag bit 23 of a crossed all-ones entry and hits it,
+because the stuck bit has already cleared that tag bit.
+
+.. code-block:: text
+
+   ERROR 76189000 ps core cycle 102959 [compaction]: header 00002735 key 3fffffffff7fffb7: result handle 17ed stamp 0118, but no live matching receive was posted (handle belongs to a receive with another key)
+   ERROR 78764000 ps core cycle 106438 [compaction]: header 0000280e key 2aaaaaaaaaaaaae2: directed case expected handle 17dd, got a miss
+
+The sign-off mutant run of the top gives the same lines for draw mutant 7
+(``mutants/runs/7.log``), which it counts as caught by the compaction run.
+The case catches neither 0, 8, 22 nor 30, and the control draw keeps its
+five survivors (95, 96, 98, 104 and 106).
+
+The following table gives the simulation time of the sign-off bench, as
+the figure ``rtl_simulation_s`` of each run. Single runs differ by up to
+1.2 s between these reports (the full run took 9.4 s and 8.2 s), so only
+the compaction run's simulated time, 126 us before and 133 us after, shows
+the cost of the case. The case alone simulates 7 us in 0.33 s.
+
+====== ================ =============== =========================
+Level  Before (fda4584) After (c39ee11) Compaction run, before and
+                                        after
+====== ================ =============== =========================
+Top    28.9 s           28.5 s          4.8 s, 5.3 s
+Slice  29.4 s           22.6 s          4.4 s, 4.2 s
+====== ================ =============== =========================
+
+The after figures come from ``signoff run signoff/tmu_top.toml --only
+lock,design,bench -j 4 --out build/so_bench_top`` and the same command for
+``signoff/tmu_slice.toml`` with ``--out build/so_bench_slice``, both
+PARTIAL with the bench passing and the lock N/A. The following table gives
+the sign-off mutant runs, each with ``-j 4`` from the worktree's root.
+
+===================================================== ======== =========== ==========================================
+Command (``signoff run ...``)                         Commit   Verdict     Figures
+===================================================== ======== =========== ==========================================
+``signoff/tmu_top.toml --only mutants``               c39ee11  FAIL        86.667 % of 30 (26 caught, 1 more proved
+``--out build/so_mut_top``                                                 equivalent), 75 % of 20; failed only on
+                                                                           the pending row, which had nothing left
+                                                                           under it
+``signoff/tmu_top.toml --only mutants``               ca768bd  PARTIAL,    86.667 % of 30 (26 caught, 1 more proved
+``--out build/so_mut_top2``                                    pass        equivalent), 75 % of 20, the same
+                                                                           survivors
+``signoff/tmu_slice.toml --only mutants``             c39ee11  PARTIAL,    93.333 % of 30, 95 % of 20, survivors 7,
+``--out build/so_mut_slice``                                   pass        8 and 101 as before
+===================================================== ======== =========== ==========================================
+
+The top runs took 1,069 s and 1,045 s, and the slice run 278 s. The
+second top run gives the following lines.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1045 s
+   all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+8. Open items
 -------------
 
-* Mutants 2, 5, 6, 8, 10, 11 and 14 are argued equivalent in section 3 and
-  have no test. No proof was run for them.
+* Mutants 2, 5, 6, 8, 10, 11, 14 and 19 are argued equivalent in section 3
+  and have no test. No proof was run for them.
 * Mutant 12 (cut filter) is not caught by any run.
 * Mutants 3 and 7 are caught only by the wrap run, outside the sign-off
   bench, and 13 and 15 by no bench check.
-* The top's control mutants stand at exactly the bar (14 of 20), and
-  mutant 9 (draw 95) survives although its scratch form is caught, so the
-  form that the draw used is not known.
+* The top's draw passes at exactly the bar, 26 of 30 where 85 % needs 26,
+  so one more survivor in a later draw fails the check again.
+  Its control draw stands at 15 of 20, and mutant 9 (draw 95) survives
+  although its scratch form is caught, so the form that the draw used is
+  not known.
 * The sign-off mutant runs leave the RTL assertions out, so a mutant that
   only an assertion stops (13, and 1 in three of its runs) counts on the
   bench checks alone there.
