@@ -64,6 +64,9 @@ Top hold margin 3 ps         top       eco        -3.2 ps    -10 ends  +0.8 ps  
 Slice at 62 %, slew repair   slice     eco        +9.0 ps    0         +10.2 ps   0      2,022      commit 4cd5e0c
 Top at the 62 % slices       top       eco        -37.5 ps   -68 ends  +1.6 ps    0      not read   165,060 um2 outline
 Top, make signoff build      top       eco        -16.4 ps   -67 ends  -8.0 ps    0      not read   commit fda4584, clean clone
+Slice enable slew, BUFx4    slice     eco        not read   not read  not read   7-21   not read   reroute not closed, stopped
+Slice enable slew, SLVT twin slice     eco        +9.0 ps    0         +10.2 ps   0      not read   commit 426ea5a
+Top, pin windows cut back    top       layout     -28.0 ps   -155      -22.2 ps   0      not read   LVS clean, not adopted
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -77,7 +80,8 @@ compare against it. The records are ``first_signoff.rst``,
 ``scan_order.rst``, ``handoff.rst`` (hand-off views and their east port
 arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
 ``slice_arrangement.rst``, ``closure_62.rst`` (the port paths, the
-repair stage and the top at the new outline), ``third_signoff.rst``, and
+repair stage and the top at the new outline), ``third_signoff.rst``,
+``release_1_0.rst`` (the release run), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -96,7 +100,9 @@ order (``scan_order.rst``). The rows from ``Landed RTL, no gaps`` to
 register, sections 3 and 5), ``Middle-column gaps`` is the first trial of
 the slice arrangement record, and the last five rows are described in
 ``closure_62.rst``. ``Slice at 62 %, slew repair`` and the last row are the
-build whose ``make signoff`` run is in ``third_signoff.rst``. The DRC column is the router's count after
+build whose ``make signoff`` run is in ``third_signoff.rst``. The three
+rows after them are sections 7 and 8 of ``closure_62.rst``; the SLVT twin
+is the build of the release run (``release_1_0.rst``). The DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
 

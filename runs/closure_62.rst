@@ -195,3 +195,54 @@ views are byte for byte those of that build, and its flow slack is
 unchanged (setup +9.0 ps at SS, hold +10.2 ps at FF). The SLVT twin
 reads 0.310 ns in the flow, 3 % under the limit. The flow reads this
 net 2.5 % above sign-off, which puts sign-off's figure near 0.30 ns.
+
+8. Slice pin windows
+--------------------
+
+The top's LVS short of the fda4584 build joins ``net489`` to a wire
+inside ``u_slice_3``. The GDS shows a top M6 wire along y = 123.603 um,
+57 nm inside the slice's north edge (the slice uses no M6), dropping to
+M5 by a VIA56 at x = 508.140 um. That track carries no pin of ``net489``.
+The via's M5 pad reaches down to 123.575 um, and a slice M5 wire of
+another net, rising to a VIA45, ends at 123.577 um on the same track. The
+slice abstract opens a window on each pin's layer two track pitches
+around the pin and two pitches below it (down to 123.480 um on M5), so
+that the top's router can reach the pin at the wide-metal spacing that
+it keeps from a blockage. Windows of neighbouring pins merge into a band
+along the edge, and the slice's own wires of other nets reach into it.
+Of 2,064 windows, 22 hold a top via pad that reaches 1 nm below a pin's
+depth beside a pin of another net, ``net489``'s among them. The two
+M5.S.2 markers at (250.96, 163.70) um lie in the same band of
+``u_slice_5``.
+
+One trial, in a build folder of its own with the abstract alone
+changed, cut each window back to the depth of its pin, keeping the two
+pitches on either side. The slice, its views' timing and the top's
+netlist stay as they were; the top is placed and routed anew.
+
+The following table compares the two tops.
+
+==================================== ===================== ==============================
+Top (sign-off, --only lvs,slack,drc) fda4584 build         Windows cut back
+==================================== ===================== ==============================
+LVS shorts                           1                     0
+DRC markers judged                   4                     1 (V0.M1.AUX.3 inside the
+                                                           slice)
+Setup at SS                          -14.1 ps, 74 ends     -18.5 ps, 3 ends
+Hold at SS and FF                    -4.1 and -7.0 ps      -24.3 and -16.6 ps, 72 ends
+                                                           at FF
+Router violations, access errors     0 and 0               0 and 0
+==================================== ===================== ==============================
+
+The new draw's repair stage read hold at FF as -1.2 ps on one endpoint,
+while its finish stage and sign-off read -16.6 ps, a gap that the fda4584
+build does not show and that was not traced. With the hold misses of
+that draw, the cut windows were not adopted for this build, and the
+short and the markers stay in the pending list with this cause.
+
+The V0.M1.AUX.3 marker inside the slice lies in cell ``_09518_``
+(OR2x2 in SLVT, mirrored), where the router's access to its pin drops
+from M2 to M1 through two V1 cuts placed either side of the cell's own
+V0. The slice's own deck windows do not cover that place (37 of 182
+windows; 37 others with ``--seed 2`` also pass), so the slice's DRC
+passes while its GDS holds this marker in every copy.
