@@ -424,6 +424,9 @@ second top run gives the following lines.
    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    control pass 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
+``make sim`` on commit b17dcef, with the case inside the compaction run,
+passed all 13 runs in the four-state simulator, the wrap run included.
+
 8. Open items
 -------------
 
