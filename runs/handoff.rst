@@ -13,30 +13,33 @@ The kit's extraction rules hold one RC corner, so the three files carry the
 same parasitics and differ only in rounding (the slice's SS and FF files
 differ in the sixth digit of a few values).
 
-The following table gives the set of the build of commit 8dfa697, taken
-from the ``MANIFEST`` of each folder, which also holds the SHA-256 sum of
-every file.
+The following table gives the set of the release build (the clean clone
+of commit 861fe1e whose ``make signoff`` run is in the release record),
+taken from the ``MANIFEST`` of each folder, which also holds the SHA-256
+sum of every file. The set of the build of commit 8dfa697 that this
+section listed before is superseded.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
 =========================== ============= =========================== =============
-``tmu_top.gds``             146,589,518   ``tmu_slice.gds``           60,861,460
-``tmu_top.lef``             119,077       ``tmu_slice.lef``           51,650
-``tmu_top.v``               30,644,121    ``tmu_slice.v``             15,465,619
-``tmu_top_SS.lib``          1,173,065     ``tmu_slice_SS.lib``        700,696
-``tmu_top_TT.lib``          1,147,082     ``tmu_slice_TT.lib``        698,280
-``tmu_top_FF.lib``          1,103,237     ``tmu_slice_FF.lib``        701,515
-``tmu_top_SS.spef``         44,381,717    ``tmu_slice_SS.spef``       54,099,960
-``tmu_top_TT.spef``         44,381,768    ``tmu_slice_TT.spef``       54,099,968
-``tmu_top_FF.spef``         44,381,764    ``tmu_slice_FF.spef``       54,099,853
-``tmu_top_func.sdc``        5,773         ``tmu_slice_func.sdc``      4,267
-``tmu_top_shift.sdc``       5,918         ``tmu_slice_shift.sdc``     4,054
+``tmu_top.gds``             140,597,258   ``tmu_slice.gds``           61,124,714
+``tmu_top.lef``             118,472       ``tmu_slice.lef``           50,426
+``tmu_top.v``               28,072,925    ``tmu_slice.v``             11,923,711
+``tmu_top_SS.lib``          1,149,510     ``tmu_slice_SS.lib``        718,641
+``tmu_top_TT.lib``          1,117,183     ``tmu_slice_TT.lib``        712,823
+``tmu_top_FF.lib``          1,121,786     ``tmu_slice_FF.lib``        700,057
+``tmu_top_SS.spef``         40,806,273    ``tmu_slice_SS.spef``       59,241,536
+``tmu_top_TT.spef``         40,806,272    ``tmu_slice_TT.spef``       59,241,531
+``tmu_top_FF.spef``         40,806,278    ``tmu_slice_FF.spef``       59,241,647
+``tmu_top_func.sdc``        5,652         ``tmu_slice_func.sdc``      4,267
+``tmu_top_shift.sdc``       5,851         ``tmu_slice_shift.sdc``     4,054
 =========================== ============= =========================== =============
 
 The top's GDS holds the eight slices merged in. ``make check-rebank`` now
 reads both hand-off netlists as well and fails when either is missing. It
-passed on 26 netlists with no ``fakeram7_64x256``, and failed as it should
-with the top's hand-off netlist moved away.
+passed on 26 netlists with no ``fakeram7_64x256`` on the release build,
+as on the earlier builds, and failed as it should with the top's hand-off
+netlist moved away.
 
 2. East port arc check
 ----------------------
@@ -96,6 +99,11 @@ later, the early arc earlier than the routed top). The summary lines of
    compared       1128 arcs, 90 over 1.0 ps
    worst          1.517 ps at unx_data[120] rise max
    FAIL  east port arcs, 90 misses
+
+``make handoff check-rebank check-handoff THREADS=4`` on the release build
+(clean clone of commit 861fe1e) gives the same result: 90 misses, the
+worst 1.517 ps at ``unx_data[120]`` rise max, since its top is the top of
+commit fda4584 byte for byte.
 
 The following table gives the differences (Liberty less report) by bus and
 check.
@@ -235,23 +243,17 @@ with the constraints' driver on every input, the same tables pass.
 5. Clock arrival for the integration notes
 ------------------------------------------
 
-The insertion delays of the integration notes come from
-``scripts/measure_clocks.tcl`` on ``build/top/layout/tmu_top.odb`` with
-``CORNERS="SS TT FF"``, run once with ``build/top/views/views.sdc`` and
-once with the shift constraints less their ``set_driving_cell`` lines, so
-that the clock pins see an ideal edge. The script extracts the routed
-wires itself. Both runs give the same arrivals. The func run ends in its
-known east branch miss (the plan's 60 ps branch, listed as pending). The
-following lines are from the func run.
+The insertion delays of the integration notes come from ``make
+measure-clocks`` on the routed top, which keeps the ``BUFx4`` driver of
+the constraints, and from ``scripts/measure_clocks.tcl`` run once with
+the view constraints, so that the clock pins see an ideal edge
+(Headford-TMU integration notes, section 3.1). The following lines are
+from ``make measure-clocks`` on the build of commit c36e626, whose top is
+the top of the release build.
 
 .. code-block:: text
 
-   core_clk   SS  registers  2940 mean   562.6 ps | port registers  110   553.7 to   566.5 ps, skew   12.8 ps,    8.9 ps off the mean (limit 37.0 ps)
-   core_clk   TT  registers  2940 mean   427.0 ps | port registers  110   420.1 to   429.0 ps, skew    8.8 ps,    6.9 ps off the mean (limit 37.0 ps)
-   core_clk   FF  registers  2940 mean   349.6 ps | port registers  110   342.5 to   351.3 ps, skew    8.8 ps,    7.1 ps off the mean (limit 37.0 ps)
-   fabric_clk SS  registers  2209 mean   235.8 ps | port registers  140   227.9 to   241.9 ps, skew   14.1 ps,    7.9 ps off the mean (limit 50.0 ps)
-
-``make measure-clocks`` with ``MEASURE_DB=build/top/layout/tmu_top.odb``
-and ``REPAIR_CORNERS="SS TT FF"``, which keeps the ``BUFx4`` driver of the
-constraints, gives 586.5, 441.2 and 358.5 ps on ``core_clk`` and 258.7 ps
-on ``fabric_clk`` at SS. These runs are not a make target of their own.
+   core_clk   SS  registers  2940 mean   633.0 ps | port registers   98   629.3 to   641.0 ps, skew   11.7 ps,    8.0 ps off the mean (limit 37.0 ps)
+   core_clk   TT  registers  2940 mean   473.3 ps | port registers   98   470.0 to   479.1 ps, skew    9.2 ps,    5.9 ps off the mean (limit 37.0 ps)
+   core_clk   FF  registers  2940 mean   382.9 ps | port registers   98   379.5 to   387.1 ps, skew    7.7 ps,    4.2 ps off the mean (limit 37.0 ps)
+   fabric_clk SS  registers  2209 mean   276.9 ps | port registers  139   269.7 to   280.1 ps, skew   10.3 ps,    7.2 ps off the mean (limit 50.0 ps)
