@@ -427,11 +427,16 @@ IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice sign-off, 
                                ``VSS`` (3.04 mV)
 IR drop, top share (2 %)       1.503 % ``VDD``, 1.504 %         ``make ir-top``, same run
                                ``VSS`` (10.53 mV)
-IR drop, top, sign-off         0.481 % ``VDD`` (3.36 mV),       sign-off 1.6d IR check on the routed top
-                               0.434 % ``VSS``                  of commit fda4584
+IR drop, top, sign-off         9.649 % ``VDD``, 10.174 %        top sign-off, ``make signoff`` run of
+                               ``VSS``, open as a tool item     commit 861fe1e
 =============================  ===============================  ==========================================
 
-The slice's figure is fed at its 25 M5 pin shapes of each rail. Both top
+Sign-off's top figure feeds each slice's current into 27 nodes, one at
+the middle of each M5 supply strap, and is open as a tool item in the
+pending list, with ``make ir-top`` standing in. A run of sign-off's IR
+check alone, without the slice run, counts each slice at 0 W and gives
+0.481 %, which is not the block's drop. The slice's figure is fed at its
+25 M5 pin shapes of each rail. Both top
 figures assume that the package feeds every M9 supply strap along its
 whole length. ``make ir-top`` takes 4,140 source squares of 1.6 um on the
 23 straps of each rail, and sign-off takes the 23 pin shapes as ideal

@@ -986,7 +986,10 @@ over its M9 pin shapes, and ``make ir-top`` feeds the top's M9 pins along
 their whole length, with each slice's current spread over the length of
 its M5 straps. The top figures therefore hold only where the package feeds
 the M9 pins along their length. The table gives the results on the layout
-of commit fda4584 (third sign-off and own checks records in runs/).
+of commit fda4584, whose top the release build repeats byte for byte
+(third sign-off, own checks and release records in runs/). Sign-off's
+top figure feeds each slice's current at one node of each M5 strap and
+is open as a tool item, with ``make ir-top`` standing in.
 
 ==============  =======================  ================  ================  =======
 Level           Run                      VDD               VSS               Limit
@@ -994,7 +997,8 @@ Level           Run                      VDD               VSS               Lim
 Slice           sign-off, ``make         0.428%            0.435%            1%
                 signoff``
 Top             ``make ir-top``          1.503%            1.504%            2%
-Top             sign-off ``--only ir``   0.481%            0.434%            2%
+Top             sign-off, ``make         9.649%            10.174%           2%
+                signoff`` (tool item)
 ==============  =======================  ================  ================  =======
 
 12 Sizes

@@ -513,21 +513,20 @@ The following points were not checked or rest on assumptions:
   resistance of the extraction rules. The flow's values were kept.
 
 7.2 Sign-off 1.6d
-~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~
 
-The installed sign-off command, now at version 1.6d, passes the top's IR
-check on the routed top of commit fda4584 (``signoff run
-signoff/tmu_top.toml --only ir --out build/so_ir_top``, the same layout
-as the build of section 7.1's figures): 0.481 % on ``VDD`` (3.36 mV at
-``clkbuf_5_1__f_core_clk``, 376.38, 143.91 um) and 0.434 % on ``VSS``,
-against the top's 2 % share. Its notes say that nothing fails under the
-pending row, and the 'tool:' row has been taken out of the pending list.
-
-Sign-off's figure lies below that of ``make ir-top`` (1.503 % and 1.504 %
-on the same layout), which spreads each slice's current over the full
-length of its straps and feeds the grid from the M9 pins. The difference
-was not traced. The own check stays among the checks of ``make
-signoff``.
+The installed sign-off command is now at version 1.6d. A run of its IR
+check alone on the routed top of commit fda4584 (``signoff run
+signoff/tmu_top.toml --only ir --out build/so_ir_top``) passed at 0.481 %
+on ``VDD`` and 0.434 % on ``VSS``, and said that nothing failed under the
+pending row, which was then taken out. That run had no slice run to read,
+so it counted each slice at 0 W, and its figure is the drop of the top's
+own cells alone. The whole top sign-off of the release run (``make
+signoff`` of commit 861fe1e, slices counted at 124.65 mW each) gives
+9.649 % and 10.174 %, the figures of the fda4584 build to the digit, and
+failed on IR with the row gone. The 'tool:' row is back in the pending
+list, with its reason as in section 7.1; the current file of the 1.6d run
+was not read again. ``make ir-top`` stands in, at 1.503 % and 1.504 %.
 
 8. Open items
 -------------
