@@ -292,7 +292,7 @@ reviewed from the requirements and the changes alone, outside the work on
 them, and the review reported findings 18 to 20 (Design review of the
 architecture plan, section Review of the changes at RTL freeze). It found
 no fault in the withdrawal of the branch or in the chain order. The items
-C1 to C10 of the closure work follow the findings. No review of them is
+C1 to C12 of the closure work follow the findings. No review of them is
 recorded.
 
 ====  ======================================  ======  ============================================  ==========================  ========
@@ -350,14 +350,24 @@ C8    The east branch check held the          Yes     The limit and its pending 
                                                       stays, with their insertion per corner.
 C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full, and the run reads   ``+test=workload``          passes
                                                       75 and 75 cycles.
-C10   Surviving mutants of the second         Open    Of mutants 1 to 15 of the surviving mutants   Surviving mutants record,   fails
-      sign-off draws, the cut filter mutant           record, 1 and 4 are caught by new cases and   sign-off mutants (third
-      among them.                                     9 by the tail run. Mutants 2, 5, 6, 8, 10,    sign-off record)
+C10   Surviving mutants of the second         Open    Of mutants 1 to 15 of the surviving mutants   Surviving mutants record,   passes
+      sign-off draws, the cut filter mutant           record, 1 and 4 are caught by new cases and   sign-off mutants (release
+      among them.                                     9 by the tail run. Mutants 2, 5, 6, 8, 10,    record)
                                                       11 and 14 are argued equivalent at the
                                                       ports, with no proof. Mutants 3 and 7 are
                                                       caught only by the wrap run, 13 and 15 by no
                                                       bench check, and the cut filter mutant 12 by
-                                                      nothing. The top's draw in the build of
-                                                      commit fda4584 caught 25 of 30 (83.3 %
-                                                      against 85 %).
+                                                      nothing. A case in the compaction run moves
+                                                      every bit of the exchange word across the
+                                                      channels, and the top's draw catches 26 of
+                                                      30 (86.7 %, at the bar).
+C11   The slice's scan enable net missed      Yes     The repair stage reads slew with the case     Closure at the 62 %         passes
+      the slew limit at 0.346 ns, since the           ports free, and swaps the driver for its      outline, section 7;
+      flow's timer reads no slew on nets              SLVT twin after the last route (0.306 ns at   slice sign-off (release
+      held constant by case analysis.                 sign-off).                                    record)
+C12   The top's LVS short and M5 spacing      Yes     Traced to the slice abstract's pin windows,   Closure at the 62 %         fails
+      markers at the slice edge.                      which open two pitches below each pin.        outline, section 8
+                                                      Windows cut to the pins' depth routed clean,
+                                                      but that top missed hold by 24 ps and was
+                                                      not adopted.
 ====  ======================================  ======  ============================================  ==========================  ========

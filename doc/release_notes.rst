@@ -1,0 +1,118 @@
+==============================
+Headford-TMU release 1.0 notes
+==============================
+
+1 Release
+=========
+
+Release 1.0 is the build of commit f4af8a7. One ``make signoff`` run from
+a clean clone of that commit rebuilt both levels to GDS, ran a whole
+sign-off of each level and every own check, and ``signoff run
+--release`` then judged each level of the same build against the release
+bars (``runs/release_1_0.rst``). The following table gives the verdicts.
+
+============== ================================= ================================
+Level          ``make signoff``                  ``signoff run --release``
+============== ================================= ================================
+``tmu_slice``  SIGNOFF PASS                      @SLICE_RELEASE@
+``tmu_top``    SIGNOFF OPEN                      @TOP_RELEASE@
+============== ================================= ================================
+
+The slice is signed off. The top is not: its open items are listed in
+section 3, and the release bars allow no open item. A chip that places
+this release takes the top as an unsigned block.
+
+2 Results
+=========
+
+The following table gives the targets of the statement of work against
+the release run. Paths through the SRAM macros rest on their typical-only
+timing views and are estimates.
+
+============================== ============================ ==========================================
+Target                         Limit                        Release run
+============================== ============================ ==========================================
+Setup, slice                   no negative slack            +20.1 ps at SS
+Setup, top                     no negative slack            -14.1 ps at SS on 74 endpoints
+Hold, slice                    no negative slack            +9.5 ps at SS, +9.9 ps at FF
+Hold, top                      no negative slack            -7.0 ps at FF on 8 endpoints
+Search interval, full list     at most 76 cycles            75 cycles
+Result latency, full list      at most 76 cycles            75 cycles
+Slice die area                 at most 16,700 um2           16,500 um2 (133.434 x 123.660 um)
+Top die area                   at most 168,000 um2          165,060 um2 (574.560 x 287.280 um)
+Withdrawn macro in a netlist   none                         none in 26 netlists
+Macros                         160 to 330                   160
+Placed cells                   about 300,000                261,704
+SLVT share                     at most 35 %                 12.3 %
+Coverage, lines and branches   90 %                         slice 96.1 and 93.7 %, top 97.1 and 94.8 %
+Mutants, all and control       85 % and 70 %                slice 93.3 and 95 %, top 86.7 and 75 %
+Static IR drop                 slice 1 %, top 2 %           slice 0.43 %; top 1.503 % (own check)
+Power, full-list workload      none                         124.65 mW a slice, 1,002 mW the block
+DRC and LVS                    no error                     slice clean; top 4 markers and 1 short
+Flat timing                    no negative slack            -13.8 ps setup at SS, -6.6 ps hold at FF
+============================== ============================ ==========================================
+
+3 Open items
+============
+
+Each item below is a row of ``signoff/pending``, where its full figure
+and cause are kept.
+
+* ``tmu_top:slack:*``. Setup misses by 14.1 ps at SS on the posting link
+  inputs, ``res_ready`` and the slice-to-merge paths, and hold by 4.1,
+  6.0 and 7.0 ps at SS, TT and FF from ``res_ready`` to the result
+  buffer. The port paths must fit between setup at SS and hold at FF,
+  and the 5 % derates on about 630 ps of clock insertion leave only a few
+  ps between the two.
+* ``tmu_top:ir:*`` (tool). Sign-off puts each slice's current into one
+  node of each M5 strap and reads 9.649 % and 10.174 %. ``make ir-top``
+  spreads it along the straps and reads 1.503 % and 1.504 % against the
+  2 % share.
+* ``tmu_top:lvs:shorts``. A top via lands in the slice abstract's pin
+  window beside a slice wire of another net. The windows open two track
+  pitches below each pin, where the slice keeps its own wires.
+* ``tmu_top:drc:*``. Two M5 spacing markers in the same windows, and two
+  V0.M1.AUX.3 markers where the router reaches a cell pin on M1 over the
+  cell's own V0, one of them inside a slice.
+* ``flat_timing``. The flat run fails on the top's own port paths, as the
+  top does alone. The paths between the spine and the slices pass.
+
+The following items are open outside the pending list:
+
+* The V0.M1.AUX.3 marker inside the slice lies in every copy of it, in a
+  place that the slice's own deck windows do not cover.
+* The hand-off east port arc check fails: 90 of 1,128 arcs differ by
+  more than 1 ps from the routed top, all pessimistic clock-to-output
+  arcs.
+* The top's mutant draw passes at exactly its bar, and the mutant of the
+  cut filter is caught by no run.
+* The DRC deck ran on about a fifth of each die.
+* The stamp wrap run, which catches two mutants, runs only in the
+  four-state simulation.
+* The compaction rate with the exchange register has not been measured.
+
+4 Hand-off set
+==============
+
+``make handoff`` writes the set of each level under ``build/handoff/``,
+with SHA-256 sums in its ``MANIFEST``. The following table gives the
+files of the release build and their sizes.
+
+=========================== ============= =========================== =============
+``tmu_top``                 Bytes         ``tmu_slice``               Bytes
+=========================== ============= =========================== =============
+``tmu_top.gds``             140,597,258   ``tmu_slice.gds``           61,124,714
+``tmu_top.lef``             118,472       ``tmu_slice.lef``           50,426
+``tmu_top.v``               28,072,925    ``tmu_slice.v``             11,923,711
+``tmu_top_SS.lib``          1,149,510     ``tmu_slice_SS.lib``        718,641
+``tmu_top_TT.lib``          1,117,183     ``tmu_slice_TT.lib``        712,823
+``tmu_top_FF.lib``          1,121,786     ``tmu_slice_FF.lib``        700,057
+``tmu_top_SS.spef``         40,806,273    ``tmu_slice_SS.spef``       59,241,536
+``tmu_top_TT.spef``         40,806,272    ``tmu_slice_TT.spef``       59,241,531
+``tmu_top_FF.spef``         40,806,278    ``tmu_slice_FF.spef``       59,241,647
+``tmu_top_func.sdc``        5,652         ``tmu_slice_func.sdc``      4,267
+``tmu_top_shift.sdc``       5,851         ``tmu_slice_shift.sdc``     4,054
+=========================== ============= =========================== =============
+
+The clocks, resets, scan chains, power and pin map of the block are given
+in the Headford-TMU integration notes.
