@@ -14,12 +14,12 @@ bars (``runs/release_1_0.rst``). The following table gives the verdicts.
 ============== ================================= ================================
 Level          ``make signoff``                  ``signoff run --release``
 ============== ================================= ================================
-``tmu_slice``  SIGNOFF PASS                      @SLICE_RELEASE@
-``tmu_top``    SIGNOFF OPEN                      @TOP_RELEASE@
+``tmu_slice``  SIGNOFF PASS                      SIGNOFF PASS
+``tmu_top``    SIGNOFF OPEN                      SIGNOFF FAIL (ir, drc, lvs, slack)
 ============== ================================= ================================
 
 The slice is signed off. The top is not: its open items are listed in
-section 3, and the release bars allow no open item. A chip that places
+section 3, and under the release bars each open item fails. A chip that places
 this release takes the top as an unsigned block.
 
 2 Results
