@@ -36,8 +36,9 @@ if {$::env(STEP) eq "estimate"} {
 # ----------------------------------------------------------------------
 
 # The top with the slice timing views, in one corner, as sign-off times
-# it. Each clock gets the register that the SDC counts its port budgets
-# from, with that register's clock arrival.
+# it. Each clock gets the register that the SDC counts its output budgets
+# from, with that register's clock arrival, and the mean clock arrival
+# that its input budgets count from.
 if {$::env(STEP) eq "reference"} {
   read_db $::env(INPUT_DB)
   read_spef $::env(TOP_SPEF)
@@ -46,14 +47,15 @@ if {$::env(STEP) eq "reference"} {
 
   set reference [open $::env(REFERENCE_FILE) w]
   foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set mean [format %.3f [mean_clock_arrival $clock]]
     set words [at_mean_arrival $clock]
     set index [lsearch -exact $words -reference_pin]
     if {$index < 0} {
-      puts $reference [list $clock none 0.0]
+      puts $reference [list $clock none 0.0 $mean]
       continue
     }
     set pin [lindex $words $index+1]
-    puts $reference [list $clock [get_full_name $pin] [format %.3f [rise_arrival $pin $clock]]]
+    puts $reference [list $clock [get_full_name $pin] [format %.3f [rise_arrival $pin $clock]] $mean]
   }
   close $reference
   exit 0
@@ -77,13 +79,16 @@ for {set index 0} {$index < 8} {incr index} {
 # ----------------------------------------------------------------------
 
 set references [dict create]
+set means [dict create]
+set mean_calls [dict create]
 set channel [open $::env(REFERENCE_FILE)]
 foreach line [split [string trim [read $channel]] "\n"] {
-  if {[llength $line] != 3} {
+  if {[llength $line] != 4} {
     error "flat_timing: unparsed reference line '$line'"
   }
-  lassign $line clock pin arrival
+  lassign $line clock pin arrival mean
   dict set references $clock [list $pin $arrival]
+  dict set means $clock $mean
 }
 close $channel
 if {[dict size $references] == 0} {
@@ -91,11 +96,11 @@ if {[dict size $references] == 0} {
 }
 
 # The SDC asks sign-off's at_mean_arrival for the register nearest the
-# mean clock arrival, and in the flat netlist the slices' registers count
-# among those sinks. Once the SDC has sourced sign-off's SDC procedures,
-# at_mean_arrival is replaced by one that returns the register of the
-# top-alone session, so every port budget counts from the same pin as
-# in the top's own run.
+# mean clock arrival, and mean_clock_arrival for the mean itself, and in
+# the flat netlist the slices' registers count among those sinks. Once
+# the SDC has sourced sign-off's SDC procedures, both are replaced by ones
+# that return the register and the mean of the top-alone session, so
+# every port budget counts from the same place as in the top's own run.
 proc top_reference {clock} {
   if {![dict exists $::references $clock]} {
     error "flat_timing: the top-alone session gave no reference for $clock"
@@ -108,9 +113,20 @@ proc top_reference {clock} {
   return [list -clock $clock -reference_pin [get_pins $pin]]
 }
 
+proc top_mean {clock {corner ""}} {
+  if {![dict exists $::means $clock]} {
+    error "flat_timing: the top-alone session gave no mean for $clock"
+  }
+  dict incr ::mean_calls $clock
+  return [dict get $::means $clock]
+}
+
 proc impose_reference {command code result operation} {
   if {[info procs at_mean_arrival] ne "" && [info body at_mean_arrival] ne [info body top_reference]} {
     proc at_mean_arrival {clock} [info body top_reference]
+  }
+  if {[info procs mean_clock_arrival] ne "" && [info body mean_clock_arrival] ne [info body top_mean]} {
+    proc mean_clock_arrival {clock {corner ""}} [info body top_mean]
   }
 }
 
@@ -137,6 +153,13 @@ dict for {clock reference} $references {
   set flat_arrival [rise_arrival [get_pins $pin] $clock]
   lappend lines [format "%-6s %-3s ref    %-10s %s top %.1f ps flat %.1f ps" \
     $mode $corner $clock $pin $top_arrival $flat_arrival]
+}
+
+dict for {clock mean} $means {
+  if {![dict exists $mean_calls $clock]} {
+    error "flat_timing: the SDC never asked for the mean arrival of $clock"
+  }
+  lappend lines [format "%-6s %-3s mean   %-10s top %.1f ps" $mode $corner $clock $mean]
 }
 
 # ----------------------------------------------------------------------
