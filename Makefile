@@ -87,6 +87,21 @@ TOP_ECO_HOLD_MARGIN ?= 3
 # from the slice's late registers reach the merge early.
 TOP_ECO_EARLY_BLOCKS ?= 3
 TOP_ECO_LATE_CAPTURE ?= 1
+
+# The top's repair builds the hold delay of its input port paths from
+# SLVT BUFx12f and balances each such path between setup and hold, read
+# as sign-off reads them, from each corner's mean clock arrival
+# (flow/common/port_paths.tcl), to these margins in ps. The flow's
+# extraction and sign-off's differ net by net (total capacitance 0.93 of
+# the flow's on average, spread 0.07). On the 89 posting and result link
+# endpoints of the first top built so, sign-off read setup 2.2 to 6.9 ps
+# better than this stage and hold 0.9 ps worse to 2.2 ps better.
+TOP_ECO_PORT_CHAINS ?= 1
+# Logic cells on the top's failing setup paths go to SLVT in the repair
+# stage, where hold allows, ahead of the resizer's own repair.
+TOP_ECO_SLVT_LOGIC ?= 1
+TOP_ECO_PORT_SETUP_MARGIN ?= 10
+TOP_ECO_PORT_HOLD_MARGIN ?= 6
 ECO_SETUP_MARGIN ?= 10
 
 # Most registers that the slice's repair stage moves one clock tree level
@@ -271,7 +286,7 @@ $(SLICE_VIEW_SDC): $(SLICE_DIR)/views/inputs.md5
 $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/views/inputs.md5 $(SLICE_VIEW_SDC)
 	for corner in $(VIEW_CORNERS); do \
 	  $(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(SLICE_DIR)/$(SLICE_VIEW_SOURCE)/$(SLICE).odb \
-	  VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) \
+	  VIEW_SDC=$(SLICE_VIEW_SDC) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) CUT_SUPPLY_PITCH=0.54 \
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
 	done
 
@@ -371,12 +386,13 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/port_paths.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE) port_chains=$(TOP_ECO_PORT_CHAINS) slvt_logic=$(TOP_ECO_SLVT_LOGIC) port_setup=$(TOP_ECO_PORT_SETUP_MARGIN) port_hold=$(TOP_ECO_PORT_HOLD_MARGIN))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
 	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
+	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) \
+	ECO_PORT_CHAINS=$(TOP_ECO_PORT_CHAINS) ECO_SLVT_LOGIC=$(TOP_ECO_SLVT_LOGIC) ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
 finish-top: $(TOP_DIR)/layout/$(TOP).gds

@@ -26,6 +26,14 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 extract_layout $dir/$name.spef
 corner_report eco_before
 
+# Input port paths as sign-off reads them (port_paths.tcl)
+set port_chains [expr {[info exists ::env(ECO_PORT_CHAINS)] && $::env(ECO_PORT_CHAINS)}]
+set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 5.0}]
+if {$port_chains} {
+  source $::env(FLOW_DIR)/common/port_paths.tcl
+  port_paths::setup $::env(ECO_PORT_SETUP_MARGIN) $::env(ECO_PORT_HOLD_MARGIN)
+}
+
 # ----------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------
@@ -189,32 +197,46 @@ proc min_hold_through {pin} {
   return [expr {$slack * 1e12}]
 }
 
+# With ECO_SLVT_LOGIC, the logic cells of those paths go to SLVT in the
+# same way: at the top, a slice's output to the merge registers runs
+# through some twenty cells, a third of them LVT, and missed setup at SS
+# by 18 ps after the tree moves and the resizer's repair.
+set slvt_logic [expr {[info exists ::env(ECO_SLVT_LOGIC)] && $::env(ECO_SLVT_LOGIC)}]
+# Those paths are taken to the setup margin there, since sign-off's
+# extraction reads them a few ps apart from the flow's.
 set swap_names {}
+set swap_limit [expr {$slvt_logic ? $::env(ECO_SETUP_MARGIN) : 0}]
 foreach path_end [find_timing_paths -path_delay max -scenes [lindex $::corners 0] \
-                    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+                    -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_limit] {
   foreach point [get_property $path_end points] {
     set pin_name [get_full_name [get_property $point pin]]
     if {[regexp {^((eco_)?hold\d+|input\d+|port_buffer_\d+)/Y$} $pin_name -> inst_name] && $inst_name ni $swap_names} {
+      lappend swap_names $inst_name
+    } elseif {$slvt_logic && [regexp {^([^/]+)/[A-Z0-9]+$} $pin_name -> inst_name] && $inst_name ni $swap_names \
+                && [get_pins -quiet $inst_name/CLK] eq "" && ![string match clkbuf* $inst_name]} {
       lappend swap_names $inst_name
     }
   }
 }
 set swapped 0
 foreach inst_name $swap_names {
-  set cell [get_cells $inst_name]
+  set cell [get_cells -quiet $inst_name]
+  if {$cell eq ""} { continue }
   set master [get_full_name [get_lib_cells -of_objects $cell]]
   set master [lindex [split $master /] end]
-  if {![regexp {^(BUFx\w+)_ASAP7_75t_L$} $master -> size]} { continue }
+  if {![regexp {^(\w+)_ASAP7_75t_L$} $master -> size]} { continue }
+  if {!$slvt_logic && ![string match BUFx* $size]} { continue }
   set faster ${size}_ASAP7_75t_SL
   if {[get_lib_cells -quiet */$faster] eq ""} { continue }
   replace_cell $cell $faster
-  if {[min_hold_through [get_pins $inst_name/A]] < $margin_ps} {
+  set out_pin [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  if {[min_hold_through $out_pin] < $margin_ps} {
     replace_cell $cell $master
     continue
   }
   incr swapped
 }
-puts [format "eco_swapped    %d buffers to SLVT" $swapped]
+puts [format "eco_swapped    %d cells to SLVT" $swapped]
 
 # Launch registers one tree level up
 # A register that launches a failing setup path from the end of a deep
@@ -734,6 +756,27 @@ while {$rounds < 3} {
   set misses [hold_misses $margin]
   puts [format "eco_round      %d hold misses %d" $rounds [dict size $misses]]
 
+  # Input port paths: chains of their own, balanced between setup and
+  # hold, and out of the plain hold repair below
+  if {$port_chains} {
+    set port_changes 0
+    foreach pin_name [port_paths::find_ends $port_margin] {
+      if {[dict exists $misses $pin_name]} { dict unset misses $pin_name }
+      incr port_changes [port_paths::balance $pin_name $port_margin]
+    }
+    puts [format "eco_port       round %d, %d changes" $rounds $port_changes]
+    if {$port_changes > 0} {
+      # A site free on either side of each chain cell: packed against the
+      # port registers, 11 of their pins were left without access
+      set chain_cells [get_cells -quiet eco_port_*]
+      if {[llength $chain_cells] > 0} {
+        set_placement_padding -instances $chain_cells -left 1 -right 1
+      }
+      detailed_placement
+      collect_changed
+    }
+  }
+
   # Slew on the wires of the last route
   if {[fix_slew resize] > 0} {
     detailed_placement
@@ -841,11 +884,18 @@ if {$retries > 0} {
 # Fine hold steps on the routed wires
 set fine_count 0
 dict for {pin_name slack} [hold_misses $margin] {
+  if {$port_chains && [dict exists $port_paths::ends $pin_name]} { continue }
   if {[fine_hold [get_pins $pin_name] $margin]} {
     incr fine_count
   }
 }
 puts [format "eco_fine       %d endpoints" $fine_count]
+if {$port_chains} {
+  foreach pin_name [port_paths::find_ends $port_margin] {
+    port_paths::fine $pin_name $port_margin
+  }
+  port_paths::report $dir/port_paths.rpt $port_margin
+}
 
 # Slew by SLVT twins on the wires of the last route
 fix_slew swap
