@@ -44,7 +44,7 @@ model = ["model/cells/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "tmu_slice"
-lef  = "build/slice/views/tmu_slice.lef"
+lef  = "build/slice/views/tmu_slice_cut.lef"   # supply pins cut at the rail pitch (flow/common/views.tcl)
 gds  = "build/slice/layout/tmu_slice.gds"
 lib  = { slow = "build/slice/views/tmu_slice_SS.lib", typical = "build/slice/views/tmu_slice_TT.lib", fast = "build/slice/views/tmu_slice_FF.lib" }
 

@@ -70,12 +70,13 @@ proc blockage_rects {outline windows} {
 # the outline and 23 nm beyond it, over the pins too, so the top's router
 # found no access to the 37 nm deep M3 pins (DRT-0073). The blockage is
 # cut back to the outline here, and each signal pin gets a window of two
-# track pitches around it on its own layer. One pitch was too little on
-# M5, because the router spaces wires from a blockage as from wide metal
-# (72 nm on M5), and the access via on M6 reaches 91 nm into the north
-# row. Windows of neighbouring pins merge into one open band along the
-# edge, and nothing keeps the slice's own wires of other nets out of it,
-# so the top's router can land on one there.
+# track pitches on either side of it along the edge, on its own layer.
+# One pitch was too little on M5, because the router spaces wires from a
+# blockage as from wide metal (72 nm on M5), and the access via on M6
+# reaches 91 nm into the north row. Inward the window stops at the pin's
+# own depth: a window two pitches deeper opened a band along the edge
+# where the slice keeps wires of other nets, and a top VIA56 landed in it
+# beside one of them (an LVS short and two M5.S.2 markers).
 proc open_pin_windows {file} {
   set tech [ord::get_db_tech]
   set channel [open $file]
@@ -109,7 +110,7 @@ proc open_pin_windows {file} {
           lassign [lmap value [lrange $words 1 4] {expr {round($value * $units)}}] x0 y0 x1 y1
           lassign $outline ox0 oy0 ox1 oy1
           dict lappend windows $layer [list \
-            [expr {max($ox0, $x0 - $reach)}] [expr {max($oy0, $y0 - $reach)}] \
+            [expr {max($ox0, $x0 - $reach)}] [expr {max($oy0, $y0)}] \
             [expr {min($ox1, $x1 + $reach)}] [expr {min($oy1, $y1 + $reach)}]]
         }
       }
@@ -151,8 +152,66 @@ proc open_pin_windows {file} {
   puts [format "pin_windows    %d" $opened]
 }
 
+# ----------------------------------------------------------------------
+# Abstract for sign-off, with supply pins cut at the rail pitch
+# ----------------------------------------------------------------------
+
+# Sign-off's drop analysis feeds a hardened block's current into the top
+# grid at the middle of each of its supply pin shapes. The abstract has
+# one shape for each M5 strap, the whole height of the slice, so each
+# slice's current went in at 26 points a net, and through the one via
+# stack beside each (9.6 % of drop at the top). The slice's M2 rails
+# join every strap at each 0.54 um rail pitch, which is where its cells'
+# current reaches the strap. This copy of the abstract describes the
+# same metal as one shape for each rail pitch of each strap, and sign-off
+# reads it. The flow keeps whole straps: the top's grid generator joins
+# its M6 straps to a pin only within one shape, and with cut shapes it
+# left out some 3,000 of the vias to the slices.
+proc cut_supply_pins {in_file out_file pitch} {
+  set channel [open $in_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set pin ""
+  set supply 0
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set supply 0 }
+      USE { set supply [expr {$pin ne "" && [lindex $words 1] in {POWER GROUND}}] }
+      LAYER { set layer [lindex $words 1] }
+      END { if {$pin ne "" && [lindex $words 1] eq $pin} { set pin ""; set supply 0 } }
+    }
+    if {$supply && $layer eq "M5" && [lindex $words 0] eq "RECT"} {
+      lassign [lrange $words 1 4] x0 y0 x1 y1
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      set count [expr {max(1, round(($y1 - $y0) / $pitch))}]
+      for {set index 0} {$index < $count} {incr index} {
+        set low [expr {$y0 + ($y1 - $y0) * $index / $count}]
+        set high [expr {$y0 + ($y1 - $y0) * ($index + 1) / $count}]
+        lappend result [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x0 $low $x1 $high]
+      }
+      incr cut
+      continue
+    }
+    lappend result $line
+  }
+  if {$cut == 0} {
+    error "views: no M5 supply pin shape in $in_file"
+  }
+  set channel [open $out_file w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts [format "supply_cut     %d straps at %.2f um" $cut $pitch]
+}
+
 # Once, from the slow session
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$name.lef
   open_pin_windows $::env(STAGE_DIR)/$name.lef
+  if {[info exists ::env(CUT_SUPPLY_PITCH)]} {
+    cut_supply_pins $::env(STAGE_DIR)/$name.lef $::env(STAGE_DIR)/${name}_cut.lef $::env(CUT_SUPPLY_PITCH)
+  }
 }
