@@ -292,7 +292,7 @@ reviewed from the requirements and the changes alone, outside the work on
 them, and the review reported findings 18 to 20 (Design review of the
 architecture plan, section Review of the changes at RTL freeze). It found
 no fault in the withdrawal of the branch or in the chain order. The items
-C1 to C12 of the closure work follow the findings. No review of them is
+C1 to C15 of the closure work follow the findings. No review of them is
 recorded.
 
 ====  ======================================  ======  ============================================  ==========================  ========
@@ -365,9 +365,20 @@ C11   The slice's scan enable net missed      Yes     The repair stage reads sle
       the slew limit at 0.346 ns, since the           ports free, and swaps the driver for its      outline, section 7;
       flow's timer reads no slew on nets              SLVT twin after the last route (0.306 ns at   slice sign-off (release
       held constant by case analysis.                 sign-off).                                    record)
-C12   The top's LVS short and M5 spacing      Yes     Traced to the slice abstract's pin windows,   Closure at the 62 %         fails
-      markers at the slice edge.                      which open two pitches below each pin.        outline, section 8
-                                                      Windows cut to the pins' depth routed clean,
-                                                      but that top missed hold by 24 ps and was
-                                                      not adopted.
+C12   The top's LVS short and M5 spacing      Yes     The slice abstract's pin windows stop at      Closure at the 62 %         passes
+      markers at the slice edge.                      each pin's depth; they opened two pitches     outline, sections 8 and
+                                                      below it, where the slice keeps wires of      11; top sign-off (LVS)
+                                                      other nets.
+C13   The top's input port paths fit between  Yes     Input delays count from each corner's mean    Closure at the 62 %         passes
+      setup at SS and hold at FF with a few           arrival in sessions of one corner; the        outline, sections 9 and
+      ps to spare.                                    repair stage reads them as sign-off does and  10; top sign-off (slack)
+                                                      balances each with a chain of SLVT BUFx12f.
+                                                      Outputs keep the reference register, the
+                                                      more favourable reading for them.
+C14   The top's drop put each slice's         Yes     Sign-off reads a copy of the slice abstract   Closure at the 62 %         passes
+      current through one via stack per               with each supply strap cut at the 0.54 um     outline, section 12; top
+      strap (9.6 %).                                  rail pitch; the flow keeps whole straps.      sign-off (ir)
+C15   V0.M1.AUX.3 inside every slice copy:    Yes     Open. A slice routed without M1 signal        Closure at the 62 %         fails
+      an M1 segment joins two V1 cuts over            wires passed its sign-off, but the top on it  outline, section 13; top
+      a cell's own V0.                                missed the slice to merge paths by 5.7 ps.    sign-off (drc)
 ====  ======================================  ======  ============================================  ==========================  ========

@@ -67,11 +67,13 @@ Top, make signoff build      top       eco        -16.4 ps   -67 ends  -8.0 ps  
 Slice enable slew, BUFx4    slice     eco        not read   not read  not read   7-21   not read   reroute not closed, stopped
 Slice enable slew, SLVT twin slice     eco        +9.0 ps    0         +10.2 ps   0      not read   commit 426ea5a
 Top, pin windows cut back    top       layout     -28.0 ps   -155      -22.2 ps   0      not read   LVS clean, not adopted
+Top, inputs from the mean    top       layout     -5.7 ps    -47.1     -4.4 ps    0      not read   commit 7503574, clean clone
+Slice, no M1 signal wire     slice     layout     +14.4 ps   0         +10.4 ps   0      not read   trial, not adopted
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
-figures of the latest full runs (``third_signoff.rst``, the ``make signoff``
-run of commit fda4584), and later runs
+figures of the latest full runs (the ``make signoff`` run of commit
+7503574, ``closure_62.rst`` section 14), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``mutants.rst`` (surviving mutants and the full-list workload),
@@ -102,7 +104,11 @@ the slice arrangement record, and the last five rows are described in
 ``closure_62.rst``. ``Slice at 62 %, slew repair`` and the last row are the
 build whose ``make signoff`` run is in ``third_signoff.rst``. The three
 rows after them are sections 7 and 8 of ``closure_62.rst``; the SLVT twin
-is the build of the release run (``release_1_0.rst``). The DRC column is the router's count after
+is the build of the release run (``release_1_0.rst``). The last two rows
+are sections 10 to 14 and 13 of ``closure_62.rst``. The flow reads the
+top's input port paths from the reference register, the more pessimistic
+reading, so its figures there are below sign-off's (setup +0.4 ps, hold
++8.0 ps at FF on the same build). The DRC column is the router's count after
 detailed routing. The rows marked as trials ran the clock tree and global
 route stages only.
 

@@ -246,3 +246,202 @@ from M2 to M1 through two V1 cuts placed either side of the cell's own
 V0. The slice's own deck windows do not cover that place (37 of 182
 windows; 37 others with ``--seed 2`` also pass), so the slice's DRC
 passes while its GDS holds this marker in every copy.
+
+9. Top input budgets against the mean
+-------------------------------------
+
+The posting link's input paths fit between setup at SS and hold at FF
+with a few ps to spare, whatever the hold delay on them. On the top of
+commit fda4584, with sign-off's parasitics, ``post_data[75]`` needed 63.5
+ps of hold delay at FF and could spend 138.6 ps at SS. Seven hold buffers
+gave -12.5 ps of setup and +5.5 ps of hold. The sum of the two slacks
+falls by each buffer's delay at SS less its delay at FF. That path was
+timed with its seven buffers of each kind in turn:
+
+=========================== ================ ================ ==================
+Seven hold buffers          Setup at SS      Hold at FF       SS delay / FF delay
+=========================== ================ ================ ==================
+BUFx2, LVT (the build)      -12.5 ps         +5.5 ps          2.25
+BUFx2, SLVT                 +15.1 ps         -1.7 ps          2.0
+BUFx12f, SLVT               +24.8 ps         -1.3 ps          1.83
+BUFx12f, LVT                +2.8 ps          +3.6 ps          2.1
+=========================== ================ ================ ==================
+
+The window is narrow because the port budgets counted from a reference
+register (``at_mean_arrival``), whose own clock path takes the 5 %
+derates: late (681.7 ps) for setup at SS and early (365.2 ps) for hold
+at FF, on some 650 ps and 390 ps of insertion, with no common path credit
+against the capture register. The top's input delays now add each
+corner's mean register arrival to the budget (``mean_clock_arrival``,
+which sign-off offers for this) and launch from the ideal edge, so the
+outside clock stands at the mean. A session with several corners loaded
+has no one mean and keeps the reference register, the more pessimistic
+reading.
+
+On one layout (the top of the fda4584 draw after a repair stage with
+hold chains of its own, an early form of section 10), sign-off timing
+only, each run in a folder of its own:
+
+=============================================== ============== ==============
+Input budgets                                   Setup at SS    Hold at FF
+=============================================== ============== ==============
+From the reference register                     -8.7 ps (25    +1.8 ps
+                                                endpoints)
+Posting link from the mean                      +39.5 ps on    +31.0 ps on
+                                                the link       the link
+Every input from the mean                       +11.5 ps       +5.5 ps
+=============================================== ============== ==============
+
+The outputs still count from the reference register. For them that
+reading is the more favourable one: OpenSTA took the reference's late
+arrival as the outside clock for setup. On the layout of section 10, the
+result link's worst output read +21.5 ps of setup at SS from the
+reference register and -21.9 ps from the mean (64 of 204 output
+endpoints under zero; hold +110.3 ps and +66.9 ps). This is listed as a
+weakness in the README.
+
+10. Top repair stage
+--------------------
+
+The repair stage times with SS, TT and FF loaded, where the constraints
+count the inputs from the reference register. ``flow/common/port_paths.tcl``
+finds each corner's mean as sign-off does and moves the slack of every
+path from an input port by the offset between the two readings (at SS,
++39.8 ps for both setup and hold on the first build). Each endpoint of
+those paths gets a hold chain of its own, out of the plain hold repair:
+other hold buffers in front of it are taken out, and BUFx12f in SLVT go
+in or out one at a time while the worse of setup (margin 10 ps) and hold
+(margin 6 ps) gains. Capture registers go to their SLVT twin where that
+widens the window. On the 89 posting and result link endpoints, sign-off
+read setup 2.2 to 6.9 ps better than the stage and hold 0.9 ps worse to
+2.2 ps better.
+
+Cells on paths within the setup margin at SS go to their SLVT twins
+where hold allows. The new draw of the top (pin windows of section 11)
+first missed setup on the paths from the slices into the merge columns:
+
+=============================================== ==================== ==============
+Repair stage                                    Setup at SS          Hold
+                                                (sign-off)           (sign-off)
+=============================================== ==================== ==============
+Buffers to SLVT on failing paths                -18.5 ps, 2 ends     met
+Logic cells too, on failing paths               -2.7 ps, 3 ends      met
+Logic cells on paths within 10 ps               +0.4 ps              +8.0 ps
+=============================================== ==================== ==============
+
+The last row is the flow of commit 4689168. The slack left on the slice
+to merge paths is small, and is listed as a weakness.
+
+11. Slice pin windows at the pins' depth
+----------------------------------------
+
+The abstract's pin windows now stop at each pin's depth (section 8).
+The top's sign-off of that flow (build of commit 8c3685c, in a folder of
+its own) passed LVS with no short; of the four DRC markers of the
+fda4584 build, the two M5.S.2 markers and the V0.M1.AUX.3 marker in the
+top's own cell are gone. The marker inside the slice stays.
+
+12. Supply pins of the slice abstract
+-------------------------------------
+
+Sign-off's drop analysis feeds a hardened block's current into the grid
+at the middle of each of its supply pin shapes. The abstract had one
+shape per M5 strap, the whole height of the slice, so each slice's
+current went in at 26 points a net. The slice's M2 rails join each strap
+at every 0.54 um. With the abstract alone cut into one shape per rail
+pitch, the release build's top (commit f4af8a7) read 1.003 % (7.02 mV)
+in place of 9.649 %, with each slice at the power of its own run. The
+views now write that copy (``tmu_slice_cut.lef``), and sign-off reads it.
+The flow keeps whole straps: with cut shapes the grid generator placed
+M6-to-M5 vias to the slices only within one shape, and the placed grid
+held 8,421 such via lines in place of 11,435.
+
+13. Trial without M1 signal wires
+---------------------------------
+
+The V0.M1.AUX.3 marker inside the slice comes from an M1 segment that
+joins two V1 cuts, 36 nm apart, on the B pin of ``_09518_``, over the
+cell's own V0. The slice routes with M1 open to signal wires (8,670 M1
+segments). One trial, in a worktree and build folder of its own, routed
+the slice and the repair stage with M2 as the lowest signal layer, and
+the top the same way:
+
+============================================ ====================================
+Level and repair setting                     Result
+============================================ ====================================
+Slice                                        0 router violations, no M1 wire;
+                                             sign-off PASS (setup +25.3 ps, hold
+                                             +9.9 ps, DRC in its 37 windows)
+Top, repair setup margin 10 ps               setup -5.7 ps at SS, 1 endpoint
+                                             (u_slice_4 into merge column 0)
+Top, setup margin 20 ps                      setup met; hold -8.7 ps at SS on 2
+                                             endpoints behind a later-clock
+                                             buffer of the repair stage
+Top, setup margin 20 ps, no later clock      setup -10.2 ps at SS, 12 endpoints
+============================================ ====================================
+
+The top's slice to merge paths did not close on that draw, so the trial
+was not adopted; the marker stays in the pending list.
+
+14. make signoff of commit 7503574
+----------------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` ran in a clean clone of
+commit 7503574 (build folder empty at the start). Its summary line was
+"15 passed, 2 failed". The top's DEF is byte for byte the one of the
+working tree runs of sections 10 to 12, and the slice's DEF is the
+release build's (commit f4af8a7). The figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  tmu_slice   1432 s   SIGNOFF PASS tmu_slice: 28 passed
+   FAIL  tmu_top     1587 s   SIGNOFF OPEN tmu_top (not signed off): 28 passed; open: drc
+   FAIL  flat_timing   69 s
+   (every other step passes: kit, both layouts, slice views, scan shift
+   at both levels, four-state reset, clock measurement, cell mix, top IR
+   drop, both rebank checks, floorplan, equivalence)
+
+Excerpt of the top's sign-off log:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as
+         M1 along the direction perpendicular to the M1 length' at
+         (541.66, 94.64) in tmu_top
+         note: the deck ran on 337 of the die's 1682 windows
+
+Top figures of that run, sign-off's:
+
+====================================== ========================================
+Figure                                 Value
+====================================== ========================================
+Setup, func, SS / TT / FF              +0.4 / +78.8 / +109.6 ps
+Hold, func, SS / TT / FF               +18.5 / +16.7 / +8.0 ps
+Setup, shift, SS                       +492.4 ps
+Hold, shift, SS / TT / FF              +18.5 / +16.7 / +8.0 ps
+Clock latency (SS), skew, slew (TT)    621.4 ps, 53.7 ps, 42.6 ps
+IR drop                                1.003 % (7.02 mV), limit 2 %
+Power (full-list workload, TT)         1,001.4 mW, slices 997.2 mW of it
+Placed cells, SLVT share               22,033, 14.7 % (``make cell-mix``)
+Router violations                      0
+Mutants                                86.7 % of 30, 75 % of 20
+Coverage                               97.1 % lines, 94.8 % branches
+====================================== ========================================
+
+Flat timing (``make flat-timing``, the flow's extraction) failed on setup
+at SS: -8.2 ps (TNS -18.9 ps) on the result link outputs from
+``u_result_buffer.read_pointer``, and -0.5 ps on the paths out of
+``u_slice_7`` into merge column 3. Hold passes at every corner in both
+modes (+22.7, +16.1 and +10.2 ps at SS, TT and FF). The top alone at
+sign-off gives those outputs +22.3 ps. ``make measure-clocks`` put the
+98 core port registers 4.4 ps off the mean at SS (limit 37 ps).
+
+On the same layouts, ``make check-handoff`` (not part of ``make
+signoff``) compared 1,128 east port arcs: 165 are more than 1 ps apart,
+the worst 1.709 ps (``unx_data[98]`` rise max), all of the kind traced in
+the hand-off record.

@@ -15,16 +15,16 @@ tmu_slice,timed_endpoints,20642
 tmu_slice,wire_length_um,312315
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
-tmu_top,cell_area_um2,3679.55
+tmu_top,cell_area_um2,3524.34
 tmu_top,core_area_um2,22338.9
 tmu_top,die_area_um2,165060
 tmu_top,excepted_endpoints,455
 tmu_top,exceptions,12
-tmu_top,hold_slack_ns,-0.007017
+tmu_top,hold_slack_ns,0.007956
 tmu_top,max_delays_ns,0.74
 tmu_top,period_ns,0.74074
-tmu_top,power_mw,1001.7
-tmu_top,setup_slack_ns,-0.01409
+tmu_top,power_mw,1001.41
+tmu_top,setup_slack_ns,0.000419
 tmu_top,synth_cells,11914
 tmu_top,timed_endpoints,24298
-tmu_top,wire_length_um,370201
+tmu_top,wire_length_um,368634
