@@ -64,7 +64,7 @@ Top hold margin 3 ps         top       eco        -3.2 ps    -10 ends  +0.8 ps  
 Slice at 62 %, slew repair   slice     eco        +9.0 ps    0         +10.2 ps   0      2,022      commit 4cd5e0c
 Top at the 62 % slices       top       eco        -37.5 ps   -68 ends  +1.6 ps    0      not read   165,060 um2 outline
 Top, make signoff build      top       eco        -16.4 ps   -67 ends  -8.0 ps    0      not read   commit fda4584, clean clone
-Slice enable slew, BUFx4    slice     eco        not read   not read  not read   7-21   not read   reroute not closed, stopped
+Slice enable slew, BUFx4     slice     eco        not read   not read  not read   7-21   not read   reroute not closed, stopped
 Slice enable slew, SLVT twin slice     eco        +9.0 ps    0         +10.2 ps   0      not read   commit 426ea5a
 Top, pin windows cut back    top       layout     -28.0 ps   -155      -22.2 ps   0      not read   LVS clean, not adopted
 Top, inputs from the mean    top       layout     -5.7 ps    -47.1     -4.4 ps    0      not read   commit 7503574, clean clone
