@@ -357,6 +357,18 @@ if {$level eq "slice"} {
 set layer_ok [regexp "set_routing_layers -signal M2-M$max_layer -clock M2-M$max_layer" $place_script]
 result $layer_ok routing_setting "placement routes signals on M2 to M$max_layer"
 
+# Every detailed route of the level and of the repair stage starts at M2
+set route_scripts [concat [glob $flow_dir/$level/*route*.tcl] [list $flow_dir/common/eco.tcl]]
+set bottom_layers {}
+foreach path $route_scripts {
+  foreach {match layer} [regexp -all -inline -- {-bottom_routing_layer (\S+)} [script_text $path]] {
+    lappend bottom_layers $layer
+  }
+}
+set bottom_layers [lsort -unique $bottom_layers]
+result [expr {$bottom_layers eq "M2"}] route_bottom_layer \
+  "detailed routes start at [join $bottom_layers {, }]"
+
 set supply_top 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} { continue }

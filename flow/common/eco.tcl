@@ -488,7 +488,7 @@ proc violation_nets {file} {
 # repair round routes clean before it extracts.
 proc route_clean {dir top_layer} {
   detailed_route -output_drc $dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
   set retries 0
   while {$retries < 2} {
     set names [violation_nets $dir/route_drc.rpt]
@@ -504,7 +504,7 @@ proc route_clean {dir top_layer} {
     puts [format "eco_retry      %d nets %d" $retries [llength $names]]
     global_route -end_incremental
     detailed_route -output_drc $dir/route_drc.rpt \
-      -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+      -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
   }
   return $retries
 }
@@ -855,7 +855,7 @@ set wireless [wireless_nets]
 if {[llength $wireless] > 0} {
   puts [format "eco_rewire     %d nets: %s" [llength $wireless] [join [lrange $wireless 0 9]]]
   detailed_route -output_drc $dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
   extract_layout $dir/$name.spef
   set rounds [expr {max($rounds, 1)}]
 }
@@ -875,7 +875,7 @@ while {$rounds > 0 && $retries < 2} {
   puts [format "eco_retry      %d nets %d" $retries [llength $names]]
   global_route -end_incremental
   detailed_route -output_drc $dir/route_drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 }
 if {$retries > 0} {
   extract_layout $dir/$name.spef

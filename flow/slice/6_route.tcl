@@ -77,7 +77,7 @@ write_def $dir/${name}_global.def
 # ----------------------------------------------------------------------
 
 detailed_route -output_drc $dir/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M5 -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 
 write_db $dir/$name.odb
 write_def $dir/$name.def

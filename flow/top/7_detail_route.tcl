@@ -21,7 +21,7 @@ set name $::env(DESIGN_NAME)
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 detailed_route -output_drc $dir/route_drc.rpt \
-  -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Kept whatever the checks say, for the diagnosis; the stage's own
 # database is written only once they pass.
