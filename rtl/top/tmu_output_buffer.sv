@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// tmu_output_buffer.sv    Two-entry output buffer at the east edge
+// tmu_output_buffer.sv    Main and skid registers at the east edge
 // ------------------------------------------------------------------
 
 module tmu_output_buffer #(
@@ -17,98 +17,101 @@ module tmu_output_buffer #(
   output logic             taken
 );
 
-  logic             occupied;
-  logic             full;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic [WIDTH-1:0] entry0_data;
-  logic [WIDTH-1:0] entry1_data;
-  logic [1:0]       entry_clock;
+  logic             main_valid;
+  logic             skid_valid;
+  logic [WIDTH-1:0] main_data;
+  logic [WIDTH-1:0] skid_data;
+  logic             main_clock;
+  logic             skid_clock;
 
   // ------------------------------------------------------------------
-  // Transfer and pointers
-  // ------------------------------------------------------------------
-
-  // The ready input reaches only the read pointer and the two occupancy
-  // flags, one or two gates from the port, because it arrives 480 ps into
-  // the cycle. The entries are written by push alone.
   // Next state with and without a transfer at the port
-  // port_ready selects between them in the last gate before each
-  // register, because the port's input budget and the hold buffers that
-  // the fast corner needs leave the slow corner no time for more logic.
-  logic can_take;
-  logic occupied_kept;
-  logic full_kept;
-  logic occupied_ready;
-  logic full_ready;
-  logic read_pointer_ready;
+  // ------------------------------------------------------------------
 
-  assign can_take = occupied & gate_n;
+  // port_ready arrives late in the cycle, so it only selects between two
+  // next states in the last gate before each register. The clock gates'
+  // enables come from registered state and push, never from the port.
+  logic             can_take;
+  logic             main_valid_kept;
+  logic             skid_valid_kept;
+  logic             main_valid_ready;
+  logic             skid_valid_ready;
+  logic [WIDTH-1:0] main_data_kept;
+  logic [WIDTH-1:0] main_data_ready;
+
+  assign can_take = main_valid & gate_n;
   assign taken    = can_take & port_ready;
 
   always_comb begin
-    occupied_kept = push ? 1'b1 : occupied;
-    full_kept     = push ? occupied : full;
+    main_valid_kept = main_valid | push;
+    skid_valid_kept = skid_valid | (main_valid & push);
+    main_data_kept  = main_valid ? main_data : push_data;
     if (can_take) begin
-      occupied_ready     = push ? occupied : full;
-      full_ready         = push & full;
-      read_pointer_ready = ~read_pointer;
+      main_valid_ready = skid_valid | push;
+      skid_valid_ready = skid_valid & push;
+      main_data_ready  = skid_valid ? skid_data : push_data;
     end else begin
-      occupied_ready     = occupied_kept;
-      full_ready         = full_kept;
-      read_pointer_ready = read_pointer;
+      main_valid_ready = main_valid_kept;
+      skid_valid_ready = skid_valid_kept;
+      main_data_ready  = main_data_kept;
     end
   end
+
+  // ------------------------------------------------------------------
+  // Occupancy
+  // ------------------------------------------------------------------
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      occupied      <= 1'b0;
-      full          <= 1'b0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= ~write_pointer;
-      end
-
-      occupied     <= port_ready ? occupied_ready : occupied_kept;
-      full         <= port_ready ? full_ready : full_kept;
-      read_pointer <= port_ready ? read_pointer_ready : read_pointer;
+      main_valid <= port_ready ? main_valid_ready : main_valid_kept;
+      skid_valid <= port_ready ? skid_valid_ready : skid_valid_kept;
     end
   end
 
-  tmu_clock_gate u_entry0_gate (
+  // ------------------------------------------------------------------
+  // Main register, which drives the port
+  // ------------------------------------------------------------------
+
+  tmu_clock_gate u_main_gate (
     .clk         (core_clk),
-    .enable      ((push & ~write_pointer) | reset),
+    .enable      (push | skid_valid | reset),
     .test_enable (scan_en),
-    .gated_clk   (entry_clock[0])
+    .gated_clk   (main_clock)
   );
 
-  always_ff @(posedge entry_clock[0]) begin
+  always_ff @(posedge main_clock) begin
     if (reset) begin
-      entry0_data <= '0;
+      main_data <= '0;
     end else begin
-      entry0_data <= push_data;
+      main_data <= port_ready ? main_data_ready : main_data_kept;
     end
   end
 
-  tmu_clock_gate u_entry1_gate (
+  // ------------------------------------------------------------------
+  // Skid register
+  // ------------------------------------------------------------------
+
+  tmu_clock_gate u_skid_gate (
     .clk         (core_clk),
-    .enable      ((push & write_pointer) | reset),
+    .enable      (push | reset),
     .test_enable (scan_en),
-    .gated_clk   (entry_clock[1])
+    .gated_clk   (skid_clock)
   );
 
-  always_ff @(posedge entry_clock[1]) begin
+  always_ff @(posedge skid_clock) begin
     if (reset) begin
-      entry1_data <= '0;
+      skid_data <= '0;
     end else begin
-      entry1_data <= push_data;
+      skid_data <= push_data;
     end
   end
 
-  assign port_valid = occupied & gate_n;
-  assign port_data  = read_pointer ? entry1_data : entry0_data;
+  // The reset gate is the only logic between the registers and the port
+  assign port_valid = main_valid & gate_n;
+  assign port_data  = main_data;
 
   // ------------------------------------------------------------------
   // Assertions
@@ -134,7 +137,9 @@ module tmu_output_buffer #(
     end
   end
 
-  no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) push |-> !(full & !taken));
+  no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) push |-> !(skid_valid & !taken));
+
+  skid_behind_main : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) skid_valid |-> main_valid);
 `endif
 
 endmodule
