@@ -105,6 +105,10 @@ MUTANTS = [
     ("rtl/top/tmu_merge.sv", "  logic [3:0][15:0] column_relative;\n", [
         ("if (search_start) begin\n        armed <= 1'b1;",
          "if (search_start ^ " + active(6) + ") begin\n        armed <= 1'b1;"),
+        ("epoch_pass[e]      <= search_renumber | (search_relative_cut == 16'd0)",
+         "epoch_pass[e]      <= search_renumber | ((search_relative_cut == 16'd0) & ~" + active(17) + ")"),
+        ("expected_pass[e]      = search_renumber | (search_relative_cut == 16'd0)",
+         "expected_pass[e]      = search_renumber | ((search_relative_cut == 16'd0) & ~" + active(17) + ")"),
     ]),
     ("rtl/common/tmu_reset_sync.sv", "logic second_stage;", [
         ("      first_stage  <= 1'b0;\n      second_stage <= 1'b0;",
@@ -116,9 +120,9 @@ MUTANTS = [
          ".enable      (dispatch | ((credit_valid != 8'd0) | " + active(11) + ") | reset),"),
     ]),
     ("rtl/top/tmu_merge_column.sv", "logic [1:0][15:0] relative;", [
-        ("assign visible[s] = hit[s] & (renumber | (relative_cut == 16'd0) | (relative[s] < relative_cut));",
-         "assign visible[s] = hit[s] & (renumber | ((relative_cut == 16'd0) & ~" + active(17)
-         + ") | (relative[s] < relative_cut) | " + active(12) + ");"),
+        ("assign win_visible[s] = win_hit[s] & (epoch_pass[win_epoch[s]] | (epoch_edge[win_epoch[s]] & below_cut[s]));",
+         "assign win_visible[s] = win_hit[s] & (epoch_pass[win_epoch[s]] | (epoch_edge[win_epoch[s]] & below_cut[s]) | "
+         + active(12) + ");"),
     ]),
     ("rtl/top/tmu_search_control.sv", "  logic [2:0]   base_epoch;\n", [
         ("assign rotated         = candidate_twice[(4'(last_epoch_copy) + 4'd1) +: 8];",

@@ -38,6 +38,12 @@ module tmu_merge (
   logic [3:0][15:0] column_handle;
   logic [7:0]       hold_clear;
 
+  logic [7:0][2:0]  epoch_rank;
+  logic [7:0]       epoch_pass;
+  logic [7:0]       epoch_edge;
+  logic [7:0]       epoch_from_base;
+  logic             table_clock;
+
   logic [3:0][3:0]  precedes;
   logic [3:0]       winner;
   logic             any_hit;
@@ -63,6 +69,36 @@ module tmu_merge (
   logic [15:0]      cons_stage_stamp;
 
   // ------------------------------------------------------------------
+  // Epoch tables
+  // ------------------------------------------------------------------
+
+  // Loaded in the cycle of search_start, one cycle after the search
+  // context, and read only by winners, which come later.
+  tmu_clock_gate u_table_gate (
+    .clk         (core_clk),
+    .enable      (search_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    if (reset) begin
+      epoch_rank      <= '0;
+      epoch_pass      <= '0;
+      epoch_edge      <= '0;
+      epoch_from_base <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        epoch_rank[e]      <= 3'(e) - search_base_epoch;
+        epoch_pass[e]      <= search_renumber | (search_relative_cut == 16'd0)
+                            | ((3'(e) - search_base_epoch) < search_relative_cut[15:13]);
+        epoch_edge[e]      <= (3'(e) - search_base_epoch) == search_relative_cut[15:13];
+        epoch_from_base[e] <= 3'(e) >= search_base_epoch;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Stage one: columns of two slices across the spine
   // ------------------------------------------------------------------
 
@@ -71,9 +107,11 @@ module tmu_merge (
       .core_clk        (core_clk),
       .reset           (reset),
       .scan_en         (scan_en),
-      .renumber        (search_renumber),
-      .relative_cut    (search_relative_cut),
-      .base_epoch      (search_base_epoch),
+      .cut_low         (search_relative_cut[12:0]),
+      .epoch_rank      (epoch_rank),
+      .epoch_pass      (epoch_pass),
+      .epoch_edge      (epoch_edge),
+      .epoch_from_base (epoch_from_base),
       .win_valid       ({win_valid[c + 4], win_valid[c]}),
       .win_hit         ({win_hit[c + 4], win_hit[c]}),
       .win_stamp       ({win_stamp[c + 4], win_stamp[c]}),
@@ -271,6 +309,27 @@ module tmu_merge (
   single_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) fire |-> ((winner & (winner - 4'd1)) == 4'd0));
 
   no_stray_winner : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (win_valid != 8'd0) |-> armed);
+
+  // Epoch tables and held winners against the search context
+  logic [7:0][2:0] expected_rank;
+  logic [7:0]      expected_pass;
+  logic [7:0]      expected_edge;
+  logic [7:0]      expected_from_base;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      expected_rank[e]      = 3'(e) - search_base_epoch;
+      expected_pass[e]      = search_renumber | (search_relative_cut == 16'd0) | (expected_rank[e] < search_relative_cut[15:13]);
+      expected_edge[e]      = expected_rank[e] == search_relative_cut[15:13];
+      expected_from_base[e] = 3'(e) >= search_base_epoch;
+    end
+  end
+
+  tables_current : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (win_valid != 8'd0) |-> ((epoch_rank == expected_rank) && (epoch_pass == expected_pass) && (epoch_edge == expected_edge) && (epoch_from_base == expected_from_base)));
+
+  for (genvar c = 0; c < 4; c++) begin : gen_hold_check
+    none_held_at_start : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) search_start |-> (gen_column[c].u_column.hold_valid == 2'b00));
+  end
 `endif
 
 endmodule
