@@ -131,13 +131,21 @@ module tmu_merge (
   // ------------------------------------------------------------------
 
   // Ties cannot occur between live stamps; the lower column wins one anyway
-  always_comb begin
-    precedes = '0;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        precedes[i][j] = column_hit[i] & (~column_hit[j] | (column_relative[i] <= column_relative[j]));
-        precedes[j][i] = column_hit[j] & ~precedes[i][j];
-      end
+  for (genvar i = 0; i < 4; i++) begin : gen_row
+    assign precedes[i][i] = 1'b0;
+
+    for (genvar j = i + 1; j < 4; j++) begin : gen_pair
+      logic later;
+
+      tmu_compare #(.WIDTH(16)) u_compare (
+        .a     (column_relative[j]),
+        .b     (column_relative[i]),
+        .less  (later),
+        .equal ()
+      );
+
+      assign precedes[i][j] = column_hit[i] & (~column_hit[j] | ~later);
+      assign precedes[j][i] = column_hit[j] & ~precedes[i][j];
     end
   end
 
