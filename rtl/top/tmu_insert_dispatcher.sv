@@ -36,6 +36,8 @@ module tmu_insert_dispatcher (
   logic [7:0][10:0] credit_sum;
   logic [7:0][10:0] credit_sum_taken;
   logic [7:0]       taken;
+  logic [7:0]       sum_zero;
+  logic [7:0]       sum_one;
   logic [7:0]       credit_live;
   logic             credit_clock;
 
@@ -110,13 +112,19 @@ module tmu_insert_dispatcher (
   // Tail credits
   // ------------------------------------------------------------------
 
-  // Both sums are formed beside the arbiter and picked by the grant
+  // Both sums are formed beside the arbiter and picked by the grant. The
+  // grant is one-hot within eligible, so a take needs no eligible test,
+  // and the sum less one adds the constant through a carry-save row.
+  // The live bits read the addends, which never sum past 1,024.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       credit_sum[i]       = tail_credit[i] + credit_count[i];
-      credit_sum_taken[i] = tail_credit[i] + credit_count[i] - 11'd1;
-      taken[i]            = dispatch & grant[i];
+      credit_sum_taken[i] = ~(tail_credit[i] ^ credit_count[i]) + {tail_credit[i][9:0] | credit_count[i][9:0], 1'b0};
+      taken[i]            = head_valid & head_post & ~renumber_block & grant[i];
       tail_credit_next[i] = taken[i] ? credit_sum_taken[i] : credit_sum[i];
+      sum_zero[i]         = (tail_credit[i] == 11'd0) & (credit_count[i] == 11'd0);
+      sum_one[i]          = ((tail_credit[i] == 11'd1) & (credit_count[i] == 11'd0))
+                          | ((tail_credit[i] == 11'd0) & (credit_count[i] == 11'd1));
     end
   end
 
@@ -136,7 +144,7 @@ module tmu_insert_dispatcher (
     end else begin
       tail_credit <= tail_credit_next;
       for (int i = 0; i < 8; i++) begin
-        credit_live[i] <= taken[i] ? (credit_sum_taken[i] != 11'd0) : (credit_sum[i] != 11'd0);
+        credit_live[i] <= taken[i] ? ~sum_one[i] : ~sum_zero[i];
       end
     end
   end
@@ -208,6 +216,8 @@ module tmu_insert_dispatcher (
 
   for (genvar i = 0; i < 8; i++) begin : gen_credit_check
     credit_in_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) tail_credit[i] <= 11'd1024);
+
+    credit_sum_in_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (12'(tail_credit[i]) + 12'(credit_count[i])) <= 12'd1024);
   end
 
   grant_one_hot : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> ((grant != 8'd0) && ((grant & (grant - 8'd1)) == 8'd0)));

@@ -22,11 +22,12 @@ module tmu_stamp_unit (
   logic [7:0]       epoch_live_next;
   logic [7:0]       epoch_up;
   logic [7:0]       epoch_down;
+  logic             epoch_start;
   logic             stamp_clock;
   logic             count_clock;
 
   // A new epoch may start only once every entry of its previous lap is gone
-  assign renumber_block = (next_stamp[12:0] == 13'd0) & epoch_live[next_stamp[15:13]];
+  assign renumber_block = epoch_start & epoch_live[next_stamp[15:13]];
 
   // ------------------------------------------------------------------
   // Next stamp
@@ -39,17 +40,22 @@ module tmu_stamp_unit (
     .gated_clk   (stamp_clock)
   );
 
-  // The epoch of the last stamp given out is where the base search starts
+  // The epoch of the last stamp given out is where the base search starts.
+  // epoch_start marks a next stamp at the start of an epoch, so the
+  // dispatch path reads one register instead of a 13-bit zero test.
   always_ff @(posedge stamp_clock) begin
     if (reset) begin
-      next_stamp <= '0;
-      last_epoch <= 3'd7;
+      next_stamp  <= '0;
+      last_epoch  <= 3'd7;
+      epoch_start <= 1'b1;
     end else if (reload_valid) begin
-      next_stamp <= {2'b00, reload_count};
-      last_epoch <= (reload_count == 14'd0) ? 3'd7 : 3'd0;
+      next_stamp  <= {2'b00, reload_count};
+      last_epoch  <= (reload_count == 14'd0) ? 3'd7 : 3'd0;
+      epoch_start <= reload_count[12:0] == 13'd0;
     end else begin
-      next_stamp <= next_stamp + 16'd1;
-      last_epoch <= next_stamp[15:13];
+      next_stamp  <= next_stamp + 16'd1;
+      last_epoch  <= next_stamp[15:13];
+      epoch_start <= next_stamp[12:0] == 13'h1FFF;
     end
   end
 
@@ -128,6 +134,8 @@ module tmu_stamp_unit (
   for (genvar e = 0; e < 8; e++) begin : gen_live_check
     live_flag_matches : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) epoch_live[e] == (epoch_count[e] != 14'd0));
   end
+
+  epoch_start_matches : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) epoch_start == (next_stamp[12:0] == 13'd0));
 
   reload_alone : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) reload_valid |-> !(dispatch | consume_valid));
 `endif
