@@ -425,16 +425,43 @@ TOP_VIEW_SDC := $(TOP_VIEW_DIR)/views.sdc
 
 views-top: $(TOP_VIEW_DIR)/$(TOP).lef
 
+# Link ports whose arcs are timed again at the slews and loads that the
+# constraints give them, and the driving cells that span the data slews
+# about the constraints' own driver, which is added to them
+TOP_TABLE_PORTS   := post_* res_* unx_* hdr_*
+TOP_TABLE_DRIVERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                     BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 $(TOP_VIEW_DIR)/inputs.md5: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_LEF) FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(KIT_RECORD) $(TOP_SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl,source=layout)
+	$(call record_inputs,$< $(TOP_SDC) $(KIT_RECORD) $(TOP_SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl flow/common/port_tables.tcl scripts/port_tables.py scripts/check_handoff_arcs.py,source=layout "ports=$(TOP_TABLE_PORTS)" "drivers=$(TOP_TABLE_DRIVERS)")
 
 $(TOP_VIEW_SDC): $(TOP_VIEW_DIR)/inputs.md5
 	grep -v 'set_driving_cell' $(TOP_SDC) > $@
+
+# The model writer's own grid is coarse about the outside's slews and
+# loads, and it lifts each late clock-to-output table by its largest
+# interpolation error (0.8 to 1.8 ps at SS). The link ports' setup, hold
+# and clock-to-output tables are therefore timed again on the routed top,
+# from the finish stage's SPEF, with the constraints' slews and loads
+# among their points. Each corner in sessions of its own.
+port_tables_env = $(top_env) NUM_CORES=4 INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef
 
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/inputs.md5 $(TOP_VIEW_SDC)
 	for corner in $(VIEW_CORNERS); do \
 	  $(top_env) INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SOURCE=layout \
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
+	  mv $(@D)/$(TOP)_$$corner.lib $(@D)/$(TOP)_$$corner.written.lib; \
+	  $(port_tables_env) CORNER=$$corner STEP=outside SDC_FILE=$(TOP_SDC) RESULT_FILE=$(@D)/outside_$$corner.txt \
+	    $(call run_pnr,flow/common/port_tables.tcl,$(@D)/log_outside_$$corner.txt) \
+	    || { tail -n 20 $(@D)/log_outside_$$corner.txt; exit 1; }; \
+	  python3 scripts/port_tables.py plan --liberty $(@D)/$(TOP)_$$corner.written.lib --outside $(@D)/outside_$$corner.txt \
+	    --sdc $(TOP_SDC) --drivers $(TOP_TABLE_DRIVERS) --ports $(foreach pattern,$(TOP_TABLE_PORTS),'$(pattern)') \
+	    --plan $(@D)/plan_$$corner.txt --axes $(@D)/axes_$$corner.json; \
+	  $(port_tables_env) CORNER=$$corner STEP=tables SDC_FILE=$(TOP_VIEW_SDC) PLAN_FILE=$(@D)/plan_$$corner.txt \
+	    RESULT_FILE=$(@D)/tables_$$corner.txt $(call run_pnr,flow/common/port_tables.tcl,$(@D)/log_tables_$$corner.txt) \
+	    || { tail -n 20 $(@D)/log_tables_$$corner.txt; exit 1; }; \
+	  python3 scripts/port_tables.py write --liberty $(@D)/$(TOP)_$$corner.written.lib --axes $(@D)/axes_$$corner.json \
+	    --results $(@D)/tables_$$corner.txt --output $(@D)/$(TOP)_$$corner.lib; \
 	done
 
 # Hand-off set of one level: $(call handoff_level,level,layout folder,view folder)
