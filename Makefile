@@ -487,7 +487,8 @@ handoff: finish-slice finish-top views-slice views-top
 	$(call handoff_level,$(TOP),$(TOP_DIR)/layout,$(TOP_VIEW_DIR))
 
 # Top Liberty at the east ports against the routed top's own timing at
-# SS, from the finish stage's SPEF and the functional constraints
+# every corner, from the finish stage's SPEF and the functional
+# constraints. Every corner runs, and any miss fails the check.
 HANDOFF_CHECK := $(BUILD)/handoff_check
 EAST_PORTS    := post_* res_* unx_*
 
@@ -495,15 +496,23 @@ EAST_PORTS    := post_* res_* unx_*
 
 check-handoff: handoff
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
-	$(top_env) CORNER=SS INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
-	  SDC_FILE=$(TOP_SDC) PORTS="$(EAST_PORTS)" REPORT_FILE=$(HANDOFF_CHECK)/east_ports_SS.rpt \
-	  $(call run_pnr,scripts/east_port_paths.tcl,$(HANDOFF_CHECK)/log.txt) \
-	  || { tail -n 20 $(HANDOFF_CHECK)/log.txt; exit 1; }
-	python3 scripts/check_handoff_arcs.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_SS.lib \
-	  --report $(HANDOFF_CHECK)/east_ports_SS.rpt --sdc $(TOP_SDC) --ports '(post|res|unx)_.*' \
-	  --result $(HANDOFF_CHECK)/east_arcs.txt > /dev/null \
-	  || { grep -m 20 -E '^(MISS|FAIL)' $(HANDOFF_CHECK)/east_arcs.txt; exit 1; }
-	@tail -n 4 $(HANDOFF_CHECK)/east_arcs.txt
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  if $(top_env) NUM_CORES=4 CORNER=$$corner INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
+	       SDC_FILE=$(TOP_SDC) PORTS="$(EAST_PORTS)" REPORT_FILE=$(HANDOFF_CHECK)/east_ports_$$corner.rpt \
+	       $(call run_pnr,scripts/east_port_paths.tcl,$(HANDOFF_CHECK)/log_$$corner.txt); then \
+	    python3 scripts/check_handoff_arcs.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_$$corner.lib \
+	      --report $(HANDOFF_CHECK)/east_ports_$$corner.rpt --sdc $(TOP_SDC) --ports '(post|res|unx)_.*' \
+	      --result $(HANDOFF_CHECK)/east_arcs_$$corner.txt > /dev/null || status=1; \
+	    echo "corner $$corner"; \
+	    grep -m 20 -E '^MISS' $(HANDOFF_CHECK)/east_arcs_$$corner.txt || true; \
+	    grep -E '^(compared|worst|PASS|FAIL)' $(HANDOFF_CHECK)/east_arcs_$$corner.txt || true; \
+	  else \
+	    tail -n 20 $(HANDOFF_CHECK)/log_$$corner.txt; echo "FAIL  $$corner report did not finish"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  check-handoff"; else echo "FAIL  check-handoff"; fi; \
+	exit $$status
 
 # The same comparison on copies spoilt on purpose, which must fail
 check-handoff-selftest:

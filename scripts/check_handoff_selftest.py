@@ -98,11 +98,12 @@ def main():
     # Untouched views: the port's own arcs agree
     expect("untouched", options.liberty, options.report, r"post_data\[38\]", 0, r"^PASS")
 
-    # Setup 2 ps later at one port
+    # Setup 3 ps later at one port, which leaves 2 ps or more whatever the
+    # untouched difference within the tolerance
     spoilt = os.path.join(options.out, "setup_shifted.lib")
-    open(spoilt, "w").write(shift_setup(text, "post_data[38]", 2.0))
+    open(spoilt, "w").write(shift_setup(text, "post_data[38]", 3.0))
     expect("setup_shifted", spoilt, options.report, r"post_data\[38\]", 1,
-           r"^MISS  post_data\[38\] rise max: Liberty .* 2\.\d+ ps apart")
+           r"^MISS  post_data\[38\] rise max: Liberty .* [234]\.\d+ ps apart")
 
     # Hold arc taken out
     spoilt = os.path.join(options.out, "hold_missing.lib")

@@ -111,6 +111,8 @@ if [[ " ${parts[*]} " == *" checks "* ]]; then
   step ir_top             make ir-top THREADS="$THREADS"
   step rebank             make check-rebank THREADS="$THREADS"
   step rebank_selftest    bash scripts/check_rebank_selftest.sh
+  step handoff_arcs       make check-handoff THREADS="$THREADS"
+  step handoff_selftest   make check-handoff-selftest THREADS="$THREADS"
   step floorplan          make check-floorplan THREADS="$THREADS"
   step equiv              make equiv THREADS="$THREADS"
 fi
