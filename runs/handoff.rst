@@ -44,11 +44,11 @@ netlist moved away.
 2. East port arc check
 ----------------------
 
-``make check-handoff`` times the routed top (``build/top/layout``) at SS
-with the finish stage's SPEF and ``constraints/tmu_top_func.sdc``, and
-writes one ``report_checks`` path per east port, edge and check
+``make check-handoff`` times the routed top (``build/top/layout``) at SS,
+TT and FF with the finish stage's SPEF and ``constraints/tmu_top_func.sdc``,
+and writes one ``report_checks`` path per east port, edge and check
 (``scripts/east_port_paths.tcl``). ``scripts/check_handoff_arcs.py`` then
-reads the hand-off ``tmu_top_SS.lib`` at the slews of that path (the clock
+reads the hand-off Liberty of the same corner at the slews of that path (the clock
 pin and the data pin) and, for an output, at the load on the port's driver,
 and compares:
 
@@ -221,26 +221,99 @@ optimistic side (``res_ready`` -1.65 to -1.67 ps, ``post_data`` down to
 -1.51 ps on 6 arcs, ``unx_ready`` -0.66 ps). At the check's own points,
 with the constraints' driver on every input, the same tables pass.
 
-4. Not checked
+4. Port tables timed again
+--------------------------
+
+4.1 Cause
+~~~~~~~~~
+
+The check was run again on a copy of the routed build of commit 7503574
+(the top of its ``make signoff`` run, not rebuilt). It failed at SS with
+165 of 1,128 arcs over 1 ps, the worst 1.709 ps at ``unx_data[98]`` rise
+max. Timed with the derates removed, in a session set up as the view
+session, the routed top gives that arc 833.479 ps at the table's first
+point (slew 0, no outside load), where the late table holds 835.06 ps.
+The early table holds 734.71 ps against 734.713 ps. The late tables of
+all 195 outputs lie 0.75 to 1.60 ps (rise) over the routed top at their
+points, the early ones within 0.04 ps. A view written from the finish
+stage's SPEF, with the SPEF read before or after the constraints, gave
+the same tables, so the parasitics are not the cause. The writer keeps
+a coarse grid of its own (for ``unx_data[98]`` late rise, loads of 6.40,
+11.52, 46.08 and 92.16 fF), which neither ``write_timing_model`` nor any
+constraint moves, and it lifts each late table so that linear
+interpolation between its points never reads below the routed top. That
+lift and the interpolation at the outside's slews and loads make the
+misses. Each corner's view is written in a session of its own, and the
+TT and FF views read only their own corner's libraries.
+
+4.2 Fix
+~~~~~~~
+
+After the view session of each corner, ``make views-top`` times the link
+ports (``post_*``, ``res_*``, ``unx_*``, ``hdr_*``) again on the routed
+top, from the finish stage's SPEF, which the check reads too
+(``flow/common/port_tables.tcl``, ``scripts/port_tables.py``). A first
+session reads the full constraints and takes the clock ports' slews and
+the outputs' loads from them. The clock-to-output tables get those slews
+and loads as points beside the writer's own, and are timed without the
+derates, as the writer's are. The setup and hold tables are timed with
+the derates, and their data slews come from a range of driving cells
+(``BUFx2`` to ``BUFx24``, the constraints' ``BUFx4`` among them), with
+ramps only at 0, 80, 160 ps and the pin's limit. An ideal ramp at the
+port slows the wire behind it more than a cell of the same slew does, so
+tables from ramps alone missed by up to 2.5 ps on ``post_data``. The
+writer's tables stay in ``build/top/views/tmu_top_CORNER.written.lib``,
+and the other arcs of the view are left as written.
+
+``make check-handoff`` now runs at SS, TT and FF and fails on a miss at
+any of them, and ``make signoff`` runs it and its self-test as own checks
+(``handoff_arcs`` and ``handoff_selftest``). The self-test shifts the
+setup table of ``post_data[38]`` by 3 ps, since that arc's untouched
+difference is now -0.14 ps. With the written TT view put back the check
+failed on ``post_data[3]`` (1.072 ps), as it should.
+
+4.3 Result
+~~~~~~~~~~
+
+The following table gives ``make check-handoff THREADS=4`` on the same
+build copy, before with the written views and after with the tables timed
+again.
+
+====== ================= ================= ================= =================
+Corner Before, over 1 ps Before, worst     After, over 1 ps  After, worst
+====== ================= ================= ================= =================
+SS     165 of 1,128      1.709 ps          0 of 1,128        0.139 ps
+TT     2 of 1,128        1.072 ps          0 of 1,128        0.198 ps
+FF     0 of 1,128        0.845 ps          0 of 1,128        -0.185 ps
+====== ================= ================= ================= =================
+
+The worst arcs after are clock-to-output arcs. What is left is the
+constraints' driver on ``core_clk``, which the tables stand for with an
+ideal ramp of the same slew. ``make check-handoff-selftest`` passed (0 of
+4 cases wrong). Only the top's views were written again. The slice and top
+layouts did not rerun, their input records being unchanged.
+
+5. Not checked
 --------------
 
-* The check still fails on the build of commit fda4584. The limit of 1 ps
-  is unchanged, and no change to the view session or the check was found
-  that removes the late offset.
-* The cause of the late offset inside the model writer was not traced.
-* The setup tables that read below the routed top at 40 and 80 ps
-  (section 3.2) lie on the optimistic side and are not mended.
-* The output tables were compared at all their points at SS. The input
-  tables were compared at the check's points and at the three grid points
-  with equal slews on the clock and the data pin only.
-* The TT and FF Liberty, the shift mode, the west ports and every slice
-  view were not compared with a timing report.
+* Between their points the new late tables read below the routed top by
+  the interpolation error, where the writer's were lifted to stay above
+  it. The error was not measured between points.
+* Only the link ports' setup, hold and clock-to-output tables are timed
+  again. The reset, scan and test ports, the output transition tables,
+  the clock tree and pulse width arcs, and every slice view are as
+  written. A port whose arcs relate to two clocks, or carry other arc
+  types, stops the step.
+* The setup and hold figures are the period less the setup slack and the
+  hold slack negated, which holds for single-cycle paths only.
+* The shift mode and the west ports were not compared with a timing
+  report. ``make trace-handoff`` was not run on the new views.
 * The 5 % derate of the clock-to-output arcs is not in the Liberty. A chip
   that times the block with a different derate will see other delays.
 * The model leaves out the exceptions with ``-to`` (the crossing bounds),
   as the view session warns, which matters to no east port path.
 
-5. Clock arrival for the integration notes
+6. Clock arrival for the integration notes
 ------------------------------------------
 
 The insertion delays of the integration notes come from ``make
