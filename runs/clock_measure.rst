@@ -79,3 +79,55 @@ by the top were copied. Clock slew was not read, because no constraint
 file limits it. In the shift mode the script found the same port
 registers as in the functional mode. Whether the timed paths it searched
 there honour the shift mode's case analysis was not checked.
+
+5. Mean arrival against sign-off's budget reference
+---------------------------------------------------
+
+Sign-off counts the top's ``core_clk`` budgets from a mean that lies
+12 to 13 ps after the project's. The figures below come from the release
+build's ``make signoff`` run: sign-off's mean is the ``-min`` input delay
+of ``post_valid`` in its ``timing/func/CORNER/effective.sdc``, and its
+registers and their arrivals are the ``sink`` lines of ``sta.tsv`` beside
+it. The project's mean is the ``make measure-clocks`` line of the same run
+(``signoff_make/measure_clocks.log``).
+
+========= ========================= ========================= ===========
+Corner    Project, 2,940 registers  Sign-off, 2,948 registers Difference
+========= ========================= ========================= ===========
+SS        608.5 ps                  621.392 ps                12.9 ps
+TT        459.3 ps                  472.028 ps                12.7 ps
+FF        375.2 ps                  387.305 ps                12.1 ps
+========= ========================= ========================= ===========
+
+Both sides take the midpoint of the early and late rising arrival, with
+the constraints' 5 % derates and the ``BUFx4`` driver on ``core_clk``,
+and neither counts the slices' clock pins, the SRAMs or the clock gates.
+Sign-off's list holds the eight scan lockup latches besides the 2,940
+flip-flops. A session of the router on the same routed top read each of
+sign-off's 2,948 clock pins as ``measure_clocks.tcl`` reads them, once
+with the finish stage's SPEF and once with sign-off's own
+(``parasitics/CORNER.spef``). The following table gives the means.
+
+========= ================== ================== ==============================
+Corner    Flow's SPEF        Sign-off's SPEF    Sign-off less sign-off's SPEF
+========= ================== ================== ==============================
+SS        608.46 ps          621.55 ps          -0.22 ps
+TT        459.29 ps          472.05 ps          -0.07 ps
+FF        375.18 ps          387.34 ps          -0.08 ps
+========= ================== ================== ==============================
+
+These are the means over the 2,940 flip-flops. On sign-off's SPEF the
+project's reading agrees with sign-off's figure within 0.31 ps at every
+flip-flop. The lockup latches read 18 to 30 ps later in sign-off's list
+than their rising-edge midpoint, and add 0.05 to 0.07 ps to its mean. The
+difference therefore comes from the extraction. Sign-off's parasitics put
+every register's clock about 2 % later than the flow's extraction does.
+
+The constraints are not affected, because each sign-off session
+evaluates ``mean_clock_arrival`` on its own parasitics. The flow's repair
+stage (``flow/common/port_paths.tcl``) and ``make measure-clocks`` read the
+mean from the flow's extraction, so the repair balances the input port
+paths against a reference 12 to 13 ps earlier than sign-off's. The
+project's computation was not changed. A change to the flow's
+extraction would rebuild both levels, and the 4.5 to 6.0 ps gap first
+reported could not be found in this run's files.
