@@ -52,41 +52,42 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # core_clk interfaces
 # ------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival at the registers. In a
-# session of one corner (sign-off, the views, flat timing) the input
-# delays add that corner's mean to the budget and launch from the ideal
-# edge, so the outside clock stands at the mean itself. A session with
-# several corners loaded (the repair stages) has no one mean, and the
-# inputs there count from the register nearest it (at_mean_arrival), whose
-# own clock path takes the 5 % derates early and late: that reading is the
-# more pessimistic by about 5 % of the insertion on either side. Outputs
-# count from that register in every session.
-set core_reference [at_mean_arrival core_clk]
-if {[catch {mean_clock_arrival core_clk} core_mean]} {
-  set core_inputs $core_reference
-  set core_mean   0.0
-} else {
-  set core_inputs [list -clock core_clk]
+# Every port budget counts from the mean clock arrival at the registers,
+# from the ideal edge, so the outside clock stands at the mean itself and
+# no port path gets common-path credit from a register of this level. A
+# session with several corners loaded (the repair stages) has no one mean.
+# There the inputs count from the register nearest it (at_mean_arrival),
+# and the repair stage moves their slack to each corner's mean itself.
+# The outputs there take the latest corner mean for setup and the
+# earliest for hold, which is exact at the corners that bind them (SS
+# setup, FF hold) and optimistic at the others.
+proc port_means {clock} {
+  if {![catch {mean_clock_arrival $clock} mean]} {
+    return [list [list -clock $clock] $mean $mean $mean]
+  }
+  set means [lmap scene [sta::scenes] { mean_clock_arrival $clock [$scene name] }]
+  return [list [at_mean_arrival $clock] 0.0 [tcl::mathfunc::max {*}$means] [tcl::mathfunc::min {*}$means]]
 }
+lassign [port_means core_clk] core_inputs core_mean core_late core_early
 set core_port_max  [expr {0.50 * $shift_period}]
 
 # Posting link
 set_input_delay  {*}$core_inputs -max [expr {$core_port_max + $core_mean}] [get_ports {post_valid post_data[*]}]
 set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]            [get_ports {post_valid post_data[*]}]
-set_output_delay {*}$core_reference -max $core_port_max [get_ports post_ready]
-set_output_delay {*}$core_reference -min 0.0            [get_ports post_ready]
+set_output_delay -clock core_clk -max [expr {$core_port_max - $core_late}] [get_ports post_ready]
+set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]            [get_ports post_ready]
 
 # Result link
 set_input_delay  {*}$core_inputs -max [expr {$core_port_max + $core_mean}] [get_ports res_ready]
 set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]            [get_ports res_ready]
-set_output_delay {*}$core_reference -max $core_port_max [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$core_reference -min 0.0            [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -max [expr {$core_port_max - $core_late}] [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]            [get_ports {res_valid res_data[*]}]
 
 # Unexpected-message output
 set_input_delay  {*}$core_inputs -max [expr {$core_port_max + $core_mean}] [get_ports unx_ready]
 set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]            [get_ports unx_ready]
-set_output_delay {*}$core_reference -max $core_port_max [get_ports {unx_valid unx_data[*]}]
-set_output_delay {*}$core_reference -min 0.0            [get_ports {unx_valid unx_data[*]}]
+set_output_delay -clock core_clk -max [expr {$core_port_max - $core_late}] [get_ports {unx_valid unx_data[*]}]
+set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]            [get_ports {unx_valid unx_data[*]}]
 
 # Test controls and chain starts, in the first slice
 set_input_delay  {*}$core_inputs -max [expr {$core_port_max + $core_mean}] [get_ports {scan_en test_mode scan_in[*]}]
@@ -97,24 +98,18 @@ set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]            [get_
 # ------------------------------------------------------------------
 
 # The same for the fabric clock
-set fabric_reference [at_mean_arrival fabric_clk]
-if {[catch {mean_clock_arrival fabric_clk} fabric_mean]} {
-  set fabric_inputs $fabric_reference
-  set fabric_mean   0.0
-} else {
-  set fabric_inputs [list -clock fabric_clk]
-}
+lassign [port_means fabric_clk] fabric_inputs fabric_mean fabric_late fabric_early
 set fabric_port_max  [expr {0.50 * $shift_period}]
 
 # Header link
 set_input_delay  {*}$fabric_inputs -max [expr {$fabric_port_max + $fabric_mean}] [get_ports {hdr_valid hdr_flit[*]}]
 set_input_delay  {*}$fabric_inputs -min [expr {0.0 + $fabric_mean}]              [get_ports {hdr_valid hdr_flit[*]}]
-set_output_delay {*}$fabric_reference -max $fabric_port_max [get_ports hdr_credit]
-set_output_delay {*}$fabric_reference -min 0.0              [get_ports hdr_credit]
+set_output_delay -clock fabric_clk -max [expr {$fabric_port_max - $fabric_late}] [get_ports hdr_credit]
+set_output_delay -clock fabric_clk -min [expr {0.0 - $fabric_early}]              [get_ports hdr_credit]
 
 # Chain ends, after the top's own fabric flops
-set_output_delay {*}$fabric_reference -max $fabric_port_max [get_ports {scan_out[*]}]
-set_output_delay {*}$fabric_reference -min 0.0              [get_ports {scan_out[*]}]
+set_output_delay -clock fabric_clk -max [expr {$fabric_port_max - $fabric_late}] [get_ports {scan_out[*]}]
+set_output_delay -clock fabric_clk -min [expr {0.0 - $fabric_early}]              [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Functional crossings and asynchronous resets

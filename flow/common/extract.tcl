@@ -22,4 +22,10 @@ proc extract_layout {spef_file} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef_file
   read_spef $spef_file
+
+  # Port budgets count from the mean clock arrival, which needs the
+  # wires, so the constraints are read again on them
+  if {[info exists ::env(SDC_FILE)]} {
+    read_sdc $::env(SDC_FILE)
+  }
 }

@@ -55,6 +55,7 @@ puts [format "antenna_nets   %d" $antennas]
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 stage_report global_route
 corner_report global_route
 

@@ -225,6 +225,7 @@ if {$east_branch} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 report_clock_latency > $::env(STAGE_DIR)/clock_latency_tree.rpt
 stage_report cts_tree
 corner_report cts_tree
