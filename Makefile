@@ -693,24 +693,41 @@ FLAT_SLICE_STAGE ?= $(SLICE_DIR)/layout
 FLAT_TOP_STAGE   ?= $(TOP_DIR)/layout
 FLAT_CLOCK_TREE  ?= $(if $(filter %/place,$(FLAT_TOP_STAGE)),0,1)
 FLAT_CORNERS     ?= SS TT FF
+
+# flow: the flow's own extraction. signoff: the parasitics of each corner
+# that sign-off extracted, from the sign-off runs in FLAT_SIGNOFF_DIR.
+FLAT_PARASITICS  ?= flow
+FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff_make
+ifeq ($(FLAT_PARASITICS),signoff)
+FLAT_DIR         := $(OWN_DIR)/flat_signoff
+flat_spef         = SLICE_SPEF=$(FLAT_SIGNOFF_DIR)/$(SLICE)/parasitics/$(1).spef \
+                    TOP_SPEF=$(FLAT_SIGNOFF_DIR)/$(TOP)/parasitics/$(1).spef
+else
 FLAT_DIR         := $(OWN_DIR)/flat
+flat_spef         = SLICE_SPEF=$(FLAT_DIR)/$(SLICE).spef TOP_SPEF=$(FLAT_DIR)/$(TOP).spef
+endif
 
 # Four threads, since layout runs share the machine
 flat_env = $(pnr_env) NUM_CORES=4 SLICE_NETLIST=$(FLAT_DIR)/$(SLICE).v TOP_NETLIST=$(FLAT_DIR)/$(TOP).v \
-           SLICE_SPEF=$(FLAT_DIR)/$(SLICE).spef TOP_SPEF=$(FLAT_DIR)/$(TOP).spef CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE)
+           CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE)
 
 flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/views
 	cp $(FLAT_SLICE_STAGE)/$(SLICE).v $(FLAT_SLICE_STAGE)/$(SLICE).odb $(FLAT_DIR)/
 	cp $(FLAT_TOP_STAGE)/$(TOP).v $(FLAT_TOP_STAGE)/$(TOP).odb $(FLAT_DIR)/
 	cp $(SLICE_VIEWS)/$(SLICE).lef $(addprefix $(SLICE_VIEWS)/$(SLICE)_,$(addsuffix .lib,$(FLAT_CORNERS))) $(FLAT_DIR)/views/
-	if [ -f $(FLAT_SLICE_STAGE)/$(SLICE).spef ] && [ -f $(FLAT_TOP_STAGE)/$(TOP).spef ]; then \
+	if [ $(FLAT_PARASITICS) = signoff ]; then \
+	  for corner in $(FLAT_CORNERS); do \
+	    ls $(FLAT_SIGNOFF_DIR)/$(SLICE)/parasitics/$$corner.spef $(FLAT_SIGNOFF_DIR)/$(TOP)/parasitics/$$corner.spef > /dev/null; \
+	  done; \
+	  echo "sign-off's extraction" > $(FLAT_DIR)/parasitics.txt; \
+	elif [ -f $(FLAT_SLICE_STAGE)/$(SLICE).spef ] && [ -f $(FLAT_TOP_STAGE)/$(TOP).spef ]; then \
 	  cp $(FLAT_SLICE_STAGE)/$(SLICE).spef $(FLAT_TOP_STAGE)/$(TOP).spef $(FLAT_DIR)/; \
 	  echo "extracted SPEF" > $(FLAT_DIR)/parasitics.txt; \
 	else \
-	  $(flat_env) STEP=estimate INPUT_DB=$(FLAT_DIR)/$(SLICE).odb SPEF_OUT=$(FLAT_DIR)/$(SLICE).spef \
+	  $(flat_env) $(call flat_spef,) STEP=estimate INPUT_DB=$(FLAT_DIR)/$(SLICE).odb SPEF_OUT=$(FLAT_DIR)/$(SLICE).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_slice.log); \
-	  $(flat_env) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views STEP=estimate \
+	  $(flat_env) $(call flat_spef,) BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views STEP=estimate \
 	    INPUT_DB=$(FLAT_DIR)/$(TOP).odb SPEF_OUT=$(FLAT_DIR)/$(TOP).spef \
 	    $(call run_pnr,scripts/flat_timing.tcl,$(FLAT_DIR)/estimate_top.log); \
 	  echo "placement estimates, not extracted" > $(FLAT_DIR)/parasitics.txt; \
@@ -720,16 +737,16 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    run=$(FLAT_DIR)/$${mode}_$${corner}; \
 	    rm -f $$run.txt; \
-	    $(flat_env) STEP=reference MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	    $(flat_env) $(call flat_spef,$$corner) STEP=reference MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
 	      BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(FLAT_DIR)/views INPUT_DB=$(FLAT_DIR)/$(TOP).odb \
 	      REFERENCE_FILE=$$run.reference $(call run_pnr,scripts/flat_timing.tcl,$$run.reference.log) \
-	    && $(flat_env) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	    && $(flat_env) $(call flat_spef,$$corner) STEP=flat MODE=$$mode CORNER=$$corner SDC_FILE=constraints/$(TOP)_$$mode.sdc \
 	      PARASITICS="$$(cat $(FLAT_DIR)/parasitics.txt)" REFERENCE_FILE=$$run.reference RESULT_FILE=$$run.txt \
 	      $(call run_pnr,scripts/flat_timing.tcl,$$run.log) || status=1; \
 	    if [ -s $$run.txt ]; then cat $$run.txt; else echo "FAIL  $$mode $$corner did not finish ($$run.log)"; status=1; fi; \
 	  done; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS  flat-timing"; else echo "FAIL  flat-timing"; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS  flat-timing ($(FLAT_PARASITICS))"; else echo "FAIL  flat-timing ($(FLAT_PARASITICS))"; fi; \
 	exit $$status
 
 # Utilization and threshold mix of each routed level. The SLVT share is
