@@ -171,6 +171,42 @@ foreach clock_object [all_clocks] {
 }
 
 # ----------------------------------------------------------------------
+# Trunk to the hardened blocks
+# ----------------------------------------------------------------------
+
+# The insertion splits into the trunk (root to each block's clock pin)
+# and the block's own tree, which the block's measurement gives
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  set block_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || ![sta::is_clock $pin]} { continue }
+      if {[catch {arrival $pin $clock [lindex $::corners 0]}]} { continue }
+      lappend block_pins $pin
+    }
+  }
+  if {[llength $block_pins] == 0} { continue }
+  foreach corner $::corners {
+    set low 1e30
+    set high -1e30
+    set total 0.0
+    foreach pin $block_pins {
+      lassign [arrival $pin $clock $corner] early late
+      set time [expr {($early + $late) / 2.0}]
+      set total [expr {$total + $time}]
+      set low [expr {min($low, $time)}]
+      set high [expr {max($high, $time)}]
+    }
+    note [format "%-10s %-3s trunk          block pins %4d %7.1f to %7.1f ps, mean %7.1f ps" \
+      $clock $corner [llength $block_pins] $low $high [expr {$total / [llength $block_pins]}]]
+  }
+}
+
+# ----------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------
 
