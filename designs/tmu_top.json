@@ -26,6 +26,7 @@
     "rtl/top/tmu_spine_search.sv",
     "rtl/top/tmu_spine_insert.sv",
     "rtl/top/tmu_spine_status.sv",
+    "rtl/top/tmu_add.sv",
     "rtl/top/tmu_compare.sv",
     "rtl/top/tmu_merge_column.sv",
     "rtl/top/tmu_merge.sv",

@@ -20,6 +20,7 @@ rtl/slice/tmu_slice_valid.sv
 rtl/slice/tmu_slice_walker.sv
 rtl/slice/tmu_slice_winner.sv
 rtl/top/tmu_cdc_fifo.sv
+rtl/top/tmu_add.sv
 rtl/top/tmu_compare.sv
 rtl/top/tmu_header_receiver.sv
 rtl/top/tmu_insert_dispatcher.sv

@@ -116,10 +116,22 @@ module tmu_insert_dispatcher (
   // grant is one-hot within eligible, so a take needs no eligible test,
   // and the sum less one adds the constant through a carry-save row.
   // The live bits read the addends, which never sum past 1,024.
+  for (genvar i = 0; i < 8; i++) begin : gen_credit_sum
+    tmu_add #(.WIDTH(11)) u_sum (
+      .a   (tail_credit[i]),
+      .b   (credit_count[i]),
+      .sum (credit_sum[i])
+    );
+
+    tmu_add #(.WIDTH(11)) u_sum_taken (
+      .a   (~(tail_credit[i] ^ credit_count[i])),
+      .b   ({tail_credit[i][9:0] | credit_count[i][9:0], 1'b0}),
+      .sum (credit_sum_taken[i])
+    );
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      credit_sum[i]       = tail_credit[i] + credit_count[i];
-      credit_sum_taken[i] = ~(tail_credit[i] ^ credit_count[i]) + {tail_credit[i][9:0] | credit_count[i][9:0], 1'b0};
       taken[i]            = head_valid & head_post & ~renumber_block & grant[i];
       tail_credit_next[i] = taken[i] ? credit_sum_taken[i] : credit_sum[i];
       sum_zero[i]         = (tail_credit[i] == 11'd0) & (credit_count[i] == 11'd0);
