@@ -75,19 +75,18 @@ module tmu_output_buffer #(
   // Main register, which drives the port
   // ------------------------------------------------------------------
 
+  // The data registers have no reset, so that port_ready reaches them
+  // through its select alone. They are read only behind main_valid and
+  // skid_valid.
   tmu_clock_gate u_main_gate (
     .clk         (core_clk),
-    .enable      (push | skid_valid | reset),
+    .enable      (push | skid_valid),
     .test_enable (scan_en),
     .gated_clk   (main_clock)
   );
 
   always_ff @(posedge main_clock) begin
-    if (reset) begin
-      main_data <= '0;
-    end else begin
-      main_data <= port_ready ? main_data_ready : main_data_kept;
-    end
+    main_data <= port_ready ? main_data_ready : main_data_kept;
   end
 
   // ------------------------------------------------------------------
@@ -96,17 +95,13 @@ module tmu_output_buffer #(
 
   tmu_clock_gate u_skid_gate (
     .clk         (core_clk),
-    .enable      (push | reset),
+    .enable      (push),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
 
   always_ff @(posedge skid_clock) begin
-    if (reset) begin
-      skid_data <= '0;
-    end else begin
-      skid_data <= push_data;
-    end
+    skid_data <= push_data;
   end
 
   // The reset gate is the only logic between the registers and the port
