@@ -321,7 +321,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.md5
 	@cat $(@D)/synth_count.txt
 
 top_env = $(pnr_env) PNR_HOOK=$(CURDIR)/$(PNR_HOOK_TOP) DESIGN_NAME=$(TOP) BLOCKS=$(SLICE) \
-          BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS)
+          BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) SDC_ON_WIRES=1
 
 floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
 

@@ -52,58 +52,44 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
 # ------------------------------------------------------------------
 
 # Half of the shift cycle on each side of every pin
-# Every budget counts from the mean clock arrival at the slice's
-# registers, from the ideal edge, so the top's side stands at the mean and
-# no pin path gets common-path credit from a slice register. A session
-# with several corners loaded (the repair stages) has no one mean: there
-# the inputs count from the register nearest it (at_mean_arrival), and
-# the outputs take the latest corner mean for setup and the earliest for
-# hold, exact at the corners that bind them and optimistic at the others.
-proc port_means {clock} {
-  if {![catch {mean_clock_arrival $clock} mean]} {
-    return [list [list -clock $clock] $mean $mean $mean]
-  }
-  set means [lmap scene [sta::scenes] { mean_clock_arrival $clock [$scene name] }]
-  return [list [at_mean_arrival $clock] 0.0 [tcl::mathfunc::max {*}$means] [tcl::mathfunc::min {*}$means]]
-}
-lassign [port_means core_clk] core_inputs core_mean core_late core_early
+set core_reference [at_mean_arrival core_clk]
 set outside_max    [expr {0.50 * $shift_period}]
 
 # Reset
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] [get_ports rst_n]
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          [get_ports rst_n]
+set_input_delay  {*}$core_reference -max $outside_max [get_ports rst_n]
+set_input_delay  {*}$core_reference -min 0.0          [get_ports rst_n]
 
 # Search command
 set search_inputs [get_ports {srch_valid srch_renumber srch_key[*]}]
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] $search_inputs
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          $search_inputs
+set_input_delay  {*}$core_reference -max $outside_max $search_inputs
+set_input_delay  {*}$core_reference -min 0.0          $search_inputs
 
 # Insert
 set insert_inputs  [get_ports {ins_valid ins_entry[*] ins_handle[*] ins_stamp[*]}]
 set insert_outputs [get_ports {ins_ready ins_credit_valid ins_credit_count[*]}]
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] $insert_inputs
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          $insert_inputs
-set_output_delay -clock core_clk -max [expr {$outside_max - $core_late}] $insert_outputs
-set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]          $insert_outputs
+set_input_delay  {*}$core_reference -max $outside_max $insert_inputs
+set_input_delay  {*}$core_reference -min 0.0          $insert_inputs
+set_output_delay {*}$core_reference -max $outside_max $insert_outputs
+set_output_delay {*}$core_reference -min 0.0          $insert_outputs
 
 # Winner
 set winner_outputs [get_ports {win_valid win_hit win_stamp[*] win_handle[*]}]
-set_output_delay -clock core_clk -max [expr {$outside_max - $core_late}] $winner_outputs
-set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]          $winner_outputs
+set_output_delay {*}$core_reference -max $outside_max $winner_outputs
+set_output_delay {*}$core_reference -min 0.0          $winner_outputs
 
 # Consume and release
 set consume_inputs [get_ports {cons_valid cons_take cons_stamp[*]}]
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] $consume_inputs
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          $consume_inputs
+set_input_delay  {*}$core_reference -max $outside_max $consume_inputs
+set_input_delay  {*}$core_reference -min 0.0          $consume_inputs
 
 # Configuration
 set config_inputs [get_ports {cfg_valid cfg_threshold[*]}]
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] $config_inputs
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          $config_inputs
+set_input_delay  {*}$core_reference -max $outside_max $config_inputs
+set_input_delay  {*}$core_reference -min 0.0          $config_inputs
 
 # Test
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core_inputs -max [expr {$outside_max + $core_mean}] $test_inputs
-set_input_delay  {*}$core_inputs -min [expr {0.0 + $core_mean}]          $test_inputs
-set_output_delay -clock core_clk -max [expr {$outside_max - $core_late}] [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min [expr {0.0 - $core_early}]          [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_reference -max $outside_max $test_inputs
+set_input_delay  {*}$core_reference -min 0.0          $test_inputs
+set_output_delay {*}$core_reference -max $outside_max [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0.0          [get_ports {scan_out[*]}]

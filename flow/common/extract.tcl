@@ -23,9 +23,9 @@ proc extract_layout {spef_file} {
   write_spef $spef_file
   read_spef $spef_file
 
-  # Port budgets count from the mean clock arrival, which needs the
-  # wires, so the constraints are read again on them
-  if {[info exists ::env(SDC_FILE)]} {
+  # The top's port budgets count from the mean clock arrival, which needs
+  # the wires, so its constraints are read again on them
+  if {[info exists ::env(SDC_ON_WIRES)] && $::env(SDC_ON_WIRES)} {
     read_sdc $::env(SDC_FILE)
   }
 }

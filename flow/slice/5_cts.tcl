@@ -43,11 +43,10 @@ check_placement
 # ----------------------------------------------------------------------
 
 # The port delays count from the mean register arrival, which exists only
-# now that the tree is built, and needs its wires.
+# now that the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
 report_clock_skew > $::env(STAGE_DIR)/clock_skew.rpt
 report_clock_latency > $::env(STAGE_DIR)/clock_latency.rpt
 stage_report cts_tree

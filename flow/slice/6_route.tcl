@@ -55,7 +55,6 @@ puts [format "antenna_nets   %d" $antennas]
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-read_sdc $::env(SDC_FILE)
 stage_report global_route
 corner_report global_route
 
@@ -77,8 +76,20 @@ write_def $dir/${name}_global.def
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route -output_drc $dir/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+# A call that leaves violations is followed by another, which goes on
+# from its wires, up to three calls in all
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $dir/route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+  set violations 0
+  set channel [open $dir/route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr violations }
+  }
+  close $channel
+  puts [format "route_call     %d violations %d" $call $violations]
+  if {$violations == 0} { break }
+}
 
 write_db $dir/$name.odb
 write_def $dir/$name.def
