@@ -106,6 +106,7 @@ if [[ " ${parts[*]} " == *" checks "* ]]; then
   step scan_sim_top       make scan-sim-top THREADS="$THREADS"
   step reset_sim          make reset-sim THREADS="$THREADS"
   step flat_timing        make flat-timing THREADS="$THREADS"
+  step flat_timing_signoff make flat-timing FLAT_PARASITICS=signoff THREADS="$THREADS"
   step measure_clocks     make measure-clocks THREADS="$THREADS"
   step cell_mix           make cell-mix THREADS="$THREADS"
   step ir_top             make ir-top THREADS="$THREADS"

@@ -62,11 +62,12 @@ set ::cuts {0.35 0.25 0.20}
 # as long as they have free tracks, and says so only in its report. The
 # stage reads that report and stops on any overflow. Such leftovers of 1
 # to 16 tracks moved about the spine from run to run, so a route that
-# keeps some is made again with every cut 0.05 smaller, at most three
-# times. Nets are routed without timing: routed by slack, the rounds
+# keeps some is made again with every cut 0.05 smaller, at most five
+# times. One track at the east end of the spine outlasted the fourth
+# route and cleared at the sixth. Nets are routed without timing: routed by slack, the rounds
 # ended early with tracks over.
 proc route_until_clean {step report} {
-  for {set try 0} {$try <= 3} {incr try} {
+  for {set try 0} {$try <= 5} {incr try} {
     lassign $::cuts m2 m3 upper
     set_global_routing_layer_adjustment M2 $m2
     set_global_routing_layer_adjustment M3 $m3
