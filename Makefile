@@ -577,9 +577,9 @@ FORCE:
 # Simulation
 # ----------------------------------------------------------------------
 
-# Every testbench run in the four-state simulator, the stamp wrap run too
+# Every testbench run in the four-state simulator, the stamp wrap runs too
 SIM_RUNS := workload wildcard backpressure order compaction config full tail \
-            reset_core reset_fabric reset_both wrap
+            reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap
 SIM_DIR  := $(BUILD)/sim
 
 sim: reset-sim

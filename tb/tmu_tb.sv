@@ -188,9 +188,30 @@ module tmu_tb;
   // ----------------------------------------------------------------
   // Output ready drivers
   // ----------------------------------------------------------------
+  // A period of 0 gives random stalls, any other period repeats the low
+  // bits of the pattern, bit i being ready in cycle i of the period. A
+  // case that drives the ready inputs itself sets ready_manual.
+  bit          ready_manual = 1'b0;
+  int unsigned res_period   = 0;
+  int unsigned unx_period   = 0;
+  logic [63:0] res_pattern  = '0;
+  logic [63:0] unx_pattern  = '0;
+  longint      ready_phase  = 0;
+
   always @(posedge core_clk) begin : ready_driver
-    res_ready <= !res_hold && !driver_chance(res_stall);
-    unx_ready <= !unx_hold && !driver_chance(unx_stall);
+    ready_phase++;
+    if (!ready_manual) begin
+      if (res_period != 0) begin
+        res_ready <= !res_hold && res_pattern[ready_phase % res_period];
+      end else begin
+        res_ready <= !res_hold && !driver_chance(res_stall);
+      end
+      if (unx_period != 0) begin
+        unx_ready <= !unx_hold && unx_pattern[ready_phase % unx_period];
+      end else begin
+        unx_ready <= !unx_hold && !driver_chance(unx_stall);
+      end
+    end
   end
 
   // ----------------------------------------------------------------
@@ -706,6 +727,14 @@ module tmu_tb;
   logic [127:0]    post_previous;
   bit              core_reset_since_edge = 1'b0;
 
+  // Transfers at the east outputs, and transfers at two edges in a row
+  longint          res_transfers = 0;
+  longint          unx_transfers = 0;
+  longint          res_back_to_back = 0;
+  longint          unx_back_to_back = 0;
+  bit              res_transfer_last = 1'b0;
+  bit              unx_transfer_last = 1'b0;
+
   always @(posedge core_clk) begin : core_monitor
     core_cycle++;
     last_core_edge = $realtime;
@@ -780,6 +809,17 @@ module tmu_tb;
       end
     end
     resolve();
+
+    if (res_valid === 1'b1 && res_ready) begin
+      res_transfers++;
+      res_back_to_back += res_transfer_last;
+    end
+    if (unx_valid === 1'b1 && unx_ready) begin
+      unx_transfers++;
+      unx_back_to_back += unx_transfer_last;
+    end
+    res_transfer_last = (res_valid === 1'b1) && res_ready;
+    unx_transfer_last = (unx_valid === 1'b1) && unx_ready;
 
     // Posting transfers
     if (post_valid && post_ready === 1'b1) begin
@@ -2443,6 +2483,453 @@ module tmu_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // East output handshakes
+  // ----------------------------------------------------------------
+  int unsigned handshake_posted = 0;
+  int unsigned handshake_answered = 0;
+
+  // Unanswered receives kept 48 ahead of the headers, all visible
+  task automatic handshake_refill();
+    while (handshake_posted < handshake_answered + 48) begin
+      post_key(unique_key(16'h900, handshake_posted));
+      handshake_posted++;
+    end
+  endtask
+
+  // A hit on the oldest unanswered receive, or a miss
+  task automatic handshake_header(bit hit);
+    logic [61:0] key;
+    if (hit) begin
+      key = unique_key(16'h900, handshake_answered);
+      header_expect_hit(key, handle_of(key));
+      handshake_answered++;
+    end else begin
+      header_expect_miss(miss_key());
+    end
+    handshake_refill();
+  endtask
+
+  task automatic handshake_stream(int unsigned headers, int unsigned hit_percent);
+    for (int i = 0; i < headers; i++) begin
+      wait_header_queue(4);
+      handshake_header(chance(hit_percent));
+    end
+  endtask
+
+  task automatic ready_patterns(int unsigned result_period, logic [63:0] result_pattern,
+                                int unsigned unexpected_period, logic [63:0] unexpected_pattern);
+    res_period  = result_period;
+    res_pattern = result_pattern;
+    unx_period  = unexpected_period;
+    unx_pattern = unexpected_pattern;
+  endtask
+
+  // Ready held low on one or both outputs for a long run, with only the
+  // outcomes that fill the held buffers queued. Each buffer has two
+  // entries and the search controller two credits for it, so at most two
+  // headers more are read from the FIFO, and one more credit pulse can be
+  // on its way from a read before the hold. With headers waiting, reads
+  // go on while both buffers have a free entry, so a held buffer must be
+  // full when ready rises and give its two words at two edges in a row.
+  task automatic long_hold(bit hold_result, bit hold_unexpected, int unsigned hit_percent, int unsigned cycles);
+    longint pulses_before;
+    longint pulses;
+    longint result_pairs;
+    longint unexpected_pairs;
+    ready_patterns(0, '0, 0, '0);
+    res_stall = 0;
+    unx_stall = 0;
+    for (int i = 0; i < 8; i++) begin
+      handshake_header(chance(hit_percent));
+    end
+    wait_core(30);
+    res_hold = hold_result;
+    unx_hold = hold_unexpected;
+    @(posedge core_clk);
+    pulses_before = credit_pulses;
+    repeat (cycles) begin
+      @(posedge core_clk);
+      if (header_queue.size() < 4) begin
+        handshake_header(chance(hit_percent));
+      end
+    end
+    pulses = credit_pulses - pulses_before;
+    if (pulses > 3) begin
+      fail($sformatf("ready held low on the %s for %0d cycles, yet %0d headers were read from the FIFO",
+                     hold_result ? (hold_unexpected ? "result and unexpected outputs" : "result output") : "unexpected output",
+                     cycles, pulses));
+    end
+    if (credits + 4 > HEADER_CREDITS) begin
+      fail("bench: no header backlog in the FIFO during the hold");
+    end
+    result_pairs     = res_back_to_back;
+    unexpected_pairs = unx_back_to_back;
+    res_hold = 1'b0;
+    unx_hold = 1'b0;
+    wait_core(4);
+    result_pairs     = res_back_to_back - result_pairs;
+    unexpected_pairs = unx_back_to_back - unexpected_pairs;
+    if (hold_result && !hold_unexpected && result_pairs == 0) begin
+      fail("result output held with headers waiting, but its buffer did not fill both entries");
+    end
+    if (hold_unexpected && !hold_result && unexpected_pairs == 0) begin
+      fail("unexpected output held with headers waiting, but its buffer did not fill both entries");
+    end
+    if (hold_result && hold_unexpected && result_pairs + unexpected_pairs == 0) begin
+      fail("both outputs held with headers waiting, but neither buffer filled both entries");
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_handshake();
+    watchdog_ns = 60_000.0;
+    configure(0, 1);
+    handshake_refill();
+    wait_posts_done();
+    wait_core(60);
+
+    // Ready toggling every cycle, in and out of step
+    ready_patterns(2, 64'b01, 2, 64'b01);
+    handshake_stream(30, 50);
+    ready_patterns(2, 64'b01, 2, 64'b10);
+    handshake_stream(30, 50);
+    wait_quiet();
+
+    // One ready cycle in every P, P from 1 to 40 on one output and 41 - P
+    // on the other. Outcomes come every 13 cycles or more, so the buffers
+    // run from empty to full and the ready cycle falls on every phase of
+    // a push, with one entry held and with both.
+    for (int period = 1; period <= 40; period++) begin
+      ready_patterns(period, 64'd1 << (period - 1), 41 - period, 64'd1 << (40 - period));
+      handshake_stream(6, 50);
+    end
+    wait_quiet();
+
+    // Every pattern of four cycles with a ready cycle, the other output
+    // on its complement. Ready low throughout is the long run below.
+    for (int pattern = 1; pattern < 15; pattern++) begin
+      ready_patterns(4, 64'(pattern), 4, 64'(~pattern & 4'hF));
+      handshake_stream(8, 50);
+    end
+    wait_quiet();
+
+    // Random ready
+    ready_patterns(0, '0, 0, '0);
+    res_stall = 50;
+    unx_stall = 50;
+    handshake_stream(40, 50);
+    res_stall = 90;
+    unx_stall = 20;
+    handshake_stream(30, 50);
+    res_stall = 20;
+    unx_stall = 90;
+    handshake_stream(30, 50);
+    wait_quiet();
+
+    // Long runs of ready low
+    long_hold(1'b1, 1'b0, 100, 400);
+    long_hold(1'b0, 1'b1, 0, 400);
+    long_hold(1'b1, 1'b1, 50, 400);
+    res_stall = 0;
+    unx_stall = 0;
+    configure(0, 16);
+    wait_quiet();
+
+    $display("NOTE handshake: %0d results and %0d unexpected words taken, %0d and %0d of them at the edge after another",
+             res_transfers, unx_transfers, res_back_to_back, unx_back_to_back);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets between edges with a transfer offered on every link
+  // ----------------------------------------------------------------
+  // Links counted at each assertion: posting, header, result,
+  // unexpected, credit
+  int unsigned offered[3][5];
+
+  task automatic wait_outputs_held();
+    int unsigned waited;
+    waited = 0;
+    while (!(res_valid === 1'b1 && unx_valid === 1'b1) && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(res_valid === 1'b1 && unx_valid === 1'b1)) begin
+      fail("bench: result and unexpected words not both held before the reset");
+    end
+  endtask
+
+  // Kind 0 asserts core_rst_n, 1 fabric_rst_n and 2 both at one instant
+  task automatic reset_offered(int unsigned kind, int unsigned step);
+    logic [15:0] context_id;
+    logic [61:0] kept_key;
+    logic [61:0] key;
+    int unsigned waited;
+    realtime     window;
+    bit          result_before;
+    bit          unexpected_before;
+    bit          post_ready_before;
+    bit          core_side;
+    bit          fabric_side;
+    core_side   = kind != 1;
+    fabric_side = kind != 0;
+    context_id  = 16'h980 + 16'(8 * kind + step);
+    kept_key    = unique_key(context_id, 1);
+
+    // One result and one unexpected word held at the ports
+    ready_manual = 1'b1;
+    res_ready = 1'b0;
+    unx_ready = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      post_key(unique_key(context_id, k));
+    end
+    wait_posts_done();
+    wait_core(60);
+    key = unique_key(context_id, 0);
+    header_expect_hit(key, handle_of(key));
+    header_expect_miss(miss_key());
+    wait_outputs_held();
+
+    // Headers sent back to back. The first is read with the last credit of
+    // each buffer, so one credit pulse comes back while the rest wait.
+    for (int k = 0; k < 10; k++) begin
+      header(miss_key());
+    end
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      #0.005;
+      waited++;
+    end while (hdr_credit !== 1'b1 && waited < 400);
+    if (hdr_credit !== 1'b1) begin
+      fail("bench: no credit pulse before the reset");
+    end
+
+    // Posts offered from the next core edge, and on odd steps both ready
+    // inputs raised after it, so that every link has a transfer due at the
+    // edge that follows the assertion
+    for (int k = 0; k < 24; k++) begin
+      post_key(unique_key(context_id + 16'h40, k));
+    end
+    @(posedge core_clk);
+    #0.005;
+    if (step % 2 == 1) begin
+      res_ready = 1'b1;
+      unx_ready = 1'b1;
+    end
+
+    // Assertion at a point of the rest of the credit pulse
+    window = last_fabric_edge + fabric_period_ns - $realtime - 0.03;
+    if (window > core_period_ns - 0.03) begin
+      window = core_period_ns - 0.03;
+    end
+    #(0.01 + window * (real'(step) + 0.5) / 8.0);
+    off_edges();
+    offered[kind][0] += post_valid && post_ready === 1'b1;
+    offered[kind][1] += hdr_valid;
+    offered[kind][2] += res_valid === 1'b1 && res_ready;
+    offered[kind][3] += unx_valid === 1'b1 && unx_ready;
+    offered[kind][4] += hdr_credit === 1'b1;
+    result_before     = res_valid === 1'b1;
+    unexpected_before = unx_valid === 1'b1;
+    post_ready_before = post_ready === 1'b1;
+    if (core_side) begin
+      core_rst_n = 1'b0;
+    end
+    if (fabric_side) begin
+      fabric_rst_n = 1'b0;
+    end
+
+    // Handshake outputs at once
+    #0.001;
+    if (core_side && (post_ready !== 1'b0 || res_valid !== 1'b0 || unx_valid !== 1'b0)) begin
+      fail($sformatf("1 ps after core_rst_n fell: post_ready %b res_valid %b unx_valid %b", post_ready, res_valid, unx_valid));
+    end
+    if (fabric_side && hdr_credit !== 1'b0) begin
+      fail($sformatf("1 ps after fabric_rst_n fell: hdr_credit %b", hdr_credit));
+    end
+    if (!core_side && ((res_valid === 1'b1) != result_before || (unx_valid === 1'b1) != unexpected_before
+                       || (post_ready === 1'b1) != post_ready_before)) begin
+      fail($sformatf("fabric_rst_n alone changed a core handshake: post_ready %b res_valid %b unx_valid %b",
+                     post_ready, res_valid, unx_valid));
+    end
+
+    // Minimum lengths
+    fork
+      begin
+        repeat (fabric_side ? 6 : 4) @(posedge core_clk);
+      end
+      begin
+        if (fabric_side) begin
+          repeat (4) @(posedge fabric_clk);
+        end
+      end
+    join
+    if (fabric_side) begin
+      release_fabric_reset();
+    end
+    if (core_side) begin
+      release_core_reset();
+
+      // post_ready low up to the fourth edge after the release
+      for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+        @(posedge core_clk);
+        if (post_ready !== 1'b0) begin
+          fail($sformatf("post_ready high at core edge %0d after core_rst_n rose, with a post offered", edge_index));
+        end
+      end
+    end
+    ready_manual = 1'b0;
+    wait_quiet();
+
+    // Receives kept by a fabric reset alone, cleared by a core reset
+    if (core_side) begin
+      header_expect_miss(kept_key);
+    end else begin
+      header_expect_hit(kept_key, handle_of(kept_key));
+    end
+    for (int k = 0; k < 3; k++) begin
+      post_key(unique_key(context_id + 16'h20, k));
+    end
+    wait_posts_done();
+    wait_core(60);
+    for (int k = 2; k >= 0; k--) begin
+      key = unique_key(context_id + 16'h20, k);
+      header_expect_hit(key, handle_of(key));
+    end
+    header_expect_miss(miss_key());
+    wait_quiet();
+  endtask
+
+  task automatic test_reset_edges();
+    string links[5] = '{"posting", "header", "result", "unexpected", "credit"};
+    string kinds[3] = '{"core_rst_n", "fabric_rst_n", "both resets"};
+    watchdog_ns = 60_000.0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 8; step++) begin
+        reset_offered(kind, step);
+      end
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("NOTE reset edges, %s: transfers offered at the assertion on posting %0d, header %0d, result %0d, unexpected %0d, credit %0d of 8",
+               kinds[kind], offered[kind][0], offered[kind][1], offered[kind][2], offered[kind][3], offered[kind][4]);
+      foreach (links[link]) begin
+        if (offered[kind][link] == 0) begin
+          fail($sformatf("bench: no %s assertion met a transfer offered on the %s link", kinds[kind], links[link]));
+        end
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Renumbering with receives on both sides of the stamp wrap
+  // ----------------------------------------------------------------
+  // Fillers posted and consumed until the next stamp is the one given
+  task automatic churn_to(logic [15:0] stamp);
+    logic [15:0] distance;
+    wait_posts_done();
+    distance = stamp - model.next_stamp;
+    if (distance != 0) begin
+      churn(distance);
+    end
+  endtask
+
+  // The oldest receive is stamped 6000 (hex) and newer ones run past the
+  // wrap to 5F00, so the pass starts when the stamps come round to 6000.
+  // Before it, a search with the stale cut near 5F00 must order stamps
+  // across the wrap by relative stamp. After it, every receive carries its
+  // new stamp, in posting order across the slices.
+  task automatic test_renumber_wrap();
+    logic [61:0] order_key;
+    logic [61:0] cross_key;
+    logic [15:0] order_handle[5];
+    logic [15:0] cross_handle[3];
+    logic [61:0] key;
+    watchdog_ns = 4_000_000.0;
+    order_key = unique_key(16'h940, 0);
+    cross_key = unique_key(16'h941, 0);
+    configure(0, 1);
+
+    churn_to(16'h6000);
+    post_in_slice(order_key, 0, order_handle[0]);
+    post_in_slice(cross_key, 5, cross_handle[0]);
+    configure(1, 32'hFF);
+    churn_to(16'hA000);
+    post_in_slice(order_key, 1, order_handle[1]);
+    configure(1, 32'hFF);
+    churn_to(16'hFF00);
+    post_in_slice(order_key, 2, order_handle[2]);
+    post_in_slice(cross_key, 6, cross_handle[1]);
+    configure(1, 32'hFF);
+    churn_to(16'h0100);
+    post_in_slice(order_key, 3, order_handle[3]);
+    post_in_slice(cross_key, 7, cross_handle[2]);
+    configure(1, 32'hFF);
+    churn_to(16'h5E00);
+
+    // Sixteen receives in a row in every slice, so that the walk of the
+    // pass meets a live entry in every column
+    for (int slice = 0; slice < 8; slice++) begin
+      configure(1, 32'(1) << slice);
+      for (int k = 0; k < 16; k++) begin
+        post_key(unique_key(16'h950 + slice, k));
+      end
+    end
+    configure(1, 32'hFF);
+    churn_to(16'h5F00);
+    post_in_slice(order_key, 4, order_handle[4]);
+    configure(1, 32'hFF);
+    wait_posts_done();
+    wait_core(60);
+    $display("NOTE renumber wrap: next stamp %h, %0d receives live, before the stale cut searches", model.next_stamp, model.live.size());
+
+    // Stale cut near 5F00
+    header_expect_hit(cross_key, cross_handle[0]);
+    wait_quiet();
+    header_expect_hit(cross_key, cross_handle[1]);
+    wait_quiet();
+
+    // Stamps at 6000 with the pass due and no post yet
+    churn_to(16'h6000);
+    if (!model.renumber_due()) begin
+      fail("bench: no renumbering pass due with the next stamp at 6000");
+    end
+    header_expect_hit(cross_key, cross_handle[2]);
+    wait_quiet();
+
+    // The post that starts the pass
+    post_key(unique_key(16'h960, 0));
+    wait_posts_done();
+    wait_quiet();
+    wait_core(200);
+    if (model.renumber_passes != 1) begin
+      fail($sformatf("bench: %0d renumbering passes in the model, 1 expected", model.renumber_passes));
+    end
+    $display("NOTE renumber wrap: pass over %0d receives, next stamp %h", model.live.size() - 1, model.next_stamp);
+
+    // Matching order and the new stamps
+    for (int k = 0; k < 5; k++) begin
+      header_expect_hit(order_key, order_handle[k]);
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int k = 0; k < 16; k++) begin
+        key = unique_key(16'h950 + slice, k);
+        wait_header_queue(8);
+        header_expect_hit(key, handle_of(key));
+      end
+    end
+    key = unique_key(16'h960, 0);
+    header_expect_hit(key, handle_of(key));
+    post_key(unique_key(16'h960, 1));
+    wait_posts_done();
+    wait_core(60);
+    key = unique_key(16'h960, 1);
+    header_expect_hit(key, handle_of(key));
+    configure(0, 16);
+    wait_quiet();
+  endtask
+
+  // ----------------------------------------------------------------
   // Exchange case alone, for mutant studies
   // ----------------------------------------------------------------
   task automatic test_exchange();
@@ -2468,6 +2955,9 @@ module tmu_tb;
       "reset_both":   test_reset_both();
       "wrap":         test_wrap();
       "exchange":     test_exchange();
+      "handshake":    test_handshake();
+      "reset_edges":  test_reset_edges();
+      "renumber_wrap": test_renumber_wrap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
