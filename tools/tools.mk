@@ -28,6 +28,9 @@ run_pnr = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1
 SIM            = poppy
 run_sim = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
 
+# RTL testbench runs: one thread, so that run times compare
+SIM_RTL_FLAGS = --threads 1
+
 # Gate-level runs: cell models without timing, four threads at most
 SIM_NETLIST_FLAGS = -nospecify --threads 4
 
