@@ -586,7 +586,7 @@ sim: reset-sim
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.log; \
-	  if $(call run_sim,tb/tmu_tb.f,tmu_tb,1,+test=$$run +period_ns=0.74074,$$log) \
+	  if $(call run_sim,tb/tmu_tb.f,tmu_tb,1,$(SIM_RTL_FLAGS) +test=$$run +period_ns=0.74074,$$log) \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
