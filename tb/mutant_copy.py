@@ -60,6 +60,14 @@ EXCHANGE_STUCK = '''
     exchange1_q <= candidate1;
   end'''
 
+# Numbers 20 to 24 are bad inputs for the handshake and reset cases: a
+# pop and a push on a buffer with one entry drop the pushed word (20),
+# FIFO reads ignore the unexpected credits (21), the core handshake gate
+# falls one edge late (22), post_ready's register resets high (23), and
+# fabric_rst_n reaches the core handshake gate (24). Number 25 counts
+# two credit returns of one buffer in one cycle as two, a repair of the
+# credit count for comparison with the handshake case.
+
 # File, anchor line after which the selection is declared, and edits.
 # Mutants 16 and 17 put back the two halves of the epoch wrap finding M1
 # (design review, section 3): the base scan starting after the epoch of
@@ -110,6 +118,10 @@ MUTANTS = [
         ("      first_stage  <= 1'b0;\n      second_stage <= 1'b0;",
          "      if (!" + active(8, "tmu_tb.dut.u_reset_control.u_fabric_gate")
          + ") first_stage <= 1'b0;\n      second_stage <= 1'b0;"),
+        ("  assign reset_out_n = second_stage;",
+         "  logic late_stage;\n  always_ff @(posedge clk) late_stage <= second_stage;\n"
+         + "  assign reset_out_n = second_stage | (" + active(22, "tmu_tb.dut.u_reset_control.u_core_gate")
+         + " & late_stage);"),
     ]),
     ("rtl/top/tmu_insert_dispatcher.sv", "  // Tail credits\n  // ------------------------------------------------------------------\n", [
         (".enable      (dispatch | (credit_valid != 8'd0) | reset),",
@@ -125,12 +137,32 @@ MUTANTS = [
          "assign rotated         = candidate_twice[(4'(" + active(16) + " ? stamp_copy[15:13] : last_epoch_copy) + 4'd1) +: 8];"),
         ("assign base_epoch = last_epoch_copy + 3'd1 + base_offset;",
          "assign base_epoch = (" + active(16) + " ? stamp_copy[15:13] : last_epoch_copy) + 3'd1 + base_offset;"),
+        ("& (unexpected_credit != 2'd0);",
+         "& ((unexpected_credit != 2'd0) | " + active(21) + ");"),
+        ("result_credit     <= result_credit - 2'(fifo_read) + 2'(result_return);",
+         "result_credit     <= result_credit - 2'(fifo_read) + (" + active(25)
+         + " ? 2'(result_taken) + 2'(notice_valid & ~notice_renumber & ~notice_hit) : 2'(result_return));"),
+        ("unexpected_credit <= unexpected_credit - 2'(fifo_read) + 2'(unexpected_return);",
+         "unexpected_credit <= unexpected_credit - 2'(fifo_read) + (" + active(25)
+         + " ? 2'(unexpected_taken) + 2'(notice_valid & ~notice_renumber & notice_hit) : 2'(unexpected_return));"),
     ]),
     ("rtl/top/tmu_stamp_unit.sv", "  // Increment and decrement are formed in parallel and picked late\n", [
         ("epoch_down[e] = consume_valid & (consume_epoch == 3'(e));",
          "epoch_down[e] = consume_valid & (consume_epoch == 3'(e)) & ~" + active(15) + ";"),
         ("end else if (epoch_down[e] & ~epoch_up[e]) begin",
          "end else if (epoch_down[e] & (" + active(13) + " ? epoch_up[e] : ~epoch_up[e])) begin"),
+    ]),
+    ("rtl/top/tmu_output_buffer.sv", "  logic read_pointer_ready;\n", [
+        ("      occupied_ready     = push ? occupied : full;",
+         "      occupied_ready     = (push & ~" + active(20) + ") ? occupied : full;"),
+    ]),
+    ("rtl/top/tmu_post_receiver.sv", "  assign post_ready = ready & gate_n;\n", [
+        ("      ready         <= 1'b0;",
+         "      ready         <= " + active(23) + ";"),
+    ]),
+    ("rtl/top/tmu_reset_control.sv", "  logic read_reset_fabric;\n", [
+        ("    .reset_in_n  (core_rst_n),",
+         "    .reset_in_n  (core_rst_n & (fabric_rst_n | ~" + active(24) + ")),"),
     ]),
     ("rtl/slice/tmu_slice_sequencer.sv", "  logic walk_step;\n", [
         ("end else if (scan_issue || phase != PHASE_SCAN) begin",
