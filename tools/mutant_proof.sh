@@ -6,6 +6,7 @@
 #   WORK   real folder for the run (no symbolic link on its path)
 #   LEVEL  tmu_top (slices boxed) or tmu_slice (macros boxed)
 #   FILE   RTL file under rtl/ to change, OLD and NEW its one edit
+# PROOF_JOB_EXTRA adds lines to the job, for example a claim it lets off.
 
 set -u
 work=$1
@@ -83,6 +84,7 @@ threads: 4
 budget_wall_s: 900
 report_json: report.json
 log_file: eq.log
+${PROOF_JOB_EXTRA:-}
 JOB
 
 eqcheck --config job.yaml > run.out 2>&1
