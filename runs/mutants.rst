@@ -443,3 +443,165 @@ passed all 13 runs in the four-state simulator, the wrap run included.
 * The sign-off mutant runs leave the RTL assertions out, so a mutant that
   only an assertion stops (13, and 1 in three of its runs) counts on the
   bench checks alone there.
+
+9. Survivors of the release draw
+--------------------------------
+
+The top's draw of the release build (``make signoff`` of the release
+record, Release record for 1.0) left nine survivors and proved one mutant
+(19, a clock gate's test enable) equivalent itself. The scratch forms of
+section 1 were run with the bench of commit 4d9e2ab, which adds three
+cases to ``make sim``:
+
+* ``handshake`` drives both ready inputs by pattern (toggling every cycle,
+  one ready cycle in P for P from 1 to 40, every four-cycle pattern with a
+  ready cycle, random, and runs of 400 cycles low) under a stream of hits
+  and misses, with every outcome checked against the reference model. In
+  each long run, at most three credit pulses may reach the sender, and a
+  held buffer must give two words at two edges in a row when ready rises.
+* ``reset_edges`` asserts ``core_rst_n``, ``fabric_rst_n`` and both, eight
+  times each, between edges and inside a credit pulse, with a post and a
+  header offered and, on odd steps, both ready inputs high. It checks the
+  handshake outputs 1 ps later, that a fabric reset alone leaves the core
+  handshakes as they were, that ``post_ready`` is low up to the fourth
+  edge after ``core_rst_n`` rises, and matching afterwards.
+* ``renumber_wrap`` posts and consumes fillers so that the oldest receive
+  holds stamp 6000 (hex) and newer ones run round the wrap to 0100 and
+  5F00, with sixteen receives in a row in every slice. A header with the
+  cut near 5F00 must take the receive stamped FF01 before the one stamped
+  0101, and after the one pass (90,112 posts) five receives of one key
+  must hit in posting order with their new stamps.
+
+The scratch copy was run in the simulator with the RTL assertions left out
+(``SYNTHESIS`` defined), so that only bench checks count. The following
+table gives each survivor.
+
+===== ======= ======================================== ==================================================
+Draw  Scratch Change                                   Caught by, or proof
+===== ======= ======================================== ==================================================
+0     19      ``first_column`` reset value, bit 3,     not caught. The proof from reset failed (exit
+              ``u_slice_1``                            1): the checker compares macro pins, and the
+                                                       write data of a search macro differs in frame
+                                                       4 of the run, a pin that the argument of
+                                                       section 3 leaves out
+8     6       ``srch_valid`` inverted where ``armed``  not caught. With the slices as boxes the checker
+              is set                                   finds a difference at ``res_data[12]`` in frame
+                                                       30, since a box may answer without a search, so
+                                                       the argument of section 3 needs the slice
+22    7       ``live_bits[10]`` stuck at 0,            caught by ``renumber_wrap``: ``receive handle
+              ``u_slice_4``                            5f00 (posting 89856) returned stamp 131,
+                                                       expected 132``. Outside the sign-off bench
+30    8       fabric gate ``first_stage`` never reset  not caught, equivalent for resets of the
+                                                       specified length only (section 3), no proof
+95    9       ``group_enable[15]`` inverted, channel   caught by ``tail``, as before; the draw's form
+              1, ``u_slice_7``                         still survives its own run
+96    10      ``tail != write_pointer`` stuck at 1,    not caught, argued equivalent at the top ports
+              ``u_slice_4``                            (section 3), no proof
+98    11      dispatcher credit gate enable stuck at   not caught. The proof at the top ports ended
+              1                                        undecided (exit 2, 634 s of search for a
+                                                       relation), so it is no proof
+104   13      ``~epoch_up[e]`` inverted                caught by ``renumber_wrap``: at the wrap the
+                                                       mutant renumbers, ``receive handle ff6d (posting
+                                                       65389) returned stamp 5, expected 65389``.
+                                                       Outside the sign-off bench
+106   14      ``scan_issue`` stuck at 1 in the         not caught. The proof at the slice ports ended
+              ``scan_row`` clear, ``u_slice_6``        undecided twice (exit 2, 849 s of search for a
+                                                       relation, the second time with registers that no
+                                                       reset sets chosen after it), so it is no proof
+===== ======= ======================================== ==================================================
+
+The proofs come from the mutant proof script in tools/, which compares
+the RTL with a copy that carries one mutant, both written as references
+by synthesis and the copy lowered to gate cells. They run in reset mode
+from a reset held for eight clock ticks, with ``scan_en`` and
+``test_mode`` at 0, and the checker compares boxes at their pins: the
+slices at the top, the macros in the slice. Only exit 0 counts as a
+proof. The setup was seen to fail on draw mutant 22 in the slice (exit 1,
+not equivalent, as the wrap runs show) and on draw mutant 8 at the top.
+
+Each new check of the design was seen to fail on a scratch mutant or on
+the present RTL, as the following table and section 10 give. The read
+count of the long runs was not seen to fail alone, since on mutant 21 the
+bench first reports lost outcomes. Of the bench's own checks, the count of
+transfers offered at each assertion failed on a draft of ``reset_edges``
+that raised the ready inputs before the edge, and the checks that the
+pass is due at stamp 6000 and that the model ran one pass were not seen
+to fail.
+
+==== ======================================= =============== ==============================================
+No.  Bad input                               Case            First line
+==== ======================================= =============== ==============================================
+20   a pop and a push on a buffer with one   handshake       ``header 0000112b (accepted at core cycle 5714)
+     entry drop the pushed word                              got no outcome (link quiet)``
+21   FIFO reads ignore the unexpected        handshake       ``unx_valid dropped or unx_data changed before
+     credits                                                 unx_ready``
+22   the core handshake gate falls one edge  reset_edges     ``1 ps after core_rst_n fell: post_ready 1
+     late                                                    res_valid 1 unx_valid 1``
+23   ``post_ready``'s register resets high   reset_edges     ``post_ready high at core edge 3 after
+                                                             core_rst_n rose, with a post offered``
+24   ``fabric_rst_n`` reaches the core       reset_edges     ``fabric_rst_n alone changed a core handshake:
+     handshake gate                                          post_ready 0 res_valid 0 unx_valid 0``
+7    draw 22                                 renumber_wrap   see the table above
+13   draw 104                                renumber_wrap   see the table above
+==== ======================================= =============== ==============================================
+
+10. Credit count at the output buffers
+--------------------------------------
+
+``handshake`` fails on the present RTL with two lines:
+
+.. code-block:: text
+
+   ERROR 7525000 ps core cycle 10168 [handshake]: unexpected output held with headers waiting, but its buffer did not fill both entries
+   ERROR 8082000 ps core cycle 10921 [handshake]: both outputs held with headers waiting, but neither buffer filled both entries
+
+The search controller adds each buffer's credit returns as one bit, the
+word taken at the port OR the outcome that went to the other buffer. At
+core cycle 2185 of this run both came back in one cycle, so the unexpected
+buffer lost a credit for good. It then holds at most one word, and with
+one word held no header is read although both buffers have a free entry,
+against the Headford-TMU specification, section 4.4, and the interface
+specification, section 7 (output back-pressure). No word is lost, and
+the rate falls only under back-pressure. The result credit has the same
+form. With scratch number 25, which adds the two returns as two, the case
+passes. The RTL was not changed, and the case stays in ``make sim`` as a
+listed failure.
+
+11. Runs
+--------
+
+The following table gives ``make sim`` on commit b2206a3 (one simulator
+thread for each run), 66.1 s for all 16 runs and the reset check. Times
+of the new runs are wall times of single runs.
+
+============== ========= ===========================================
+Run            Time (s)  Result
+============== ========= ===========================================
+handshake      1.2       fail, the two lines of section 10
+reset_edges    1.2       pass
+renumber_wrap  9.1       pass, one pass over 133 receives
+workload       1.5       pass, interval 75 and latency 75 cycles
+wrap           13.6      pass
+other 11       0.7-2.6   pass
+============== ========= ===========================================
+
+The new cases are in ``make sim`` only. The sign-off bench takes its runs
+from the design description, which was not changed, so the sign-off draw
+does not see them, and 22 and 104 stay survivors there. ``renumber_wrap``
+needs at least 57,345 posts to reach a pass with stamps on both sides of
+the wrap, too long for the sign-off bench's 40 s. The bench file passes a
+lint in Verilator, but the new cases were not run in the two-state build.
+
+12. Open items
+--------------
+
+* ``handshake`` fails on the present RTL (section 10). The credit count
+  needs a fix in the RTL, which this record does not make.
+* Draw mutants 0, 8, 30, 96, 98 and 106 have neither a catching test nor
+  a proof. The argument of section 3 stands for each, and the proofs
+  tried for 0, 8, 98 and 106 failed or ended undecided.
+* Draw mutants 22 and 104 are caught only by ``renumber_wrap``, which is
+  not a sign-off bench run, and 95 survives the draw's own run although
+  its scratch form is caught by ``tail``.
+* The new cases are not in the sign-off bench list and were not run in
+  the two-state build.
