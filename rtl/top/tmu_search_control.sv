@@ -45,8 +45,8 @@ module tmu_search_control (
   logic         start_search;
   logic         start_renumber;
   logic         launch_clock;
-  logic         result_return;
-  logic         unexpected_return;
+  logic         result_free;
+  logic         unexpected_free;
 
   // ------------------------------------------------------------------
   // Cut and base epoch
@@ -93,8 +93,11 @@ module tmu_search_control (
   assign start_search   = idle & pending_valid & ~renumber_request;
   assign fifo_read      = idle & ~pending_valid & ~renumber_request & ~fifo_empty & ~fifo_read_reset & (result_credit != 2'd0) & (unexpected_credit != 2'd0);
 
-  assign result_return     = result_taken | (notice_valid & ~notice_renumber & ~notice_hit);
-  assign unexpected_return = unexpected_taken | (notice_valid & ~notice_renumber & notice_hit);
+  // A header takes a credit of both buffers; the one that its outcome
+  // does not use comes back with the notice, and may come back in the
+  // same cycle as an entry taken at that buffer's port
+  assign result_free     = notice_valid & ~notice_renumber & ~notice_hit;
+  assign unexpected_free = notice_valid & ~notice_renumber & notice_hit;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -123,8 +126,8 @@ module tmu_search_control (
         pending_valid <= 1'b0;
       end
 
-      result_credit     <= result_credit - 2'(fifo_read) + 2'(result_return);
-      unexpected_credit <= unexpected_credit - 2'(fifo_read) + 2'(unexpected_return);
+      result_credit     <= result_credit - 2'(fifo_read) + 2'(result_taken) + 2'(result_free);
+      unexpected_credit <= unexpected_credit - 2'(fifo_read) + 2'(unexpected_taken) + 2'(unexpected_free);
     end
   end
 
