@@ -85,7 +85,10 @@
       "+test=tail",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=handshake",
+      "+test=reset_edges",
+      "+test=renumber_wrap"
     ]
   },
   "spec": "doc/spec.rst",
