@@ -134,14 +134,18 @@ proc hold_without {inst_name} {
 }
 
 # Paths are found again after each removal, since a removal deletes
-# pins that the earlier path objects still name.
+# pins that the earlier path objects still name. ECO_REMOVAL_SETUP_MARGIN
+# takes in paths that meet setup by less than it too: at the top, hold
+# buffers that the estimates of the global route stage asked for stood on
+# output port paths that sign-off read at +8.5 ps.
+set removal_limit [expr {[info exists ::env(ECO_REMOVAL_SETUP_MARGIN)] ? $::env(ECO_REMOVAL_SETUP_MARGIN) : 0}]
 set settled {}
 set changed 1
 while {$changed} {
   set changed 0
   foreach corner $::corners {
     foreach path_end [find_timing_paths -path_delay max -scenes $corner \
-                        -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+                        -group_path_count 1000 -endpoint_path_count 1 -slack_max $removal_limit] {
       set end_name [get_full_name [$path_end pin]]
       if {$end_name in $settled} { continue }
       set last_arrival 0.0
