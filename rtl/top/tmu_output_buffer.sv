@@ -36,8 +36,11 @@ module tmu_output_buffer #(
   logic             skid_valid_kept;
   logic             main_valid_ready;
   logic             skid_valid_ready;
-  logic [WIDTH-1:0] main_data_kept;
-  logic [WIDTH-1:0] main_data_ready;
+  // Kept apart, so that synthesis cannot fold the port's ready into the
+  // terms ahead of the last multiplexer, where it put it behind a NAND3, a
+  // buffer tree and two AO22 stages
+  (* keep *) logic [WIDTH-1:0] main_data_kept;
+  (* keep *) logic [WIDTH-1:0] main_data_ready;
 
   assign can_take = main_valid & gate_n;
   assign taken    = can_take & port_ready;
