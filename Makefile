@@ -102,7 +102,10 @@ TOP_ECO_PORT_CHAINS ?= 1
 TOP_ECO_SLVT_LOGIC ?= 1
 TOP_ECO_PORT_SETUP_MARGIN ?= 10
 TOP_ECO_PORT_HOLD_MARGIN ?= 6
-TOP_ECO_REMOVAL_SETUP_MARGIN ?= 10
+TOP_ECO_REMOVAL_SETUP_MARGIN ?= 20
+# The paths into the merge, out of the dispatcher and at the east ports
+# are held to 15 ps at sign-off, and the flow reads them within a few ps
+TOP_ECO_SETUP_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
 
 # Most registers that the slice's repair stage moves one clock tree level
@@ -387,11 +390,11 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/port_paths.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE) port_chains=$(TOP_ECO_PORT_CHAINS) slvt_logic=$(TOP_ECO_SLVT_LOGIC) port_setup=$(TOP_ECO_PORT_SETUP_MARGIN) port_hold=$(TOP_ECO_PORT_HOLD_MARGIN) removal=$(TOP_ECO_REMOVAL_SETUP_MARGIN))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/port_paths.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(TOP_ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE) port_chains=$(TOP_ECO_PORT_CHAINS) slvt_logic=$(TOP_ECO_SLVT_LOGIC) port_setup=$(TOP_ECO_PORT_SETUP_MARGIN) port_hold=$(TOP_ECO_PORT_HOLD_MARGIN) removal=$(TOP_ECO_REMOVAL_SETUP_MARGIN))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
-	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) \
 	ECO_PORT_CHAINS=$(TOP_ECO_PORT_CHAINS) ECO_SLVT_LOGIC=$(TOP_ECO_SLVT_LOGIC) ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
 	ECO_REMOVAL_SETUP_MARGIN=$(TOP_ECO_REMOVAL_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
