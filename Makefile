@@ -123,7 +123,7 @@ VIEW_CORNERS := SS TT FF
 
 .PHONY: all flow place ci signoff sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
-        finish-top views-top handoff pictures check-floorplan check-rebank measure-clocks model clean FORCE
+        finish-top views-top handoff pictures drc-slice drc-top check-floorplan check-rebank measure-clocks model clean FORCE
 
 all: flow
 
@@ -136,10 +136,10 @@ place: place-slice place-top
 ci:
 	bash scripts/ci.sh
 
-# Both levels to GDS, a whole sign-off run of each and every own check,
-# with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow,
-# signoff or checks.
-SIGNOFF_PARTS ?= flow signoff checks
+# Both levels to GDS, whole-die DRC, a whole sign-off run of each and
+# every own check, with a summary in build/signoff_make. SIGNOFF_PARTS can
+# pick flow, drc, signoff or checks.
+SIGNOFF_PARTS ?= flow drc signoff checks
 # 1 writes the sign-off runs' main figures into runs/signoff.csv
 SIGNOFF_RECORD ?= 0
 
@@ -527,6 +527,35 @@ pictures: $(SLICE_DIR)/layout/$(SLICE).odb $(TOP_DIR)/layout/$(TOP).odb
 	$(call draw_layout,slice,$(SLICE_DIR)/layout/$(SLICE).def)
 	$(call draw_layout,top,$(TOP_DIR)/layout/$(TOP).def)
 	@ls -l $(PICTURES)/*.png
+
+# ----------------------------------------------------------------------
+# Whole-die DRC
+# ----------------------------------------------------------------------
+
+# The kit's KLayout deck over each level's GDS, markers per rule in
+# build/drc/<level>/drc_counts.txt. The stage finds markers for the flow;
+# sign-off stays the judge. The deck sets its own thread count and reads
+# no variable for it, so the script fails when DRC_THREADS differs.
+DRC_DECK    := $(KIT)/drc/asap7.lydrc
+DRC_DIR     := $(BUILD)/drc
+DRC_THREADS := 8
+DRC_TIMEOUT ?= 2400
+
+# ACTIVE.LUP.1 is left out. Its 30 um sizing in the deck's hierarchical
+# mode ran 47 minutes on the slice alone without finishing, in 15.8 GB
+# and growing.
+DRC_SKIP_RULES ?= ACTIVE.LUP.1
+
+run_drc = $(PYTHON_EXE) scripts/run_drc.py --deck $(DRC_DECK) --threads $(DRC_THREADS) \
+  --timeout $(DRC_TIMEOUT) $(addprefix --skip-rule ,$(DRC_SKIP_RULES))
+
+# Both read the GDS as it stands and fail when it is missing, so a DRC
+# run never starts a rebuild of the flow.
+drc-slice:
+	$(run_drc) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice
+
+drc-top:
+	$(run_drc) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top
 
 # ----------------------------------------------------------------------
 # Checks
