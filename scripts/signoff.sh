@@ -11,12 +11,12 @@ LOG_DIR=build/signoff_make
 SUMMARY=$LOG_DIR/summary.txt
 parts=("$@")
 if [ ${#parts[@]} -eq 0 ]; then
-  parts=(flow signoff checks)
+  parts=(flow drc signoff checks)
 fi
 for part in "${parts[@]}"; do
   case $part in
-    flow|signoff|checks) ;;
-    *) echo "signoff.sh: unknown part '$part' (flow, signoff, checks)" >&2; exit 2 ;;
+    flow|drc|signoff|checks) ;;
+    *) echo "signoff.sh: unknown part '$part' (flow, drc, signoff, checks)" >&2; exit 2 ;;
   esac
 done
 
@@ -86,6 +86,16 @@ if [[ " ${parts[*]} " == *" flow "* ]]; then
   step slice_layout       make finish-slice THREADS="$THREADS"
   step slice_views        make views-slice THREADS="$THREADS"
   step top_layout         make finish-top THREADS="$THREADS"
+fi
+
+# ----------------------------------------------------------------------
+# Whole-die DRC of each level, ahead of sign-off
+# ----------------------------------------------------------------------
+
+# Markers per rule in each log and in build/drc/<level>/drc_counts.txt
+if [[ " ${parts[*]} " == *" drc "* ]]; then
+  step drc_slice          make drc-slice
+  step drc_top            make drc-top
 fi
 
 # ----------------------------------------------------------------------
