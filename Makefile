@@ -123,7 +123,7 @@ VIEW_CORNERS := SS TT FF
 
 .PHONY: all flow place ci signoff sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
-        finish-top views-top handoff pictures drc-slice drc-top check-floorplan check-rebank measure-clocks model clean FORCE
+        finish-top views-top handoff pictures drc-slice drc-top drc-selftest check-floorplan check-rebank measure-clocks model clean FORCE
 
 all: flow
 
@@ -556,6 +556,10 @@ drc-slice:
 
 drc-top:
 	$(run_drc) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top
+
+# The stage's parser on spoilt and made-up marker databases
+drc-selftest:
+	$(PYTHON_EXE) scripts/check_drc_selftest.py --deck $(DRC_DECK) --out $(DRC_DIR)/selftest
 
 # ----------------------------------------------------------------------
 # Checks

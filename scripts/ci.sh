@@ -42,6 +42,7 @@ signoff_partial() {
 
 step kit                 make kit
 step rebank_selftest     bash scripts/check_rebank_selftest.sh
+step drc_selftest        make drc-selftest
 step sim                 make sim
 
 # ----------------------------------------------------------------------

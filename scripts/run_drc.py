@@ -159,7 +159,7 @@ def rule_label(category):
     half = len(head) // 2
     if len(head) % 2 == 0 and head[:half] == head[half:]:
         return head[:half]
-    return head
+    return head or repr(category.name())
 
 
 categories = {}
@@ -181,7 +181,7 @@ def cell_placements(cell_id, depth=0):
     cell = database.cell_by_id(cell_id)
     if cell is None or depth > 64:
         fail(f"marker cell {cell_id} has no path to the top")
-    if cell.name == args.top and not cell.variant:
+    if cell.name() == args.top and not cell.variant():
         found = [db.DCplxTrans()]
     else:
         found = []
@@ -189,7 +189,7 @@ def cell_placements(cell_id, depth=0):
             for parent in cell_placements(reference.parent_cell_id, depth + 1):
                 found.append(parent * reference.trans)
         if not found:
-            fail(f"marker cell {cell.qname} has no reference to the top")
+            fail(f"marker cell {cell.qname()} has no reference to the top")
     placements[cell_id] = found
     return found
 
@@ -224,11 +224,11 @@ for item in database.each_item():
     box = marker_box(item)
     entry["reported"] += 1
     entry["die"] += len(copies)
-    entry["cells"][cell.name] = entry["cells"].get(cell.name, 0) + len(copies)
+    entry["cells"][cell.name()] = entry["cells"].get(cell.name(), 0) + len(copies)
     for trans in copies:
         if len(entry["examples"]) < args.examples:
             centre = trans * box.center()
-            entry["examples"].append(f"({centre.x:.3f}, {centre.y:.3f}) in {cell.name}")
+            entry["examples"].append(f"({centre.x:.3f}, {centre.y:.3f}) in {cell.name()}")
 
 # ----------------------------------------------------------------------
 # Summary

@@ -94,6 +94,7 @@ fi
 
 # Markers per rule in each log and in build/drc/<level>/drc_counts.txt
 if [[ " ${parts[*]} " == *" drc "* ]]; then
+  step drc_selftest       make drc-selftest
   step drc_slice          make drc-slice
   step drc_top            make drc-top
 fi
