@@ -539,7 +539,13 @@ pictures: $(SLICE_DIR)/layout/$(SLICE).odb $(TOP_DIR)/layout/$(TOP).odb
 DRC_DECK    := $(KIT)/drc/asap7.lydrc
 DRC_DIR     := $(BUILD)/drc
 DRC_THREADS := 8
-DRC_TIMEOUT ?= 2400
+
+# Time limits (s). The slice's run had finished 138 of the deck's 258
+# outputs after 58 minutes, so neither level is expected to finish inside
+# its limit; a time-out fails the stage and prints the counts of the
+# rules that finished.
+DRC_SLICE_TIMEOUT ?= 7200
+DRC_TOP_TIMEOUT   ?= 2400
 
 # ACTIVE.LUP.1 is left out. Its 30 um sizing in the deck's hierarchical
 # mode ran 47 minutes on the slice alone without finishing, in 15.8 GB
@@ -547,15 +553,15 @@ DRC_TIMEOUT ?= 2400
 DRC_SKIP_RULES ?= ACTIVE.LUP.1
 
 run_drc = $(PYTHON_EXE) scripts/run_drc.py --deck $(DRC_DECK) --threads $(DRC_THREADS) \
-  --timeout $(DRC_TIMEOUT) $(addprefix --skip-rule ,$(DRC_SKIP_RULES))
+  $(addprefix --skip-rule ,$(DRC_SKIP_RULES))
 
 # Both read the GDS as it stands and fail when it is missing, so a DRC
 # run never starts a rebuild of the flow.
 drc-slice:
-	$(run_drc) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice
+	$(run_drc) --timeout $(DRC_SLICE_TIMEOUT) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice
 
 drc-top:
-	$(run_drc) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top
+	$(run_drc) --timeout $(DRC_TOP_TIMEOUT) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top
 
 # The stage's parser on spoilt and made-up marker databases
 drc-selftest:

@@ -35,6 +35,39 @@ def fail(message):
     sys.exit(RUN_FAILED)
 
 
+# Marker counts of the rules that a stopped run finished, from the deck's
+# verbose log, which gives each output's shape count. The report itself
+# is written only at the end of a run.
+def log_counts(log_file, deck_file):
+    with open(deck_file) as deck:
+        deck_lines = deck.read().splitlines()
+    text_start = next(number for number, line in enumerate(deck_lines) if "<text>" in line)
+    with open(log_file, errors="replace") as log:
+        log_lines = log.read().splitlines()
+    found = []
+    for number, line in enumerate(log_lines):
+        match = re.match(r'"output" in: [^:]+:(\d+)$', line)
+        if not match:
+            continue
+        source = deck_lines[text_start + int(match.group(1)) - 1]
+        rule = re.search(r'\.output\(\s*"([^"]*)"', source)
+        for stats in log_lines[number + 1:number + 4]:
+            counts = re.search(r"(\d+) \(flat\)\s+(\d+) \(hierarchical\)", stats)
+            if counts:
+                found.append((rule.group(1) if rule else "?", int(counts.group(1)), int(counts.group(2))))
+                break
+    return found
+
+
+def fail_with_log(message):
+    found = log_counts(log_file, deck_file)
+    print(f"finished outputs in the log: {len(found)} of the deck's {len(deck_rules)} rules")
+    for rule, flat, hierarchical in found:
+        if flat:
+            print(f"  {rule!r:<24} {flat:>8} in the die {hierarchical:>6} reported")
+    fail(message)
+
+
 # Deck and its rule names
 if not os.path.isfile(args.deck):
     fail(f"no deck {args.deck}")
@@ -120,11 +153,11 @@ if not args.report:
         except subprocess.TimeoutExpired:
             process.kill()
             process.wait()
-            fail(f"deck stopped after the time limit of {args.timeout} s ({log_file})")
+            fail_with_log(f"deck stopped after the time limit of {args.timeout} s ({log_file})")
     elapsed = time.monotonic() - start
     peak_gib = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss / 1024 ** 2
     if status != 0:
-        fail(f"deck exited {status} ({log_file})")
+        fail_with_log(f"deck exited {status} ({log_file})")
     with open(log_file, errors="replace") as log:
         errors = [line.strip() for line in log if re.search(r"\bERROR\b|Exception", line)]
     if errors:
