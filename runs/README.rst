@@ -69,6 +69,7 @@ Slice enable slew, SLVT twin slice     eco        +9.0 ps    0         +10.2 ps 
 Top, pin windows cut back    top       layout     -28.0 ps   -155      -22.2 ps   0      not read   LVS clean, not adopted
 Top, inputs from the mean    top       layout     -5.7 ps    -47.1     -4.4 ps    0      not read   commit 7503574, clean clone
 Slice, no M1 signal wire     slice     layout     +14.4 ps   0         +10.4 ps   0      not read   trial, not adopted
+Whole-die DRC, LUP left out  slice     drc        not read   not read  not read   9,416  not read   58 min, stopped at 138 of 258
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -83,7 +84,8 @@ compare against it. The records are ``first_signoff.rst``,
 arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
 ``slice_arrangement.rst``, ``closure_62.rst`` (the port paths, the
 repair stage and the top at the new outline), ``third_signoff.rst``,
-``release_1_0.rst`` (the release run), and
+``release_1_0.rst`` (the release run), ``drc_stage.rst`` (the flow's
+whole-die DRC), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -105,7 +107,10 @@ the slice arrangement record, and the last five rows are described in
 build whose ``make signoff`` run is in ``third_signoff.rst``. The three
 rows after them are sections 7 and 8 of ``closure_62.rst``; the SLVT twin
 is the build of the release run (``release_1_0.rst``). The last two rows
-are sections 10 to 14 and 13 of ``closure_62.rst``. The flow reads the
+are sections 10 to 14 and 13 of ``closure_62.rst``. The row of the
+whole-die DRC stage is its slice run in ``drc_stage.rst``, stopped with
+138 of the deck's 258 outputs done; its DRC column is the deck's marker
+count in those outputs, not the router's. The flow reads the
 top's input port paths from the reference register, the more pessimistic
 reading, so its figures there are below sign-off's (setup +0.4 ps, hold
 +8.0 ps at FF on the same build). The DRC column is the router's count after
