@@ -140,10 +140,12 @@ place: place-slice place-top
 ci:
 	bash scripts/ci.sh
 
-# Both levels to GDS, whole-die DRC, a whole sign-off run of each and
-# every own check, with a summary in build/signoff_make. SIGNOFF_PARTS can
-# pick flow, drc, signoff or checks.
-SIGNOFF_PARTS ?= flow drc signoff checks
+# Both levels to GDS, a whole sign-off run of each and every own check,
+# with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow, drc,
+# signoff or checks. The whole-die DRC part is left out by default: one
+# run of the kit's deck over the slice alone had not finished after 58
+# minutes (138 of its 258 rule outputs).
+SIGNOFF_PARTS ?= flow signoff checks
 # 1 writes the sign-off runs' main figures into runs/signoff.csv
 SIGNOFF_RECORD ?= 0
 

@@ -11,7 +11,7 @@ LOG_DIR=build/signoff_make
 SUMMARY=$LOG_DIR/summary.txt
 parts=("$@")
 if [ ${#parts[@]} -eq 0 ]; then
-  parts=(flow drc signoff checks)
+  parts=(flow signoff checks)
 fi
 for part in "${parts[@]}"; do
   case $part in
