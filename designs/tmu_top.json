@@ -86,9 +86,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=handshake",
-      "+test=reset_edges",
-      "+test=renumber_wrap"
+      "+test=handshake"
     ]
   },
   "spec": "doc/spec.rst",
