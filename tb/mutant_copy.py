@@ -68,6 +68,23 @@ EXCHANGE_STUCK = '''
 # two credit returns of one buffer in one cycle as two, a repair of the
 # credit count for comparison with the handshake case.
 
+# Mutant 27 drops the carry join of one prefix node in slice 2's credit
+# sum, chosen by +add_level=L and +add_bit=I (default level 0, bit 9).
+CREDIT_SUM_2 = "tmu_tb.dut.u_insert_dispatcher.gen_credit_sum[2].u_sum"
+ADD_NODE = '''
+  int add_level = 0;
+  int add_bit   = 9;
+  initial begin
+    void'($value$plusargs("add_level=%d", add_level));
+    void'($value$plusargs("add_bit=%d", add_bit));
+  end
+'''
+
+# Numbers 26 to 29 are survivors of the top's draw after the credit and
+# merge changes: bit 5 of group 1 held equal in the held-winner compare
+# of merge column 2 (26), a lost prefix carry (27), sum_one's count test
+# stuck at 1 (28), and epoch_start reset to 0 (29).
+
 # File, anchor line after which the selection is declared, and edits.
 # Mutants 16 and 17 put back the two halves of the epoch wrap finding M1
 # (design review, section 3): the base scan starting after the epoch of
@@ -130,6 +147,8 @@ MUTANTS = [
     ("rtl/top/tmu_insert_dispatcher.sv", "  // Tail credits\n  // ------------------------------------------------------------------\n", [
         (".enable      (dispatch | (credit_valid != 8'd0) | reset),",
          ".enable      (dispatch | ((credit_valid != 8'd0) | " + active(11) + ") | reset),"),
+        ("| ((tail_credit[i] == 11'd0) & (credit_count[i] == 11'd1));",
+         "| ((tail_credit[i] == 11'd0) & ((credit_count[i] == 11'd1) | " + active(28) + "));"),
     ]),
     ("rtl/top/tmu_merge_column.sv", "logic [1:0][15:0] relative;", [
         ("assign win_visible[s] = win_hit[s] & (epoch_pass[win_epoch[s]] | (epoch_edge[win_epoch[s]] & below_cut[s]));",
@@ -154,7 +173,20 @@ MUTANTS = [
         ("epoch_down[e] = consume_valid & (consume_epoch == 3'(e));",
          "epoch_down[e] = consume_valid & (consume_epoch == 3'(e)) & ~" + active(15) + ";"),
         ("end else if (epoch_down[e] & ~epoch_up[e]) begin",
-         "end else if (epoch_down[e] & (" + active(13) + " ? epoch_up[e] : ~epoch_up[e])) begin"),
+         "end else if (epoch_down[e] & (" + active(13) + " ? epoch_up[e] : ~epoch_up[e])) begin"),        ("      epoch_start <= 1'b1;",
+         "      epoch_start <= ~" + active(29) + ";"),
+    ]),
+    ("rtl/top/tmu_compare.sv", "  logic [GROUPS-1:0]   group_equal;\n", [
+        ("assign group_equal[g] = &eq;",
+         "assign group_equal[g] = &(eq | ((g == 1 && " + active(26, "tmu_tb.dut.u_merge.gen_column[2].u_column.u_hold_hold")
+         + ") ? 4'b0010 : 4'b0000));"),
+    ]),
+    ("rtl/top/tmu_add.sv", "  logic [WIDTH-1:0]           carry;\n", [
+        ("| (propagate_term[level][i] & generate_term[level][i - SPAN]);",
+         "| (propagate_term[level][i] & generate_term[level][i - SPAN] & ~(" + active(27, CREDIT_SUM_2)
+         + " && level == add_level && i == add_bit));"),
+        ("  localparam int LEVELS = $clog2(WIDTH);\n",
+         "  localparam int LEVELS = $clog2(WIDTH);\n" + ADD_NODE),
     ]),
     ("rtl/top/tmu_output_buffer.sv", "  logic read_pointer_ready;\n", [
         ("      occupied_ready     = push ? occupied : full;",
@@ -182,18 +214,26 @@ def main():
         shutil.rmtree(output)
     shutil.copytree(os.path.join(root, "rtl"), os.path.join(output, "rtl"))
 
+    missing = []
     for name, anchor, edits in MUTANTS:
         path = os.path.join(output, name)
         text = open(path).read()
         for old, new in edits:
             if text.count(old) != 1:
-                sys.exit(f"{name}: expected one '{old}', found {text.count(old)}")
+                missing.append(f"{name}: expected one '{old.splitlines()[0]}', found {text.count(old)}")
+                continue
             text = text.replace(old, new)
         if text.count(anchor) != 1:
-            sys.exit(f"{name}: anchor not found once")
+            missing.append(f"{name}: anchor not found once")
+            continue
         text = text.replace(anchor, anchor + SELECT, 1)
         open(path, "w").write(text)
 
+    # An edit whose text the RTL no longer holds leaves its mutant off
+    for line in missing:
+        print("not applied: " + line)
+    return 1 if missing else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

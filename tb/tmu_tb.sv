@@ -1360,6 +1360,40 @@ module tmu_tb;
     for (int slice = 0; slice < 8; slice++) begin
       deep_queue(slice);
     end
+    held_pair();
+  endtask
+
+  // Slices 2 and 6 hold one receive each for the same key, at stamps 15
+  // and 32. Those differ in bit 5 alone from bit 4 up and order the other
+  // way in bits 3:0. Slice 0 holds 400 fillers, so its longer walk keeps
+  // stage two waiting on both winners in their holding registers.
+  task automatic held_pair();
+    logic [15:0] older;
+    logic [15:0] newer;
+    logic [61:0] key;
+    core_reset_pulse();
+    wait_core(10);
+    key = unique_key(16'h220, 0);
+    configure(1, 32'h01);
+    for (int k = 0; k < 15; k++) begin
+      post_key(unique_key(16'h221, k));
+    end
+    post_in_slice(key, 2, older);
+    configure(1, 32'h01);
+    for (int k = 15; k < 31; k++) begin
+      post_key(unique_key(16'h221, k));
+    end
+    post_in_slice(key, 6, newer);
+    configure(1, 32'h01);
+    for (int k = 31; k < 431; k++) begin
+      post_key(unique_key(16'h221, k));
+    end
+    configure(1, 32'hFF);
+    wait_posts_done();
+    wait_core(60);
+    header_expect_hit(key, older);
+    header_expect_hit(key, newer);
+    wait_quiet();
   endtask
 
   // Full-rate posting into one slice while full-length searches hold its
@@ -1890,6 +1924,7 @@ module tmu_tb;
 
     threshold_pass(0, 16);
     threshold_pass(5, 5);
+    credit_carries();
   endtask
 
   // One slice at 1,008 entries, exactly the threshold consumed from its
@@ -1934,6 +1969,75 @@ module tmu_tb;
     wait_core(60);
     key = unique_key(16'h418 + slice, posts - 1);
     header_expect_hit(key, handle_of(key));
+    configure(0, 16);
+    configure(1, 32'hFF);
+    wait_quiet();
+  endtask
+
+  // Slice 2 alone, its tail credit at the first value of each pair when a
+  // pass returns the second. The pairs carry through every prefix node of
+  // the credit sum below bit 10, so a lost carry leaves posts waiting.
+  localparam int unsigned CARRY_STEPS = 13;
+
+  task automatic credit_carries();
+    int unsigned carry_steps[CARRY_STEPS][2] = '{
+      '{1023, 1}, '{1020, 4}, '{960, 64}, '{768, 256}, '{511, 33}, '{511, 1}, '{510, 2},
+      '{384, 128}, '{255, 1}, '{240, 16}, '{127, 9}, '{127, 1}, '{63, 1}};
+    int unsigned credit;
+    int unsigned posts;
+    int unsigned first;
+    int unsigned next;
+    logic [61:0] key;
+    watchdog_ns += 60_000.0;
+    core_reset_pulse();
+    wait_core(10);
+    configure(1, 32'h04);
+    credit = 1024;
+    first  = 0;
+    next   = 0;
+
+    foreach (carry_steps[s]) begin
+      configure(0, carry_steps[s][1]);
+      posts = credit - carry_steps[s][0];
+      for (int k = 0; k < posts; k++) begin
+        post_key(unique_key(16'h430, next));
+        next++;
+      end
+      expect_posting_resumes($sformatf("slice 2, tail credit %0d from %0d", carry_steps[s][0], credit), posts);
+      wait_core(60);
+      for (int k = 0; k < carry_steps[s][1]; k++) begin
+        wait_header_queue(8);
+        key = unique_key(16'h430, first);
+        header_expect_hit(key, handle_of(key));
+        first++;
+      end
+      wait_quiet();
+      wait_core(3 * PASS_CYCLES);
+      credit = carry_steps[s][0] + carry_steps[s][1];
+    end
+
+    // Fill to 1,024
+    for (int k = 0; k < credit; k++) begin
+      post_key(unique_key(16'h430, next));
+      next++;
+    end
+    expect_posting_resumes($sformatf("slice 2, last %0d credits", credit), credit);
+
+    // Eight more posts, of which only the posting path's four may go in
+    wait_core(200);
+    for (int k = 0; k < 8; k++) begin
+      post_key(unique_key(16'h431, k));
+    end
+    wait_core(2000);
+    if (model.live.size() > 1028 || post_ready !== 1'b0) begin
+      fail($sformatf("slice 2 full after the credit pairs: %0d receives accepted, post_ready %b, expected at most 1,028 and a stall",
+                     model.live.size(), post_ready));
+    end
+    for (int k = 0; k < 8; k++) begin
+      key = unique_key(16'h430, first);
+      header_expect_hit(key, handle_of(key));
+      first++;
+    end
     configure(0, 16);
     configure(1, 32'hFF);
     wait_quiet();
