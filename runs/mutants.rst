@@ -605,3 +605,64 @@ lint in Verilator, but the new cases were not run in the two-state build.
   its scratch form is caught by ``tail``.
 * The new cases are not in the sign-off bench list and were not run in
   the two-state build.
+
+13. Survivors after the credit and merge changes
+------------------------------------------------
+
+The top's draw of the changed RTL left draw mutants 6, 11, 17 and 97 as
+new survivors. Each was put into the scratch copy as numbers 26 to 29
+(``tb/mutant_copy.py``) and run with ``+mutant=N`` in the four-state
+simulator, seed 1. The following table gives the outcome.
+
+==== ==== ========================================= ================================================
+Draw No.  Mutation                                  Outcome
+==== ==== ========================================= ================================================
+6    26   ``eq[1]`` of group 1 held at 1 in the     caught by order (held pair): ``result handle
+          held-winner compare of merge column 2     16d8 stamp 0020, expected earliest receive
+                                                    handle 16c7 stamp 000f``
+17   27   one prefix join of slice 2's credit sum   caught by config (credit pairs) at each of the
+          dropped, ``+add_level`` and ``+add_bit``  25 joins below bit 10, for example ``slice 2
+                                                    full after the credit pairs: 1032 receives
+                                                    accepted, post_ready 1``
+11   28   ``credit_count == 1`` held at 1 in        passes config, workload and full (equivalent,
+          ``sum_one``                               below)
+97   29   ``epoch_start`` reset to 0                passes config, workload and full, with only the
+                                                    ``epoch_start_matches`` assertion firing
+                                                    (equivalent, below)
+==== ==== ========================================= ================================================
+
+The new cases are the following:
+
+* Held pair (order run). After a core reset, slice 2 takes a receive at
+  stamp 15 and slice 6 one with the same key at stamp 32, and slice 0
+  takes 400 later fillers, so both winners wait in their holding registers
+  while slice 0 walks. The header must return the receive of slice 2.
+* Credit pairs (config run). Slice 2 alone is filled so that its tail
+  credit stands at t when a pass returns c, for the 13 pairs (t, c) from
+  (1023, 1) to (63, 1) in ``credit_carries``. Posting must resume after
+  each return, and when the slice is full only four further posts may be
+  accepted before posting stalls.
+
+The prefix joins at bit 10 are not tested. The sum takes its carries from
+bits 9 to 0 of the last level, so those joins cannot change it.
+
+Mutant 11 changes ``sum_one`` only in a cycle with a take of a slice
+whose tail credit is 0. A take needs the slice's grant, the grant lies
+within ``credit_live``, and ``credit_live`` equals a nonzero tail credit
+from reset on, because both are written from the same sum at every edge
+of the credit clock. So no such cycle is reached and the mutant is
+equivalent from reset.
+
+Mutant 97 changes ``epoch_start`` only between reset and the first edge
+of the stamp clock after it. In that time ``renumber_block`` reads
+``epoch_live``, which reset clears and which only a dispatch, a consume or
+a reload can set. A consume needs a live entry, and a dispatch or a
+reload also rewrites ``epoch_start``, so ``renumber_block`` is low
+throughout and the mutant is equivalent from reset. Neither argument was
+checked with the equivalence checker.
+
+With the real RTL every ``make sim`` run passes (59.8 s for the 16 runs
+and the reset bench, single thread), with a search interval and a result
+latency of 75 cycles in ``workload``. Alone, ``order`` takes 1.8 s and
+``config`` 1.9 s, against 1.8 s and 1.7 s before. The sign-off draw was
+not repeated.
