@@ -382,3 +382,73 @@ C15   V0.M1.AUX.3 inside every slice copy:    Yes     Open. A slice routed witho
       an M1 segment joins two V1 cuts over            wires passed its sign-off, but the top on it  outline, section 13; top
       a cell's own V0.                                missed the slice to merge paths by 5.7 ps.    sign-off (drc)
 ====  ======================================  ======  ============================================  ==========================  ========
+
+5 Review of the top closure plan
+================================
+
+The architecture plan's section on top closure moved the top's closure
+into the design: one reading of the port budgets, registers at the east
+ports, a shallower merge, a shorter clock tree, no M1 signal wires, a
+whole-die DRC stage and hand-off models within 1 ps. The review of that
+section reported findings 21 to 25 (Design review of the architecture
+plan, section Review of the top closure plan). The first table gives each
+finding, its resolution and the run that covers it. The second gives the
+items of the closure work that follow from the plan, C16 to C26. Runs
+are named by their record in runs/, chiefly the top closure record, and
+the release run is that of release 1.1 (``release_1_1.rst``).
+
+====  ========================================  ============================================  ==========================  ========
+No.   Failing case                              Resolution                                    Test or run                 Status
+====  ========================================  ============================================  ==========================  ========
+21    With nothing between a port register and  The reset AND gate stays between the         ``+test=reset_edges``;      passes
+      its port buffer, ``post_ready`` stays     ``post_ready``, ``res_valid`` and             top sign-off (slack)
+      high for the edge after ``core_rst_n``    ``unx_valid`` registers and their port
+      asserts.                                  buffers, inside the 10 ps margin.
+22    A relative stamp formed in the slice has  Not applicable. The relative stamp stays in   ``+test=renumber_wrap``     passes
+      no reference in the renumbering pass, so  the top, whose epoch tables are loaded from   (make sim)
+      a stale cut writes a wrong order.         the base of each search or pass; the run
+                                                drives live entries from 0x6000 past the
+                                                wrap with a cut near 0x5F00.
+23    Port registers without clock gates break  The main and skid registers keep their        Cell mix, power of the      passes
+      clock gating throughout.                  gates, enabled by a push or a held skid       full-list workload
+                                                entry; the ready select stays on D.
+24    Dropping the merge bypass adds a search   The bypass is kept as a late pick between     ``+test=workload``: 75      passes
+      cycle (sustained interval 77).            new and held winners; no cycle is added.      and 75 cycles
+25    The top's own cells are routed with M1    Both levels' detailed routes and the repair   Floorplan check; sign-off   see C22
+      open, so the V0.M1.AUX.3 class stays      stage start at M2.                            (drc) at both levels
+      possible there.
+====  ========================================  ============================================  ==========================  ========
+
+====  ========================================  ============================================  ==========================  ========
+No.   Case                                      Resolution                                    Test or run                 Status
+====  ========================================  ============================================  ==========================  ========
+C16   The outputs counted their budgets from a  Every top port budget counts from the mean   Top closure, section 2;     passes
+      reference register; read from the mean,   at the corner in session; the top reads its   top sign-off (slack)
+      the result link outputs missed by         constraints again on wires. The slice keeps
+      21.9 ps.                                  its reference register, the stricter
+                                                reading on its outputs.
+C17   ``res_data`` left through the read        Main and skid registers, the ready on the     Top closure, section 3;     passes
+      pointer's select, and the ready reached   last multiplexer only (kept next-state        ``+test=handshake``
+      the data through a reset and enable       words), data registers without reset.
+      gates.
+C18   The first merge stage took 14 to 16       Epoch tables, held fields, tree compares,     Top closure, sections 4     passes
+      gate levels (+0.4 ps at SS).              late pick by ``win_valid``.                   and 8
+C19   The credit update added through a ripple  Parallel prefix adder.                        Top closure, sections 4     passes
+      of eight full adders.                                                                   and 8
+C20   A port take and a freed credit of one     Both count.                                   ``+test=handshake``         passes
+      buffer in one cycle counted as one.
+C21   The clock insertion is most of a period.  Trunk and slice tree measured; six slice      Top closure, section 6      open
+                                                tree settings and a trunk on M5 to M7 gave
+                                                no shorter insertion at the registers.
+C22   The whole-die DRC stage.                  Built (``make drc-slice``, ``drc-top``) and   Whole-die DRC stage         fails
+                                                left out of make signoff's default parts;     record
+                                                no run finished.
+C23   Flat timing read only the flow's          Also reads sign-off's extraction; both run    Top closure, section 7      passes
+      extraction and failed by 8.2 ps.          in make signoff.
+C24   165 east arcs of the top's Liberty were   Link port tables timed again on the routed    Hand-off record, sections   passes
+      over 1 ps from the routed top.            top, from the same parasitics.                4 and 5
+C25   The top's mutant draw left survivors.     New runs catch two; proofs tried for four.    Surviving mutants record,   open
+                                                                                              section 9
+C26   Sign-off's budget reference sat after     Traced to sign-off's own extraction, 12 to    Clock measurement record,   passes
+      the measured mean.                        13 ps later at the clock sinks.               section 5
+====  ========================================  ============================================  ==========================  ========

@@ -137,68 +137,84 @@ Liberty.
 Each clock pin drives a balanced tree to every register of its domain,
 the port registers included. The architecture plan's 60 ps east branch
 is not used. The following table gives the clock arrival at the
-registers, from ``make measure-clocks`` on the build of commit c36e626,
-with extracted wires and the functional constraints (their 5 % derates
-and the ``BUFx4_ASAP7_75t_L`` driver on the clock pin). The mean and the
-port register range use the mean of the early and late arrival of each
-register. The earliest and latest columns are the insertion delay to the
-port registers with the derates applied.
+registers, from ``make measure-clocks`` on the routed top of the release
+1.1 build (commit 90a40ae), with the flow's extraction and the
+functional constraints (their 5 % derates and the ``BUFx4_ASAP7_75t_L``
+driver on the clock pin). The mean and the port register range use the
+mean of the early and late arrival of each register. The earliest and
+latest columns are the insertion delay to the port registers with the
+derates applied.
 
 ==============  ======  ==========  ======================  ==========  ==========  ==========
 Clock           Corner  Mean (ps)   Port registers (ps)     Earliest    Latest      Off mean
                                                             (ps)        (ps)        (ps)
 ==============  ======  ==========  ======================  ==========  ==========  ==========
-``core_clk``    SS      633.0       629.3 to 641.0 (98)     587.4       684.0       8.0
-``core_clk``    TT      473.3       470.0 to 479.1          439.3       510.7       5.9
-``core_clk``    FF      382.9       379.5 to 387.1          355.2       412.1       4.2
-``fabric_clk``  SS      276.9       269.7 to 280.1 (139)    251.9       302.4       7.2
-``fabric_clk``  TT      206.9       201.7 to 209.6          188.6       226.0       5.2
-``fabric_clk``  FF      166.9       162.2 to 169.8          151.9       182.7       4.7
+``core_clk``    SS      592.8       582.0 to 601.7 (288)    541.0       641.5       10.7
+``core_clk``    TT      446.0       438.6 to 454.4          408.3       484.1       8.5
+``core_clk``    FF      363.3       358.4 to 371.0          334.2       394.8       7.6
+``fabric_clk``  SS      248.5       240.3 to 250.4 (138)    222.9       271.5       8.2
+``fabric_clk``  TT      186.8       182.4 to 188.4          169.4       203.8       4.4
+``fabric_clk``  FF      152.3       149.2 to 154.3          138.9       166.5       3.1
 ==============  ======  ==========  ======================  ==========  ==========  ==========
 
-The mean is taken over 2,940 ``core_clk`` and 2,209 ``fabric_clk``
+The mean is taken over 3,017 ``core_clk`` and 2,209 ``fabric_clk``
 registers, with macros and clock gates left out. The port registers must
 lie within 37.0 ps (``core_clk``) and 50.0 ps (``fabric_clk``) of the
 mean. The shift mode run gives the same arrivals.
+
+The ``core_clk`` insertion splits into the top's trunk, from the clock
+pin to the eight slice clock pins, and the slice's own tree, from its
+clock pin to its registers. The following table gives both per corner.
+The trunk is the same run's arrival at the slice clock pins (8.6 ps
+spread at SS). The slice tree is the mean register arrival of the
+slice's sign-off run of the same build, with the slice clock pin as an
+ideal edge.
+
+======  ==============  ==============  ==============
+Corner  Trunk (ps)      Slice tree      Top registers
+                        (ps)            (ps)
+======  ==============  ==============  ==============
+SS      269.0           306.9           592.8
+TT      205.4           230.7           446.0
+FF      169.3           187.6           363.3
+======  ==============  ==============  ==============
 
 3.2 Budget reference
 --------------------
 
 The external delays of the block's constraints count from the clock edge
-at the block's mean register arrival. The constraints take it from the
-sign-off command's SDC procedure ``at_mean_arrival``, which gives the
-delays a reference register at that mean at every corner, so the chip's
-timing sessions must provide that procedure. The far end of each link
-must be clocked so that its link registers see the edge at the block's
-clock pin arrival plus this mean, and it must meet the external delay of
-section 3.3 from that edge.
+at the block's mean register arrival in the corner being timed, from the
+ideal edge at the clock pin, inputs and outputs alike. The constraints
+take it from the sign-off command's SDC procedure ``mean_clock_arrival``,
+so the chip's timing sessions must provide that procedure. The far end of
+each link must be clocked so that its link registers see the edge at the
+block's clock pin arrival plus this mean, and it must meet the external
+delay of section 3.3 from that edge.
 
 The following table gives the mean that the far end must match, in ps.
-The first column is the ``make measure-clocks`` run of section 3.1, which
-includes the ``BUFx4_ASAP7_75t_L`` driver. The second is the same script
-run with the view constraints, which have no driver, on the same layout
-of the build of commit c36e626, so the edge is ideal at the pin. The third is the reference that the
-``make signoff`` run of commit fda4584 read on the same top layout.
+The first column is the ``make measure-clocks`` run of section 3.1, on the
+flow's extraction. The second is the mean that the top's sign-off run of
+the release build read on its own extraction, over the same registers.
 
-==============  ======  ================  ================  ==================
-Clock           Corner  With driver       Ideal edge        Sign-off reference
-==============  ======  ================  ================  ==================
-``core_clk``    SS      633.0             605.6             637.5
-``core_clk``    TT      473.3             456.6             478.7
-``core_clk``    FF      382.9             372.3             388.9
-``fabric_clk``  SS      276.9             263.5             282.6
-``fabric_clk``  TT      206.9             198.1             212.2
-``fabric_clk``  FF      166.9             160.7             171.7
-==============  ======  ================  ================  ==================
+==============  ======  ================  ==================
+Clock           Corner  Flow extraction   Sign-off
+==============  ======  ================  ==================
+``core_clk``    SS      592.8             607.4
+``core_clk``    TT      446.0             460.3
+``core_clk``    FF      363.3             377.1
+``fabric_clk``  SS      248.5             254.6
+``fabric_clk``  TT      186.8             191.8
+``fabric_clk``  FF      152.3             156.6
+==============  ======  ================  ==================
 
-The driver adds 10.6 to 27.4 ps on ``core_clk`` and 6.2 to 13.4 ps on
-``fabric_clk``. At SS sign-off's reference registers are
-``u_spine_search.search_flit[31]`` and
-``u_cdc_fifo.gen_entry[8].entry_data[124]``. Its reference lies 4.5 to
-6.0 ps after the measured mean at every corner. The difference was not
-traced, and sign-off judges the block against its own reference. The
-Liberty's ``min_clock_tree_path`` and ``max_clock_tree_path`` tables give
-the spread over all sinks against the slew at the pin.
+Sign-off's mean lies 4.3 to 14.6 ps after the flow's. Both take the
+midpoint of the early and late arrival with the same derates and driver
+over the same registers, and with sign-off's parasitics the project's
+method gives sign-off's mean within 0.22 ps, so the difference is the
+extraction (clock measurement record, section 5). Sign-off judges the
+block against its own mean. The Liberty's ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables give the spread over all sinks against the
+slew at the pin.
 
 3.3 Port budgets
 ----------------

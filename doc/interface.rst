@@ -13,11 +13,12 @@ east end. Every link input and output of ``tmu_top`` is registered at the
 port, with one flop and no logic between pin and flop, with three
 exceptions. Each of the four handshake outputs ``hdr_credit``,
 ``post_ready``, ``res_valid`` and ``unx_valid`` has a reset AND gate after
-its flop. ``res_data`` and ``unx_data`` leave through a 2:1 select of the
-two entries of their output buffer. The ready inputs ``res_ready`` and
-``unx_ready`` are not registered. Each drives only the last gate in front of
-its buffer's occupancy flags and read pointer, and one AND gate into the
-spine stage that returns the buffer's credit. ``scan_en`` and ``test_mode``
+its flop. ``res_data`` and ``unx_data`` leave straight from the main
+register of their output buffer, which has a skid register behind it. The
+ready inputs ``res_ready`` and ``unx_ready`` are not registered. Each drives
+only the last multiplexer in front of its buffer's main register and
+occupancy flags, and one AND gate into the spine stage that returns the
+buffer's credit. ``scan_en`` and ``test_mode``
 drive their buffer trees, ``scan_in[k]`` enters chain k in slice 0, and
 ``scan_out[k]`` ends the top's own segment k.
 

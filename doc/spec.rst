@@ -84,8 +84,9 @@ Stamp unit             ``next_stamp`` (16 bits), eight epoch counters (0 to 8,19
 Dispatcher             Posting port register, retiming register, 4-entry skid
                        buffer, decoder, round-robin slice choice, tail credit per
                        slice
-Output buffers         Two entries for results and two for unexpected headers,
-                       behind a retiming register stage
+Output buffers         A main register that drives the port and a skid register
+                       behind it, for results and for unexpected headers, behind
+                       a retiming register stage
 Reset control          Handshake gates and internal resets of both domains
 =====================  ==============================================================
 
@@ -297,8 +298,9 @@ The search controller holds two credits for each output buffer, one per
 entry. It reads a header from the FIFO only when it holds a credit of each
 and no renumbering pass is pending, and it spends one of each. A credit comes
 back when a word leaves its port, two spine stages later at the west end, or
-at once for the buffer that the outcome did not use. Only one search is in
-flight, so the outcome always finds a free entry.
+at once for the buffer that the outcome did not use. Both can happen in the
+same cycle for one buffer, and then both credits count. Only one search is
+in flight, so the outcome always finds a free entry.
 
 5 Stamps and renumbering
 ========================
@@ -575,24 +577,30 @@ against ``fabric_clk`` because each chain leaves from the top's fabric
 flops. ``scan_en`` and ``test_mode`` are constant in both modes by case
 analysis.
 
-The posting and result links are the tight ones. On an output, the 238.5 ps
-cover the port register's clock offset from the mean, its clock-to-output
-delay, the handshake AND gate or the entry select where there is one, and
-the wire to the pin. ``res_data`` and ``unx_data`` leave through a 2:1
-select of the two buffer entries, driven by the read pointer. On an input,
-they cover the offset, the wire from the pin and the register setup.
-``res_ready`` and ``unx_ready`` are not registered at the port. Each drives
-only the last gate in front of its buffer's occupancy flags and read
-pointer, which selects the next state with or without a transfer, and,
-through one AND gate, the first spine stage that returns the buffer's
-credit. The entries are written
-by the push alone. The budget covers that path.
+The posting and result links are the tight ones. Every budget, in and out,
+counts from the mean clock arrival at the top's registers in the corner
+being timed, from the clock's ideal edge, because the partner beyond the
+port shares none of the top's clock tree. On an output, the 238.5 ps cover
+the port register's clock offset from the mean, its clock-to-output delay,
+the handshake AND gate where there is one, and the wire to the pin.
+``res_data`` and ``unx_data`` leave straight from the main register of
+their output buffer. On an input, they cover the offset, the wire from the
+pin and the register setup. ``res_ready`` and ``unx_ready`` are not
+registered at the port. Each drives only the last multiplexer in front of
+its buffer's main register and occupancy flags, which selects the next
+state with or without a transfer, and, through one AND gate, the first
+spine stage that returns the buffer's credit. No clock gate enable reads
+them. The skid register is written by the push alone. The budget covers
+that path.
 
 Slice ports are budgeted at 60% of the core period outside the slice
 (444.4 ps external delay in and out), which leaves 740.7 - 444.4 - 22.2 =
 274.1 ps inside the slice for the pin-to-register wire of at most 10 um, the
-slice clock insertion and setup. Flat timing across the hierarchy is the
-check of the whole path.
+slice clock insertion and setup. The slice counts them from its register
+nearest the mean clock arrival, which is the stricter reading for its
+outputs: counted from the mean itself, the slice's winner outputs came out
+28 to 52 ps later at SS and the top's paths into the merge lost that much.
+Flat timing across the hierarchy is the check of the whole path.
 
 9 Clocks
 ========
@@ -1053,8 +1061,8 @@ No.   Decision                                                             Secti
 11    The slice registers ``rst_n`` at its pin, and the top delays its     7.1
       own core reset by one stage to match.
 12    The output buffers use ``res_ready`` and ``unx_ready`` only in the   8
-      last gate in front of their occupancy flags and read pointer, and
-      in the credit return. The skid buffer has four entries.
+      last multiplexer in front of their main register and occupancy
+      flags, and in the credit return. The skid buffer has four entries.
 13    The stamp base search starts after the epoch of the last stamp       4.4
       given out, and a cut equal to the base covers every live entry.
 14    The east port registers and their retiming stage are clocked from    9.1

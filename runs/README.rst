@@ -69,6 +69,14 @@ Slice enable slew, SLVT twin slice     eco        +9.0 ps    0         +10.2 ps 
 Top, pin windows cut back    top       layout     -28.0 ps   -155      -22.2 ps   0      not read   LVS clean, not adopted
 Top, inputs from the mean    top       layout     -5.7 ps    -47.1     -4.4 ps    0      not read   commit 7503574, clean clone
 Slice, no M1 signal wire     slice     layout     +14.4 ps   0         +10.4 ps   0      not read   trial, not adopted
+Top draw A, new merge        top       layout     -34.8 ps   not read  -14.7 ps   0      not read   sign-off +7.4 ps, trial
+Slice, budgets from the mean slice     layout     +10.2 ps   0         +10.1 ps   0      not read   winner arcs later, not kept
+Top draw B, on that slice    top       layout     -35.6 ps   -1,971    -4.8 ps    0      not read   sign-off -20.7 ps, trial
+Top draw C, credit count     top       layout     -38.5 ps   -1,834    -4.8 ps    0      not read   sign-off +3.0 ps, trial
+Top draw D, hold removal     top       layout     -39.0 ps   -1,872    -4.7 ps    0      not read   sign-off +2.6 ps, trial
+Top draw E, margin 20 ps     top       layout     -16.3 ps   -1,003    -2.8 ps    0      not read   sign-off +20.5 ps, release
+Slice, route calls           slice     layout     +14.4 ps   0         +10.4 ps   0      not read   release build
+Top clock nets on M5 to M7   top       layout     -14.7 ps   -510      -1.0 ps    0      not read   sign-off +15.2 ps, not kept
 Whole-die DRC, LUP left out  slice     drc        not read   not read  not read   9,416  not read   58 min, stopped at 138 of 258
 ============================ ========= ========== ========== ========= ========== ====== ========== ===========================
 
@@ -85,7 +93,8 @@ arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
 ``slice_arrangement.rst``, ``closure_62.rst`` (the port paths, the
 repair stage and the top at the new outline), ``third_signoff.rst``,
 ``release_1_0.rst`` (the release run), ``drc_stage.rst`` (the flow's
-whole-die DRC), and
+whole-die DRC), ``top_closure.rst`` (the top closed in the design),
+``release_1_1.rst`` (its release run), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -107,7 +116,9 @@ the slice arrangement record, and the last five rows are described in
 build whose ``make signoff`` run is in ``third_signoff.rst``. The three
 rows after them are sections 7 and 8 of ``closure_62.rst``; the SLVT twin
 is the build of the release run (``release_1_0.rst``). The last two rows
-are sections 10 to 14 and 13 of ``closure_62.rst``. The row of the
+are sections 10 to 14 and 13 of ``closure_62.rst``. The draws of the top
+and the slice that follow are those of ``top_closure.rst`` (section 8 for
+the top's draws, section 6 for the clock nets on M5 to M7). The row of the
 whole-die DRC stage is its slice run in ``drc_stage.rst``, stopped with
 138 of the deck's 258 outputs done; its DRC column is the deck's marker
 count in those outputs, not the router's. The flow reads the

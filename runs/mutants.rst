@@ -564,8 +564,9 @@ against the Headford-TMU specification, section 4.4, and the interface
 specification, section 7 (output back-pressure). No word is lost, and
 the rate falls only under back-pressure. The result credit has the same
 form. With scratch number 25, which adds the two returns as two, the case
-passes. The RTL was not changed, and the case stays in ``make sim`` as a
-listed failure.
+passes. Commit 8fc252b makes the same change in the search controller,
+and ``handshake`` passes on it, in ``make sim`` and in the sign-off bench,
+which now lists it as its twelfth run (sign-off takes at most 12).
 
 11. Runs
 --------
@@ -595,16 +596,15 @@ lint in Verilator, but the new cases were not run in the two-state build.
 12. Open items
 --------------
 
-* ``handshake`` fails on the present RTL (section 10). The credit count
-  needs a fix in the RTL, which this record does not make.
 * Draw mutants 0, 8, 30, 96, 98 and 106 have neither a catching test nor
   a proof. The argument of section 3 stands for each, and the proofs
   tried for 0, 8, 98 and 106 failed or ended undecided.
 * Draw mutants 22 and 104 are caught only by ``renumber_wrap``, which is
   not a sign-off bench run, and 95 survives the draw's own run although
   its scratch form is caught by ``tail``.
-* The new cases are not in the sign-off bench list and were not run in
-  the two-state build.
+* ``reset_edges`` and ``renumber_wrap`` are not in the sign-off bench
+  list, which is full at 12 runs, and were not run in the two-state
+  build; ``handshake`` runs in both.
 
 13. Survivors after the credit and merge changes
 ------------------------------------------------

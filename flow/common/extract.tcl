@@ -24,8 +24,9 @@ proc extract_layout {spef_file} {
   read_spef $spef_file
 
   # The top's port budgets count from the mean clock arrival, which needs
-  # the wires, so its constraints are read again on them
-  if {[info exists ::env(SDC_ON_WIRES)] && $::env(SDC_ON_WIRES)} {
+  # the wires, so its constraints are read again on them. The views'
+  # sessions read constraints of their own (VIEW_SDC) and are left alone.
+  if {[info exists ::env(SDC_ON_WIRES)] && $::env(SDC_ON_WIRES) && [info exists ::env(SDC_FILE)]} {
     read_sdc $::env(SDC_FILE)
   }
 }
