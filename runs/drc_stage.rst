@@ -155,16 +155,46 @@ was not expected to meet the bar either, and it was not run. ``drc-top``
 runs the top's whole GDS with a limit of 40 minutes and fails on its
 time-out.
 
-6. Open items
+6. Run on the slice routed from M2
+----------------------------------
+
+``make drc-slice`` ran once more on the slice of the build of commit
+2467d8b, which routes signals from M2 upwards and draws no M1 wire. It
+stopped at its limit of 7,200 s with 199 of the deck's 258 outputs
+written, on a machine shared with a ``make signoff`` run and CI. The
+following table gives the markers that the deck's log counted in those
+outputs.
+
+=====================  ==============
+Rule                   In the die
+=====================  ==============
+GATE.S.1               77
+GATE.ACTIVE.S.4        10
+LIG.S.4-5              4,434
+LIG.LISD.S.7           68
+V0.S.1                 95
+(no name)              4,435
+V2.M3.AUX.2            5,573
+M4.S.3                 43
+M4.S.4                 29
+M4.S.5                 5,118
+M5.S.5                 4
+V4.M5.AUX.2            17,626
+=====================  ==============
+
+V0.M1.AUX.3, V1.S.4 and the M1 rules of the first run have no marker
+here. Sign-off's slice run of the same build passed its DRC on its drawn
+windows and noted markers in rules that stock blocks also break, which it
+does not judge; which of the rules above those are was not traced. The
+deck's outputs after these 199 are unchecked.
+
+7. Open items
 -------------
 
-* No whole-die run finished. On the slice, the deck's outputs from
-  V1.M1.EN.1 on (the rest of V1, V2, V3, V4 to V9 and M4 to M9, 120
-  outputs) are unchecked; at the top, every rule is.
+* No whole-die run finished. On the slice the deck's last 59 outputs are
+  unchecked in the second run; at the top, every rule is.
 * ACTIVE.LUP.1 is left out at both levels.
-* No marker was located. The counts of GATE.S.1, M1.S.4-5, M1.S.6 and
-  V1.S.4, which lie in the slice's own context, and those inside the kit's
-  cells are not traced, nor is why sign-off's windows on the slice passed
-  where these rules have markers.
-* As set, ``make signoff`` spends up to two hours in ``drc_slice`` and 40
-  minutes in ``drc_top``, and both fail on their time limits.
+* No marker was located.
+* ``make signoff`` leaves the part out by default, since it would spend up
+  to two hours in ``drc_slice`` and 40 minutes in ``drc_top`` and fail on
+  both limits.

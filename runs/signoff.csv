@@ -1,30 +1,30 @@
 name,figure,value
 tmu_slice,bench_result_latency_cycles,75
 tmu_slice,bench_search_interval_cycles,75
-tmu_slice,cell_area_um2,4230.59
+tmu_slice,cell_area_um2,4230.46
 tmu_slice,core_area_um2,16500.4
 tmu_slice,die_area_um2,16500.4
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
-tmu_slice,hold_slack_ns,0.009483
+tmu_slice,hold_slack_ns,0.00993
 tmu_slice,period_ns,0.74074
-tmu_slice,power_mw,124.653
-tmu_slice,setup_slack_ns,0.020121
+tmu_slice,power_mw,124.674
+tmu_slice,setup_slack_ns,0.025283
 tmu_slice,synth_cells,20769
 tmu_slice,timed_endpoints,20642
-tmu_slice,wire_length_um,312315
+tmu_slice,wire_length_um,311172
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
-tmu_top,cell_area_um2,3524.34
+tmu_top,cell_area_um2,3844.83
 tmu_top,core_area_um2,22338.9
 tmu_top,die_area_um2,165060
 tmu_top,excepted_endpoints,455
 tmu_top,exceptions,12
-tmu_top,hold_slack_ns,0.007956
+tmu_top,hold_slack_ns,0.006252
 tmu_top,max_delays_ns,0.74
 tmu_top,period_ns,0.74074
-tmu_top,power_mw,1001.41
-tmu_top,setup_slack_ns,0.000419
-tmu_top,synth_cells,11914
-tmu_top,timed_endpoints,24298
-tmu_top,wire_length_um,368634
+tmu_top,power_mw,1002.07
+tmu_top,setup_slack_ns,0.020466
+tmu_top,synth_cells,14289
+tmu_top,timed_endpoints,24608
+tmu_top,wire_length_um,384692
