@@ -414,9 +414,9 @@ No.   Failing case                              Resolution                      
                                                 entry; the ready select stays on D.
 24    Dropping the merge bypass adds a search   The bypass is kept as a late pick between     ``+test=workload``: 75      passes
       cycle (sustained interval 77).            new and held winners; no cycle is added.      and 75 cycles
-25    The top's own cells are routed with M1    Both levels' detailed routes and the repair   Floorplan check; sign-off   see C22
-      open, so the V0.M1.AUX.3 class stays      stage start at M2.                            (drc) at both levels
-      possible there.
+25    The top's own cells are routed with M1    Both levels' detailed routes and the repair   Floorplan check; sign-off   passes
+      open, so the V0.M1.AUX.3 class stays      stage start at M2; neither level draws an     (drc, routing) at both
+      possible there.                           M1 wire, and the marker is gone.              levels
 ====  ========================================  ============================================  ==========================  ========
 
 ====  ========================================  ============================================  ==========================  ========
@@ -447,8 +447,10 @@ C23   Flat timing read only the flow's          Also reads sign-off's extraction
       extraction and failed by 8.2 ps.          in make signoff.
 C24   165 east arcs of the top's Liberty were   Link port tables timed again on the routed    Hand-off record, sections   passes
       over 1 ps from the routed top.            top, from the same parasitics.                4 and 5
-C25   The top's mutant draw left survivors.     New runs catch two; proofs tried for four.    Surviving mutants record,   open
-                                                                                              section 9
+C25   The top's mutant draw left survivors,     The order and config runs catch draw          Surviving mutants record,   passes
+      four of them new in the changed RTL.      mutants 6 and 17; 11 and 97 are argued        sections 9 and 13; top
+                                                equivalent from reset; the draw passes at     sign-off (mutants)
+                                                86.7 % and 70 %.
 C26   Sign-off's budget reference sat after     Traced to sign-off's own extraction, 12 to    Clock measurement record,   passes
       the measured mean.                        13 ps later at the clock sinks.               section 5
 ====  ========================================  ============================================  ==========================  ========

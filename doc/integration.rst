@@ -13,33 +13,32 @@ enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe the build of commit c36e626. Its top layout is the
-same as that of commit fda4584, and its slice differs from that build's
-only by one scan enable buffer swapped to its SLVT twin after the last
-route (Closure at the 62 % outline, section 7). Figures from the
-``make signoff`` run of commit fda4584 are therefore given where no run
-of the present build exists, and each table names its run. The block is
-not signed off (section 7).
+The notes describe release 1.1, the build of commit 2467d8b, whose
+``make signoff`` run is recorded in the Release 1.1 record in runs/.
+Sections 2, 4 and 5 keep figures of earlier builds where the release
+changed nothing that they depend on (the outline, the pin map, the resets
+and the scan order), and each table names its run. The block is not
+signed off: its one open sign-off check is three DRC markers (section 7).
 
 The hand-off set of each level is written by ``make handoff`` into
 ``build/handoff/``, with the size and SHA-256 sum of every file in its
-``MANIFEST``. The following table gives the set of ``make handoff`` on the
-build of commit c36e626.
+``MANIFEST``. The following table gives the set of ``make handoff`` in the
+``make signoff`` run of commit 2467d8b.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
 =========================== ============= =========================== =============
-``tmu_top.gds``             140,597,258   ``tmu_slice.gds``           61,124,714
-``tmu_top.lef``             118,472       ``tmu_slice.lef``           50,426
-``tmu_top.v``               28,072,925    ``tmu_slice.v``             11,923,711
-``tmu_top_SS.lib``          1,149,510     ``tmu_slice_SS.lib``        718,641
-``tmu_top_TT.lib``          1,117,183     ``tmu_slice_TT.lib``        712,823
-``tmu_top_FF.lib``          1,121,786     ``tmu_slice_FF.lib``        700,057
-``tmu_top_SS.spef``         40,806,273    ``tmu_slice_SS.spef``       59,241,536
-``tmu_top_TT.spef``         40,806,272    ``tmu_slice_TT.spef``       59,241,531
-``tmu_top_FF.spef``         40,806,278    ``tmu_slice_FF.spef``       59,241,647
-``tmu_top_func.sdc``        5,652         ``tmu_slice_func.sdc``      4,267
-``tmu_top_shift.sdc``       5,851         ``tmu_slice_shift.sdc``     4,054
+``tmu_top.gds``             142,249,504   ``tmu_slice.gds``           59,801,992
+``tmu_top.lef``             142,823       ``tmu_slice.lef``           50,426
+``tmu_top.v``               28,112,190    ``tmu_slice.v``             11,923,566
+``tmu_top_SS.lib``          2,269,671     ``tmu_slice_SS.lib``        721,869
+``tmu_top_TT.lib``          2,230,148     ``tmu_slice_TT.lib``        714,903
+``tmu_top_FF.lib``          2,152,581     ``tmu_slice_FF.lib``        699,210
+``tmu_top_SS.spef``         44,695,770    ``tmu_slice_SS.spef``       58,419,103
+``tmu_top_TT.spef``         44,695,770    ``tmu_slice_TT.spef``       58,419,150
+``tmu_top_FF.spef``         44,695,769    ``tmu_slice_FF.spef``       58,419,153
+``tmu_top_func.sdc``        7,089         ``tmu_slice_func.sdc``      4,267
+``tmu_top_shift.sdc``       7,292         ``tmu_slice_shift.sdc``     4,054
 =========================== ============= =========================== =============
 
 The top's GDS holds the eight slices merged in. The kit has one set of
@@ -245,26 +244,27 @@ are bounded to 740 ps into the block, with no hold check.
 3.4 Timing at the ports
 -----------------------
 
-The block does not yet meet its own port budgets. The following table
-gives the port paths of the top's sign-off timing in the ``make signoff``
-run of commit fda4584.
+The block meets its port budgets at every corner in both modes. The
+following table gives the port paths of the top's sign-off timing in the
+``make signoff`` run of commit 2467d8b, in the functional mode.
 
 =====================  ===============================================================
 Check                  Worst slack
 =====================  ===============================================================
-Input setup, SS        -14.1 ps, ``post_data[75]`` to
-                       ``u_post_receiver.port_data[75]``
-Output setup, SS       +39.8 ps, ``u_result_buffer.read_pointer`` to ``res_data[29]``
-Hold                   -4.1 ps (SS), -6.0 ps (TT), -7.0 ps (FF, 8 endpoints), all
-                       from ``res_ready`` to ``u_result_buffer.full``
-Recovery, SS           +652.4 ps, ``fabric_rst_n`` to
-                       ``u_reset_control.u_fabric_gate.first_stage``
-Shift setup, SS        +501.0 ps
+Input setup, SS        +26.6 ps, ``res_ready`` to ``u_result_buffer.skid_valid``
+Output setup, SS       +20.5 ps, ``u_unexpected_buffer.main_data[93]`` to
+                       ``unx_data[93]``
+Input hold             +47.9 ps (SS), +32.3 ps (TT), +19.4 ps (FF), ``hdr_flit[57]``
+                       to ``u_header_receiver.header_flit[57]``
+Output hold            +62.8 ps (SS), +41.9 ps (TT), +29.2 ps (FF), ``res_valid``
+Recovery, SS           +576.1 ps, ``fabric_rst_n`` to
+                       ``u_reset_control.u_fabric_gate.second_stage``
 =====================  ===============================================================
 
-The hold misses show in ``shift`` mode too. Among the 74 setup misses
-are the posting link inputs and ``res_ready``, and the rest lie inside
-the block between the slices and the merge.
+The paths from the slices into the merge have +23.9 ps at SS and those
+from the top into the slices more. Flat timing, with the slice's netlist
+in every instance, gives +19.4 ps of setup at SS and +6.3 ps of hold at
+FF on sign-off's extraction (section 7).
 
 3.5 Liberty views
 -----------------
@@ -276,16 +276,16 @@ the block's 5 % derate. A chip session that applies
 ``set_timing_derate -cell_delay`` 1.05 late and 0.95 early to the block
 sees the routed block's own times.
 
-At SS the east port arcs were compared with the routed top's timing by
-``make check-handoff`` on the build of commit c36e626. Of 1,128 arcs, 90
-differ by more than 1 ps, the worst by 1.517 ps at ``unx_data[120]``
-rise max, and every one is a clock-to-output arc on the pessimistic
-side. This is the result recorded for the build of commit fda4584 (Hand-off
-views and the east port arc check, section 3). That record also finds
-setup tables of the input ports up to 1.67 ps below the routed top at
-clock and data slews of 40 and 80 ps, on the optimistic side. The TT and
-FF views, the west ports, shift mode and the slice views were not
-compared.
+The link port tables (setup, hold and clock-to-output of the posting,
+result, unexpected and header ports) are then timed again on the routed
+top in one session a corner, from the same parasitics, with clock slews
+and output loads from the constraints and data slews from a range of
+drivers around ``BUFx4_ASAP7_75t_L`` (Hand-off views and the east port
+arc check, section 4). ``make check-handoff`` in the ``make signoff`` run
+of commit 2467d8b compared the 1,128 east port arcs of each corner's view
+with the routed top: none differs by more than 1 ps at SS, TT or FF, the
+worst by -0.220 ps at ``res_data[48]`` fall max at FF. The west ports,
+shift mode and the slice views were not compared.
 
 4 Resets
 ========
@@ -417,10 +417,10 @@ Latch Q to fabric SI, setup       +4,037 ps        +4,295 ps
 Latch Q to fabric SI, hold        +5,380 ps        +5,226 ps
 ================================  ===============  ===============
 
-The slice of the build of commit c36e626 has +4,467 ps setup and +9.5 ps
-hold in ``shift`` mode at SS, and its scan enable tree reads 0.306 ns
-against the 0.32 ns slew limit, from sign-off's electrical, slack and
-clocks checks on that slice.
+In the ``make signoff`` run of commit 2467d8b the slice has +4,464 ps of
+setup and +12.7 ps of hold in ``shift`` mode at SS, and the top +507.9
+ps and +16.8 ps, from their sign-off runs. The lockup latch paths above
+were not read again on that build.
 
 6 Power
 =======
@@ -435,24 +435,23 @@ keeps every slice full, and the IR drop.
 =============================  ===============================  ==========================================
 Figure                         Value                            Run
 =============================  ===============================  ==========================================
-Power per slice                124.65 mW (SRAMs 121.41 mW,      slice sign-off, ``make signoff`` run of
-                               leakage 2.67 mW), TT             commit fda4584
-Power of the block             1,001.7 mW, TT, each slice at    top sign-off, same run
-                               124.65 mW, top cells 4.5 mW
+Power per slice                124.67 mW, TT                    slice sign-off, ``make signoff`` run of
+                                                                commit 2467d8b
+Power of the block             1,002.1 mW, TT, each slice at    top sign-off, same run
+                               124.7 mW
 IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice sign-off, same run
                                ``VSS`` (3.04 mV)
-IR drop, top share (2 %)       1.503 % ``VDD``, 1.504 %         ``make ir-top``, same run
-                               ``VSS`` (10.53 mV)
-IR drop, top, sign-off         9.649 % ``VDD``, 10.174 %        top sign-off, ``make signoff`` run of
-                               ``VSS``, open as a tool item     commit 861fe1e
+IR drop, top share (2 %)       1.004 % ``VDD``, 0.996 %         top sign-off, same run, which reads the
+                               ``VSS`` (7.03 mV)                slice abstract with its straps cut at the
+                                                                rail pitch
+IR drop, top, own check        1.503 % ``VDD``, 1.504 %         ``make ir-top``, same run
+                               ``VSS``
 =============================  ===============================  ==========================================
 
-Sign-off's top figure feeds each slice's current into 27 nodes, one at
-the middle of each M5 supply strap, and is open as a tool item in the
-pending list, with ``make ir-top`` standing in. A run of sign-off's IR
-check alone, without the slice run, counts each slice at 0 W and gives
-0.481 %, which is not the block's drop. The slice's figure is fed at its
-25 M5 pin shapes of each rail. Both top
+Sign-off reads a copy of the slice abstract whose M5 supply straps are
+cut at the 0.54 um rail pitch, so each slice's current enters along the
+straps (Closure at the 62 % outline, section 12). The slice's figure is
+fed at its 25 M5 pin shapes of each rail. Both top
 figures assume that the package feeds every M9 supply strap along its
 whole length. ``make ir-top`` takes 4,140 source squares of 1.6 um on the
 23 straps of each rail, and sign-off takes the 23 pin shapes as ideal
@@ -480,41 +479,22 @@ The following figures rest on estimates:
   so is their power, which is what their Liberty states.
 * The power comes from a zero-delay workload run, so glitch power is left
   out.
-* The DRC deck of the ``make signoff`` run of commit fda4584 ran on the
+* The DRC deck of the ``make signoff`` run of commit 2467d8b ran on the
   windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
   in the top.
 * The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
   ``test_mode`` = 0 only and leave out ``scan_out``. The scan shift
   simulation, which has zero delays, stands in for the chain order.
 
-The following items of the pending list of commit c36e626 are not met:
+The following items of the pending list of commit 2467d8b are not met:
 
-* The top misses setup by 14.1 ps at SS on 74 of 11,941 endpoints (TNS
-  -470.1 ps) and hold by 7.0 ps at FF on 8 endpoints from ``res_ready``
-  (section 3.4), in both modes, in the ``make signoff`` run of commit
-  fda4584.
-* ``make flat-timing`` on the routed layouts of commit fda4584 misses
-  setup by 13.8 ps at SS and hold by 2.8 ps (SS), 7.1 ps (TT) and 6.6 ps
-  (FF) on the top's port paths. The paths between the spine and the slices pass.
-* The top's mutant score is 83.3 % of 30 against 85 %, and the five
-  survivors have no better test.
-* The top's LVS finds one short, ``net489`` into ``u_slice_3``, not
-  traced.
-* The top's DRC finds ``M5.S.2`` twice at (250.96, 163.70) um and
-  ``V0.M1.AUX.3`` at (313.28, 147.83) and (541.66, 94.64) um in the drawn
-  windows, not traced.
-* The top's block check fails with the slice's own sign-off run, whose
-  only miss was the scan enable slew. Sign-off's electrical check passes
-  every slew and capacitance item on the slice of commit c36e626, but no
-  whole sign-off run of that slice has been made.
+* The top's DRC finds ``M3.S.6`` three times, at (251.75, 123.68),
+  (251.75, 163.60) and (363.20, 163.60) um, on slice edges that face the
+  spine, not traced to their nets.
+* The flow's whole-die DRC stage finished no run on either level.
 
 The following are also open:
 
-* 90 east port arcs of the top's SS Liberty differ from the routed top by
-  more than 1 ps (section 3.5).
-* Sign-off's budget reference and the measured mean differ by up to
-  6.0 ps, and the two top IR figures by a factor of three, neither traced
-  (sections 3.2 and 6).
+* The clock insertion was not shortened (section 3.1 gives its split).
 * The top IR figures hold only for a feed along the whole M9 straps
   (section 6).
-* No release has been made.
