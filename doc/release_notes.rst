@@ -1,9 +1,115 @@
-==============================
-Headford-TMU release 1.0 notes
-==============================
+==========================
+Headford-TMU release notes
+==========================
 
-1 Release
+1 Release 1.1
+=============
+
+Release 1.1 is the build of commit 2467d8b. One ``make signoff`` run from
+a clean clone of that commit rebuilt both levels to GDS, ran a whole
+sign-off of each level and every own check, and ``signoff run
+--release`` then judged each level of the same build against the release
+bars (``runs/release_1_1.rst``). The following table gives the verdicts.
+
+============== ================================= ================================
+Level          ``make signoff``                  ``signoff run --release``
+============== ================================= ================================
+``tmu_slice``  SIGNOFF PASS                      SIGNOFF PASS
+``tmu_top``    SIGNOFF OPEN (drc)                SIGNOFF FAIL (drc)
+============== ================================= ================================
+
+The slice is signed off. The top is not: its one open check is three
+M3.S.6 markers in sign-off's DRC windows, on slice edges that face the
+spine (section 4). Every other check of the top passes, and so does every
+own check of ``make signoff``. A chip that places this release takes the
+top as an unsigned block.
+
+2 Changes since 1.0
+===================
+
+Release 1.0 left the top with setup and hold misses at its east ports and
+on the paths into the merge, the outputs' budgets counted from a
+reference register, one DRC marker inside every slice copy and a hand-off
+model over 1 ps from the routed top. The causes were in the design, so
+release 1.1 closes the top there (``runs/top_closure.rst``).
+
+* Every port budget of the top counts from the mean clock arrival at the
+  corner being timed, outputs too. The slice keeps its reference register,
+  the stricter reading on its outputs.
+* The result and unexpected outputs leave from a main register with a
+  skid register behind it. The ready inputs reach only the last
+  multiplexer ahead of the registers, and no clock gate enable.
+* The first merge stage reads epoch tables and held fields and compares
+  in trees, and the credit update adds through a parallel prefix adder.
+  No cycle is added: both bench figures stay at 75 cycles.
+* The credit count of the output buffers no longer loses a return when
+  an entry leaves a port in the cycle that the other outcome frees the
+  same buffer's credit (found by the new handshake run).
+* Both levels route signals from M2 upwards, and the slice's route makes
+  up to three calls until it is clean.
+* The repair stage of the top works to a 20 ps setup margin and removes
+  hold buffers on paths within it where hold allows.
+* The top's Liberty link port tables are timed again on the routed top,
+  and the east arc check runs at every corner in ``make signoff``.
+* Flat timing also reads sign-off's extraction, and both runs pass.
+* New bench runs: handshake patterns (in the sign-off bench), resets
+  between edges and renumbering across the stamp wrap (``make sim``),
+  and phases for the held-winner compare and the credit sums.
+
+3 Results
 =========
+
+The following table gives the targets of the statement of work against
+the release run. Paths through the SRAM macros rest on their typical-only
+timing views and are estimates.
+
+============================== ============================ ==========================================
+Target                         Limit                        Release run
+============================== ============================ ==========================================
+Setup, slice                   no negative slack            +25.3 ps at SS
+Setup, top                     no negative slack            +20.5 ps at SS
+Hold, slice                    no negative slack            +9.9 ps at FF
+Hold, top                      no negative slack            +6.3 ps at FF
+Search interval, full list     at most 76 cycles            75 cycles
+Result latency, full list      at most 76 cycles            75 cycles
+Slice die area                 at most 16,700 um2           16,500 um2 (133.434 x 123.660 um)
+Top die area                   at most 168,000 um2          165,060 um2 (574.560 x 287.280 um)
+Withdrawn macro in a netlist   none                         none in 26 netlists
+Macros                         160 to 330                   160
+Placed cells                   about 300,000                263,275
+SLVT share                     at most 35 %                 11.8 %
+Coverage, lines and branches   90 %                         slice 96.1 and 93.7 %, top 97.0 and 94.7 %
+Mutants, all and control       85 % and 70 %                slice 93.3 and 95 %, top 86.7 and 70 %
+Static IR drop                 slice 1 %, top 2 %           slice 0.435 %, top 1.004 %
+Power, full-list workload      none                         124.67 mW a slice, 1,002.1 mW the block
+DRC and LVS                    no error                     slice clean; top LVS clean, 3 DRC markers
+Flat timing                    no negative slack            +19.4 ps setup at SS, +6.3 ps hold at FF
+Hand-off east arcs             within 1 ps                  0 of 1,128 over at SS, TT and FF
+============================== ============================ ==========================================
+
+4 Open items
+============
+
+Each item below that has a key is a row of ``signoff/pending``, where its
+full figure and cause are kept.
+
+* ``tmu_top:drc:*``. M3.S.6 three times on slice edges that face the
+  spine, where the top's wires reach the slice pins, not traced to their
+  nets.
+* ``drc_stage``. The flow's whole-die DRC stage finished no run: 199 of
+  the deck's 258 outputs in two hours on the slice, the top not run.
+
+The following items are open outside the pending list:
+
+* The clock insertion was not shortened (six slice tree settings and a
+  trunk on M5 to M7 tried).
+* The top's control mutants are caught at exactly the bar, two survivors
+  are argued equivalent without a proof, and two are caught only outside
+  the sign-off bench.
+* The compaction rate with the exchange register has not been measured.
+
+5 Release 1.0
+=============
 
 Release 1.0 is the build of commit f4af8a7. One ``make signoff`` run from
 a clean clone of that commit rebuilt both levels to GDS, ran a whole
@@ -22,8 +128,8 @@ The slice is signed off. The top is not: its open items are listed in
 section 3, and under the release bars each open item fails. A chip that places
 this release takes the top as an unsigned block.
 
-2 Results
-=========
+6 Results of 1.0
+================
 
 The following table gives the targets of the statement of work against
 the release run. Paths through the SRAM macros rest on their typical-only
@@ -52,8 +158,8 @@ DRC and LVS                    no error                     slice clean; top 4 m
 Flat timing                    no negative slack            -13.8 ps setup at SS, -6.6 ps hold at FF
 ============================== ============================ ==========================================
 
-3 Open items
-============
+7 Open items of 1.0
+===================
 
 Each item below is a row of ``signoff/pending``, where its full figure
 and cause are kept.
@@ -91,8 +197,8 @@ The following items are open outside the pending list:
   four-state simulation.
 * The compaction rate with the exchange register has not been measured.
 
-4 Hand-off set
-==============
+8 Hand-off set of 1.0
+=====================
 
 ``make handoff`` writes the set of each level under ``build/handoff/``,
 with SHA-256 sums in its ``MANIFEST``. The following table gives the
