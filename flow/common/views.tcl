@@ -153,6 +153,91 @@ proc open_pin_windows {file} {
 }
 
 # ----------------------------------------------------------------------
+# Supply metal beyond the outline
+# ----------------------------------------------------------------------
+
+# The via stacks that join the edge rails to the M5 straps have M3 and M4
+# landing shapes centred on the rail, so they reach 17 nm past the
+# outline, where the cut-back blockage no longer covers them. The top's
+# router then took them for free space and drew three M3 corner spacing
+# markers (M3.S.6) against them on the slice edges. Each such piece is
+# added to the blockage as it is drawn.
+proc add_overhang_blockage {file layers} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pieces [dict create]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach shape $shapes {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ni $layers} { continue }
+          set x0 [$shape xMin]; set y0 [$shape yMin]
+          set x1 [$shape xMax]; set y1 [$shape yMax]
+          set inside [list [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] \
+            [expr {min($x1, [$die xMax])}] [expr {min($y1, [$die yMax])}]]
+          if {$inside eq [list $x0 $y0 $x1 $y1]} { continue }
+          # Outside part, in at most four bands around the outline
+          lassign $inside ix0 iy0 ix1 iy1
+          foreach band [list [list $x0 $y0 $x1 $iy0] [list $x0 $iy1 $x1 $y1] \
+                          [list $x0 $iy0 $ix0 $iy1] [list $ix1 $iy0 $x1 $iy1]] {
+            lassign $band bx0 by0 bx1 by1
+            if {$bx1 > $bx0 && $by1 > $by0} {
+              dict set pieces [$layer getName] $band 1
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set obs [lsearch -exact $lines "  OBS"]
+  set end [lsearch -exact -start $obs $lines "  END"]
+  if {$obs < 0 || $end < 0} {
+    error "views: no blockage in $file"
+  }
+  set added {}
+  set count 0
+  foreach layer_name $layers {
+    if {![dict exists $pieces $layer_name]} { continue }
+    # Pieces of one stack overlap: each group becomes its bounding box
+    set merged {}
+    foreach rect [lsort -integer -index 0 [dict keys [dict get $pieces $layer_name]]] {
+      lassign $rect x0 y0 x1 y1
+      set index 0
+      set joined 0
+      foreach other $merged {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$x0 <= $ox1 && $x1 >= $ox0 && $y0 <= $oy1 && $y1 >= $oy0} {
+          lset merged $index [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] \
+            [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+          set joined 1
+          break
+        }
+        incr index
+      }
+      if {!$joined} { lappend merged $rect }
+    }
+    lappend added "    LAYER $layer_name ;"
+    foreach rect $merged {
+      lappend added [format "     RECT  %s ;" [join [lmap value $rect {
+        format %.3f [expr {double($value) / $units}]}] " "]]
+      incr count
+    }
+  }
+  set lines [concat [lrange $lines 0 [expr {$end - 1}]] $added [lrange $lines $end end]]
+  set channel [open $file w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  puts [format "overhang       %d shapes" $count]
+}
+
+# ----------------------------------------------------------------------
 # Abstract for sign-off, with supply pins cut at the rail pitch
 # ----------------------------------------------------------------------
 
@@ -211,6 +296,7 @@ proc cut_supply_pins {in_file out_file pitch} {
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$name.lef
   open_pin_windows $::env(STAGE_DIR)/$name.lef
+  add_overhang_blockage $::env(STAGE_DIR)/$name.lef {M3 M4}
   if {[info exists ::env(CUT_SUPPLY_PITCH)]} {
     cut_supply_pins $::env(STAGE_DIR)/$name.lef $::env(STAGE_DIR)/${name}_cut.lef $::env(CUT_SUPPLY_PITCH)
   }
