@@ -194,12 +194,64 @@ draws A, C and D, and -20.7 ps on the slice drawn in the mean reading
 dispatcher groups, 10 ps for the ports), with the repair stage working to
 20 ps.
 
-9. Release run
---------------
+9. Corner markers at the slice edges
+------------------------------------
 
-See ``release_1_1.rst``.
+The three M3.S.6 markers of the release 1.1 build lay where a top wire
+ends beside a supply via stack of a slice. The slice's edge rails join
+its M5 straps through stacked vias, whose M3 and M4 landing shapes are
+centred on the rail, so they reach 17 nm (M3) and 12 nm (M4) past the
+slice outline. The abstract's blockage is cut back to the outline (Access
+to the slice pins at the top, section 2), so the top's router saw free
+space there. At (251.75, 123.68) um the slice's landing shape ends at
+(251.745, 123.677) and the top's M3 via landing begins at (251.748,
+123.691), 3 nm across and 14 nm up, under the 20 nm corner rule. The other
+two markers are the same pair in the upper row.
 
-10. Not checked
+The abstract now adds every supply shape of M3 and M4 that lies beyond
+the outline to its blockage, as drawn (64 pieces, on the north and south
+edges). The timing views are unchanged, byte for byte, and the top was
+drawn again from its floorplan on the new abstract. A probe of the
+merged GDS (M3 and M4 pairs under 20 nm whose edges do not face each
+other, in bands of 0.3 um about each slice edge) found the six edge pairs
+of the three markers in the release GDS and none in the new one.
+
+The following table compares the top's whole sign-off run on the new
+draw (``signoff run signoff/tmu_top.toml -j 6 --out build/so_top9``, commit
+63b8720) with the release 1.1 run.
+
+========================== ====================== ======================
+Figure                     Release 1.1            Commit 63b8720
+========================== ====================== ======================
+DRC, drawn windows         3 M3.S.6 (337 of       0 (337 of 1,682)
+                           1,682)
+Setup, SS                  +20.5 ps               +10.9 ps, into slice 0
+Hold, FF                   +6.3 ps                +7.4 ps
+Into the merge, SS         +23.9 ps               +21.4 ps
+Second merge stage, SS     +44.5 ps               +46.4 ps
+Credit update, SS          +28.9 ps               +26.1 ps
+Port inputs, SS            +26.6 ps               +20.1 ps
+Port outputs, SS           +20.5 ps               +17.2 ps
+Placed cells               25,187                 25,171
+========================== ====================== ======================
+
+The run's DRC check failed only because the pending row had nothing left
+under it, and its levels and record checks because the slice had no run
+of its own in that folder (its power is then left out of the top's
+figure). Each of those passes only in a run with the slice's own
+sign-off, which ``make signoff`` makes. The new worst path runs from the
+spine's insert register to the insert word of slice 0, at the far end of
+the spine. It is not one of the groups of sections 3 and 4, and it was
+not repaired further. The flow's own checks on this build pass: flat
+timing (+14.4 ps setup at SS, +7.9 ps hold at FF), the east port arcs
+(0 of 1,128 over 1 ps) and the clock measurement.
+
+10. Release runs
+----------------
+
+See ``release_1_1.rst`` and ``release_1_2.rst``.
+
+11. Not checked
 ---------------
 
 The whole-die DRC stage did not complete on either level. The group
