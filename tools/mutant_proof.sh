@@ -7,6 +7,8 @@
 #   LEVEL  tmu_top (slices boxed) or tmu_slice (macros boxed)
 #   FILE   RTL file under rtl/ to change, OLD and NEW its one edit
 # PROOF_JOB_EXTRA adds lines to the job, for example a claim it lets off.
+# PROOF_SLICE names a stand-in for tmu_slice at the top, which boxes
+# tmu_slice_open inside it, so that the stand-in keeps a slice port rule.
 
 set -u
 work=$1
@@ -54,11 +56,22 @@ fi
 lib_options=$(for lib in $libs; do echo --lib $lib; done)
 sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$top.json'))['files']))")
 
+# Slice stand-in
+# Both designs read the one stand-in, so its registers pair by name.
+stand_in=""
+if [ -n "${PROOF_SLICE:-}" ]; then
+  [ "$top" = tmu_top ] || fail "a slice stand-in needs tmu_top"
+  [ -f "$PROOF_SLICE" ] || fail "no stand-in $PROOF_SLICE"
+  stand_in=$(readlink -f "$PROOF_SLICE")
+  sources=$(echo $sources | sed "s# rtl/slice/tmu_slice.sv # #")
+  boxes="--blackbox tmu_slice_open"
+fi
+
 # References of both, the copy lowered to gate cells
 gatesyn ref --top $top $lib_options $boxes --remove-port scan_out -o "$work/in/ref.v" \
-  $(for f in $sources; do echo "$repo/$f"; done) > "$work/ref.log" 2>&1 || fail "reference of the RTL"
+  $(for f in $sources; do echo "$repo/$f"; done) $stand_in > "$work/ref.log" 2>&1 || fail "reference of the RTL"
 gatesyn ref --top $top $lib_options $boxes --remove-port scan_out -o "$work/in/copy.v" \
-  $(for f in $sources; do echo "$work/copy/$f"; done) > "$work/copy.log" 2>&1 || fail "reference of the copy"
+  $(for f in $sources; do echo "$work/copy/$f"; done) $stand_in > "$work/copy.log" 2>&1 || fail "reference of the copy"
 cd "$work"
 yosys -q -p "$(for lib in $libs; do echo "read_liberty -lib $lib;"; done) read_verilog -sv in/ref.v.boxes;
   read_verilog -sv -icells in/copy.v; hierarchy -top $top; proc; techmap; setundef -zero; opt_clean;
