@@ -7,6 +7,7 @@
 #   LEVEL  tmu_top (slices boxed) or tmu_slice (macros boxed)
 #   FILE   RTL file under rtl/ to change, OLD and NEW its one edit
 # PROOF_JOB_EXTRA adds lines to the job, for example a claim it lets off.
+# PROOF_BUDGET sets the wall budget of the checker in seconds (900).
 # PROOF_SLICE names a stand-in for tmu_slice at the top, which boxes
 # tmu_slice_open inside it, so that the stand-in keeps a slice port rule.
 
@@ -94,7 +95,7 @@ coarse_cells: true
 fine_cells: both
 golden_x: free
 threads: 4
-budget_wall_s: 900
+budget_wall_s: ${PROOF_BUDGET:-900}
 report_json: report.json
 log_file: eq.log
 ${PROOF_JOB_EXTRA:-}
