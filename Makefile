@@ -575,27 +575,40 @@ pictures: $(SLICE_DIR)/layout/$(SLICE).odb $(TOP_DIR)/layout/$(TOP).odb
 # Whole-die DRC
 # ----------------------------------------------------------------------
 
-# The kit's KLayout deck over each level's GDS, markers per rule in
+# The kit's KLayout deck over each level's GDS in tiles, markers per rule
+# and class (own drawing or stock kit cells) in
 # build/drc/<level>/drc_counts.txt. The stage finds markers for the flow;
-# sign-off stays the judge. The deck sets its own thread count and reads
-# no variable for it, so the script fails when DRC_THREADS differs.
+# sign-off stays the judge. It fails on a marker in the own drawing. The
+# deck sets its own thread count and reads no variable for it, so the
+# script fails when DRC_THREADS differs; each tile runs on one thread.
 DRC_DECK    := $(KIT)/drc/asap7.lydrc
 DRC_DIR     := $(BUILD)/drc
 DRC_THREADS := 8
 
-# Time limits (s). The slice's run had finished 138 of the deck's 258
-# outputs after 58 minutes, so neither level is expected to finish inside
-# its limit; a time-out fails the stage and prints the counts of the
-# rules that finished.
-DRC_SLICE_TIMEOUT ?= 7200
-DRC_TOP_TIMEOUT   ?= 2400
+# Tiles and jobs. The deck's run time grows much faster than a tile's
+# area (5.9 s at 10 um, 44 s at 15 um, 116 s at 20 um on the same slice
+# rows), so tiles stay small. The halo is twice the largest rule distance
+# of the deck (1 um, M8.S.8 and M9.S.8).
+DRC_TILE ?= 10
+DRC_HALO ?= 2
+DRC_JOBS ?= 6
+
+# The top's run leaves the slice interiors to the slice's run and checks a
+# band inside each slice edge.
+DRC_BAND ?= 3
+
+# Time limits (s) of a whole level and of one tile's run
+DRC_SLICE_TIMEOUT ?= 1800
+DRC_TOP_TIMEOUT   ?= 1800
+DRC_TILE_TIMEOUT  ?= 600
 
 # ACTIVE.LUP.1 is left out. Its 30 um sizing in the deck's hierarchical
 # mode ran 47 minutes on the slice alone without finishing, in 15.8 GB
 # and growing.
 DRC_SKIP_RULES ?= ACTIVE.LUP.1
 
-run_drc = $(PYTHON_EXE) scripts/run_drc.py --deck $(DRC_DECK) --threads $(DRC_THREADS) \
+run_drc = $(PYTHON_EXE) scripts/run_drc.py --deck $(DRC_DECK) --threads $(DRC_THREADS) --kit-gds $(KIT)/gds \
+  --tile $(DRC_TILE) --halo $(DRC_HALO) --jobs $(DRC_JOBS) --tile-timeout $(DRC_TILE_TIMEOUT) \
   $(addprefix --skip-rule ,$(DRC_SKIP_RULES))
 
 # Both read the GDS as it stands and fail when it is missing, so a DRC
@@ -604,11 +617,12 @@ drc-slice:
 	$(run_drc) --timeout $(DRC_SLICE_TIMEOUT) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice
 
 drc-top:
-	$(run_drc) --timeout $(DRC_TOP_TIMEOUT) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top
+	$(run_drc) --timeout $(DRC_TOP_TIMEOUT) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top \
+	  --block $(SLICE) --band $(DRC_BAND)
 
-# The stage's parser on spoilt and made-up marker databases
+# The stage on made-up dies and spoilt tile runs
 drc-selftest:
-	$(PYTHON_EXE) scripts/check_drc_selftest.py --deck $(DRC_DECK) --out $(DRC_DIR)/selftest
+	$(PYTHON_EXE) scripts/check_drc_selftest.py --deck $(DRC_DECK) --kit-gds $(KIT)/gds --jobs $(DRC_JOBS) --out $(DRC_DIR)/selftest
 
 # ----------------------------------------------------------------------
 # Checks
