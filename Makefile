@@ -585,40 +585,49 @@ DRC_DECK    := $(KIT)/drc/asap7.lydrc
 DRC_DIR     := $(BUILD)/drc
 DRC_THREADS := 8
 
-# Tiles and jobs. The deck's run time grows much faster than a tile's
-# area (5.9 s at 10 um, 44 s at 15 um, 116 s at 20 um on the same slice
-# rows), so tiles stay small. The halo is twice the largest rule distance
-# of the deck (1 um, M8.S.8 and M9.S.8).
-DRC_TILE ?= 10
-DRC_HALO ?= 2
-DRC_JOBS ?= 6
+# Tiles and jobs. A tile's run time grows faster than its area on the
+# slice (15 um tiles 44 s, 20 um 116 s on the same rows), and about as
+# fast at the top, where the halo weighs more, so the top's tiles are
+# larger. The halo is twice the deck's largest rule distance (1 um, M8.S.8
+# and M9.S.8).
+DRC_SLICE_TILE ?= 10
+DRC_TOP_TILE   ?= 15
+DRC_HALO       ?= 2
+DRC_JOBS       ?= 6
 
-# The top's run leaves the slice interiors to the slice's run and checks a
-# band inside each slice edge.
-DRC_BAND ?= 3
+# The top's run leaves the slice interiors to the slice's run, but for a
+# band inside each slice edge, and checks its own layers over them (M5 and
+# above) in larger tiles.
+DRC_BAND         ?= 3
+DRC_UPPER_LAYERS ?= m5,v5,m6,v6,m7,v7,m8,v8,m9,v9,pad
+DRC_UPPER_TILE   ?= 40
 
 # Time limits (s) of a whole level and of one tile's run
-DRC_SLICE_TIMEOUT ?= 1800
-DRC_TOP_TIMEOUT   ?= 1800
-DRC_TILE_TIMEOUT  ?= 600
+DRC_SLICE_TIMEOUT ?= 2400
+DRC_TOP_TIMEOUT   ?= 4800
+DRC_TILE_TIMEOUT  ?= 1800
 
-# ACTIVE.LUP.1 is left out. Its 30 um sizing in the deck's hierarchical
-# mode ran 47 minutes on the slice alone without finishing, in 15.8 GB
-# and growing.
-DRC_SKIP_RULES ?= ACTIVE.LUP.1
+# ACTIVE.LUP.1 sizes every device by 30 um. The slice runs it alone, flat,
+# in one wide tile over the whole die (its first statement took 8.5
+# minutes), next to the other tiles. The top leaves it out, since its
+# checked region would need about 15 such tiles.
+DRC_LUP_RULE  := ACTIVE.LUP.1
+DRC_WIDE_TILE ?= 140
 
 run_drc = $(PYTHON_EXE) scripts/run_drc.py --deck $(DRC_DECK) --threads $(DRC_THREADS) --kit-gds $(KIT)/gds \
-  --tile $(DRC_TILE) --halo $(DRC_HALO) --jobs $(DRC_JOBS) --tile-timeout $(DRC_TILE_TIMEOUT) \
-  $(addprefix --skip-rule ,$(DRC_SKIP_RULES))
+  --halo $(DRC_HALO) --jobs $(DRC_JOBS) --tile-timeout $(DRC_TILE_TIMEOUT)
 
 # Both read the GDS as it stands and fail when it is missing, so a DRC
-# run never starts a rebuild of the flow.
+# run never starts a rebuild of the flow. The top reads the slice run's
+# markers to name those that it repeats, so drc-slice runs first.
 drc-slice:
-	$(run_drc) --timeout $(DRC_SLICE_TIMEOUT) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice
+	$(run_drc) --timeout $(DRC_SLICE_TIMEOUT) --gds $(SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(DRC_DIR)/slice \
+	  --tile $(DRC_SLICE_TILE) --wide-rule $(DRC_LUP_RULE) --wide-tile $(DRC_WIDE_TILE)
 
 drc-top:
 	$(run_drc) --timeout $(DRC_TOP_TIMEOUT) --gds $(TOP_DIR)/layout/$(TOP).gds --top $(TOP) --out $(DRC_DIR)/top \
-	  --block $(SLICE) --band $(DRC_BAND)
+	  --tile $(DRC_TOP_TILE) --skip-rule $(DRC_LUP_RULE) --block $(SLICE) --band $(DRC_BAND) \
+	  --upper-layers $(DRC_UPPER_LAYERS) --upper-tile $(DRC_UPPER_TILE) --block-report $(DRC_DIR)/slice/$(SLICE).lyrdb
 
 # The stage on made-up dies and spoilt tile runs
 drc-selftest:

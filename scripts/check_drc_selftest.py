@@ -66,13 +66,17 @@ write_die("no_tap.gds", [], tap=False)
 
 # A top with one block, a thin M2 wire and a thin M5 wire inside the
 # block's interior. The top's run leaves the M2 marker to the block's own
-# run and finds the M5 marker in its pass over the upper layers.
+# run, finds the M5 marker in its pass over the upper layers and names it
+# a repeat of the block run's marker.
 layout = db.Layout()
 layout.dbu = kit.dbu
 block = layout.create_cell("tmu_slice")
 block.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 12, 8))
 block.shapes(layout.layer(20, 0)).insert(db.DBox(4.0, 4.0, 6.0, 4.010))
 block.shapes(layout.layer(50, 0)).insert(db.DBox(6.0, 3.2, 6.010, 4.8))
+block_options = db.SaveLayoutOptions()
+block_options.select_cell(block.cell_index())
+layout.write(path("block_alone.gds"), block_options)
 top = layout.create_cell("tmu_top")
 top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 14, 10))
 top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(1.0, 1.0)))
@@ -131,9 +135,12 @@ check("own marker across tiles", run("own.gds", "run_own"), 1,
       r"^M2\.W\.1\s+1\s+0 .*\n(.*\n)*DRC FAIL tmu_slice: 1 markers in own drawing under 1 rules")
 check("no tap within 30 um", run("no_tap.gds", "run_no_tap"), 1,
       r"^ACTIVE\.LUP\.1\s+[1-9]\d*\s+0 ")
+check("block alone", run("block_alone.gds", "run_block_alone"), 1,
+      r"DRC FAIL tmu_slice: 2 markers in own drawing under 2 rules")
 check("block interior", run("block.gds", "run_block", [("--top", "tmu_top")],
-                            ["--block", "tmu_slice", "--band", "3", "--upper-layers", "m5,v5,m6", "--upper-tile", "8"]), 1,
-      r"^M5\.W\.1\s+1\s+0 .*\n(.*\n)*DRC FAIL tmu_top: 1 markers in own drawing under 1 rules")
+                            ["--block", "tmu_slice", "--band", "3", "--upper-layers", "m5,v5,m6", "--upper-tile", "8",
+                             "--block-report", path("run_block_alone/tmu_slice.lyrdb")]), 1,
+      r"^M5\.W\.1\s+1\s+1\s+0 .*\n(.*\n)*DRC FAIL tmu_top: 1 markers in own drawing \(1 repeat tmu_slice's\) under 1 rules")
 
 spoil("run_cut", lambda text: text[: len(text) // 2])
 spoil("run_empty", lambda text: "")

@@ -32,6 +32,7 @@ parser.add_argument("--timeout", type=int, default=0, help="whole stage, s, 0 fo
 parser.add_argument("--tile-timeout", type=int, default=600, help="one deck run, s")
 parser.add_argument("--block", help="placed block whose interior another run checks")
 parser.add_argument("--band", type=float, default=3.0, help="checked band inside each block edge, um")
+parser.add_argument("--block-report", help="merged marker database of the block's own run")
 parser.add_argument("--skip-rule", action="append", default=[], help="rule whose output lines are left out")
 parser.add_argument("--wide-rule", action="append", default=[], help="rule run alone in wide tiles")
 parser.add_argument("--wide-tile", type=float, default=40.0, help="tile edge of the wide rules, um")
@@ -584,6 +585,31 @@ def shapes_at(box, rule):
     return found
 
 
+# Own markers of the block's run, in block coordinates, and the block's
+# placements. A top marker that equals one of them in a block copy repeats
+# the block's marker there.
+block_markers = set()
+block_places = []
+if args.block_report:
+    if not args.block:
+        fail("a block report needs a block")
+    if not os.path.isfile(args.block_report):
+        fail(f"no block report {args.block_report}")
+    block_database = rdb.ReportDatabase("")
+    try:
+        block_database.load(args.block_report)
+    except Exception as error:
+        fail(f"block report {args.block_report} unreadable: {error}")
+    if block_database.top_cell_name != args.block:
+        fail(f"block report is of {block_database.top_cell_name!r}, expected {args.block}")
+    for item in block_database.each_item():
+        category = block_database.category_by_id(item.category_id())
+        if category.parent() is not None and category.parent().name() == "own":
+            block_markers.add((category.name(),) + tuple(sorted(canonical(shape) for shape in item_shapes(item, args.block_report))))
+    for instance in top_cell.each_inst():
+        if instance.cell_index == block.cell_index():
+            block_places.append((instance.bbox(), instance.cplx_trans.inverted()))
+
 classified = []
 for key, (rule, shapes, box) in sorted(die_markers.items(), key=lambda pair: (pair[1][0], pair[1][2].left, pair[1][2].bottom)):
     stock_cell = None
@@ -597,7 +623,13 @@ for key, (rule, shapes, box) in sorted(die_markers.items(), key=lambda pair: (pa
             if local in kit_markers.get((name, rule), ()):
                 stock_cell = name
             iterator.next()
-    classified.append((rule, "stock" if stock_cell else "own", stock_cell, shapes, box))
+    repeat = False
+    if not stock_cell and block_markers:
+        for outline, place in block_places:
+            if outline.touches(box):
+                local = (rule,) + tuple(sorted(canonical(shape.transformed(place)) for shape in shapes))
+                repeat = repeat or local in block_markers
+    classified.append((rule, "stock" if stock_cell else "own", stock_cell, shapes, box, repeat))
 
 # Merged database, one category per class and one below it per rule
 database = rdb.ReportDatabase(f"DRC {args.top}")
@@ -605,7 +637,7 @@ database.top_cell_name = args.top
 database_cell = database.create_cell(args.top)
 parents = {}
 rule_categories = {}
-for rule, kind, stock_cell, shapes, box in classified:
+for rule, kind, stock_cell, shapes, box, repeat in classified:
     if kind not in parents:
         parents[kind] = database.create_category(kind)
     if (kind, rule) not in rule_categories:
@@ -622,16 +654,18 @@ database.save(merged_report)
 
 counts = {}
 own_lines = []
-for rule, kind, stock_cell, shapes, box in classified:
-    entry = counts.setdefault(rule, {"own": 0, "stock": 0, "cells": {}, "examples": []})
+for rule, kind, stock_cell, shapes, box, repeat in classified:
+    entry = counts.setdefault(rule, {"own": 0, "stock": 0, "repeat": 0, "cells": {}, "examples": []})
     entry[kind] += 1
+    entry["repeat"] += repeat
     centre = box.center().to_dtype(dbu)
     if kind == "stock":
         entry["cells"][stock_cell] = entry["cells"].get(stock_cell, 0) + 1
         continue
     involved = "; ".join(f"{label} " + " ".join(str(shape.to_dtype(dbu)) for shape in shapes[:3])
                          for label, shapes in sorted(shapes_at(box, rule).items()))
-    own_lines.append(f"{rule:<22} ({centre.x:.3f}, {centre.y:.3f})  marker {box.to_dtype(dbu)}  shapes: {involved}")
+    origin = f"  repeats {args.block}'s marker" if repeat else ""
+    own_lines.append(f"{rule:<22} ({centre.x:.3f}, {centre.y:.3f})  marker {box.to_dtype(dbu)}{origin}  shapes: {involved}")
     if len(entry["examples"]) < args.examples:
         entry["examples"].append(f"({centre.x:.3f}, {centre.y:.3f})")
 
@@ -653,27 +687,33 @@ for rule, count in sorted(skipped.items()):
 for rule, count in sorted(wide.items()):
     lines.append(f"wide    {rule} ({count} output lines of the deck) in the wide tiles")
 lines.append(f"kit     {len(set(kit_base.values()))} kit cells in the die, {len(reference_names)} run alone for the stock markers")
+if args.block_report:
+    lines.append(f"block   {len(block_markers)} own markers of {args.block} in {args.block_report}; "
+                 f"'Repeat' counts own markers that equal one of them in a {args.block} copy")
 if changed_cells:
     lines.append(f"        {len(changed_cells)} cells named as kit cells differ from the kit and count as own drawing: "
                  + ", ".join(sorted(changed_cells)[:8]))
 lines.append("")
-lines.append(f"{'Rule':<22} {'Own':>7} {'Stock':>7}  Kit cells of the stock markers, own examples (um)")
+lines.append(f"{'Rule':<22} {'Own':>7} {'Repeat':>7} {'Stock':>7}  Kit cells of the stock markers, own examples (um)")
 total_own = 0
+total_repeat = 0
 total_stock = 0
 for rule in sorted(counts):
     entry = counts[rule]
     total_own += entry["own"]
+    total_repeat += entry["repeat"]
     total_stock += entry["stock"]
     cells = ", ".join(f"{name} {count}" for name, count in sorted(entry["cells"].items(), key=lambda pair: -pair[1])[:3])
-    lines.append(f"{rule:<22} {entry['own']:>7} {entry['stock']:>7}  {cells}")
+    lines.append(f"{rule:<22} {entry['own']:>7} {entry['repeat']:>7} {entry['stock']:>7}  {cells}")
     for example in entry["examples"]:
-        lines.append(f"{'':<40}own {example}")
-lines.append(f"{'total':<22} {total_own:>7} {total_stock:>7}")
+        lines.append(f"{'':<48}own {example}")
+lines.append(f"{'total':<22} {total_own:>7} {total_repeat:>7} {total_stock:>7}")
 lines.append("")
 own_rules = sum(1 for entry in counts.values() if entry["own"])
 stock_rules = sum(1 for entry in counts.values() if entry["stock"])
 if total_own:
-    verdict = (f"DRC FAIL {args.top}: {total_own} markers in own drawing under {own_rules} rules, "
+    repeats = f" ({total_repeat} repeat {args.block}'s)" if args.block_report else ""
+    verdict = (f"DRC FAIL {args.top}: {total_own} markers in own drawing{repeats} under {own_rules} rules, "
                f"{total_stock} stock markers under {stock_rules} rules")
 else:
     verdict = f"DRC PASS {args.top}: no marker in own drawing, {total_stock} stock markers under {stock_rules} rules"
