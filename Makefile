@@ -142,9 +142,8 @@ ci:
 
 # Both levels to GDS, a whole sign-off run of each and every own check,
 # with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow, drc,
-# signoff or checks. The whole-die DRC part is left out by default: one
-# run of the kit's deck over the slice alone had not finished after 58
-# minutes (138 of its 258 rule outputs).
+# signoff or checks. The whole-die DRC part is left out by default: in
+# tiles on five jobs it took 23 minutes on the slice and 52 at the top.
 SIGNOFF_PARTS ?= flow signoff checks
 # 1 writes the sign-off runs' main figures into runs/signoff.csv
 SIGNOFF_RECORD ?= 0

@@ -41,6 +41,7 @@ parser.add_argument("--upper-layers", help="deck layers checked over the block i
 parser.add_argument("--upper-tile", type=float, default=40.0, help="tile edge over the block interiors, um")
 parser.add_argument("--merge-only", action="store_true", help="read the tile databases of an earlier run in --out")
 parser.add_argument("--examples", type=int, default=5)
+parser.add_argument("--shapes-listed", type=int, default=100, help="own markers of a rule listed with their shapes")
 args = parser.parse_args()
 
 RUN_FAILED = 2
@@ -610,10 +611,12 @@ if args.block_report:
         if instance.cell_index == block.cell_index():
             block_places.append((instance.bbox(), instance.cplx_trans.inverted()))
 
+# Only rules that some kit cell breaks alone need the search for kit cells
+kit_rules = {rule for name, rule in kit_markers}
 classified = []
 for key, (rule, shapes, box) in sorted(die_markers.items(), key=lambda pair: (pair[1][0], pair[1][2].left, pair[1][2].bottom)):
     stock_cell = None
-    if kit_targets:
+    if rule in kit_rules:
         iterator = db.RecursiveInstanceIterator(layout, top_cell, box, False)
         iterator.targets = kit_targets
         while not iterator.at_end() and stock_cell is None:
@@ -662,8 +665,12 @@ for rule, kind, stock_cell, shapes, box, repeat in classified:
     if kind == "stock":
         entry["cells"][stock_cell] = entry["cells"].get(stock_cell, 0) + 1
         continue
-    involved = "; ".join(f"{label} " + " ".join(str(shape.to_dtype(dbu)) for shape in shapes[:3])
-                         for label, shapes in sorted(shapes_at(box, rule).items()))
+    # The shapes at a marker are listed for the first markers of each rule
+    # only, since a rule can have a hundred thousand.
+    involved = "not listed"
+    if entry["own"] <= args.shapes_listed:
+        involved = "; ".join(f"{label} " + " ".join(str(shape.to_dtype(dbu)) for shape in shapes[:3])
+                             for label, shapes in sorted(shapes_at(box, rule).items()))
     origin = f"  repeats {args.block}'s marker" if repeat else ""
     own_lines.append(f"{rule:<22} ({centre.x:.3f}, {centre.y:.3f})  marker {box.to_dtype(dbu)}{origin}  shapes: {involved}")
     if len(entry["examples"]) < args.examples:
