@@ -296,9 +296,9 @@ in the GDS (section 3), so no marker lies in their drawing.
 
 The kit cells alone show markers under nine rules: FIN.W.2, WELL.W.1,
 NSELECT.W.1 and PSELECT.W.1 in the half-width fillers, GATE.ACTIVE.S.4
-in AO211x2, LIG.S.4-5 and M1.S.2 in the scan flops, LIG.LISD.S.7 in the tie
-cell, and V0.S.1 in the tie and clock gate cells. In the dies the fillers' markers
-vanish, since their neighbours widen the shapes.
+in AO211x2, LIG.S.4-5 and M1.S.2 in the scan flops, LIG.LISD.S.7 in the
+tie cell, and V0.S.1 in the tie and clock gate cells. In the dies the
+fillers' markers vanish, since their neighbours widen the shapes.
 
 10. Runs on the release build
 -----------------------------
@@ -386,9 +386,9 @@ The own markers have five causes.
   of the pair causes it.
 
 ``build/drc/slice/own_markers.txt`` lists every own marker with the
-shapes involved (this run predates the limit of 100 a rule). No marker lies under ACTIVE.LUP.1, and the old slice
-runs' V0.M1.AUX.3 and M1 rules (section 4) have none either, since the
-slice draws no M1 wire. The counts of section 6 are the same build's
+shapes involved (this run predates the limit of 100 a rule). No marker
+lies under ACTIVE.LUP.1, and the old slice runs' V0.M1.AUX.3 and M1 rules
+(section 4) have none either, since the slice draws no M1 wire. The counts of section 6 are the same build's
 and agree under every rule that run reached, V4.M5.AUX.2 included.
 
 12. Top markers
@@ -520,9 +520,9 @@ and runs in ``make ci`` and ``make signoff``.
 * Both levels fail the stage on markers in the own drawing. Most are
   grid vias that the deck's AUX.2 rules flag at every cut, the rest are
   spacing faults of via pads, wire ends and abutting kit cells (sections
-  11 and 12). Sign-off judges its drawn windows and counts the grid via
-  rules among those that stock blocks also break, so its DRC item stays
-  as ``signoff/pending`` gives it.
+  11 and 12). Sign-off judges its drawn windows only and passed the
+  slice's. Which of these rules it counts among those that stock blocks
+  also break was not traced.
 * The three M3.S.6 markers of the top are located but not fixed.
 * ACTIVE.LUP.1 is left out at the top.
 * The top checks the slice interiors only on M5 and above. Below M5 it
