@@ -306,7 +306,7 @@ fillers' markers vanish, since their neighbours widen the shapes.
 The runs read the GDS files of the release 1.1 build, the build of the
 ``make signoff`` run of commit 2467d8b (``runs/release_1_1.rst``), with
 the settings of ``make drc-slice`` and ``make drc-top`` at commit
-8e321a3, on five jobs, since a sixth core served the other run or a trial.
+9ac6fc0, on five jobs, since a sixth core served the other run or a trial.
 Other work shared the machine (load average 10 to 14 on 15 cores), so the
 times are upper figures.
 
@@ -521,9 +521,11 @@ and runs in ``make ci`` and ``make signoff``.
   grid vias that the deck's AUX.2 rules flag at every cut, the rest are
   spacing faults of via pads, wire ends and abutting kit cells (sections
   11 and 12). Sign-off judges its drawn windows only and passed the
-  slice's. Which of these rules it counts among those that stock blocks
-  also break was not traced.
-* The three M3.S.6 markers of the top are located but not fixed.
+  slice's. Its reports of both levels list every one of these rules,
+  and no other, among the 17 that stock blocks also break, whose
+  markers it does not judge (section 16).
+* The three M3.S.6 markers of the top are fixed in the release 1.2
+  build (section 16).
 * ACTIVE.LUP.1 is left out at the top.
 * The top checks the slice interiors only on M5 and above. Below M5 it
   relies on the slice's run of the same cell.
@@ -532,3 +534,41 @@ and runs in ``make ci`` and ``make signoff``.
   DRC part out by default.
 * The tile size was chosen on single tiles. Neither level was run at
   other tile sizes in full.
+
+16. Top of release 1.2
+----------------------
+
+The stage ran on the top's GDS of the release 1.2 build (``make signoff``
+of commit aca8465, ``release_1_2.rst``) with the settings of ``make
+drc-top`` at commit aa4477d, on five jobs beside the release runs and CI
+(load average 13 to 17 on 15 cores). The slice's report of section 10
+served as the block report, since the slice's DEF and GDS content are the
+same in both releases. The run took 3,054 s for the tiles and 55 min 37 s
+in all. Its summary follows.
+
+.. code-block:: text
+
+   Rule                       Own  Repeat   Stock
+   M4.S.3                      50       8       0
+   M4.S.4                      32       8       0
+   M4.S.5                    2464     960       0
+   M5.S.5                     604      32       0
+   V2.M3.AUX.2              19515    4000       0
+   V4.M5.AUX.2              44342   13312       0
+   V5.M6.AUX.2              35210       0       0
+   V6.M7.AUX.2             157304       0       0
+   V7.M8.AUX.2             186984       0       0
+   total                   446505   18320   13357
+   DRC FAIL tmu_top: 446505 markers in own drawing (18320 repeat tmu_slice's) under 9 rules, 13357 stock markers under 7 rules
+
+No M3.S.6 marker is left. The grid via rules keep the counts of the
+release 1.1 top but V5.M6.AUX.2 (34,478 to 35,210), and with the new
+routes M4.S.5 fell from 2,834 to 2,464, M4.S.4 from 36 to 32, and M5.S.5
+rose from 562 to 604.
+Sign-off's DRC report of the same build lists 17 rules whose markers
+stock blocks also break and which it does not judge (170,031 markers in
+its drawn windows). All nine rules above and the seven stock rules of
+the stage are among them, so the stage's own markers and sign-off's
+unjudged ones fall under the same rules. The stage's own class stays
+stricter: it fails on them, and they stand in ``signoff/pending``.
+
