@@ -393,9 +393,9 @@ whole-die DRC stage and hand-off models within 1 ps. The review of that
 section reported findings 21 to 25 (Design review of the architecture
 plan, section Review of the top closure plan). The first table gives each
 finding, its resolution and the run that covers it. The second gives the
-items of the closure work that follow from the plan, C16 to C26. Runs
+items of the closure work that follow from the plan, C16 to C27. Runs
 are named by their record in runs/, chiefly the top closure record, and
-the release run is that of release 1.1 (``release_1_1.rst``).
+the release run is that of release 1.2 (``release_1_2.rst``).
 
 ====  ========================================  ============================================  ==========================  ========
 No.   Failing case                              Resolution                                    Test or run                 Status
@@ -449,8 +449,13 @@ C24   165 east arcs of the top's Liberty were   Link port tables timed again on 
       over 1 ps from the routed top.            top, from the same parasitics.                4 and 5
 C25   The top's mutant draw left survivors,     The order and config runs catch draw          Surviving mutants record,   passes
       four of them new in the changed RTL.      mutants 6 and 17; 11 and 97 are argued        sections 9 and 13; top
-                                                equivalent from reset; the draw passes at     sign-off (mutants)
-                                                86.7 % and 70 %.
+                                                equivalent from reset (proofs from reset      sign-off (mutants)
+                                                undecided, Surviving mutants record,
+                                                section 14); the draw passes at 86.7 % and
+                                                70 %.
 C26   Sign-off's budget reference sat after     Traced to sign-off's own extraction, 12 to    Clock measurement record,   passes
       the measured mean.                        13 ps later at the clock sinks.               section 5
+C27   Three M3.S.6 markers on slice edges that  The slice abstract blocks the supply via      Top closure, section 9;     passes
+      face the spine (release 1.1).             landings beyond its outline (M3 and M4);      top sign-off (drc)
+                                                the top drawn again on it has none.
 ====  ========================================  ============================================  ==========================  ========

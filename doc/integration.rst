@@ -13,17 +13,19 @@ enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe release 1.1, the build of commit 2467d8b, whose
-``make signoff`` run is recorded in the Release 1.1 record in runs/.
+The notes describe release 1.2, the build of commit aca8465, whose
+``make signoff`` run is recorded in the Release 1.2 record in runs/.
 Sections 2, 4 and 5 keep figures of earlier builds where the release
 changed nothing that they depend on (the outline, the pin map, the resets
 and the scan order), and each table names its run. The block is not
-signed off: its one open sign-off check is three DRC markers (section 7).
+signed off: both levels passed sign-off in that run.
 
 The hand-off set of each level is written by ``make handoff`` into
 ``build/handoff/``, with the size and SHA-256 sum of every file in its
 ``MANIFEST``. The following table gives the set of ``make handoff`` in the
-``make signoff`` run of commit 2467d8b.
+``make signoff`` run of commit 2467d8b (release 1.1); the set of release
+1.2 has the same files, with the top's layout, views and the slice
+abstract drawn again.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
@@ -137,7 +139,7 @@ Each clock pin drives a balanced tree to every register of its domain,
 the port registers included. The architecture plan's 60 ps east branch
 is not used. The following table gives the clock arrival at the
 registers, from ``make measure-clocks`` on the routed top of the release
-1.1 build (commit 90a40ae), with the flow's extraction and the
+1.2 build (``make signoff`` run of commit aca8465), with the flow's extraction and the
 functional constraints (their 5 % derates and the ``BUFx4_ASAP7_75t_L``
 driver on the clock pin). The mean and the port register range use the
 mean of the early and late arrival of each register. The earliest and
@@ -148,12 +150,12 @@ derates applied.
 Clock           Corner  Mean (ps)   Port registers (ps)     Earliest    Latest      Off mean
                                                             (ps)        (ps)        (ps)
 ==============  ======  ==========  ======================  ==========  ==========  ==========
-``core_clk``    SS      592.8       582.0 to 601.7 (288)    541.0       641.5       10.7
-``core_clk``    TT      446.0       438.6 to 454.4          408.3       484.1       8.5
-``core_clk``    FF      363.3       358.4 to 371.0          334.2       394.8       7.6
-``fabric_clk``  SS      248.5       240.3 to 250.4 (138)    222.9       271.5       8.2
-``fabric_clk``  TT      186.8       182.4 to 188.4          169.4       203.8       4.4
-``fabric_clk``  FF      152.3       149.2 to 154.3          138.9       166.5       3.1
+``core_clk``    SS      611.3       600.0 to 620.4 (288)    558.0       661.1       11.4
+``core_clk``    TT      459.2       451.6 to 467.5          420.7       497.8       8.3
+``core_clk``    FF      373.7       368.2 to 381.1          344.0       406.5       7.4
+``fabric_clk``  SS      250.6       243.2 to 253.0 (138)    225.7       274.2       7.4
+``fabric_clk``  TT      188.2       184.6 to 190.3          171.6       205.6       3.6
+``fabric_clk``  FF      153.3       151.2 to 155.4          140.8       167.5       2.2
 ==============  ======  ==========  ======================  ==========  ==========  ==========
 
 The mean is taken over 3,017 ``core_clk`` and 2,209 ``fabric_clk``
@@ -164,8 +166,9 @@ mean. The shift mode run gives the same arrivals.
 The ``core_clk`` insertion splits into the top's trunk, from the clock
 pin to the eight slice clock pins, and the slice's own tree, from its
 clock pin to its registers. The following table gives both per corner.
-The trunk is the same run's arrival at the slice clock pins (8.6 ps
-spread at SS). The slice tree is the mean register arrival of the
+The trunk is the mean of the same run's arrival at the slice clock pins
+(257.2 to 295.9 ps at SS, a spread of 38.7 ps against 8.6 ps in release
+1.1). The slice tree is the mean register arrival of the
 slice's sign-off run of the same build, with the slice clock pin as an
 ideal edge.
 
@@ -173,9 +176,9 @@ ideal edge.
 Corner  Trunk (ps)      Slice tree      Top registers
                         (ps)            (ps)
 ======  ==============  ==============  ==============
-SS      269.0           306.9           592.8
-TT      205.4           230.7           446.0
-FF      169.3           187.6           363.3
+SS      279.9           306.9           611.3
+TT      213.4           230.7           459.2
+FF      176.0           187.6           373.7
 ======  ==============  ==============  ==============
 
 3.2 Budget reference
@@ -198,15 +201,15 @@ the release build read on its own extraction, over the same registers.
 ==============  ======  ================  ==================
 Clock           Corner  Flow extraction   Sign-off
 ==============  ======  ================  ==================
-``core_clk``    SS      592.8             607.4
-``core_clk``    TT      446.0             460.3
-``core_clk``    FF      363.3             377.1
-``fabric_clk``  SS      248.5             254.6
-``fabric_clk``  TT      186.8             191.8
-``fabric_clk``  FF      152.3             156.6
+``core_clk``    SS      611.3             624.8
+``core_clk``    TT      459.2             473.8
+``core_clk``    FF      373.7             388.6
+``fabric_clk``  SS      250.6             258.7
+``fabric_clk``  TT      188.2             195.4
+``fabric_clk``  FF      153.3             159.8
 ==============  ======  ================  ==================
 
-Sign-off's mean lies 4.3 to 14.6 ps after the flow's. Both take the
+Sign-off's mean lies 6.5 to 14.9 ps after the flow's. Both take the
 midpoint of the early and late arrival with the same derates and driver
 over the same registers, and with sign-off's parasitics the project's
 method gives sign-off's mean within 0.22 ps, so the difference is the
@@ -246,25 +249,25 @@ are bounded to 740 ps into the block, with no hold check.
 
 The block meets its port budgets at every corner in both modes. The
 following table gives the port paths of the top's sign-off timing in the
-``make signoff`` run of commit 2467d8b, in the functional mode.
+``make signoff`` run of commit aca8465, in the functional mode.
 
 =====================  ===============================================================
 Check                  Worst slack
 =====================  ===============================================================
-Input setup, SS        +26.6 ps, ``res_ready`` to ``u_result_buffer.skid_valid``
-Output setup, SS       +20.5 ps, ``u_unexpected_buffer.main_data[93]`` to
-                       ``unx_data[93]``
-Input hold             +47.9 ps (SS), +32.3 ps (TT), +19.4 ps (FF), ``hdr_flit[57]``
+Input setup, SS        +20.1 ps, ``res_ready`` to ``u_result_buffer.main_data[58]``
+Output setup, SS       +17.2 ps, ``u_result_buffer.main_data[47]`` to
+                       ``res_data[47]``
+Input hold             +48.0 ps (SS), +33.0 ps (TT), +21.2 ps (FF), ``hdr_flit[57]``
                        to ``u_header_receiver.header_flit[57]``
-Output hold            +62.8 ps (SS), +41.9 ps (TT), +29.2 ps (FF), ``res_valid``
-Recovery, SS           +576.1 ps, ``fabric_rst_n`` to
+Output hold            +62.5 ps (SS), +42.0 ps (TT), +28.9 ps (FF), ``res_valid``
+Recovery, SS           +580.7 ps, ``fabric_rst_n`` to
                        ``u_reset_control.u_fabric_gate.second_stage``
 =====================  ===============================================================
 
-The paths from the slices into the merge have +23.9 ps at SS and those
-from the top into the slices more. Flat timing, with the slice's netlist
-in every instance, gives +19.4 ps of setup at SS and +6.3 ps of hold at
-FF on sign-off's extraction (section 7).
+The paths from the slices into the merge have +21.4 ps at SS and those
+from the top into the slices +10.9 ps, the worst of the block. Flat
+timing, with the slice's netlist in every instance, gives +12.8 ps of
+setup at SS and +7.4 ps of hold at FF on sign-off's extraction.
 
 3.5 Liberty views
 -----------------
@@ -282,9 +285,9 @@ top in one session a corner, from the same parasitics, with clock slews
 and output loads from the constraints and data slews from a range of
 drivers around ``BUFx4_ASAP7_75t_L`` (Hand-off views and the east port
 arc check, section 4). ``make check-handoff`` in the ``make signoff`` run
-of commit 2467d8b compared the 1,128 east port arcs of each corner's view
+of commit aca8465 compared the 1,128 east port arcs of each corner's view
 with the routed top: none differs by more than 1 ps at SS, TT or FF, the
-worst by -0.220 ps at ``res_data[48]`` fall max at FF. The west ports,
+worst by -0.711 ps at ``post_data[75]`` fall min at FF. The west ports,
 shift mode and the slice views were not compared.
 
 4 Resets
@@ -417,9 +420,9 @@ Latch Q to fabric SI, setup       +4,037 ps        +4,295 ps
 Latch Q to fabric SI, hold        +5,380 ps        +5,226 ps
 ================================  ===============  ===============
 
-In the ``make signoff`` run of commit 2467d8b the slice has +4,464 ps of
-setup and +12.7 ps of hold in ``shift`` mode at SS, and the top +507.9
-ps and +16.8 ps, from their sign-off runs. The lockup latch paths above
+In the ``make signoff`` run of commit aca8465 the slice has +4,464 ps of
+setup and +12.7 ps of hold in ``shift`` mode at SS, and the top +504.8
+ps and +18.1 ps, from their sign-off runs. The lockup latch paths above
 were not read again on that build.
 
 6 Power
@@ -436,7 +439,7 @@ keeps every slice full, and the IR drop.
 Figure                         Value                            Run
 =============================  ===============================  ==========================================
 Power per slice                124.67 mW, TT                    slice sign-off, ``make signoff`` run of
-                                                                commit 2467d8b
+                                                                commit aca8465
 Power of the block             1,002.1 mW, TT, each slice at    top sign-off, same run
                                124.7 mW
 IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice sign-off, same run
@@ -479,19 +482,19 @@ The following figures rest on estimates:
   so is their power, which is what their Liberty states.
 * The power comes from a zero-delay workload run, so glitch power is left
   out.
-* The DRC deck of the ``make signoff`` run of commit 2467d8b ran on the
+* The DRC deck of the ``make signoff`` run of commit aca8465 ran on the
   windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
   in the top.
 * The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
   ``test_mode`` = 0 only and leave out ``scan_out``. The scan shift
   simulation, which has zero delays, stands in for the chain order.
 
-The following items of the pending list of commit 2467d8b are not met:
+The following item of the pending list is not met:
 
-* The top's DRC finds ``M3.S.6`` three times, at (251.75, 123.68),
-  (251.75, 163.60) and (363.20, 163.60) um, on slice edges that face the
-  spine, not traced to their nets.
-* The flow's whole-die DRC stage finished no run on either level.
+* ``drc_stage``: the flow's whole-die DRC stage fails both levels on
+  markers in the own drawing, nearly all on the power grid's vias (28,470
+  in the slice, 446,505 in the top of release 1.2), under rules that
+  sign-off lists among those that stock blocks also break.
 
 The following are also open:
 

@@ -80,6 +80,7 @@ Top clock nets on M5 to M7   top       layout     -14.7 ps   -510      -1.0 ps  
 Whole-die DRC, LUP left out  slice     drc        not read   not read  not read   9,416   not read   58 min, stopped at 138 of 258
 Whole-die DRC, tiles         slice     drc        not read   not read  not read   28,470  not read   23 min, every rule
 Whole-die DRC, tiles         top       drc        not read   not read  not read   446,108 not read   52 min, slice interiors cut
+Top on the via-landing abst. top       layout     -24.5 ps   -1,678    +0.3 ps    0       not read   sign-off +10.9 ps, release 1.2
 ============================ ========= ========== ========== ========= ========== ======= ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -96,7 +97,8 @@ arcs), ``slice_exchange_register.rst``, ``slice_exchange_narrow.rst``,
 repair stage and the top at the new outline), ``third_signoff.rst``,
 ``release_1_0.rst`` (the release run), ``drc_stage.rst`` (the flow's
 whole-die DRC), ``top_closure.rst`` (the top closed in the design),
-``release_1_1.rst`` (its release run), and
+``release_1_1.rst`` (its release run), ``release_1_2.rst`` (the release
+run after the slice edge markers), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -125,7 +127,9 @@ whole-die DRC stage is its slice run in ``drc_stage.rst``, stopped with
 138 of the deck's 258 outputs done; its DRC column is the deck's marker
 count in those outputs, not the router's. The two rows after it are the
 tiled stage's runs on the release 1.1 build (``drc_stage.rst``, section
-10); their DRC column counts the deck's markers in the own drawing. The flow reads the
+10); their DRC column counts the deck's markers in the own drawing. The
+last row is the top drawn on the slice abstract that blocks its via
+landings (``top_closure.rst``, section 9), the release 1.2 build. The flow reads the
 top's input port paths from the reference register, the more pessimistic
 reading, so its figures there are below sign-off's (setup +0.4 ps, hold
 +8.0 ps at FF on the same build). The DRC column is the router's count after

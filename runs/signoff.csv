@@ -15,16 +15,16 @@ tmu_slice,timed_endpoints,20642
 tmu_slice,wire_length_um,311172
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
-tmu_top,cell_area_um2,3844.83
+tmu_top,cell_area_um2,3844.02
 tmu_top,core_area_um2,22338.9
 tmu_top,die_area_um2,165060
 tmu_top,excepted_endpoints,455
 tmu_top,exceptions,12
-tmu_top,hold_slack_ns,0.006252
+tmu_top,hold_slack_ns,0.007415
 tmu_top,max_delays_ns,0.74
 tmu_top,period_ns,0.74074
-tmu_top,power_mw,1002.07
-tmu_top,setup_slack_ns,0.020466
+tmu_top,power_mw,1002.1
+tmu_top,setup_slack_ns,0.010876
 tmu_top,synth_cells,14289
 tmu_top,timed_endpoints,24608
-tmu_top,wire_length_um,384692
+tmu_top,wire_length_um,384798
