@@ -163,6 +163,11 @@ top run's last.
 The slice's run took 53 minutes with three jobs, and the top's runs took
 50 minutes and 47 minutes with six, beside CI and the DRC stage.
 
+``.ci/run`` on a clean clone of commit aca8465, with an empty HOME,
+ended with "19 passed, 0 failed" after 43 minutes, and on a clean clone of
+commit aa4477d, which adds the tiled DRC stage and its self-test, with the
+same line after 40 minutes.
+
 5. Not run
 ----------
 
