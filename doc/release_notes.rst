@@ -65,11 +65,12 @@ The following items stay open:
   the power grid's vias (the deck's AUX.2 rules). Sign-off lists every one
   of those rules among those that stock blocks also break. The stage is
   left out of ``make signoff`` by default for its run time.
-* The clock insertion was not shortened. The new draw's trunk is 279.9 ps
-  at SS, 10.9 ps more than release 1.1's.
-* The top's control mutants are caught at exactly the bar. Two survivors
-  are argued equivalent, and proofs from reset ended undecided; two are
-  caught only outside the sign-off bench.
+* ``clock_insertion``. The clock insertion was not shortened. The new
+  draw's trunk is 279.9 ps at SS, 10.9 ps more than release 1.1's.
+* ``mutant_proofs``. Two survivors of the top's draw are argued
+  equivalent, and proofs from reset ended undecided. The top's control
+  mutants are caught at exactly the bar, and two are caught only outside
+  the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
 4 Release 1.1
