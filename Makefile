@@ -681,16 +681,19 @@ FORCE:
 # Simulation
 # ----------------------------------------------------------------------
 
-# Every testbench run in the four-state simulator, the stamp wrap runs too
-SIM_RUNS := workload wildcard backpressure order compaction config full tail \
-            reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap
-SIM_DIR  := $(BUILD)/sim
+# Every testbench run in the four-state simulator, the stamp wrap runs too.
+# The file lists and the folder can name another copy of the sources.
+SIM_RUNS      ?= workload wildcard backpressure order compaction config full tail \
+                 reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap
+SIM_DIR       ?= $(BUILD)/sim
+SIM_LIST      ?= tb/tmu_tb.f
+SIM_RESET_LIST ?= tb/tmu_reset_tb.f
 
 sim: reset-sim
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/$$run.log; \
-	  if $(call run_sim,tb/tmu_tb.f,tmu_tb,1,$(SIM_RTL_FLAGS) +test=$$run +period_ns=0.74074,$$log) \
+	  if $(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=$$run +period_ns=0.74074,$$log) \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
@@ -701,7 +704,7 @@ sim: reset-sim
 # No control output unknown after the resets, from an all-unknown start
 reset-sim:
 	@mkdir -p $(SIM_DIR)
-	@if $(call run_sim,tb/tmu_reset_tb.f,tmu_reset_tb,1,,$(SIM_DIR)/reset.log) \
+	@if $(call run_sim,$(SIM_RESET_LIST),tmu_reset_tb,1,,$(SIM_DIR)/reset.log) \
 	   && grep -q '^BENCH PASS' $(SIM_DIR)/reset.log; then \
 	  echo "PASS  reset"; \
 	else \
@@ -890,3 +893,69 @@ equiv-slice:
 
 equiv-top:
 	@$(equiv_top)
+
+# ----------------------------------------------------------------------
+# Functional ECO 1: reserved tags
+# ----------------------------------------------------------------------
+
+# The frozen design is release 1.2, built above from rtl/, model/ and tb/
+# as they stand. The ECO's sources are a copy of those folders with the
+# patches of eco/ applied, and everything that the ECO builds lies under
+# its own folder, so that no file of the frozen build is written over.
+ECO_DIR     := $(BUILD)/eco1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN_SOURCES := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP) \
+                      $(sort $(wildcard model/*.sv model/cells/*.sv tb/*.sv tb/*.f))
+
+ECO_RTL_COMMON := $(addprefix $(ECO_SRC)/,$(RTL_COMMON))
+ECO_RTL_SLICE  := $(addprefix $(ECO_SRC)/,$(RTL_SLICE))
+ECO_RTL_TOP    := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
+
+.PHONY: eco-sources eco-sim eco-synth-slice
+
+eco-sources: $(ECO_SRC)/patches.txt
+
+$(ECO_DIR)/sources.md5: FORCE
+	$(call record_inputs,$(ECO_FROZEN_SOURCES) $(ECO_PATCHES),)
+
+# $(call apply_patches,folder,patches): a fresh copy of the frozen
+# sources in folder, with each patch applied exactly (no fuzz)
+define apply_patches
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl model tb $(1)/
+	for patch in $(2); do \
+	  patch -p1 -d $(1) --fuzz=0 --forward --batch --no-backup-if-mismatch -s < $$patch \
+	  || { echo "patch $$patch does not apply"; exit 1; }; \
+	done
+	for list in tmu_tb tmu_reset_tb; do \
+	  sed 's|^|$(1)/|' tb/$$list.f > $(1)/tb/$$list.f; \
+	done
+	printf '%s\n' $(2) > $(1)/patches.txt
+endef
+
+$(ECO_SRC)/patches.txt: $(ECO_DIR)/sources.md5
+	$(call apply_patches,$(ECO_SRC),$(ECO_PATCHES))
+
+# Every testbench run on the patched sources
+ECO_SIM_DIR := $(ECO_DIR)/sim
+
+eco-sim: $(ECO_SRC)/patches.txt
+	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_SIM_DIR) SIM_LIST=$(ECO_SRC)/tb/tmu_tb.f \
+	  SIM_RESET_LIST=$(ECO_SRC)/tb/tmu_reset_tb.f
+
+# Slice synthesis of the patched RTL, the reference of the ECO netlist's
+# equivalence
+ECO_SLICE_DIR := $(ECO_DIR)/slice
+
+eco-synth-slice: $(ECO_SLICE_DIR)/synth/$(SLICE).v
+
+$(ECO_SLICE_DIR)/synth/inputs.md5: $(KIT_RECORD) $(ECO_SRC)/patches.txt FORCE
+	$(call record_inputs,$(ECO_RTL_COMMON) $(ECO_RTL_SLICE) $(SLICE_SDC) $(SYNTH_SCRIPT) $(KIT_RECORD),$(SLICE))
+
+$(ECO_SLICE_DIR)/synth/$(SLICE).v: $(ECO_SLICE_DIR)/synth/inputs.md5
+	DESIGN_NAME=$(SLICE) PLATFORM_DIR=$(CURDIR)/$(KIT) NUM_CORES=$(THREADS) \
+	RESULTS_DIR=$(@D) REPORTS_DIR=$(@D) SDC_FILE=$(SLICE_SDC) SDC_INCLUDE_DIR=$(SDC_INCLUDE_DIR) \
+	VERILOG_FILES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE)" SYNTH_BLACKBOXES= ADDITIONAL_LIBS= ADDITIONAL_LEFS= \
+	$(call run_synth,$(@D)/synth.log)
+	@cat $(@D)/synth_count.txt
