@@ -959,3 +959,58 @@ $(ECO_SLICE_DIR)/synth/$(SLICE).v: $(ECO_SLICE_DIR)/synth/inputs.md5
 	VERILOG_FILES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE)" SYNTH_BLACKBOXES= ADDITIONAL_LIBS= ADDITIONAL_LEFS= \
 	$(call run_synth,$(@D)/synth.log)
 	@cat $(@D)/synth_count.txt
+
+# ECO stage on release 1.2's routed slice: the new gates of each compare
+# go into filler sites beside the hit registers, and only the changed nets
+# are routed. Database, netlist, parasitics, GDS and views are written
+# under the ECO's folder.
+ECO_SLICE_START := $(SLICE_DIR)/layout/$(SLICE).odb
+
+.PHONY: eco-layout-slice eco-views-slice
+
+eco-layout-slice: $(ECO_SLICE_DIR)/layout/$(SLICE).gds
+
+$(ECO_SLICE_DIR)/layout/inputs.md5: $(ECO_SLICE_START) FORCE
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/extract.tcl flow/slice/eco_reserved_tags.tcl,corners=$(ECO_CORNERS))
+
+$(ECO_SLICE_DIR)/layout/$(SLICE).odb: $(ECO_SLICE_DIR)/layout/inputs.md5
+	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(ECO_SLICE_START) SDC_FILE=$(SLICE_SDC) CORNERS="$(ECO_CORNERS)" \
+	TOP_LAYER=M5 STAGE_DIR=$(@D) $(call run_pnr,flow/slice/eco_reserved_tags.tcl,$(@D)/log.txt)
+	@cat $(@D)/eco_figures.txt
+
+$(ECO_SLICE_DIR)/layout/$(SLICE).gds: $(ECO_SLICE_DIR)/layout/$(SLICE).odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_SLICE_DIR)/layout/$(SLICE).def --kit $(KIT) \
+	  --lef $(KIT)/lef/fakeram7_128x64.lef --lef $(KIT)/lef/fakeram7_256x32.lef \
+	  --out $@ > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
+
+# Slice views of the ECO layout, each corner in a session of its own
+ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/views
+
+eco-views-slice: $(ECO_SLICE_VIEWS)/$(SLICE).lef
+
+$(ECO_SLICE_VIEWS)/inputs.md5: $(ECO_SLICE_DIR)/layout/$(SLICE).odb FORCE
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl,source=layout)
+
+$(ECO_SLICE_VIEWS)/views.sdc: $(ECO_SLICE_VIEWS)/inputs.md5
+	grep -v 'set_driving_cell' $(SLICE_SDC) > $@
+
+$(ECO_SLICE_VIEWS)/$(SLICE).lef: $(ECO_SLICE_VIEWS)/inputs.md5 $(ECO_SLICE_VIEWS)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(ECO_SLICE_DIR)/layout/$(SLICE).odb \
+	  VIEW_SDC=$(ECO_SLICE_VIEWS)/views.sdc VIEW_SOURCE=layout CUT_SUPPLY_PITCH=0.54 \
+	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
+	done
+
+# The top's routed database of release 1.2 is used as it is. Its GDS is
+# merged again with the ECO's slice GDS, into the ECO's folder.
+ECO_TOP_DIR := $(ECO_DIR)/top
+
+.PHONY: eco-gds-top
+
+eco-gds-top: $(ECO_TOP_DIR)/$(TOP).gds
+
+$(ECO_TOP_DIR)/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).def $(ECO_SLICE_DIR)/layout/$(SLICE).gds $(ECO_SLICE_VIEWS)/$(SLICE).lef
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_DIR)/layout/$(TOP).def --kit $(KIT) \
+	  --lef $(ECO_SLICE_VIEWS)/$(SLICE).lef --gds $(ECO_SLICE_DIR)/layout/$(SLICE).gds \
+	  --out $@ > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
