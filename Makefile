@@ -959,3 +959,67 @@ $(ECO_SLICE_DIR)/synth/$(SLICE).v: $(ECO_SLICE_DIR)/synth/inputs.md5
 	VERILOG_FILES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE)" SYNTH_BLACKBOXES= ADDITIONAL_LIBS= ADDITIONAL_LEFS= \
 	$(call run_synth,$(@D)/synth.log)
 	@cat $(@D)/synth_count.txt
+
+# ----------------------------------------------------------------------
+# Functional ECO 1: probe of the bench's reserved-tag cases
+# ----------------------------------------------------------------------
+
+# The bench's reserved-tag cases must fail on both wrong forms of the rule.
+# Copy "release" holds release 1.2's RTL (wildcard | tags equal) with every
+# patch of eco/ but eco/rtl.patch; copy "wrong" holds the patched copy with
+# ECO_PROBE_WRONG over it (tags equal | wildcard & ~key[23]). Each case
+# holds a tag wildcard that stores the reserved tag of one of its headers,
+# so both forms take it and every case is predicted to fail on both
+# copies; the workload's reserved headers are predicted to fail both runs
+# too. The probe passes only when each case prints exactly one line, FAIL,
+# on each copy, no other case line is printed, and each run ends in BENCH
+# FAIL. With ECO_PROBE_WRONG empty the second copy holds the correct rule
+# and the probe must fail.
+ECO_PROBE_DIR   := $(ECO_DIR)/probe
+ECO_PROBE_WRONG ?= eco/probe/wrong_rule.patch
+ECO_PROBE_RUNS  := wildcard workload
+ECO_BENCH_CASES := tag_wildcard both_wildcards decoy_ffffff decoy_800000 boundary exact_reserved older_wildcard
+ECO_PROBE_FAIL_release := $(ECO_BENCH_CASES)
+ECO_PROBE_FAIL_wrong   := $(ECO_BENCH_CASES)
+
+# $(call probe_copy,copy): simulate one copy, whose runs must fail, then
+# check its logs
+define probe_copy
+	@echo "PROBE $(1) copy, patches: $$(tr '\n' ' ' < $(ECO_PROBE_DIR)/$(1)/src/patches.txt)"
+	-@$(MAKE) --no-print-directory sim SIM_RUNS="$(ECO_PROBE_RUNS)" SIM_DIR=$(ECO_PROBE_DIR)/$(1)/sim \
+	  SIM_LIST=$(ECO_PROBE_DIR)/$(1)/src/tb/tmu_tb.f SIM_RESET_LIST=$(ECO_PROBE_DIR)/$(1)/src/tb/tmu_reset_tb.f
+	@status=0; log=$(ECO_PROBE_DIR)/$(1)/sim/wildcard.log; \
+	for case in $(ECO_PROBE_FAIL_$(1)); do \
+	  lines=$$(grep -c "^reserved case $$case " $$log); \
+	  if [ "$$lines" = 1 ] && grep -q "^reserved case $$case FAIL" $$log; then \
+	    echo "PROBE $(1) $$case FAIL as predicted"; \
+	  else \
+	    echo "PROBE $(1) $$case not failed as predicted: $$(grep "^reserved case $$case " $$log | cut -c1-60)"; status=1; \
+	  fi; \
+	done; \
+	if [ "$$(grep -c '^reserved case ' $$log)" != "$(words $(ECO_PROBE_FAIL_$(1)))" ]; then \
+	  echo "PROBE $(1) $$(grep -c '^reserved case ' $$log) case lines, $(words $(ECO_PROBE_FAIL_$(1))) predicted"; status=1; \
+	fi; \
+	for run in $(ECO_PROBE_RUNS); do \
+	  if grep -q '^BENCH FAIL' $(ECO_PROBE_DIR)/$(1)/sim/$$run.log; then \
+	    echo "PROBE $(1) $$run BENCH FAIL as predicted"; \
+	  else \
+	    echo "PROBE $(1) $$run did not end in BENCH FAIL"; status=1; \
+	  fi; \
+	done; \
+	echo $$status > $(ECO_PROBE_DIR)/$(1)/status
+endef
+
+.PHONY: eco-bench-probe
+
+eco-bench-probe:
+	rm -rf $(ECO_PROBE_DIR)
+	$(call apply_patches,$(ECO_PROBE_DIR)/release/src,$(filter-out eco/rtl.patch,$(ECO_PATCHES)))
+	$(call apply_patches,$(ECO_PROBE_DIR)/wrong/src,$(ECO_PATCHES) $(ECO_PROBE_WRONG))
+	$(call probe_copy,release)
+	$(call probe_copy,wrong)
+	@if [ "$$(cat $(ECO_PROBE_DIR)/release/status)" = 0 ] && [ "$$(cat $(ECO_PROBE_DIR)/wrong/status)" = 0 ]; then \
+	  echo "PROBE PASS"; \
+	else \
+	  echo "PROBE FAIL"; exit 1; \
+	fi
