@@ -125,6 +125,11 @@ TOP_SCAN_ORDER ?= gate
 SLICE_VIEWS ?= $(SLICE_DIR)/views
 VIEW_CORNERS := SS TT FF
 
+# Slice views that the top's views and the own checks read. The ECO's
+# checks name the ECO's views here, so that the top's flow, which reads
+# SLICE_VIEWS, stays release 1.2's.
+CHECK_VIEWS ?= $(SLICE_VIEWS)
+
 .PHONY: all flow place ci signoff sim reset-sim kit synth-slice floorplan-slice pdn-slice place-slice cts-slice route-slice eco-slice \
         finish-slice views-slice synth-top floorplan-top pdn-top place-top cts-top route-global-top route-top eco-top \
         finish-top views-top handoff pictures drc-slice drc-top drc-selftest check-floorplan check-rebank measure-clocks model clean FORCE
@@ -327,6 +332,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/synth/inputs.md5
 
 top_env = $(pnr_env) PNR_HOOK=$(CURDIR)/$(PNR_HOOK_TOP) DESIGN_NAME=$(TOP) BLOCKS=$(SLICE) \
           BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) SDC_ON_WIRES=1
+top_check_env = $(top_env) BLOCK_VIEWS_DIR=$(CURDIR)/$(CHECK_VIEWS)
 
 floorplan-top: $(TOP_DIR)/floorplan/$(TOP).odb
 
@@ -423,10 +429,10 @@ $(TOP_DIR)/layout/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_GDS)
 # Hand-off views and pictures
 # ----------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 
 # Top views: the slice's recipe on the routed top, with every slice view
-TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_DIR ?= $(TOP_DIR)/views
 TOP_VIEW_SDC := $(TOP_VIEW_DIR)/views.sdc
 
 views-top: $(TOP_VIEW_DIR)/$(TOP).lef
@@ -438,8 +444,8 @@ TOP_TABLE_PORTS   := post_* res_* unx_* hdr_*
 TOP_TABLE_DRIVERS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                      BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
-$(TOP_VIEW_DIR)/inputs.md5: $(TOP_DIR)/layout/$(TOP).odb $(TOP_SLICE_LEF) FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(KIT_RECORD) $(TOP_SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl flow/common/port_tables.tcl scripts/port_tables.py scripts/check_handoff_arcs.py,source=layout "ports=$(TOP_TABLE_PORTS)" "drivers=$(TOP_TABLE_DRIVERS)")
+$(TOP_VIEW_DIR)/inputs.md5: $(TOP_DIR)/layout/$(TOP).odb $(CHECK_VIEWS)/$(SLICE).lef FORCE
+	$(call record_inputs,$< $(TOP_SDC) $(KIT_RECORD) $(CHECK_VIEWS)/$(SLICE).lef $(foreach corner,$(VIEW_CORNERS),$(CHECK_VIEWS)/$(SLICE)_$(corner).lib) flow/common/setup.tcl flow/common/views.tcl flow/common/extract.tcl flow/common/port_tables.tcl scripts/port_tables.py scripts/check_handoff_arcs.py,source=layout "ports=$(TOP_TABLE_PORTS)" "drivers=$(TOP_TABLE_DRIVERS)")
 
 $(TOP_VIEW_SDC): $(TOP_VIEW_DIR)/inputs.md5
 	grep -v 'set_driving_cell' $(TOP_SDC) > $@
@@ -450,11 +456,11 @@ $(TOP_VIEW_SDC): $(TOP_VIEW_DIR)/inputs.md5
 # and clock-to-output tables are therefore timed again on the routed top,
 # from the finish stage's SPEF, with the constraints' slews and loads
 # among their points. Each corner in sessions of its own.
-port_tables_env = $(top_env) NUM_CORES=4 INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef
+port_tables_env = $(top_check_env) NUM_CORES=4 INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef
 
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/inputs.md5 $(TOP_VIEW_SDC)
 	for corner in $(VIEW_CORNERS); do \
-	  $(top_env) INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SOURCE=layout \
+	  $(top_check_env) INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SOURCE=layout \
 	  CORNER=$$corner STAGE_DIR=$(@D) $(call run_pnr,flow/common/views.tcl,$(@D)/log_$$corner.txt); \
 	  mv $(@D)/$(TOP)_$$corner.lib $(@D)/$(TOP)_$$corner.written.lib; \
 	  $(port_tables_env) CORNER=$$corner STEP=outside SDC_FILE=$(TOP_SDC) RESULT_FILE=$(@D)/outside_$$corner.txt \
@@ -488,14 +494,20 @@ define handoff_level
 	@cat $(HANDOFF)/$(1)/MANIFEST
 endef
 
-handoff: finish-slice finish-top views-slice views-top
-	$(call handoff_level,$(SLICE),$(SLICE_DIR)/layout,$(SLICE_DIR)/views)
-	$(call handoff_level,$(TOP),$(TOP_DIR)/layout,$(TOP_VIEW_DIR))
+# The ECO's hand-off names its own stages and folders here
+HANDOFF_DEPS         ?= finish-slice finish-top views-slice views-top
+HANDOFF_SLICE_LAYOUT ?= $(SLICE_DIR)/layout
+HANDOFF_SLICE_VIEWS  ?= $(SLICE_DIR)/views
+HANDOFF_TOP_LAYOUT   ?= $(TOP_DIR)/layout
+
+handoff: $(HANDOFF_DEPS)
+	$(call handoff_level,$(SLICE),$(HANDOFF_SLICE_LAYOUT),$(HANDOFF_SLICE_VIEWS))
+	$(call handoff_level,$(TOP),$(HANDOFF_TOP_LAYOUT),$(TOP_VIEW_DIR))
 
 # Top Liberty at the east ports against the routed top's own timing at
 # every corner, from the finish stage's SPEF and the functional
 # constraints. Every corner runs, and any miss fails the check.
-HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
 EAST_PORTS    := post_* res_* unx_*
 
 .PHONY: check-handoff check-handoff-selftest
@@ -504,7 +516,7 @@ check-handoff: handoff
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  if $(top_env) NUM_CORES=4 CORNER=$$corner INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
+	  if $(top_check_env) NUM_CORES=4 CORNER=$$corner INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
 	       SDC_FILE=$(TOP_SDC) PORTS="$(EAST_PORTS)" REPORT_FILE=$(HANDOFF_CHECK)/east_ports_$$corner.rpt \
 	       $(call run_pnr,scripts/east_port_paths.tcl,$(HANDOFF_CHECK)/log_$$corner.txt); then \
 	    python3 scripts/check_handoff_arcs.py --liberty $(HANDOFF)/$(TOP)/$(TOP)_$$corner.lib \
@@ -645,14 +657,17 @@ check-floorplan: $(SLICE_DIR)/place/$(SLICE).odb $(TOP_DIR)/place/$(TOP).odb
 	$(call run_pnr,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log) || { cat $(TOP_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(TOP_DIR)/check_floorplan.log
 
+# Every netlist of the build by default; the ECO names its own
+REBANK_NETLISTS ?=
+
 check-rebank: handoff
-	bash scripts/check_rebank.sh
+	bash scripts/check_rebank.sh $(REBANK_NETLISTS)
 
 # Clock arrival and insertion delay at the port registers of each mode
 # and corner. The database is the routed and repaired layout unless
 # MEASURE_DB names another, such as a clock tree stage's.
 MEASURE_DB      ?= $(TOP_DIR)/layout/$(TOP).odb
-MEASURE_DIR      = $(dir $(MEASURE_DB))clocks
+MEASURE_DIR     ?= $(dir $(MEASURE_DB))clocks
 MEASURE_CORNERS ?= SS TT FF
 
 measure-clocks:
@@ -660,7 +675,7 @@ measure-clocks:
 	status=0; \
 	for mode in func shift; do \
 	  rm -f $(MEASURE_DIR)/clocks_$$mode.txt; \
-	  $(top_env) INPUT_DB=$(MEASURE_DB) SDC_FILE=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
+	  $(top_check_env) INPUT_DB=$(MEASURE_DB) SDC_FILE=constraints/$(TOP)_$$mode.sdc MODE=$$mode \
 	  CORNERS="$(MEASURE_CORNERS)" STAGE_DIR=$(MEASURE_DIR) REPORT_FILE=$(MEASURE_DIR)/clocks_$$mode.txt \
 	  $(call run_pnr,scripts/measure_clocks.tcl,$(MEASURE_DIR)/log_$$mode.txt) || status=1; \
 	  if [ -s $(MEASURE_DIR)/clocks_$$mode.txt ]; then cat $(MEASURE_DIR)/clocks_$$mode.txt; \
@@ -717,7 +732,7 @@ reset-sim:
 
 .PHONY: scan-sim-slice scan-sim-top flat-timing cell-mix
 
-OWN_DIR := $(BUILD)/owncheck
+OWN_DIR ?= $(BUILD)/owncheck
 
 # Routed netlists, with the chain reports of the stitch at placement.
 # Each run copies them into its own folder first, since another run may
@@ -769,10 +784,12 @@ FLAT_CORNERS     ?= SS TT FF
 # that sign-off extracted, from the sign-off runs in FLAT_SIGNOFF_DIR.
 FLAT_PARASITICS  ?= flow
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff_make
+FLAT_SIGNOFF_SLICE ?= $(SLICE)
+FLAT_SIGNOFF_TOP   ?= $(TOP)
 ifeq ($(FLAT_PARASITICS),signoff)
 FLAT_DIR         := $(OWN_DIR)/flat_signoff
-flat_spef         = SLICE_SPEF=$(FLAT_SIGNOFF_DIR)/$(SLICE)/parasitics/$(1).spef \
-                    TOP_SPEF=$(FLAT_SIGNOFF_DIR)/$(TOP)/parasitics/$(1).spef
+flat_spef         = SLICE_SPEF=$(FLAT_SIGNOFF_DIR)/$(FLAT_SIGNOFF_SLICE)/parasitics/$(1).spef \
+                    TOP_SPEF=$(FLAT_SIGNOFF_DIR)/$(FLAT_SIGNOFF_TOP)/parasitics/$(1).spef
 else
 FLAT_DIR         := $(OWN_DIR)/flat
 flat_spef         = SLICE_SPEF=$(FLAT_DIR)/$(SLICE).spef TOP_SPEF=$(FLAT_DIR)/$(TOP).spef
@@ -786,10 +803,10 @@ flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)/views
 	cp $(FLAT_SLICE_STAGE)/$(SLICE).v $(FLAT_SLICE_STAGE)/$(SLICE).odb $(FLAT_DIR)/
 	cp $(FLAT_TOP_STAGE)/$(TOP).v $(FLAT_TOP_STAGE)/$(TOP).odb $(FLAT_DIR)/
-	cp $(SLICE_VIEWS)/$(SLICE).lef $(addprefix $(SLICE_VIEWS)/$(SLICE)_,$(addsuffix .lib,$(FLAT_CORNERS))) $(FLAT_DIR)/views/
+	cp $(CHECK_VIEWS)/$(SLICE).lef $(addprefix $(CHECK_VIEWS)/$(SLICE)_,$(addsuffix .lib,$(FLAT_CORNERS))) $(FLAT_DIR)/views/
 	if [ $(FLAT_PARASITICS) = signoff ]; then \
 	  for corner in $(FLAT_CORNERS); do \
-	    ls $(FLAT_SIGNOFF_DIR)/$(SLICE)/parasitics/$$corner.spef $(FLAT_SIGNOFF_DIR)/$(TOP)/parasitics/$$corner.spef > /dev/null; \
+	    ls $(FLAT_SIGNOFF_DIR)/$(FLAT_SIGNOFF_SLICE)/parasitics/$$corner.spef $(FLAT_SIGNOFF_DIR)/$(FLAT_SIGNOFF_TOP)/parasitics/$$corner.spef > /dev/null; \
 	  done; \
 	  echo "sign-off's extraction" > $(FLAT_DIR)/parasitics.txt; \
 	elif [ -f $(FLAT_SLICE_STAGE)/$(SLICE).spef ] && [ -f $(FLAT_TOP_STAGE)/$(TOP).spef ]; then \
@@ -830,7 +847,7 @@ MIX_DIR         := $(OWN_DIR)/cell_mix
 
 cell-mix:
 	rm -rf $(MIX_DIR) && mkdir -p $(MIX_DIR)
-	cp $(MIX_SLICE_STAGE)/$(SLICE).def $(MIX_TOP_STAGE)/$(TOP).def $(SLICE_VIEWS)/$(SLICE).lef $(MIX_DIR)/
+	cp $(MIX_SLICE_STAGE)/$(SLICE).def $(MIX_TOP_STAGE)/$(TOP).def $(CHECK_VIEWS)/$(SLICE).lef $(MIX_DIR)/
 	python3 scripts/cell_mix.py --slice-def $(MIX_DIR)/$(SLICE).def --top-def $(MIX_DIR)/$(TOP).def \
 	  $(addprefix --lef ,$(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_*.lef) $(KIT)/lef/fakeram7_128x64.lef \
 	  $(KIT)/lef/fakeram7_256x32.lef $(MIX_DIR)/$(SLICE).lef) \
@@ -844,14 +861,14 @@ cell-mix:
 # run (runs/signoff.csv).
 SLICE_POWER_MW   ?= 124.1
 IR_TOP_LIMIT_PCT := 2.0
-IR_TOP_DIR       := $(BUILD)/ir_top
+IR_TOP_DIR       ?= $(BUILD)/ir_top
 
 .PHONY: ir-top
 
-ir-top: $(TOP_DIR)/layout/$(TOP).odb $(SLICE_VIEWS)/$(SLICE).lef
+ir-top: $(TOP_DIR)/layout/$(TOP).odb $(CHECK_VIEWS)/$(SLICE).lef
 	mkdir -p $(IR_TOP_DIR)
 	@status=0; \
-	$(pnr_env) NUM_CORES=4 BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) CORNER=TT \
+	$(pnr_env) NUM_CORES=4 BLOCKS=$(SLICE) BLOCK_VIEWS_DIR=$(CURDIR)/$(CHECK_VIEWS) CORNER=TT \
 	  INPUT_DB=$(TOP_DIR)/layout/$(TOP).odb SPEF_FILE=$(TOP_DIR)/layout/$(TOP).spef \
 	  SDC_FILE=$(TOP_SDC) SLICE_POWER_MW=$(SLICE_POWER_MW) IR_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) \
 	  REPORT_FILE=$(IR_TOP_DIR)/ir_top.rpt \
@@ -871,7 +888,7 @@ ir-top: $(TOP_DIR)/layout/$(TOP).odb $(SLICE_VIEWS)/$(SLICE).lef
 # The slice is a black box at both sides of the top, since it is proved
 # on its own. The level folders can name a copy of the stage folders,
 # taken while another run rewrites them.
-EQUIV_DIR           := $(shell readlink -f $(BUILD))/equiv
+EQUIV_DIR           ?= $(shell readlink -f $(BUILD))/equiv
 EQUIV_SLICE_DIR     ?= $(SLICE_DIR)
 EQUIV_TOP_DIR       ?= $(TOP_DIR)
 EQUIV_SLICE_STAGES  ?= $(SLICE_DIR)/synth/stages
@@ -970,12 +987,24 @@ ECO_SLICE_START := $(SLICE_DIR)/layout/$(SLICE).odb
 
 eco-layout-slice: $(ECO_SLICE_DIR)/layout/$(SLICE).gds
 
-$(ECO_SLICE_DIR)/layout/inputs.md5: $(ECO_SLICE_START) FORCE
-	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/extract.tcl flow/slice/eco_reserved_tags.tcl,corners=$(ECO_CORNERS))
+ECO_STAGE_SCRIPTS := flow/slice/eco_reserved_tags.tcl flow/slice/eco_hit_paths.tcl flow/slice/eco_route.tcl \
+                     flow/slice/eco_finish.tcl scripts/splice_def.py
 
+$(ECO_SLICE_DIR)/layout/inputs.md5: $(ECO_SLICE_START) FORCE
+	$(call record_inputs,$< $(SLICE_SDC) $(KIT_RECORD) flow/common/setup.tcl flow/common/report.tcl flow/common/extract.tcl $(ECO_STAGE_SCRIPTS),corners=$(ECO_CORNERS))
+
+# Gates and connections on the routed database, then the changed nets
+# routed in a session where every other net is held, their routing
+# spliced into the patched DEF, and fill, extraction and timing last
 $(ECO_SLICE_DIR)/layout/$(SLICE).odb: $(ECO_SLICE_DIR)/layout/inputs.md5
 	$(pnr_env) DESIGN_NAME=$(SLICE) INPUT_DB=$(ECO_SLICE_START) SDC_FILE=$(SLICE_SDC) CORNERS="$(ECO_CORNERS)" \
-	TOP_LAYER=M5 STAGE_DIR=$(@D) $(call run_pnr,flow/slice/eco_reserved_tags.tcl,$(@D)/log.txt)
+	STAGE_DIR=$(@D) $(call run_pnr,flow/slice/eco_reserved_tags.tcl,$(@D)/log_gates.txt)
+	$(pnr_env) DESIGN_NAME=$(SLICE) PATCHED_DEF=$(@D)/patched.def CHANGED_NETS=$(@D)/changed_nets.txt \
+	ROUTED_DEF=$(@D)/routed_nets.def TOP_LAYER=M5 STAGE_DIR=$(@D) $(call run_pnr,flow/slice/eco_route.tcl,$(@D)/log_route.txt)
+	python3 scripts/splice_def.py --base $(@D)/patched.def --routed $(@D)/routed_nets.def \
+	  --nets $(@D)/changed_nets.txt --out $(@D)/spliced.def
+	$(pnr_env) DESIGN_NAME=$(SLICE) SPLICED_DEF=$(@D)/spliced.def SDC_FILE=$(SLICE_SDC) CORNERS="$(ECO_CORNERS)" \
+	STAGE_DIR=$(@D) $(call run_pnr,flow/slice/eco_finish.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt
 
 $(ECO_SLICE_DIR)/layout/$(SLICE).gds: $(ECO_SLICE_DIR)/layout/$(SLICE).odb scripts/stream_gds.py
@@ -1011,9 +1040,40 @@ eco-gds-top: $(ECO_TOP_DIR)/$(TOP).gds
 
 $(ECO_TOP_DIR)/$(TOP).gds: $(TOP_DIR)/layout/$(TOP).def $(ECO_SLICE_DIR)/layout/$(SLICE).gds $(ECO_SLICE_VIEWS)/$(SLICE).lef
 	mkdir -p $(@D)
+	cp $(TOP_DIR)/layout/$(TOP).v $(@D)/
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_DIR)/layout/$(TOP).def --kit $(KIT) \
 	  --lef $(ECO_SLICE_VIEWS)/$(SLICE).lef --gds $(ECO_SLICE_DIR)/layout/$(SLICE).gds \
 	  --out $@ > $(@D)/stream.log 2>&1 || { cat $(@D)/stream.log; exit 1; }
+
+# Release 1.2's routed databases, which the ECO starts from, must be
+# rebuilt byte for byte
+.PHONY: eco-base-check
+
+eco-base-check:
+	md5sum -c eco/release_1_2.md5
+
+# Own checks on the ECO build: eco-check-NAME runs the check NAME with
+# the ECO's netlists, views, hand-off set and sign-off runs. The top's
+# layout is release 1.2's. The placed databases that check-floorplan
+# reads are the ECO's start, so that check runs once, on the base.
+ECO_SIGNOFF_SLICE ?= tmu_slice_eco1
+ECO_SIGNOFF_TOP   ?= tmu_top_eco1
+ECO_CHECK_VARS = CHECK_VIEWS=$(ECO_SLICE_VIEWS) OWN_DIR=$(ECO_DIR)/owncheck \
+  SIM_DIR=$(ECO_SIM_DIR) SIM_LIST=$(ECO_SRC)/tb/tmu_tb.f SIM_RESET_LIST=$(ECO_SRC)/tb/tmu_reset_tb.f \
+  SCAN_SLICE_NETLIST=$(ECO_SLICE_DIR)/layout/$(SLICE).v \
+  FLAT_SLICE_STAGE=$(ECO_SLICE_DIR)/layout FLAT_SIGNOFF_SLICE=$(ECO_SIGNOFF_SLICE) FLAT_SIGNOFF_TOP=$(ECO_SIGNOFF_TOP) \
+  MIX_SLICE_STAGE=$(ECO_SLICE_DIR)/layout MEASURE_DIR=$(ECO_TOP_DIR)/clocks IR_TOP_DIR=$(ECO_DIR)/ir_top \
+  HANDOFF=$(ECO_DIR)/handoff HANDOFF_CHECK=$(ECO_DIR)/handoff_check TOP_VIEW_DIR=$(ECO_TOP_DIR)/views \
+  HANDOFF_DEPS="eco-layout-slice eco-views-slice eco-gds-top views-top" \
+  HANDOFF_SLICE_LAYOUT=$(ECO_SLICE_DIR)/layout HANDOFF_SLICE_VIEWS=$(ECO_SLICE_VIEWS) HANDOFF_TOP_LAYOUT=$(ECO_TOP_DIR) \
+  REBANK_NETLISTS="$(ECO_SLICE_DIR)/synth/$(SLICE).v $(ECO_SLICE_DIR)/layout/$(SLICE).def $(ECO_SLICE_DIR)/layout/$(SLICE).v \
+    $(ECO_DIR)/handoff/$(SLICE)/$(SLICE).v $(TOP_DIR)/synth/$(TOP).v $(TOP_DIR)/layout/$(TOP).def $(ECO_DIR)/handoff/$(TOP)/$(TOP).v" \
+  EQUIV_DIR=$(shell readlink -f $(BUILD))/eco1/equiv EQUIV_SLICE_DIR=$(ECO_SLICE_DIR) \
+  EQUIV_SLICE_STAGES=$(ECO_SLICE_DIR)/synth/stages EQUIV_SLICE_SOURCES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE)" \
+  EQUIV_TOP_SOURCES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE) $(ECO_RTL_TOP)"
+
+eco-check-%: $(ECO_SRC)/patches.txt
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
 # ----------------------------------------------------------------------
 # Functional ECO 1: probe of the bench's reserved-tag cases
 # ----------------------------------------------------------------------
@@ -1077,3 +1137,31 @@ eco-bench-probe:
 	else \
 	  echo "PROBE FAIL"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Whole-die DRC of the ECO slice
+# ----------------------------------------------------------------------
+
+# The stage on the ECO's slice GDS, then its markers against a run of
+# release 1.2's slice and the changes between the two DEF files. Both
+# slices carry own markers, so the stage's exit 1 is let through and the
+# comparison decides. Its exit 2 (a failed run) stops the recipe. The old
+# results go first, so that a run that dies early leaves nothing to compare.
+ECO_DRC_DIR  ?= $(ECO_DIR)/drc/slice
+DRC_BASE_DIR ?= $(DRC_DIR)/slice
+ECO_DRC_LEFS := $(sort $(wildcard $(KIT)/lef/*.lef))
+
+.PHONY: eco-drc-slice eco-drc-selftest
+
+eco-drc-slice:
+	rm -f $(ECO_DRC_DIR)/drc_counts.txt $(ECO_DRC_DIR)/own_markers.txt $(ECO_DRC_DIR)/$(SLICE).lyrdb $(ECO_DRC_DIR)/compare.txt
+	$(run_drc) --timeout $(DRC_SLICE_TIMEOUT) --gds $(ECO_SLICE_DIR)/layout/$(SLICE).gds --top $(SLICE) --out $(ECO_DRC_DIR) \
+	  --tile $(DRC_SLICE_TILE) --wide-rule $(DRC_LUP_RULE) --wide-tile $(DRC_WIDE_TILE) || [ $$? = 1 ]
+	$(PYTHON_EXE) scripts/compare_drc.py --base $(DRC_BASE_DIR) --eco $(ECO_DRC_DIR) --top $(SLICE) \
+	  --base-def $(SLICE_DIR)/layout/$(SLICE).def --eco-def $(ECO_SLICE_DIR)/layout/$(SLICE).def \
+	  --base-gds $(SLICE_DIR)/layout/$(SLICE).gds --eco-gds $(ECO_SLICE_DIR)/layout/$(SLICE).gds \
+	  $(addprefix --lef ,$(ECO_DRC_LEFS)) --report $(ECO_DRC_DIR)/compare.txt
+
+# The comparison on made-up runs and spoilt inputs
+eco-drc-selftest:
+	$(PYTHON_EXE) scripts/compare_drc_selftest.py --out $(ECO_DIR)/drc_selftest

@@ -94,40 +94,44 @@ workload = "test=workload"
 # Frozen release 1.2 layout
 # ------------------------------------------------------------------
 
-# Every free site of the routed slice holds a filler, so the new gates
-# replace fillers. The list is the ECO stage's removed_fillers.txt.
+# The check counts no filler. A new gate's pin is reached from M2 by an
+# M1-M2 via, which counts as a change of M1, so the nets of the change
+# are listed: the new gates' nets and those whose pins changed, as the
+# ECO stage's changed_nets.txt gives them. The stage itself fails on any
+# M1 wire of these nets.
 [frozen]
-start  = "build/slice/layout/tmu_slice.odb"
+start  = "build/slice/layout/tmu_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M1"]
 except = [
-  "FILLER_110_567", "FILLER_110_569", "FILLER_110_571", "FILLER_110_573", "FILLER_111_441",
-  "FILLER_111_443", "FILLER_111_445", "FILLER_112_567", "FILLER_112_569", "FILLER_112_571",
-  "FILLER_112_573", "FILLER_113_446", "FILLER_113_448", "FILLER_113_450", "FILLER_113_572",
-  "FILLER_113_574", "FILLER_113_576", "FILLER_115_571", "FILLER_115_573", "FILLER_115_575",
-  "FILLER_115_577", "FILLER_116_421", "FILLER_116_423", "FILLER_116_425", "FILLER_116_427",
-  "FILLER_119_422", "FILLER_119_424", "FILLER_119_426", "FILLER_206_574", "FILLER_206_576",
-  "FILLER_206_578", "FILLER_209_572", "FILLER_209_574", "FILLER_209_576", "FILLER_243_1444",
-  "FILLER_243_1446", "FILLER_243_1448", "FILLER_244_1443", "FILLER_244_1445", "FILLER_244_1447",
-  "FILLER_244_1449", "FILLER_245_421", "FILLER_245_423", "FILLER_245_425", "FILLER_245_427",
-  "FILLER_245_429", "FILLER_245_431", "FILLER_249_1451", "FILLER_249_1453", "FILLER_249_1455",
-  "FILLER_253_1443", "FILLER_253_1445", "FILLER_253_1447", "FILLER_254_1398", "FILLER_254_1400",
-  "FILLER_254_1402", "FILLER_255_1399", "FILLER_255_1401", "FILLER_255_1403", "FILLER_256_1448",
-  "FILLER_256_1450", "FILLER_256_1452", "FILLER_256_1454", "FILLER_256_1456", "FILLER_256_1458",
-  "FILLER_257_422", "FILLER_257_424", "FILLER_257_426", "FILLER_257_428", "FILLER_259_1408",
-  "FILLER_259_1410", "FILLER_259_1412", "FILLER_259_428", "FILLER_259_430", "FILLER_259_432",
-  "FILLER_261_1388", "FILLER_261_1390", "FILLER_261_1392", "FILLER_261_1394", "FILLER_263_1387",
-  "FILLER_263_1389", "FILLER_263_1391", "FILLER_263_1393", "FILLER_263_1395", "FILLER_263_1397",
-  "FILLER_281_1453", "FILLER_281_1455", "FILLER_281_1457", "FILLER_281_1459", "FILLER_281_1461",
-  "FILLER_281_1463", "FILLER_281_535", "FILLER_281_537", "FILLER_281_539", "FILLER_281_541",
-  "FILLER_282_536", "FILLER_282_538", "FILLER_282_540", "FILLER_283_1395", "FILLER_283_1397",
-  "FILLER_283_1399", "FILLER_285_1393", "FILLER_285_1395", "FILLER_285_1397", "FILLER_285_1399",
-  "FILLER_364_748", "FILLER_364_750", "FILLER_364_752", "FILLER_366_755", "FILLER_366_757",
-  "FILLER_366_759",
+  "_02010_", "eco_reserved_hit_net_0_0", "eco_reserved_hit_net_0_1",
+  "eco_reserved_hit_net_0_2", "eco_reserved_hit_net_0_3", "eco_reserved_hit_net_0_4",
+  "eco_reserved_hit_net_0_5", "eco_reserved_hit_net_0_6", "eco_reserved_hit_net_0_7",
+  "eco_reserved_hit_net_1_0", "eco_reserved_hit_net_1_1", "eco_reserved_hit_net_1_2",
+  "eco_reserved_hit_net_1_3", "eco_reserved_hit_net_1_4", "eco_reserved_hit_net_1_5",
+  "eco_reserved_hit_net_1_6", "eco_reserved_hit_net_1_7", "eco_reserved_key_net_0",
+  "eco_reserved_key_net_1", "eco_reserved_nand_net_0_0", "eco_reserved_nand_net_0_1",
+  "eco_reserved_nand_net_0_2", "eco_reserved_nand_net_0_3", "eco_reserved_nand_net_0_4",
+  "eco_reserved_nand_net_0_5", "eco_reserved_nand_net_0_6", "eco_reserved_nand_net_0_7",
+  "eco_reserved_nand_net_1_0", "eco_reserved_nand_net_1_1", "eco_reserved_nand_net_1_2",
+  "eco_reserved_nand_net_1_3", "eco_reserved_nand_net_1_4", "eco_reserved_nand_net_1_5",
+  "eco_reserved_nand_net_1_6", "eco_reserved_nand_net_1_7", "net9721",
+  "u_row_store.g_channel[0].u_channel/_01104_", "u_row_store.g_channel[0].u_channel/_01168_", "u_row_store.g_channel[0].u_channel/_01232_",
+  "u_row_store.g_channel[0].u_channel/_01296_", "u_row_store.g_channel[0].u_channel/_01360_", "u_row_store.g_channel[0].u_channel/_01424_",
+  "u_row_store.g_channel[0].u_channel/_01488_", "u_row_store.g_channel[0].u_channel/_01552_", "u_row_store.g_channel[0].u_channel/_05903_",
+  "u_row_store.g_channel[0].u_channel/_05964_", "u_row_store.g_channel[0].u_channel/_06053_", "u_row_store.g_channel[0].u_channel/_06118_",
+  "u_row_store.g_channel[0].u_channel/_06209_", "u_row_store.g_channel[0].u_channel/_06274_", "u_row_store.g_channel[0].u_channel/_06364_",
+  "u_row_store.g_channel[0].u_channel/_06451_", "u_row_store.g_channel[1].u_channel/_01104_", "u_row_store.g_channel[1].u_channel/_01168_",
+  "u_row_store.g_channel[1].u_channel/_01232_", "u_row_store.g_channel[1].u_channel/_01296_", "u_row_store.g_channel[1].u_channel/_01360_",
+  "u_row_store.g_channel[1].u_channel/_01424_", "u_row_store.g_channel[1].u_channel/_01488_", "u_row_store.g_channel[1].u_channel/_01552_",
+  "u_row_store.g_channel[1].u_channel/_05887_", "u_row_store.g_channel[1].u_channel/_05979_", "u_row_store.g_channel[1].u_channel/_06065_",
+  "u_row_store.g_channel[1].u_channel/_06128_", "u_row_store.g_channel[1].u_channel/_06217_", "u_row_store.g_channel[1].u_channel/_06391_",
+  "u_row_store.g_channel[1].u_channel/_06478_",
 ]
-reason = "fillers removed under the 34 new gates of the reserved-tag rule; each cut filler's remainder is refilled"
+reason = "the 67 nets of the reserved-tag gates: new M1-M2 vias on the new gates' pins, no M1 wire"
 
-# ECO targets: no start cell moved, at most 64 cells added
+# ECO targets: no start cell moved, at most 64 logic cells added
+# (fillers are not counted)
 [[goal]]
 figure = "cells_moved"
 max    = 0

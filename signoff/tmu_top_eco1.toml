@@ -142,7 +142,7 @@ workload = "test=workload"
 
 # The ECO leaves the top's own layout as it is: every cell, wire and via
 [frozen]
-start  = "build/top/layout/tmu_top.odb"
+start  = "build/top/layout/tmu_top.def"
 keep   = ["ports", "netlist", "placement", "base_layers", "pins", "outline", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the reserved-tag ECO changes only the inside of the slice"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_reserved_tags.tcl    Reserved-tag gates on the routed slice
+# eco_reserved_tags.tcl    Reserved-tag gates placed on the routed slice
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -12,19 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set dir   $::env(STAGE_DIR)
 set name  $::env(DESIGN_NAME)
 set block [ord::get_db_block]
-set top_layer $::env(TOP_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-
-set channels 2
-set columns  8
 
 # ----------------------------------------------------------------------
 # Hit paths before the change
 # ----------------------------------------------------------------------
-
-proc hit_register {channel column} {
-  return "u_row_store.g_channel\[$channel\].u_channel/hit\[$column\]\$_SDFF_PP0_"
-}
 
 proc search_macro {channel column} {
   return "u_row_store.g_channel\[$channel\].u_channel/g_column\[$column\].u_macro.u_macro"
@@ -46,32 +37,7 @@ proc find_iterm {inst pin_name} {
   return $iterm
 }
 
-# Worst slack at one pin for each corner, in ps
-proc pin_slacks {pin_name delay} {
-  set slacks {}
-  foreach corner $::corners {
-    set slack 1.0
-    foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -to [get_pins $pin_name] \
-                        -group_path_count 1 -endpoint_path_count 1] {
-      set slack [expr {min($slack, [$path_end slack])}]
-    }
-    lappend slacks [format %.1f [expr {$slack * 1e12}]]
-  }
-  return $slacks
-}
-
-proc hit_report {file_name} {
-  set file [open $file_name w]
-  puts $file [format "%-8s %-7s %-24s %-24s" channel column "setup $::corners" "hold $::corners"]
-  for {set channel 0} {$channel < $::channels} {incr channel} {
-    for {set column 0} {$column < $::columns} {incr column} {
-      set pin_name "[hit_register $channel $column]/D"
-      puts $file [format "%-8d %-7d %-24s %-24s" $channel $column \
-        [pin_slacks $pin_name max] [pin_slacks $pin_name min]]
-    }
-  }
-  close $file
-}
+source $::env(FLOW_DIR)/slice/eco_hit_paths.tcl
 
 extract_layout $dir/${name}_before.spef
 hit_report $dir/hit_paths_before.txt
@@ -137,6 +103,57 @@ proc filler_runs {x y window} {
   return $runs
 }
 
+# Signal wires and vias on M1 and M2 over a filler span would shut in
+# the new gate's pins, since the routing session holds every other net
+# as it is. Their x extents are kept for each row.
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set blocked [dict create]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {M1 M2}} { continue }
+    } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+      continue
+    }
+    set y_center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set row_y [expr {$y_center - $y_center % $row_height}]
+    dict lappend blocked $row_y [list [$shape xMin] [$shape xMax]]
+  }
+}
+
+# Free stretches of [start, end) in a row, between blocked extents
+proc free_stretches {row_y start end} {
+  set stretches [list [list $start $end]]
+  if {![dict exists $::blocked $row_y]} {
+    return $stretches
+  }
+  foreach extent [dict get $::blocked $row_y] {
+    lassign $extent x_min x_max
+    if {$x_max <= $start || $x_min >= $end} { continue }
+    set next {}
+    foreach stretch $stretches {
+      lassign $stretch a b
+      if {$x_max <= $a || $x_min >= $b} {
+        lappend next $stretch
+        continue
+      }
+      if {$x_min > $a} { lappend next [list $a $x_min] }
+      if {$x_max < $b} { lappend next [list $x_max $b] }
+    }
+    set stretches $next
+  }
+  return $stretches
+}
+
 # Places one new gate near (x, y) and returns it
 # A flavor given forces the gate's threshold flavor, else it takes the
 # flavor of the fillers that it replaces
@@ -151,14 +168,19 @@ proc place_gate {gate_name cell x y {forced_flavor ""}} {
       set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$cell_flavor]
       set width [$master getWidth]
       if {$run_end - $run_start < $width} { continue }
-      # Site-aligned start nearest to the target inside the run
-      set start [expr {$x - $width / 2}]
-      set start [expr {$run_start + (($start - $run_start) / $::site_width) * $::site_width}]
-      set start [expr {max($run_start, min($start, $run_end - $width))}]
-      set d [distance $x $y [expr {$start + $width / 2}] $run_y]
-      if {$d < $best_distance} {
-        set best [list $master $start $run_y $orient $members]
-        set best_distance $d
+      foreach stretch [free_stretches $run_y $run_start $run_end] {
+        # Site-aligned start nearest to the target inside the stretch
+        lassign $stretch free_start free_end
+        set first [expr {$run_start + (($free_start - $run_start + $::site_width - 1) / $::site_width) * $::site_width}]
+        set last  [expr {$run_start + (($free_end - $width - $run_start) / $::site_width) * $::site_width}]
+        if {$last < $first} { continue }
+        set start [expr {$run_start + (($x - $width / 2 - $run_start) / $::site_width) * $::site_width}]
+        set start [expr {max($first, min($start, $last))}]
+        set d [distance $x $y [expr {$start + $width / 2}] $run_y]
+        if {$d < $best_distance} {
+          set best [list $master $start $run_y $orient $members]
+          set best_distance $d
+        }
       }
     }
     if {[llength $best] > 0} { break }
@@ -205,7 +227,6 @@ proc place_gate {gate_name cell x y {forced_flavor ""}} {
 # bit's buffer tree into the compares. Each channel gets an inverter of
 # its own beside the register, so the tree into the compares keeps its
 # loads and the new gates' long wires hang on the inverters.
-global_route -start_incremental
 set changed_nets {}
 set added_gates 0
 set key_register [find_inst "search_key\[23\]\$_SDFF_PP0_"]
@@ -257,94 +278,23 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------
-# Routing of the changed nets
+# Patched database for the routing session
 # ----------------------------------------------------------------------
 
+# The changed nets lose their wires here and are routed in a session of
+# their own, in which every other net is held (eco_route.tcl).
 foreach net_name [dict keys $changed_nets] {
   set net [$block findNet $net_name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $dir/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 
-# Nets that the router left with violations lose their wires and are
-# routed again, twice at most
-proc violation_nets {file} {
-  set names {}
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names $net_name
-    }
-  }
-  close $channel
-  return [lsort -unique $names]
+set file [open $dir/changed_nets.txt w]
+foreach net_name [lsort [dict keys $changed_nets]] {
+  puts $file $net_name
 }
-set retries 0
-while {$retries < 2} {
-  set names [violation_nets $dir/route_drc.rpt]
-  if {[llength $names] == 0} { break }
-  incr retries
-  global_route -start_incremental
-  foreach net_name $names {
-    set net [$block findNet [string map {\\ {}} $net_name]]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set changed_nets [$net getName] 1
-    }
-  }
-  puts [format "eco_retry      %d nets %d" $retries [llength $names]]
-  global_route -end_incremental
-  detailed_route -output_drc $dir/route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-}
-
-# ----------------------------------------------------------------------
-# Refill of the cut fillers
-# ----------------------------------------------------------------------
-
-# Two-site fillers first, a one-site filler for an odd remainder
-set refill_count 0
-foreach refill $refills {
-  lassign $refill x_start x_end row_y orient flavor
-  set x $x_start
-  while {$x < $x_end} {
-    set sites [expr {($x_end - $x) / $site_width}]
-    set cell [expr {$sites >= 2 ? "FILLER_ASAP7_75t_$flavor" : "FILLERxp5_ASAP7_75t_$flavor"}]
-    set master [[ord::get_db] findMaster $cell]
-    incr refill_count
-    set filler [odb::dbInst_create $block $master eco_reserved_fill_$refill_count]
-    $filler setOrient $orient
-    $filler setLocation $x $row_y
-    $filler setPlacementStatus PLACED
-    set x [expr {$x + [$master getWidth]}]
-  }
-}
-global_connect
-check_placement
-
-# ----------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------
-
-set violations 0
-set channel [open $dir/route_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" $line]} { incr violations }
-}
-close $channel
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-    puts "unrouted       [$net getName]"
-  }
-}
+close $file
 
 set file [open $dir/removed_fillers.txt w]
 foreach filler [lsort -index 0 $removed_fillers] {
@@ -352,25 +302,15 @@ foreach filler [lsort -index 0 $removed_fillers] {
 }
 close $file
 
-write_db $dir/$name.odb
-write_def $dir/$name.def
-write_verilog $dir/$name.v
-
-extract_layout $dir/$name.spef
-hit_report $dir/hit_paths_after.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/final_limits.rpt
-stage_report final
-corner_report final
-
-set figures [open $dir/eco_figures.txt w]
-puts $figures [format "%-22s %10d" gates_added $added_gates]
-puts $figures [format "%-22s %10d" fillers_removed [llength $removed_fillers]]
-puts $figures [format "%-22s %10d" fillers_added $refill_count]
-puts $figures [format "%-22s %10d" nets_changed [dict size $changed_nets]]
-puts $figures [format "%-22s %10d" router_violations $violations]
-puts $figures [format "%-22s %10d" unrouted_nets $unrouted]
-close $figures
-
-if {$violations > 0 || $unrouted > 0} {
-  error "eco: $violations router violations, $unrouted unrouted nets"
+# Remainders of cut fillers: x_start x_end row_y orient flavor
+set file [open $dir/refills.txt w]
+foreach refill $refills {
+  puts $file $refill
 }
+close $file
+
+set file [open $dir/gates.txt w]
+puts $file $added_gates
+close $file
+
+write_def $dir/patched.def
