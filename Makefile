@@ -145,11 +145,13 @@ place: place-slice place-top
 ci:
 	bash scripts/ci.sh
 
-# Both levels to GDS, a whole sign-off run of each and every own check,
-# with a summary in build/signoff_make. SIGNOFF_PARTS can pick flow, drc,
-# signoff or checks. The whole-die DRC part is left out by default: in
-# tiles on five jobs it took 23 minutes on the slice and 52 at the top.
-SIGNOFF_PARTS ?= flow signoff checks
+# Release 1.2 and its reserved-tag ECO to GDS, a whole sign-off run of
+# each level of both, every own check on the ECO build and the slice DRC
+# stage on both slices, with a summary in build/signoff_make.
+# SIGNOFF_PARTS can pick flow, eco, signoff, checks or drc. The top's DRC
+# stage (make drc-top, 52 to 56 minutes on five jobs) is left out, since
+# the ECO leaves the top's own layout as it is.
+SIGNOFF_PARTS ?= flow eco signoff checks drc
 # 1 writes the sign-off runs' main figures into runs/signoff.csv
 SIGNOFF_RECORD ?= 0
 
@@ -1073,7 +1075,8 @@ ECO_CHECK_VARS = CHECK_VIEWS=$(ECO_SLICE_VIEWS) OWN_DIR=$(ECO_DIR)/owncheck \
   EQUIV_TOP_SOURCES="$(ECO_RTL_COMMON) $(ECO_RTL_SLICE) $(ECO_RTL_TOP)"
 
 eco-check-%: $(ECO_SRC)/patches.txt
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+	@echo "$* on the ECO build"
+	@$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
 # ----------------------------------------------------------------------
 # Functional ECO 1: probe of the bench's reserved-tag cases
 # ----------------------------------------------------------------------

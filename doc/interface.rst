@@ -120,9 +120,30 @@ value of that field.
 3.3 Match rule
 --------------
 
-An entry matches a key when the context fields are equal, the source fields
-are equal or the entry's source wildcard is set, and the tag fields are equal
-or the entry's tag wildcard is set.
+In release 1.3, an entry matches a key when the context fields are equal,
+the source fields are equal or the entry's source wildcard is set, and the
+tag rule holds. Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for
+the message layer's own traffic. With the entry's tag wildcard set, the tag
+rule holds for every key tag with bit 23 clear and for none with bit 23 set.
+With the wildcard clear, it holds when the tag fields are equal, for reserved
+tags too. The tag bits that a wildcard post carries are never compared.
+
+=================  ===========  ===========================  ========
+Entry tag          Key tag      Tag fields                   Match
+wildcard           bit 23
+=================  ===========  ===========================  ========
+0                  any          equal                        yes
+0                  any          different                    no
+1                  0            any                          yes
+1                  1            any, equal ones included     no
+=================  ===========  ===========================  ========
+
+A header with a reserved tag that matches no entry leaves on the unexpected
+output. When a wildcard post is older than an exact post of the same
+reserved tag, the exact post is consumed and the wildcard post stays.
+
+Release 1.2, the base design, matches when the tag fields are equal or the
+entry's tag wildcard is set, whatever the key's bit 23.
 
 3.4 Result and unexpected words
 -------------------------------

@@ -8,27 +8,34 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 LOG_DIR=build/signoff_make
+RESULT_DIR=$LOG_DIR/results
 SUMMARY=$LOG_DIR/summary.txt
 parts=("$@")
 if [ ${#parts[@]} -eq 0 ]; then
-  parts=(flow signoff checks)
+  parts=(flow eco signoff checks drc)
 fi
 for part in "${parts[@]}"; do
   case $part in
-    flow|drc|signoff|checks) ;;
-    *) echo "signoff.sh: unknown part '$part' (flow, drc, signoff, checks)" >&2; exit 2 ;;
+    flow|eco|drc|signoff|checks) ;;
+    *) echo "signoff.sh: unknown part '$part' (flow, eco, drc, signoff, checks)" >&2; exit 2 ;;
   esac
 done
+has_part() {
+  [[ " ${parts[*]} " == *" $1 "* ]]
+}
 
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-lines=()
+rm -rf "$RESULT_DIR"
+mkdir -p "$RESULT_DIR"
+order=()
 
-# One result line, kept for the summary
+# One result line in a file of its own, since steps run in parallel
+# chains
 report() {
-  echo "$1"
-  lines+=("$1")
+  local name=$1
+  local line=$2
+  echo "$line"
+  echo "$line" > "$RESULT_DIR/$name"
 }
 
 # One step: name, then the command. Every step runs, whatever failed
@@ -39,29 +46,25 @@ step() {
   local log="$LOG_DIR/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    report "$(printf 'PASS  %-20s %6d s' "$name" $((SECONDS - start)))"
+    report "$name" "$(printf 'PASS  %-24s %6d s' "$name" $((SECONDS - start)))"
   else
-    failed=$((failed + 1))
-    report "$(printf 'FAIL  %-20s %6d s   (%s)' "$name" $((SECONDS - start)) "$log")"
+    report "$name" "$(printf 'FAIL  %-24s %6d s   (%s)' "$name" $((SECONDS - start)) "$log")"
   fi
 }
 
-# A whole sign-off run of one level, in its own folder. Only SIGNOFF PASS
-# passes; OPEN exits 0 but leaves items unmet, so it counts as a failure.
+# A whole sign-off run of one configuration, in its own folder. Only
+# SIGNOFF PASS passes; OPEN exits 0 but leaves items unmet, so it counts
+# as a failure.
 signoff_level() {
-  local level=$1
-  local log="$LOG_DIR/signoff_$level.log"
+  local config=$1
+  local jobs=$2
+  local log="$LOG_DIR/signoff_$config.log"
   local start=$SECONDS
-  local jobs=6
-  if [ "$level" = tmu_top ]; then
-    jobs=12
-  fi
   local record=()
   if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     record=(--record)
   fi
-  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" --out "$LOG_DIR/$level" > "$log" 2>&1
+  signoff run "signoff/$config.toml" -j "$jobs" "${record[@]}" --out "$LOG_DIR/$config" > "$log" 2>&1
   local status=$?
   local verdict
   verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
@@ -69,19 +72,18 @@ signoff_level() {
     verdict="no verdict line, exit $status"
   fi
   if [[ "$verdict" == "SIGNOFF PASS"* ]] && [ $status -eq 0 ]; then
-    passed=$((passed + 1))
-    report "$(printf 'PASS  %-20s %6d s   %s' "$level" $((SECONDS - start)) "$verdict")"
+    report "$config" "$(printf 'PASS  %-24s %6d s   %s' "$config" $((SECONDS - start)) "$verdict")"
   else
-    failed=$((failed + 1))
-    report "$(printf 'FAIL  %-20s %6d s   %s (%s)' "$level" $((SECONDS - start)) "$verdict" "$log")"
+    report "$config" "$(printf 'FAIL  %-24s %6d s   %s (%s)' "$config" $((SECONDS - start)) "$verdict" "$log")"
   fi
 }
 
 # ----------------------------------------------------------------------
-# Flow of both levels to GDS
+# Release 1.2: flow of both levels to GDS
 # ----------------------------------------------------------------------
 
-if [[ " ${parts[*]} " == *" flow "* ]]; then
+if has_part flow; then
+  order+=(kit slice_layout slice_views top_layout)
   step kit                make kit THREADS="$THREADS"
   step slice_layout       make finish-slice THREADS="$THREADS"
   step slice_views        make views-slice THREADS="$THREADS"
@@ -89,50 +91,101 @@ if [[ " ${parts[*]} " == *" flow "* ]]; then
 fi
 
 # ----------------------------------------------------------------------
-# Whole-die DRC of each level, ahead of sign-off
+# Reserved-tag ECO on release 1.2's routed slice
 # ----------------------------------------------------------------------
 
-# Markers per rule in each log and in build/drc/<level>/drc_counts.txt
-if [[ " ${parts[*]} " == *" drc "* ]]; then
-  step drc_selftest       make drc-selftest
-  step drc_slice          make drc-slice
-  step drc_top            make drc-top
+if has_part eco; then
+  order+=(eco_base_check eco_sources eco_synth_slice eco_layout_slice eco_views_slice eco_gds_top)
+  step eco_base_check     make eco-base-check
+  step eco_sources        make eco-sources
+  step eco_synth_slice    make eco-synth-slice THREADS="$THREADS"
+  step eco_layout_slice   make eco-layout-slice THREADS="$THREADS"
+  step eco_views_slice    make eco-views-slice THREADS="$THREADS"
+  step eco_gds_top        make eco-gds-top THREADS="$THREADS"
 fi
 
 # ----------------------------------------------------------------------
-# Sign-off of each level
+# Sign-off, own checks and the slice DRC stage, in parallel chains
 # ----------------------------------------------------------------------
 
-if [[ " ${parts[*]} " == *" signoff "* ]]; then
-  signoff_level tmu_slice
-  signoff_level tmu_top
+# Each level's top waits for its slice, whose report its levels check
+# reads. The own checks that need no sign-off run meanwhile; flat timing
+# on sign-off's parasitics follows the ECO's sign-off chain.
+pids=()
+
+if has_part signoff; then
+  order+=(tmu_slice tmu_top tmu_slice_eco1 tmu_top_eco1)
+  ( signoff_level tmu_slice 4; signoff_level tmu_top 5 ) &
+  pids+=($!)
+  ( signoff_level tmu_slice_eco1 4; signoff_level tmu_top_eco1 5 ) &
+  pids+=($!)
 fi
 
-# ----------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------
+if has_part checks; then
+  order+=(eco_sim eco_bench_probe scan_sim_slice scan_sim_top reset_sim flat_timing measure_clocks
+          cell_mix ir_top rebank rebank_selftest handoff_arcs handoff_selftest floorplan equiv)
+  (
+    step eco_sim            make eco-sim
+    step eco_bench_probe    make eco-bench-probe
+    step scan_sim_slice     make eco-check-scan-sim-slice THREADS=4
+    step scan_sim_top       make eco-check-scan-sim-top THREADS=4
+    step reset_sim          make eco-check-reset-sim
+    step flat_timing        make eco-check-flat-timing THREADS=4
+    step measure_clocks     make eco-check-measure-clocks THREADS=4
+    step cell_mix           make eco-check-cell-mix THREADS=4
+    step ir_top             make eco-check-ir-top THREADS=4
+    step rebank             make eco-check-check-rebank THREADS=4
+    step rebank_selftest    bash scripts/check_rebank_selftest.sh
+    step handoff_arcs       make eco-check-check-handoff THREADS=4
+    step handoff_selftest   make eco-check-check-handoff-selftest THREADS=4
+    step floorplan          make check-floorplan THREADS=4
+    step equiv              make eco-check-equiv THREADS=4
+  ) &
+  pids+=($!)
+fi
 
-if [[ " ${parts[*]} " == *" checks "* ]]; then
-  step scan_sim_slice     make scan-sim-slice THREADS="$THREADS"
-  step scan_sim_top       make scan-sim-top THREADS="$THREADS"
-  step reset_sim          make reset-sim THREADS="$THREADS"
-  step flat_timing        make flat-timing THREADS="$THREADS"
-  step flat_timing_signoff make flat-timing FLAT_PARASITICS=signoff THREADS="$THREADS"
-  step measure_clocks     make measure-clocks THREADS="$THREADS"
-  step cell_mix           make cell-mix THREADS="$THREADS"
-  step ir_top             make ir-top THREADS="$THREADS"
-  step rebank             make check-rebank THREADS="$THREADS"
-  step rebank_selftest    bash scripts/check_rebank_selftest.sh
-  step handoff_arcs       make check-handoff THREADS="$THREADS"
-  step handoff_selftest   make check-handoff-selftest THREADS="$THREADS"
-  step floorplan          make check-floorplan THREADS="$THREADS"
-  step equiv              make equiv THREADS="$THREADS"
+# The release 1.2 slice run is the reference of the ECO's
+if has_part drc; then
+  order+=(drc_selftest drc_slice eco_drc_slice eco_drc_selftest)
+  (
+    step drc_selftest       make drc-selftest DRC_JOBS=3
+    step drc_slice          make drc-slice DRC_JOBS=3
+    step eco_drc_slice      make eco-drc-slice DRC_JOBS=3
+    step eco_drc_selftest   make eco-drc-selftest
+  ) &
+  pids+=($!)
+fi
+
+for pid in "${pids[@]}"; do
+  wait "$pid"
+done
+
+if has_part checks; then
+  order+=(flat_timing_signoff)
+  step flat_timing_signoff make eco-check-flat-timing FLAT_PARASITICS=signoff THREADS="$THREADS"
 fi
 
 # ----------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------
 
+# A step whose chain left no line counts as failed
+passed=0
+failed=0
+lines=()
+for name in "${order[@]}"; do
+  if [ -f "$RESULT_DIR/$name" ]; then
+    line=$(cat "$RESULT_DIR/$name")
+  else
+    line=$(printf 'FAIL  %-24s        no result' "$name")
+  fi
+  lines+=("$line")
+  if [[ "$line" == PASS* ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 lines+=("$passed passed, $failed failed (parts: ${parts[*]})")
 printf '%s\n' "${lines[@]}" > "$SUMMARY"
 echo
