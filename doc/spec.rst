@@ -1140,8 +1140,9 @@ with the case (tag wildcard and key bit 23) removed:
 
 The ECO stage (``make eco-layout-slice``) adds, on release 1.2's routed slice
 database, one NAND2 and one SLVT AND2 per compare in filler sites beside the
-hit register, and one inverter per search channel beside the key register,
-whose only output is low-true. That is 34 logic cells. Only the fillers under
+hit register. Key bit 23 comes from the key register, whose only output is
+low-true, through one INVx2 beside it and one BUFx6f for each search channel.
+That is 35 logic cells. Only the fillers under
 the new gates are removed, and only the remainders of cut fillers are filled
 again. No start cell moves. The changed nets are routed with M2 as the lowest
 signal layer in a session in which every other net is held as it is, and

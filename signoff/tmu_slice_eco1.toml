@@ -109,26 +109,26 @@ except = [
   "eco_reserved_hit_net_0_5", "eco_reserved_hit_net_0_6", "eco_reserved_hit_net_0_7",
   "eco_reserved_hit_net_1_0", "eco_reserved_hit_net_1_1", "eco_reserved_hit_net_1_2",
   "eco_reserved_hit_net_1_3", "eco_reserved_hit_net_1_4", "eco_reserved_hit_net_1_5",
-  "eco_reserved_hit_net_1_6", "eco_reserved_hit_net_1_7", "eco_reserved_key_net_0",
-  "eco_reserved_key_net_1", "eco_reserved_nand_net_0_0", "eco_reserved_nand_net_0_1",
-  "eco_reserved_nand_net_0_2", "eco_reserved_nand_net_0_3", "eco_reserved_nand_net_0_4",
-  "eco_reserved_nand_net_0_5", "eco_reserved_nand_net_0_6", "eco_reserved_nand_net_0_7",
-  "eco_reserved_nand_net_1_0", "eco_reserved_nand_net_1_1", "eco_reserved_nand_net_1_2",
-  "eco_reserved_nand_net_1_3", "eco_reserved_nand_net_1_4", "eco_reserved_nand_net_1_5",
-  "eco_reserved_nand_net_1_6", "eco_reserved_nand_net_1_7", "net9721",
-  "u_row_store.g_channel[0].u_channel/_01104_", "u_row_store.g_channel[0].u_channel/_01168_", "u_row_store.g_channel[0].u_channel/_01232_",
-  "u_row_store.g_channel[0].u_channel/_01296_", "u_row_store.g_channel[0].u_channel/_01360_", "u_row_store.g_channel[0].u_channel/_01424_",
-  "u_row_store.g_channel[0].u_channel/_01488_", "u_row_store.g_channel[0].u_channel/_01552_", "u_row_store.g_channel[0].u_channel/_05903_",
-  "u_row_store.g_channel[0].u_channel/_05964_", "u_row_store.g_channel[0].u_channel/_06053_", "u_row_store.g_channel[0].u_channel/_06118_",
-  "u_row_store.g_channel[0].u_channel/_06209_", "u_row_store.g_channel[0].u_channel/_06274_", "u_row_store.g_channel[0].u_channel/_06364_",
-  "u_row_store.g_channel[0].u_channel/_06451_", "u_row_store.g_channel[1].u_channel/_01104_", "u_row_store.g_channel[1].u_channel/_01168_",
-  "u_row_store.g_channel[1].u_channel/_01232_", "u_row_store.g_channel[1].u_channel/_01296_", "u_row_store.g_channel[1].u_channel/_01360_",
-  "u_row_store.g_channel[1].u_channel/_01424_", "u_row_store.g_channel[1].u_channel/_01488_", "u_row_store.g_channel[1].u_channel/_01552_",
-  "u_row_store.g_channel[1].u_channel/_05887_", "u_row_store.g_channel[1].u_channel/_05979_", "u_row_store.g_channel[1].u_channel/_06065_",
-  "u_row_store.g_channel[1].u_channel/_06128_", "u_row_store.g_channel[1].u_channel/_06217_", "u_row_store.g_channel[1].u_channel/_06391_",
-  "u_row_store.g_channel[1].u_channel/_06478_",
+  "eco_reserved_hit_net_1_6", "eco_reserved_hit_net_1_7", "eco_reserved_key_net",
+  "eco_reserved_key_net_0", "eco_reserved_key_net_1", "eco_reserved_nand_net_0_0",
+  "eco_reserved_nand_net_0_1", "eco_reserved_nand_net_0_2", "eco_reserved_nand_net_0_3",
+  "eco_reserved_nand_net_0_4", "eco_reserved_nand_net_0_5", "eco_reserved_nand_net_0_6",
+  "eco_reserved_nand_net_0_7", "eco_reserved_nand_net_1_0", "eco_reserved_nand_net_1_1",
+  "eco_reserved_nand_net_1_2", "eco_reserved_nand_net_1_3", "eco_reserved_nand_net_1_4",
+  "eco_reserved_nand_net_1_5", "eco_reserved_nand_net_1_6", "eco_reserved_nand_net_1_7",
+  "net9721", "u_row_store.g_channel[0].u_channel/_01104_", "u_row_store.g_channel[0].u_channel/_01168_",
+  "u_row_store.g_channel[0].u_channel/_01232_", "u_row_store.g_channel[0].u_channel/_01296_", "u_row_store.g_channel[0].u_channel/_01360_",
+  "u_row_store.g_channel[0].u_channel/_01424_", "u_row_store.g_channel[0].u_channel/_01488_", "u_row_store.g_channel[0].u_channel/_01552_",
+  "u_row_store.g_channel[0].u_channel/_05903_", "u_row_store.g_channel[0].u_channel/_05964_", "u_row_store.g_channel[0].u_channel/_06053_",
+  "u_row_store.g_channel[0].u_channel/_06118_", "u_row_store.g_channel[0].u_channel/_06209_", "u_row_store.g_channel[0].u_channel/_06274_",
+  "u_row_store.g_channel[0].u_channel/_06364_", "u_row_store.g_channel[0].u_channel/_06451_", "u_row_store.g_channel[1].u_channel/_01104_",
+  "u_row_store.g_channel[1].u_channel/_01168_", "u_row_store.g_channel[1].u_channel/_01232_", "u_row_store.g_channel[1].u_channel/_01296_",
+  "u_row_store.g_channel[1].u_channel/_01360_", "u_row_store.g_channel[1].u_channel/_01424_", "u_row_store.g_channel[1].u_channel/_01488_",
+  "u_row_store.g_channel[1].u_channel/_01552_", "u_row_store.g_channel[1].u_channel/_05887_", "u_row_store.g_channel[1].u_channel/_05979_",
+  "u_row_store.g_channel[1].u_channel/_06065_", "u_row_store.g_channel[1].u_channel/_06128_", "u_row_store.g_channel[1].u_channel/_06217_",
+  "u_row_store.g_channel[1].u_channel/_06391_", "u_row_store.g_channel[1].u_channel/_06478_",
 ]
-reason = "the 67 nets of the reserved-tag gates: new M1-M2 vias on the new gates' pins, no M1 wire"
+reason = "the 68 nets of the reserved-tag gates: new M1-M2 vias on the new gates' pins, no M1 wire"
 
 # ECO targets: no start cell moved, at most 64 logic cells added
 # (fillers are not counted)

@@ -86,6 +86,12 @@ extract_layout $dir/$name.spef
 source $::env(FLOW_DIR)/slice/eco_hit_paths.tcl
 hit_report $dir/hit_paths_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/final_limits.rpt
+set limit_misses 0
+set file [open $dir/final_limits.rpt]
+while {[gets $file line] >= 0} {
+  if {[string match "*VIOLATED*" $line]} { incr limit_misses }
+}
+close $file
 stage_report final
 corner_report final
 
@@ -111,10 +117,11 @@ puts $figures [format "%-22s %10d" fillers_removed $removed]
 puts $figures [format "%-22s %10d" fillers_added $refill_count]
 puts $figures [format "%-22s %10d" nets_routed $changed]
 puts $figures [format "%-22s %10d" m1_wire_shapes $m1_wires]
+puts $figures [format "%-22s %10d" limit_misses $limit_misses]
 puts $figures [format "%-22s %10d" router_violations $violations]
 puts $figures [format "%-22s %10d" unrouted_nets $unrouted]
 close $figures
 
-if {$violations > 0 || $unrouted > 0 || $m1_wires > 0} {
-  error "eco: $violations router violations, $unrouted unrouted nets, $m1_wires M1 wire shapes"
+if {$violations > 0 || $unrouted > 0 || $m1_wires > 0 || $limit_misses > 0} {
+  error "eco: $violations router violations, $unrouted unrouted nets, $m1_wires M1 wire shapes, $limit_misses slew, load or fanout misses"
 }

@@ -224,22 +224,33 @@ proc place_gate {gate_name cell x y {forced_flavor ""}} {
 # register's D pin. The AND2 is SLVT, since it lengthens the compare
 # paths into the hit registers.
 # The key register has only an inverted output, which also starts the key
-# bit's buffer tree into the compares. Each channel gets an inverter of
-# its own beside the register, so the tree into the compares keeps its
-# loads and the new gates' long wires hang on the inverters.
+# bit's buffer tree into the compares. One small inverter beside the
+# register takes the bit high-true with little load on that output, and a
+# buffer for each channel beside it drives the long wire to the channel's
+# gates. An inverter for each channel in their place either missed the
+# slew limit at the far gates (INVx3) or slowed the tree into the compares
+# by its input load (INVx8, -8.6 ps).
 set changed_nets {}
 set added_gates 0
 set key_register [find_inst "search_key\[23\]\$_SDFF_PP0_"]
 set key_low_net  [[find_iterm $key_register QN] getNet]
 set key_box      [$key_register getBBox]
-dict set changed_nets [$key_low_net getName] 1
+set key_x [expr {([$key_box xMin] + [$key_box xMax]) / 2}]
+set key_y [$key_box yMin]
+set key_inverter [place_gate eco_reserved_key INVx2 $key_x $key_y]
+incr added_gates
+set key_high_net [odb::dbNet_create $block eco_reserved_key_net]
+[$key_inverter findITerm A] connect $key_low_net
+[$key_inverter findITerm Y] connect $key_high_net
+foreach net [list $key_low_net $key_high_net] {
+  dict set changed_nets [$net getName] 1
+}
 for {set channel 0} {$channel < $channels} {incr channel} {
-  set key_gate [place_gate eco_reserved_key_$channel INVx3 \
-    [expr {([$key_box xMin] + [$key_box xMax]) / 2}] [$key_box yMin]]
+  set key_buffer [place_gate eco_reserved_key_$channel BUFx6f $key_x $key_y]
   incr added_gates
   set key_net [odb::dbNet_create $block eco_reserved_key_net_$channel]
-  [$key_gate findITerm A] connect $key_low_net
-  [$key_gate findITerm Y] connect $key_net
+  [$key_buffer findITerm A] connect $key_high_net
+  [$key_buffer findITerm Y] connect $key_net
   dict set changed_nets [$key_net getName] 1
   for {set column 0} {$column < $columns} {incr column} {
     set register [find_inst [hit_register $channel $column]]
