@@ -37,6 +37,10 @@ while {[gets $file refill] >= 0} {
   }
 }
 close $file
+
+# A database read from DEF keeps no supply rules: the pdn stage's again
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
