@@ -459,3 +459,66 @@ C27   Three M3.S.6 markers on slice edges that  The slice abstract blocks the su
       face the spine (release 1.1).             landings beyond its outline (M3 and M4);      top sign-off (drc)
                                                 the top drawn again on it has none.
 ====  ========================================  ============================================  ==========================  ========
+
+6 Review of functional ECO 1
+============================
+
+The architecture plan's section on functional ECO 1 adds the reserved-tag
+match rule as an ECO on the release 1.2 layout. Its review reported
+findings 26 to 30 (Design review of the architecture plan, section Review
+of functional ECO 1). The first table gives each finding, its resolution
+and the run that covers it. The second gives the items of the ECO work,
+E1 to E5. Runs are named by their record in runs/: the ECO bench record
+(``eco1_bench.rst``), the ECO stage record (``eco1_stage.rst``), the ECO
+DRC record (``eco1_drc.rst``) and the release 1.3 record
+(``release_1_3.rst``).
+
+====  ========================================  ============================================  ==========================  ========
+No.   Failing case                              Resolution                                    Test or run                 Status
+====  ========================================  ============================================  ==========================  ========
+26    A wildcard post storing tag 0xFFFFFF      The model writes the rule as a select on the  ``+test=wildcard`` on the   passes
+      matches a header of tag 0xFFFFFF under    wildcard. Seven bench cases, each with an     patched copy; ``make
+      the wrong rule ``tags equal | (wildcard   older wildcard post that stores the           eco-bench-probe``; ECO
+      & ~key[23])``, and no listed case tells   reserved header's tag; a coverage count of    bench record
+      the two rules apart.                      such searches that fails at zero.
+27    Slice views written over release 1.2's    Everything the ECO writes lies under          ``make signoff`` (base and  passes
+      bind the base top to a GDS its slice run  ``build/eco1``; the ECO top reads the         ECO configurations)
+      did not pass, and an ECO top reading      patched copy and the ECO slice views and
+      ``rtl/`` holds another slice RTL.         names the slice's ECO run (``slice_run``).
+28    Placing about 32 gates removes start      Only fillers under the new gates go, and      Slice ECO sign-off          passes
+      cells, a full refill adds more than 64,   only the remainders of cut fillers are        (frozen, goals)
+      and a moved cell is not read by the       filled again; no start cell moves
+      frozen check.                             (cells_moved 0, goal); 35 logic cells.
+29    The ECO route could bring back M1         The routing session sets M2 as the lowest     Slice ECO sign-off          passes
+      signal wires, and the ECO ran no          layer and fails on any M1 wire; the frozen    (frozen); ``make
+      whole-die DRC.                            table keeps M1 (the changed nets' M1-M2 vias  eco-drc-slice``
+                                                excepted); the DRC stage runs on the ECO's
+                                                slice GDS against release 1.2's.
+30    The ECO's own checks left out the         ``make signoff`` runs every own check on the  ``make signoff``            passes
+      four-state reset simulation, the SLVT     ECO build (``eco-check-NAME``).
+      share and the other scripts.
+====  ========================================  ============================================  ==========================  ========
+
+The items of the ECO work follow.
+
+====  ========================================  ============================================  ==========================  ========
+No.   Failing case                              Resolution                                    Test or run                 Status
+====  ========================================  ============================================  ==========================  ========
+E1    The frozen RTL, model and bench must      Patches in ``eco/`` applied to a copy;        ``make eco-base-check``;    passes
+      stay as release 1.2's, and the base       release 1.2's DEF checksums are checked on    ECO bench record
+      rebuilt byte for byte.                    every build. Each new case fails on release
+                                                1.2's RTL and on the wrong form.
+E2    An ECO route on the routed slice          Every other net is held as special wiring     ECO stage record            passes
+      rerouted 478 nets and moved their M1-M2   in a routing session of its own; the 68
+      vias.                                     changed nets are routed there and spliced
+                                                into the patched database.
+E3    Key bit 23 taken from the compares' key   One INVx2 at the key register and a BUFx6f    ECO stage record; slice     passes
+      tree slowed the compare paths (92.8 to    per channel; an inverter per channel missed   ECO sign-off (slack,
+      24.7 ps); inverters per channel missed    slew or setup.                                electrical)
+      slew (INVx3) or setup (INVx8).
+E4    Sign-off's frozen check reads no          The start is release 1.2's routed DEF.        Slice and top ECO sign-off  passes
+      database of the flow's newer schema.                                                    (frozen)
+E5    Release 1.3 from one ``make signoff``     Release record.                               Release 1.3 record          planned
+      run and ``signoff run --release`` at
+      both ECO levels.
+====  ========================================  ============================================  ==========================  ========

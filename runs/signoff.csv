@@ -13,6 +13,20 @@ tmu_slice,setup_slack_ns,0.025283
 tmu_slice,synth_cells,20769
 tmu_slice,timed_endpoints,20642
 tmu_slice,wire_length_um,311172
+tmu_slice_eco1,bench_result_latency_cycles,75
+tmu_slice_eco1,bench_search_interval_cycles,75
+tmu_slice_eco1,cell_area_um2,4233.61
+tmu_slice_eco1,core_area_um2,16500.4
+tmu_slice_eco1,die_area_um2,16500.4
+tmu_slice_eco1,excepted_endpoints,0
+tmu_slice_eco1,exceptions,2
+tmu_slice_eco1,hold_slack_ns,0.009965
+tmu_slice_eco1,period_ns,0.74074
+tmu_slice_eco1,power_mw,124.687
+tmu_slice_eco1,setup_slack_ns,0.025369
+tmu_slice_eco1,synth_cells,20839
+tmu_slice_eco1,timed_endpoints,20642
+tmu_slice_eco1,wire_length_um,311942
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
 tmu_top,cell_area_um2,3844.02
