@@ -18,11 +18,12 @@ slice_run = "build/signoff_make/tmu_slice_eco1"
 # Netlists and layout
 # ------------------------------------------------------------------
 
-# The top's netlist and layout are release 1.2's, unchanged. Its GDS is
-# merged with the ECO's slice GDS.
+# The top's netlist and layout are release 1.2's, unchanged: the DEF is
+# a copy in the ECO's folder, and the GDS is merged there with the ECO's
+# slice GDS.
 [files]
 synth = "build/top/synth/tmu_top.v"
-def   = "build/top/layout/tmu_top.def"
+def   = "build/eco1/top/tmu_top.def"
 gds   = "build/eco1/top/tmu_top.gds"
 
 # ------------------------------------------------------------------
