@@ -235,3 +235,27 @@ The following commands were run in ``/work/main``::
   MD5 after the run.
 - A marker's place is matched exactly (to 0.01 nm), so a marker that
   moved by any amount counts as new.
+
+8. Routing trials against M4.S.5
+--------------------------------
+
+Every new M4.S.5 marker is an edge of 1 to 40 nm where an M4 line end of a
+changed net and one of a held net on the adjacent track overlap in
+projection by less than the rule's 44 nm. The router has no such rule, and
+release 1.2 breaks it 5,118 times. Two routing settings of the ECO's
+routing session were tried on the last build's patched DEF, each judged
+with the rule alone (the deck's M4.S.5 line on layer 40/0 in KLayout,
+seconds a run), which gives the stage's counts: 5,118 on release 1.2 and
+5,160 on the ECO.
+
+============================================ ===========================================
+Routing of the changed nets                  M4.S.5 markers not at a release 1.2 place
+============================================ ===========================================
+M2 to M5 (the ECO stage)                     46
+M2 to M3                                     not routed: the SRAM read data pins lie on
+                                             M4 (GRT-0029)
+M2 to M5, global-route adjustment 0.95 on    54
+M4
+============================================ ===========================================
+
+Neither trial was kept, and the item stays open.
