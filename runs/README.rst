@@ -81,6 +81,11 @@ Whole-die DRC, LUP left out  slice     drc        not read   not read  not read 
 Whole-die DRC, tiles         slice     drc        not read   not read  not read   28,470  not read   23 min, every rule
 Whole-die DRC, tiles         top       drc        not read   not read  not read   446,108 not read   52 min, slice interiors cut
 Top on the via-landing abst. top       layout     -24.5 ps   -1,678    +0.3 ps    0       not read   sign-off +10.9 ps, release 1.2
+ECO, one session             slice     eco        +13.8 ps   0         +10.4 ps   0       not read   478 nets rerouted
+ECO, nets held, INVx3        slice     eco        +13.5 ps   0         +10.4 ps   0       not read   68 nets, slew 0.39 ns
+ECO, INVx8 per channel       slice     eco        -8.6 ps    not read  not read   0       not read   not kept
+ECO, INVx2 and BUFx6f        slice     eco        +13.1 ps   0         +10.4 ps   0       not read   35 gates, sign-off +25.4 ps
+Whole-die DRC, ECO slice     slice     drc        not read   not read  not read   28,512  not read   26 min, 46 new M4.S.5
 ============================ ========= ========== ========== ========= ========== ======= ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -98,7 +103,9 @@ repair stage and the top at the new outline), ``third_signoff.rst``,
 ``release_1_0.rst`` (the release run), ``drc_stage.rst`` (the flow's
 whole-die DRC), ``top_closure.rst`` (the top closed in the design),
 ``release_1_1.rst`` (its release run), ``release_1_2.rst`` (the release
-run after the slice edge markers), and
+run after the slice edge markers), ``eco1_bench.rst``, ``eco1_stage.rst``
+and ``eco1_drc.rst`` (the reserved-tag ECO), ``release_1_3.rst`` (its
+release run), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -129,7 +136,10 @@ count in those outputs, not the router's. The two rows after it are the
 tiled stage's runs on the release 1.1 build (``drc_stage.rst``, section
 10); their DRC column counts the deck's markers in the own drawing. The
 last row is the top drawn on the slice abstract that blocks its via
-landings (``top_closure.rst``, section 9), the release 1.2 build. The flow reads the
+landings (``top_closure.rst``, section 9), the release 1.2 build. The ECO rows are
+the reserved-tag ECO stage on that slice (``eco1_stage.rst``, section 3;
+stage eco is ``make eco-layout-slice``) and its whole-die DRC
+(``eco1_drc.rst``); their bench is in ``eco1_bench.rst``. The flow reads the
 top's input port paths from the reference register, the more pessimistic
 reading, so its figures there are below sign-off's (setup +0.4 ps, hold
 +8.0 ps at FF on the same build). The DRC column is the router's count after
