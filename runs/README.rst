@@ -82,7 +82,7 @@ Whole-die DRC, tiles         slice     drc        not read   not read  not read 
 Whole-die DRC, tiles         top       drc        not read   not read  not read   446,108 not read   52 min, slice interiors cut
 Top on the via-landing abst. top       layout     -24.5 ps   -1,678    +0.3 ps    0       not read   sign-off +10.9 ps, release 1.2
 ECO, one session             slice     eco        +13.8 ps   0         +10.4 ps   0       not read   478 nets rerouted
-ECO, nets held, INVx3        slice     eco        +13.5 ps   0         +10.4 ps   0       not read   68 nets, slew 0.39 ns
+ECO, nets held, INVx3        slice     eco        +13.5 ps   0         +10.4 ps   0       not read   67 nets, slew 0.39 ns
 ECO, INVx8 per channel       slice     eco        -8.6 ps    not read  not read   0       not read   not kept
 ECO, INVx2 and BUFx6f        slice     eco        +13.1 ps   0         +10.4 ps   0       not read   35 gates, sign-off +25.4 ps
 Whole-die DRC, ECO slice     slice     drc        not read   not read  not read   28,512  not read   26 min, 46 new M4.S.5
