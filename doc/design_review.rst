@@ -489,11 +489,11 @@ No.   Failing case                              Resolution                      
       cells, a full refill adds more than 64,   only the remainders of cut fillers are        (frozen, goals)
       and a moved cell is not read by the       filled again; no start cell moves
       frozen check.                             (cells_moved 0, goal); 35 logic cells.
-29    The ECO route could bring back M1         The routing session sets M2 as the lowest     Slice ECO sign-off          passes
-      signal wires, and the ECO ran no          layer and fails on any M1 wire; the frozen    (frozen); ``make
-      whole-die DRC.                            table keeps M1 (the changed nets' M1-M2 vias  eco-drc-slice``
-                                                excepted); the DRC stage runs on the ECO's
-                                                slice GDS against release 1.2's.
+29    The ECO route could bring back M1         The routing session sets M2 as the lowest     Slice ECO sign-off          fails
+      signal wires, and the ECO ran no          layer and fails on any M1 wire; the frozen    (frozen) passes; ``make
+      whole-die DRC.                            table keeps M1 (the changed nets' M1-M2 vias  eco-drc-slice`` fails on
+                                                excepted); the DRC stage runs on the ECO's    46 new M4.S.5 markers,
+                                                slice GDS against release 1.2's.              28 on changed nets
 30    The ECO's own checks left out the         ``make signoff`` runs every own check on the  ``make signoff``            passes
       four-state reset simulation, the SLVT     ECO build (``eco-check-NAME``).
       share and the other scripts.

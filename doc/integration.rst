@@ -13,19 +13,35 @@ enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe release 1.2, the build of commit aca8465, whose
-``make signoff`` run is recorded in the Release 1.2 record in runs/.
-Sections 2, 4 and 5 keep figures of earlier builds where the release
-changed nothing that they depend on (the outline, the pin map, the resets
-and the scan order), and each table names its run. The block is not
-signed off: both levels passed sign-off in that run.
+The notes describe release 1.3, the build of commit RELCOMMIT, whose
+``make signoff`` run is recorded in the Release 1.3 record in runs/.
+Release 1.3 is release 1.2 with functional ECO 1 (reserved tags) made
+inside the slice, so every figure of the top's own layout is release
+1.2's. Sections 2, 4 and 5 keep figures of earlier builds where the
+release changed nothing that they depend on (the outline, the pin map, the
+resets and the scan order), and each table names its run.
 
 The hand-off set of each level is written by ``make handoff`` into
-``build/handoff/``, with the size and SHA-256 sum of every file in its
-``MANIFEST``. The following table gives the set of ``make handoff`` in the
-``make signoff`` run of commit 2467d8b (release 1.1); the set of release
-1.2 has the same files, with the top's layout, views and the slice
-abstract drawn again.
+``build/handoff/`` for release 1.2, and by ``make eco-check-handoff``
+into ``build/eco1/handoff/`` for release 1.3, with the size and SHA-256
+sum of every file in its ``MANIFEST``. The following table gives the set
+of ``make handoff`` in the ``make signoff`` run of commit 2467d8b
+(release 1.1); the later sets have the same files. Release 1.3 changes
+the following files against release 1.2:
+
+* ``tmu_slice.gds``, ``tmu_slice.v`` and the slice's SPEF files: 35 cells
+  and 68 nets of the reserved-tag rule (``runs/eco1_stage.rst``).
+* ``tmu_slice_*.lib``: the cell area (+2.9 um2) and the slice's minimum
+  period arc at FF (the hit registers' paths, 10.3 ps longer); every
+  boundary arc lies within 0.5 ps of release 1.2's.
+* ``tmu_top.gds``: the new slice GDS merged in; the top's own layout is
+  release 1.2's.
+* ``tmu_top_*.lib``: written again from the same top with the new slice
+  views; the east port arcs lie within 1 ps of the routed top as before.
+
+``tmu_slice.lef`` holds the same pins and blockages, with the supply pins
+written ahead of the signal pins. ``tmu_top.lef``, ``tmu_top.v`` and both
+levels' constraints are unchanged.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
@@ -433,23 +449,45 @@ a pitch of 25 um across the full height of the block, ``VDD`` from
 x = 4.2 um and ``VSS`` from x = 6.8 um. The static IR drop is limited to
 3 % of 0.7 V on each rail, of which the top takes 2 % and each slice 1 %.
 The following table gives the power at the full-list workload, which
-keeps every slice full, and the IR drop.
+keeps every slice full, and the IR drop, from the ``make signoff`` run of
+commit 032bc4e (release 1.3).
 
 =============================  ===============================  ==========================================
 Figure                         Value                            Run
 =============================  ===============================  ==========================================
-Power per slice                124.67 mW, TT                    slice sign-off, ``make signoff`` run of
-                                                                commit aca8465
-Power of the block             1,002.1 mW, TT, each slice at    top sign-off, same run
-                               124.7 mW
-IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice sign-off, same run
+Power per slice                124.69 mW, TT                    slice ECO sign-off (``tmu_slice_eco1``)
+Power of the block             1,002.2 mW, TT, each slice at    top ECO sign-off (``tmu_top_eco1``)
+                               124.69 mW
+IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice ECO sign-off
                                ``VSS`` (3.04 mV)
-IR drop, top share (2 %)       1.004 % ``VDD``, 0.996 %         top sign-off, same run, which reads the
-                               ``VSS`` (7.03 mV)                slice abstract with its straps cut at the
-                                                                rail pitch
-IR drop, top, own check        1.503 % ``VDD``, 1.504 %         ``make ir-top``, same run
+IR drop, top share (2 %)       1.004 % ``VDD``, 0.996 %         top ECO sign-off, which reads the slice
+                               ``VSS`` (7.03 mV)                abstract with its straps cut at the rail
+                                                                pitch
+IR drop, top, own check        1.503 % ``VDD``, 1.504 %         ``make ir-top`` on the ECO build
                                ``VSS``
 =============================  ===============================  ==========================================
+
+Sign-off forms the power as follows. For each SRAM macro it adds the
+specification's figure (2.5 mW for ``fakeram7_128x64``, 1.5 mW for
+``fakeram7_256x32``) to the power that the macro's Liberty gives at the
+workload, about 3.77 mW a macro. The top counts each slice with the power
+of the slice's own run and adds its own cells. The following table gives
+the parts.
+
+==============================  ==============  ===============
+Part                            ``tmu_slice``   ``tmu_top``
+==============================  ==============  ===============
+Macros, Liberty                 75.41 mW        in the slices
+Macros, specification figure    46.00 mW        in the slices
+Slices                          none            997.50 mW
+Clock tree                      2.01 mW         2.39 mW
+Registers                       0.51 mW         1.79 mW
+Other logic                     0.75 mW         0.49 mW
+Total                           124.69 mW       1,002.17 mW
+==============================  ==============  ===============
+
+The standard cells of a slice take 3.27 mW and those of the top 4.67 mW.
+Release 1.2 read 124.67 mW a slice and 1,002.1 mW in all.
 
 Sign-off reads a copy of the slice abstract whose M5 supply straps are
 cut at the 0.54 um rail pitch, so each slice's current enters along the
@@ -479,18 +517,22 @@ The following figures rest on estimates:
 
 * The SRAMs have a typical Liberty view only, which stands for every
   corner with a 10 % derate. Every path through them is an estimate, and
-  so is their power, which is what their Liberty states.
+  so is their power, which is what their Liberty states plus the
+  specification's figure a macro (section 6).
 * The power comes from a zero-delay workload run, so glitch power is left
   out.
-* The DRC deck of the ``make signoff`` run of commit aca8465 ran on the
+* The DRC deck of the ``make signoff`` run of commit 032bc4e ran on the
   windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
   in the top.
 * The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
   ``test_mode`` = 0 only and leave out ``scan_out``. The scan shift
   simulation, which has zero delays, stands in for the chain order.
 
-The following item of the pending list is not met:
+The following items of the pending list are not met:
 
+* ``eco_drc_slice``: the DRC stage on the ECO slice finds 46 own M4.S.5
+  markers that release 1.2's slice does not have, 28 on the ECO's
+  changed nets (``runs/eco1_drc.rst``).
 * ``drc_stage``: the flow's whole-die DRC stage fails both levels on
   markers in the own drawing, nearly all on the power grid's vias (28,470
   in the slice, 446,505 in the top of release 1.2), under rules that

@@ -42,3 +42,18 @@ tmu_top,setup_slack_ns,0.010876
 tmu_top,synth_cells,14289
 tmu_top,timed_endpoints,24608
 tmu_top,wire_length_um,384798
+tmu_top_eco1,bench_result_latency_cycles,75
+tmu_top_eco1,bench_search_interval_cycles,75
+tmu_top_eco1,cell_area_um2,3844.02
+tmu_top_eco1,core_area_um2,22338.9
+tmu_top_eco1,die_area_um2,165060
+tmu_top_eco1,excepted_endpoints,455
+tmu_top_eco1,exceptions,12
+tmu_top_eco1,hold_slack_ns,0.007415
+tmu_top_eco1,max_delays_ns,0.74
+tmu_top_eco1,period_ns,0.74074
+tmu_top_eco1,power_mw,1002.17
+tmu_top_eco1,setup_slack_ns,0.01114
+tmu_top_eco1,synth_cells,14289
+tmu_top_eco1,timed_endpoints,24608
+tmu_top_eco1,wire_length_um,384798
