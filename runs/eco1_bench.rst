@@ -119,7 +119,7 @@ figure check (both figures at or under 76) is unchanged.
 3. Runs on the patched copy
 ---------------------------
 
-Commands, from ``/work/wt_bench`` at commit ``b67b965``, with the two
+Commands, at commit ``b67b965``, with the two
 commands run side by side:
 
 - ``make eco-sources eco-sim``: copy, patches and the 15 sim runs and the
@@ -161,7 +161,7 @@ the changed workload, not from the RTL. The frozen bench on a copy with only
 ``eco/rtl.patch`` applied gives 74.92 and 75 again, equal to release 1.2.
 Seeds 2 to 4 of the patched copy give means of 75.01, 75.22 and 74.91
 (frozen: 75.12, 74.81, 74.89), so seed 1 of the new workload is at the high
-end. These checks were made outside the targets: the copy was made by hand
+end. These checks were made outside the targets: the copy was made
 with ``cp`` and ``patch``, and the seeds were run through a scratch makefile
 that includes ``tools/tools.mk`` and calls ``run_sim``.
 
@@ -208,7 +208,7 @@ A case that passes on a wrong copy, or that is missing, fails the probe.
 
 A further run outside the targets shows the written outcomes at work. It
 used release 1.2's RTL and release 1.2's model with only
-``eco/bench.patch`` (``build/eco1/try_bench_only``, made by hand with
+``eco/bench.patch`` (``build/eco1/try_bench_only``, made with
 ``cp`` and ``patch``, then ``make sim SIM_RUNS=wildcard`` with that copy's
 lists). There the design and the model agree on the old rule, yet all
 seven cases FAIL on the written outcome (for example ``e101 15a5a5 9abcde

@@ -204,7 +204,7 @@ keep clear of them.
 6. Commands
 -----------
 
-The following commands were run in ``/work/main``::
+The following commands were run from the repository root::
 
   make drc-slice DRC_DIR=build/drc_base DRC_JOBS=5
   make eco-drc-slice ECO_DRC_DIR=build/eco1/drc_slice DRC_BASE_DIR=build/drc_base/slice DRC_JOBS=5
