@@ -518,7 +518,8 @@ E3    Key bit 23 taken from the compares' key   One INVx2 at the key register an
       slew (INVx3) or setup (INVx8).
 E4    Sign-off's frozen check reads no          The start is release 1.2's routed DEF.        Slice and top ECO sign-off  passes
       database of the flow's newer schema.                                                    (frozen)
-E5    Release 1.3 from one ``make signoff``     Release record.                               Release 1.3 record          planned
-      run and ``signoff run --release`` at
-      both ECO levels.
+E5    Release 1.3 from one ``make signoff``     Both ECO levels SIGNOFF PASS in ``make        Release 1.3 record          passes
+      run and ``signoff run --release`` at      signoff`` and under ``--release`` (commit
+      both ECO levels.                          032bc4e); 32 of 34 steps pass, the DRC
+                                                stage's two failing.
 ====  ========================================  ============================================  ==========================  ========

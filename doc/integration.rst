@@ -13,7 +13,7 @@ enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe release 1.3, the build of commit RELCOMMIT, whose
+The notes describe release 1.3, the build of commit 032bc4e, whose
 ``make signoff`` run is recorded in the Release 1.3 record in runs/.
 Release 1.3 is release 1.2 with functional ECO 1 (reserved tags) made
 inside the slice, so every figure of the top's own layout is release

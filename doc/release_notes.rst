@@ -2,7 +2,108 @@
 Headford-TMU release notes
 ==========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is the build of commit 032bc4e. It is release 1.2 with
+functional ECO 1 (reserved tags), made on release 1.2's routed layout. One
+``make signoff`` run from a clean clone of that commit rebuilt release 1.2,
+applied the ECO, ran a whole sign-off of the base and ECO configurations of
+both levels, every own check on the ECO build and the slice DRC stage, and
+``signoff run --release`` then judged each ECO level of the same build
+against the release bars (``runs/release_1_3.rst``). The following table
+gives the verdicts.
+
+=================== ================================= ================================
+Configuration       ``make signoff``                  ``signoff run --release``
+=================== ================================= ================================
+``tmu_slice_eco1``   SIGNOFF PASS                      SIGNOFF PASS
+``tmu_top_eco1``    SIGNOFF PASS                      SIGNOFF PASS
+``tmu_slice``       SIGNOFF PASS                      not run
+``tmu_top``         SIGNOFF PASS                      not run
+=================== ================================= ================================
+
+Both ECO levels are signed off. Of the 34 steps of ``make signoff``, 32
+pass. The two that fail are the whole-die DRC stage on release 1.2's
+slice (``drc_stage``, open since release 1.1) and its comparison of the
+ECO slice with release 1.2's (``eco_drc_slice``, section 3).
+
+2 The change and how it was made
+================================
+
+Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for the message
+layer's own traffic. A posted receive with the tag wildcard now matches
+every key tag with bit 23 clear and none with bit 23 set; one without it
+matches on equal tags, reserved ones too (Headford-TMU interface
+specification, section 3.3). Posting order, stamps, the merge, compaction,
+the unexpected path and the latency bound are unchanged.
+
+The frozen design is release 1.2, whose RTL, constraints and layout
+scripts are unchanged; ``make`` rebuilds its routed DEFs byte for byte
+(slice ``e710a4d4...``, top ``c9e79f02...``). The compare, the reference
+model and the testbench are patched in a copy (``eco/``). In each of the 16
+compares of a slice the new hit is the old one with the case (tag wildcard
+and key bit 23) removed. The ECO stage on release 1.2's routed slice adds
+a NAND2 and an SLVT AND2 per compare beside its hit register, and an INVx2
+and two BUFx6f at the key register, 35 cells in filler sites. Only the
+fillers under them were removed and only the cut remainders refilled; no
+start cell moved. The 68 changed nets were routed with M2 as the lowest
+signal layer while every other net was held, and their routing was
+spliced into the patched database (``runs/eco1_stage.rst``). The top's
+routed database is used unchanged, with the ECO's slice views and GDS.
+
+The bench adds seven reserved-tag cases to the wildcard run and reserved
+tags to the full-list workload. Each case fails on release 1.2's RTL and
+on the wrong form ``tags equal | (wildcard & ~key[23])``
+(``runs/eco1_bench.rst``).
+
+3 Results and open items
+========================
+
+The following table gives the ECO build's figures against release 1.2's.
+
+============================== ============================ ================ ================
+Target                         Limit                        Release 1.2      Release 1.3
+============================== ============================ ================ ================
+Setup, slice (SS)              no negative slack            +25.3 ps         +25.4 ps
+Hit registers, setup (SS)      no negative slack            +57.4 ps         +34.7 ps
+Hold, slice (FF)               no negative slack            +9.9 ps          +10.0 ps
+Setup, top (SS)                no negative slack            +10.9 ps         +11.1 ps
+Hold, top (FF)                 no negative slack            +7.4 ps          +7.4 ps
+Flat timing (SS, FF)           no negative slack            +12.8 / +7.4 ps  +13.1 / +7.4 ps
+ECO cells, slice               at most 64 logic cells       none             35, none moved
+Placed cells, chip             about 300,000                263,259          263,539
+SLVT share                     at most 35 %                 11.9 %           11.9 %
+Power, top (TT)                none                         1,002.1 mW       1,002.2 mW
+Static IR drop, slice, top     1 %, 2 %                     0.435, 1.004 %   0.435, 1.004 %
+Bench figures                  at most 76 cycles            75, 75           75, 75
+Mutants, top (all, control)    85 %, 70 %                   86.7, 70 %       86.7, 70 %
+Coverage, slice (lines, br.)   90 %                         96.1, 93.7 %     96.1, 93.8 %
+DRC and LVS (sign-off)         no error                     clean            clean
+============================== ============================ ================ ================
+
+Flat timing is on sign-off's extraction. The hit registers lose 22.7 ps
+of setup at SS to the new AND2 and the
+places of the new gates; the slice's worst paths lie elsewhere and did
+not move.
+
+The following items stay open:
+
+* ``eco_drc_slice``. The DRC stage on the ECO slice finds 46 own M4.S.5
+  markers that release 1.2's run does not have, 28 of them on changed
+  nets, and 24 of release 1.2's markers touch a changed net or a new
+  gate. M4.S.5 is a rule that release 1.2 breaks 5,118 times and that
+  sign-off counts among those that stock blocks also break; the router
+  does not know it. Two routing trials gave no fewer
+  (``runs/eco1_drc.rst``).
+* ``drc_stage``, ``clock_insertion`` and ``mutant_proofs`` stay as in
+  release 1.2 (section 6): the DRC stage gives the same counts on release
+  1.2's slice, the top's layout and clock tree are release 1.2's, and the
+  top's mutant draw on the patched RTL is the same, with the same
+  verdicts.
+* The compaction rate with the exchange register has not been measured.
+
+4 Release 1.2
 =============
 
 Release 1.2 is the build of commit aca8465. One ``make signoff`` run from
@@ -21,7 +122,7 @@ Level          ``make signoff``                  ``signoff run --release``
 Both levels are signed off, and every own check of ``make signoff``
 passes.
 
-2 Changes since 1.1
+5 Changes since 1.1
 ===================
 
 Release 1.1 left three M3.S.6 markers (corner spacing of M3, 20 nm) on
@@ -39,7 +140,7 @@ has less setup margin than release 1.1's (+10.9 ps against +20.5 ps at
 SS), on a path from the spine into slice 0 that is not one of the groups
 of the closure plan; every group holds its goal.
 
-3 Results and open items
+6 Results and open items
 ========================
 
 The following table gives the figures that changed from release 1.1;
@@ -73,7 +174,7 @@ The following items stay open:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-4 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is the build of commit 2467d8b. One ``make signoff`` run from
@@ -91,11 +192,11 @@ Level          ``make signoff``                  ``signoff run --release``
 
 The slice is signed off. The top is not: its one open check is three
 M3.S.6 markers in sign-off's DRC windows, on slice edges that face the
-spine (section 4). Every other check of the top passes, and so does every
+spine (section 10). Every other check of the top passes, and so does every
 own check of ``make signoff``. A chip that places this release takes the
 top as an unsigned block.
 
-5 Changes since 1.0
+8 Changes since 1.0
 ===================
 
 Release 1.0 left the top with setup and hold misses at its east ports and
@@ -127,7 +228,7 @@ release 1.1 closes the top there (``runs/top_closure.rst``).
   between edges and renumbering across the stamp wrap (``make sim``),
   and phases for the held-winner compare and the credit sums.
 
-6 Results
+9 Results
 =========
 
 The following table gives the targets of the statement of work against
@@ -158,8 +259,8 @@ Flat timing                    no negative slack            +19.4 ps setup at SS
 Hand-off east arcs             within 1 ps                  0 of 1,128 over at SS, TT and FF
 ============================== ============================ ==========================================
 
-7 Open items
-============
+10 Open items
+=============
 
 Each item below that has a key is a row of ``signoff/pending``, where its
 full figure and cause are kept.
@@ -179,8 +280,8 @@ The following items are open outside the pending list:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-8 Release 1.0
-=============
+11 Release 1.0
+==============
 
 Release 1.0 is the build of commit f4af8a7. One ``make signoff`` run from
 a clean clone of that commit rebuilt both levels to GDS, ran a whole
@@ -196,11 +297,11 @@ Level          ``make signoff``                  ``signoff run --release``
 ============== ================================= ================================
 
 The slice is signed off. The top is not: its open items are listed in
-section 3, and under the release bars each open item fails. A chip that places
+section 13, and under the release bars each open item fails. A chip that places
 this release takes the top as an unsigned block.
 
-9 Results of 1.0
-================
+12 Results of 1.0
+=================
 
 The following table gives the targets of the statement of work against
 the release run. Paths through the SRAM macros rest on their typical-only
@@ -229,7 +330,7 @@ DRC and LVS                    no error                     slice clean; top 4 m
 Flat timing                    no negative slack            -13.8 ps setup at SS, -6.6 ps hold at FF
 ============================== ============================ ==========================================
 
-10 Open items of 1.0
+13 Open items of 1.0
 ====================
 
 Each item below is a row of ``signoff/pending``, where its full figure
@@ -268,7 +369,7 @@ The following items are open outside the pending list:
   four-state simulation.
 * The compaction rate with the exchange register has not been measured.
 
-11 Hand-off set of 1.0
+14 Hand-off set of 1.0
 ======================
 
 ``make handoff`` writes the set of each level under ``build/handoff/``,
