@@ -167,7 +167,10 @@ with eight, beside CI. Both record checks passed against the
 ``.ci/run`` on a clean clone of commit dd01f88, whose flow, checks and
 configurations are those of commit 032bc4e (the commits between change
 only records and tool notes), with an empty HOME, ended with "25 passed,
-0 failed" after 49 minutes, beside the release runs.
+0 failed" after 49 minutes, beside the release runs. On a clean clone of
+commit 81ba86a, which adds only records and documents, it ended with the
+same line after 48 minutes, alone on the machine: 8 minutes more than
+release 1.2's 40 to 43, mostly the ECO bench at both levels.
 
 5. Not run
 ----------
