@@ -12,6 +12,7 @@ module tmu_insert_dispatcher (
   output logic            pop,
   input  logic [15:0]     next_stamp,
   input  logic            renumber_block,
+  input  logic            reload_valid,
   output logic            dispatch,
   output logic            renumber_request,
   input  logic [7:0]      slice_ready,
@@ -60,7 +61,12 @@ module tmu_insert_dispatcher (
   assign mask_write      = head_config & (head_data[67:64] == 4'd1) & (head_data[7:0] != 8'd0);
 
   assign eligible = slice_mask & credit_live & slice_ready;
-  assign dispatch = head_valid & head_post & ~renumber_block & (eligible != 8'd0);
+  // A post that finds its stamp due requests a renumbering pass, and the
+  // same register stops posting until the pass reloads the stamp unit.
+  // The request and the stop are one state: a consume that clears the
+  // due epoch meanwhile does not resume posting, so no pass can start
+  // after a post has been stamped.
+  assign dispatch = head_valid & head_post & ~renumber_block & ~renumber_request & (eligible != 8'd0);
   assign pop      = dispatch | head_config;
 
   // ------------------------------------------------------------------
@@ -132,7 +138,7 @@ module tmu_insert_dispatcher (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      taken[i]            = head_valid & head_post & ~renumber_block & grant[i];
+      taken[i]            = head_valid & head_post & ~renumber_block & ~renumber_request & grant[i];
       tail_credit_next[i] = taken[i] ? credit_sum_taken[i] : credit_sum[i];
       sum_zero[i]         = (tail_credit[i] == 11'd0) & (credit_count[i] == 11'd0);
       sum_one[i]          = ((tail_credit[i] == 11'd1) & (credit_count[i] == 11'd0))
@@ -173,7 +179,7 @@ module tmu_insert_dispatcher (
     end else begin
       dispatch_valid        <= dispatch;
       dispatch_config_valid <= threshold_write;
-      renumber_request      <= head_valid & head_post & renumber_block;
+      renumber_request      <= ~reload_valid & (renumber_request | (head_valid & head_post & renumber_block));
     end
   end
 
@@ -231,6 +237,11 @@ module tmu_insert_dispatcher (
 
     credit_sum_in_range : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (12'(tail_credit[i]) + 12'(credit_count[i])) <= 12'd1024);
   end
+
+  // A request stays up until its pass reloads the stamp unit
+  request_held : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) (renumber_request & ~reload_valid) |=> renumber_request);
+
+  no_dispatch_while_requested : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) renumber_request |-> !dispatch);
 
   grant_one_hot : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) dispatch |-> ((grant != 8'd0) && ((grant & (grant - 8'd1)) == 8'd0)));
 `endif

@@ -91,7 +91,10 @@ module tmu_search_control (
   assign idle           = ~busy & (holdoff == 3'd0);
   assign start_renumber = idle & renumber_request;
   assign start_search   = idle & pending_valid & ~renumber_request;
-  assign fifo_read      = idle & ~pending_valid & ~renumber_request & ~fifo_empty & ~fifo_read_reset & (result_credit != 2'd0) & (unexpected_credit != 2'd0);
+  // No read while the core reset holds this controller: the FIFO's read
+  // pointer and the credit return keep their state through a core reset,
+  // so a header read then would be dropped with its credit returned.
+  assign fifo_read      = ~reset & idle & ~pending_valid & ~renumber_request & ~fifo_empty & ~fifo_read_reset & (result_credit != 2'd0) & (unexpected_credit != 2'd0);
 
   // A header takes a credit of both buffers; the one that its outcome
   // does not use comes back with the notice, and may come back in the

@@ -568,6 +568,7 @@ module tmu_top (
     .pop                   (pop),
     .next_stamp            (next_stamp),
     .renumber_block        (renumber_block),
+    .reload_valid          (reload_valid),
     .dispatch              (dispatch),
     .renumber_request      (renumber_request_east),
     .slice_ready           (slice_ready),
