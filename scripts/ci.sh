@@ -44,12 +44,7 @@ step kit                 make kit
 step rebank_selftest     bash scripts/check_rebank_selftest.sh
 step drc_selftest        make drc-selftest
 step sim                 make sim
-
-# Reserved-tag ECO: the patched copy's runs, and the probe that the new
-# cases fail on both wrong forms of the rule
-step eco_sources         make eco-sources
-step eco_sim             make eco-sim
-step eco_bench_probe     make eco-bench-probe
+step bench_probe         make bench-probe
 
 # ----------------------------------------------------------------------
 # Function: lock, design and bench at both levels
@@ -58,8 +53,6 @@ step eco_bench_probe     make eco-bench-probe
 step slice_function      signoff_partial $LOG_DIR/slice_function signoff/tmu_slice.toml --only lock,design,bench
 step top_function        signoff_partial $LOG_DIR/top_function signoff/tmu_top.toml --only lock,design,bench
 step top_mutants         signoff_partial $LOG_DIR/top_mutants signoff/tmu_top.toml --only coverage,mutants -j 6
-step slice_eco_function  signoff_partial $LOG_DIR/slice_eco_function signoff/tmu_slice_eco1.toml --only lock,design,bench
-step top_eco_function    signoff_partial $LOG_DIR/top_eco_function signoff/tmu_top_eco1.toml --only lock,design,bench
 
 # ----------------------------------------------------------------------
 # Flow at full size through routing, then checks on the layouts
@@ -68,7 +61,6 @@ step top_eco_function    signoff_partial $LOG_DIR/top_eco_function signoff/tmu_t
 # Each level stops on router violations or unrouted nets.
 step slice_layout        make finish-slice
 step top_layout          make finish-top
-step eco_layout          make eco-layout-slice
 step rebank              make check-rebank
 step equiv               make equiv
 step floorplan           make check-floorplan

@@ -12,12 +12,12 @@ RESULT_DIR=$LOG_DIR/results
 SUMMARY=$LOG_DIR/summary.txt
 parts=("$@")
 if [ ${#parts[@]} -eq 0 ]; then
-  parts=(flow eco signoff checks drc)
+  parts=(flow signoff checks drc)
 fi
 for part in "${parts[@]}"; do
   case $part in
-    flow|eco|drc|signoff|checks) ;;
-    *) echo "signoff.sh: unknown part '$part' (flow, eco, drc, signoff, checks)" >&2; exit 2 ;;
+    flow|drc|signoff|checks) ;;
+    *) echo "signoff.sh: unknown part '$part' (flow, drc, signoff, checks)" >&2; exit 2 ;;
   esac
 done
 has_part() {
@@ -79,7 +79,7 @@ signoff_level() {
 }
 
 # ----------------------------------------------------------------------
-# Release 1.2: flow of both levels to GDS
+# Flow of both levels to GDS
 # ----------------------------------------------------------------------
 
 if has_part flow; then
@@ -91,67 +91,47 @@ if has_part flow; then
 fi
 
 # ----------------------------------------------------------------------
-# Reserved-tag ECO on release 1.2's routed slice
-# ----------------------------------------------------------------------
-
-if has_part eco; then
-  order+=(eco_base_check eco_sources eco_synth_slice eco_layout_slice eco_views_slice eco_gds_top)
-  step eco_base_check     make eco-base-check
-  step eco_sources        make eco-sources
-  step eco_synth_slice    make eco-synth-slice THREADS="$THREADS"
-  step eco_layout_slice   make eco-layout-slice THREADS="$THREADS"
-  step eco_views_slice    make eco-views-slice THREADS="$THREADS"
-  step eco_gds_top        make eco-gds-top THREADS="$THREADS"
-fi
-
-# ----------------------------------------------------------------------
 # Sign-off, own checks and the slice DRC stage, in parallel chains
 # ----------------------------------------------------------------------
 
-# Each level's top waits for its slice, whose report its levels check
-# reads. The own checks that need no sign-off run meanwhile; flat timing
-# on sign-off's parasitics follows the ECO's sign-off chain.
+# The top waits for the slice, whose report its levels check reads. The
+# own checks that need no sign-off run meanwhile; flat timing on
+# sign-off's parasitics follows the sign-off chain.
 pids=()
 
 if has_part signoff; then
-  order+=(tmu_slice tmu_top tmu_slice_eco1 tmu_top_eco1)
-  ( signoff_level tmu_slice 4; signoff_level tmu_top 5 ) &
-  pids+=($!)
-  ( signoff_level tmu_slice_eco1 4; signoff_level tmu_top_eco1 5 ) &
+  order+=(tmu_slice tmu_top)
+  ( signoff_level tmu_slice 6; signoff_level tmu_top 8 ) &
   pids+=($!)
 fi
 
 if has_part checks; then
-  order+=(eco_sim eco_bench_probe scan_sim_slice scan_sim_top reset_sim flat_timing measure_clocks
+  order+=(sim bench_probe scan_sim_slice scan_sim_top flat_timing measure_clocks
           cell_mix ir_top rebank rebank_selftest handoff_arcs handoff_selftest floorplan equiv)
   (
-    step eco_sim            make eco-sim
-    step eco_bench_probe    make eco-bench-probe
-    step scan_sim_slice     make eco-check-scan-sim-slice THREADS=4
-    step scan_sim_top       make eco-check-scan-sim-top THREADS=4
-    step reset_sim          make eco-check-reset-sim
-    step flat_timing        make eco-check-flat-timing THREADS=4
-    step measure_clocks     make eco-check-measure-clocks THREADS=4
-    step cell_mix           make eco-check-cell-mix THREADS=4
-    step ir_top             make eco-check-ir-top THREADS=4
-    step rebank             make eco-check-check-rebank THREADS=4
+    step sim                make sim
+    step bench_probe        make bench-probe
+    step scan_sim_slice     make scan-sim-slice THREADS=4
+    step scan_sim_top       make scan-sim-top THREADS=4
+    step flat_timing        make flat-timing THREADS=4
+    step measure_clocks     make measure-clocks THREADS=4
+    step cell_mix           make cell-mix THREADS=4
+    step ir_top             make ir-top THREADS=4
+    step rebank             make check-rebank THREADS=4
     step rebank_selftest    bash scripts/check_rebank_selftest.sh
-    step handoff_arcs       make eco-check-check-handoff THREADS=4
-    step handoff_selftest   make eco-check-check-handoff-selftest THREADS=4
+    step handoff_arcs       make check-handoff THREADS=4
+    step handoff_selftest   make check-handoff-selftest THREADS=4
     step floorplan          make check-floorplan THREADS=4
-    step equiv              make eco-check-equiv THREADS=4
+    step equiv              make equiv THREADS=4
   ) &
   pids+=($!)
 fi
 
-# The release 1.2 slice run is the reference of the ECO's
 if has_part drc; then
-  order+=(drc_selftest drc_slice eco_drc_slice eco_drc_selftest)
+  order+=(drc_selftest drc_slice)
   (
     step drc_selftest       make drc-selftest DRC_JOBS=3
     step drc_slice          make drc-slice DRC_JOBS=3
-    step eco_drc_slice      make eco-drc-slice DRC_JOBS=3
-    step eco_drc_selftest   make eco-drc-selftest
   ) &
   pids+=($!)
 fi
@@ -162,7 +142,7 @@ done
 
 if has_part checks; then
   order+=(flat_timing_signoff)
-  step flat_timing_signoff make eco-check-flat-timing FLAT_PARASITICS=signoff THREADS="$THREADS"
+  step flat_timing_signoff make flat-timing FLAT_PARASITICS=signoff THREADS="$THREADS"
 fi
 
 # ----------------------------------------------------------------------
