@@ -370,13 +370,13 @@ Port group             Interface rule                              Testbench    
 ``res_*``, ``unx_*``   A word is presented when an outcome is      Checks that ``res_valid`` and               not measured
                        ready, the ready inputs may be held at      ``unx_valid`` stay low at the first two
                        any value                                   edges
-``hdr_valid``,         No flit before the eighth ``fabric_clk``    Sends no flit before the eighth             FIFO write side out of reset at the 5th
-``hdr_flit``           cycle, the sender then holds 16 credits     ``fabric_clk`` cycle                        ``fabric_clk`` edge after every one of
-                                                                                                               129 releases per seed
+``hdr_valid``,         The first flit may be sampled at the        Sends no flit before the eighth             FIFO write side out of reset at the 5th
+``hdr_flit``           eighth ``fabric_clk`` rising edge after     ``fabric_clk`` cycle                        ``fabric_clk`` edge after every one of
+                       the release, the sender holds 16 credits                                                129 releases per seed
 =====================  ==========================================  ==========================================  ==========================================
 
 The first post is therefore accepted at the fifth ``core_clk`` edge after
-``core_rst_n`` rises. The header rule of eight cycles binds, and the probe
+``core_rst_n`` rises. The header rule of the eighth edge binds, and the probe
 shows three cycles of margin at the bench's clock periods and phase. The
 probe is a zero-delay RTL simulation and is not part of the bench. The
 same three bench runs ended in ``BENCH PASS`` in the sign-off bench check

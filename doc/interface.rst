@@ -75,9 +75,10 @@ and no credit is returned for it.
 
 These links use valid and ready. A word is transferred at a ``core_clk`` edge
 where both are high. ``post_ready`` is registered and does not depend on
-``post_valid`` in the same cycle. ``res_valid`` and ``unx_valid`` stay high,
-with their data unchanged, until the word is accepted. ``res_ready`` and
-``unx_ready`` may be held low for any time.
+``post_valid`` in the same cycle. The sender may lower ``post_valid`` or
+change ``post_data`` while ``post_ready`` is low. ``res_valid`` and
+``unx_valid`` stay high, with their data unchanged, until the word is
+accepted. ``res_ready`` and ``unx_ready`` may be held low for any time.
 
 3 Formats
 =========
@@ -197,8 +198,9 @@ The ports behave as follows:
 * After ``core_rst_n`` rises, a post may be offered in the first cycle. It is
   held off by ``post_ready``, which stays low until the internal core reset
   has released. It rises after the fourth ``core_clk`` edge at the earliest.
-* After ``fabric_rst_n`` rises, the sender holds 16 credits but must send no
-  flit before the eighth ``fabric_clk`` cycle. The FIFO write side restarts
+* After ``fabric_rst_n`` rises, the sender holds 16 credits. Its first flit
+  may be sampled at the eighth ``fabric_clk`` rising edge after
+  ``fabric_rst_n`` rises, and not earlier. The FIFO write side restarts
   only after the read side has left reset. That takes up to three
   ``core_clk`` cycles (2.2 ns) for the core-side reset to release, up to
   three ``fabric_clk`` cycles to bring the release back to the write side,
@@ -242,19 +244,22 @@ The outcome must be E when all of the following hold:
 
 1. E was accepted at least 40 ``core_clk`` cycles before H's flit was
    accepted at the header port.
-2. ``post_ready`` was high in every core cycle of those 40.
-3. No renumbering pass could have run or been pending in those 40 cycles,
-   which holds when the next stamp stayed more than 8 away from every
-   multiple of 8,192. Before the first pass after a core reset, the next
-   stamp is the number of posts accepted since that reset, mod 65,536, so the
-   condition is that this number is not within 8 of a multiple of 8,192.
+2. ``post_ready`` was high in each of the 40 core cycles after E was
+   accepted.
+3. In each of those 40 cycles the next stamp mod 8,192 was at least 5. A
+   renumbering pass is requested, pending or running only while the stamp
+   unit's own next stamp is a multiple of 8,192, and that stamp trails the
+   next stamp at the port by the posts accepted and not yet stamped, at
+   most four (the port, retiming and skid registers hold at most four
+   words). Before the first pass after a core reset, the next stamp is the
+   number of posts accepted since that reset, mod 65,536.
    After a pass that renumbered N receives, the next stamp is N plus the
-   posts accepted since the pass. The stamps in the result words show the
-   renumbering.
-4. Some enabled slice had a free tail slot in those 40 cycles. This holds
-   while the number of posts accepted since the last core reset stays below
-   1,024 times the number of enabled slices, with the mask unchanged. In
-   other cases it depends on compaction.
+   number of posts accepted from the post that triggered the pass on. The
+   stamps in the result words show the renumbering.
+4. Some enabled slice had a free tail slot in each of those 40 cycles. This
+   holds while the number of posts accepted since the last core reset stays
+   below 1,024 times the number of enabled slices, with the mask unchanged.
+   In other cases it depends on compaction.
 
 Condition 4 covers a post that waits alone in the skid buffer while every
 enabled slice is out of tail slots. ``post_ready`` then stays high, but the
@@ -333,8 +338,12 @@ Flit without credit              Dropped, and no credit is returned for it.
 Core reset alone                 Posted receives, stamps, configuration, the skid buffer and
                                  the output buffers are cleared. A header read from the FIFO
                                  whose word has not been accepted at its port is lost, and its
-                                 credit has already been returned. Headers queued in the FIFO
-                                 are searched after the reset against an empty list.
+                                 credit has already been returned. At most four headers are
+                                 lost, because a header is read only when both output buffers
+                                 have a free entry: two words in each buffer, or one header
+                                 pending or in search with at most one word in each. Headers
+                                 queued in the FIFO, and flits written during the reset, are
+                                 searched after the reset against an empty list.
 Core reset after a FIFO read     The credit of that read is returned. The header is lost.
 Fabric reset alone               Headers queued in the FIFO are lost. A search already
                                  launched completes and its word is delivered. Posted receives
