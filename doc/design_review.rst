@@ -231,7 +231,7 @@ D16   Exchange register. A write across the   Open    A write across the channel
                                                       each such write with the present pick, and
                                                       fired in a copy of the RTL without the wait.
                                                       Hits and columns keep cycle 69, and the
-                                                      full-list workload reads 75 and 75 cycles.
+                                                      full-list workload figures stay at 75.
                                                       The compaction rate with the register is not
                                                       measured (D7c). The sign-off mutant runs
                                                       leave the assertions out, and the top's draw
@@ -348,8 +348,8 @@ C7    Flat timing counted the slices'         Yes     The flat run takes the ref
 C8    The east branch check held the          Yes     The limit and its pending row are gone. The   ``make measure-clocks``     passes
       withdrawn 60 ps branch.                         port registers' distance from the mean
                                                       stays, with their insertion per corner.
-C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full, and the run reads   ``+test=workload``          passes
-                                                      75 and 75 cycles.
+C9    The workload read 19 of 64 rows.        Yes     Every slice is kept full, and the run's       ``+test=workload``          passes
+                                                      figures read 75 and 75 cycles.
 C10   Surviving mutants of the second         Open    Of mutants 1 to 15 of the surviving mutants   Surviving mutants record,   passes
       sign-off draws, the cut filter mutant           record, 1 and 4 are caught by new cases and   sign-off mutants (release
       among them.                                     9 by the tail run. Mutants 2, 5, 6, 8, 10,    record)
@@ -412,8 +412,8 @@ No.   Failing case                              Resolution                      
 23    Port registers without clock gates break  The main and skid registers keep their        Cell mix, power of the      passes
       clock gating throughout.                  gates, enabled by a push or a held skid       full-list workload
                                                 entry; the ready select stays on D.
-24    Dropping the merge bypass adds a search   The bypass is kept as a late pick between     ``+test=workload``: 75      passes
-      cycle (sustained interval 77).            new and held winners; no cycle is added.      and 75 cycles
+24    Dropping the merge bypass adds a search   The bypass is kept as a late pick between     ``+test=workload``:         passes
+      cycle (sustained interval 77).            new and held winners; no cycle is added.      figures 75 and 75
 25    The top's own cells are routed with M1    Both levels' detailed routes and the repair   Floorplan check; sign-off   passes
       open, so the V0.M1.AUX.3 class stays      stage start at M2; neither level draws an     (drc, routing) at both
       possible there.                           M1 wire, and the marker is gone.              levels

@@ -242,7 +242,7 @@ Setup, slice                   no negative slack            +25.3 ps at SS
 Setup, top                     no negative slack            +20.5 ps at SS
 Hold, slice                    no negative slack            +9.9 ps at FF
 Hold, top                      no negative slack            +6.3 ps at FF
-Search interval, full list     at most 76 cycles            75 cycles
+Search interval, full list     at most 76 cycles            76 cycles (workload interval figure 75)
 Result latency, full list      at most 76 cycles            75 cycles
 Slice die area                 at most 16,700 um2           16,500 um2 (133.434 x 123.660 um)
 Top die area                   at most 168,000 um2          165,060 um2 (574.560 x 287.280 um)
@@ -314,7 +314,7 @@ Setup, slice                   no negative slack            +20.1 ps at SS
 Setup, top                     no negative slack            -14.1 ps at SS on 74 endpoints
 Hold, slice                    no negative slack            +9.5 ps at SS, +9.9 ps at FF
 Hold, top                      no negative slack            -7.0 ps at FF on 8 endpoints
-Search interval, full list     at most 76 cycles            75 cycles
+Search interval, full list     at most 76 cycles            76 cycles (workload interval figure 75)
 Result latency, full list      at most 76 cycles            75 cycles
 Slice die area                 at most 16,700 um2           16,500 um2 (133.434 x 123.660 um)
 Top die area                   at most 168,000 um2          165,060 um2 (574.560 x 287.280 um)

@@ -195,11 +195,12 @@ Next search, first row read                        80         A' + 1
 The search controller waits for all eight ``win_valid`` pulses, so the
 slowest slice sets the latency. A slice reads row r at edge A + 1 + d + r,
 where d is the number of inserts that it drains at edge A (section 4.3), and
-stops after its first hit row or after the row that holds slot tail - 1.
-Its ``win_valid`` is therefore registered no later than edge A + 4 + d + R,
-where R is the number of rows read (at most 64). The 76-cycle bound holds in
-every slice where d + R is at most 64. That is always the case for a full
-slice (no insert can be queued for it) and for any slice with no queued
+answers from its first hit row or, when no row hits, from the row that holds
+slot tail - 1. Up to two rows read behind a hit row are ignored. Its
+``win_valid`` is registered at edge A + 4 + d + R, where R is the number of
+rows up to and including the answering row (at most 64). The 76-cycle bound
+holds in every slice where d + R is at most 64. That is always the case for a
+full slice (no insert can be queued for it) and for any slice with no queued
 insert. A search that finds d inserts queued in a slice with more than
 64 - d rows to read is delayed by the excess, which is a case of contention
 with posting.
@@ -215,16 +216,20 @@ before the next search arrives (commits at edges 78 and 79), so it moves at
 most four entries per search (section 6). The workload run of the testbench
 prints ``FIGURE search_interval_cycles`` and ``FIGURE result_latency_cycles``,
 and both are held to 76. It runs with every slice full, so each search reads
-all 64 rows. The table gives the figures of the runs named.
+all 64 rows. The interval figure is the rounded mean of the gaps between the
+first presentations of consecutive outcomes, over the outcomes whose header
+had reached the FIFO by the previous presentation. It takes in every such
+search of the run, not only back-to-back full-list searches, which are 76
+cycles apart. The table gives the figures of the runs named.
 
-==========================================  ===============  ========  =========
-Run                                         Interval (mean)  Interval  Latency
-==========================================  ===============  ========  =========
-Sign-off bench of ``make signoff``, commit  74.99 cycles     75        75
+==========================================  ============  ===============  ==============
+Run                                         Mean gap      Interval figure  Latency figure
+==========================================  ============  ===============  ==============
+Sign-off bench of ``make signoff``, commit  74.99 cycles  75               75
 fda4584
-Sign-off bench, commit 3b39e5b              75.07 cycles     75        75
-``make sim`` (four-state), commit 3b39e5b   74.71 cycles     75        75
-==========================================  ===============  ========  =========
+Sign-off bench, commit 3b39e5b              75.07 cycles  75               75
+``make sim`` (four-state), commit 3b39e5b   74.71 cycles  75               75
+==========================================  ============  ===============  ==============
 
 The RTL of commit 3b39e5b has neither the exchange register nor the
 change of the output buffers (section 13), and that of commit fda4584 has
@@ -314,9 +319,12 @@ epoch is dispatched and decremented when such an entry is consumed.
 
 When the stamp about to be assigned has its low 13 bits at zero and the
 counter of its epoch is not zero, an entry from 65,536 stamps earlier is still
-live. When a post reaches the dispatcher with that stamp due, the dispatcher
-stops and requests a renumbering pass. Searches launched until the pass starts
-see every live entry (section 4.4). The pass runs as follows:
+live. When a post reaches the head of the skid buffer with that stamp due,
+whether or not a tail slot is free, the dispatcher stops and requests a
+renumbering pass. Posting then stays stopped until the pass has reloaded the
+stamp unit, even if the last live receive of the due epoch is consumed
+meanwhile. Searches launched until the pass starts see every live entry
+(section 4.4). The pass runs as follows:
 
 1. The search controller waits until no search is in flight and launches no
    new search. Headers wait in the FIFO.
@@ -457,7 +465,9 @@ every reset has two synchronized versions:
 * The handshake gate, from ``tmu_reset_sync``, falls at once with the pin and
   rises two clocks after the pin rises. It is ANDed into ``post_ready``,
   ``res_valid`` and ``unx_valid`` (core reset) and ``hdr_credit`` (fabric
-  reset) at the output port and drives nothing else.
+  reset) at the output port, and into the take condition of each output
+  buffer, so that a word hidden by the gate is not counted as taken. It
+  drives nothing else.
 * The internal reset, from ``tmu_bit_sync``, asserts and releases
   synchronously, two clocks after the pin. All other logic uses it. An
   asynchronous assertion into synchronous logic can corrupt state that must
@@ -1098,8 +1108,8 @@ No netlist instantiates      ``make check-rebank``           pass: 26 netlists o
 Check seen to fail           rebank self-test                pass: the check rejects
                                                              ``tests/cases/rebank_withdrawn_macro.v``
 Testbench against the        sign-off bench of ``tmu_top``   pass: 11 runs, each outcome checked against
-reference model                                              the reference model, full-list workload at
-                                                             75 cycles interval and latency (at most 76)
+reference model                                              the reference model, full-list workload
+                                                             figures 75 and 75 cycles (at most 76)
 Gate level                   sign-off gate-level runs of     pass: the 11 runs from four start states
                              the synthesized netlists
 Wrap run and four-state      ``make sim`` on the present     pass: 13 runs, the wrap run and the reset
