@@ -265,6 +265,15 @@ Condition 4 covers a post that waits alone in the skid buffer while every
 enabled slice is out of tail slots. ``post_ready`` then stays high, but the
 post has no stamp. A testbench may use a stricter guard than these four.
 
+The four conditions do not cover a post that finds the insert queue of every
+eligible slice full. A slice writes no insert from the start of a search until
+its consume or release, and raises ``ins_ready`` again only when its queue
+holds seven inserts or fewer. E can then wait in the skid buffer without a
+stamp, with ``post_ready`` high, until about 80 core cycles after that search
+was launched, so a header accepted 40 cycles after E can miss it. This case
+follows from the design and has not been run in the testbench, whose guard
+leaves out searches of long lists.
+
 6.4 Output order
 ----------------
 
