@@ -121,7 +121,7 @@ value of that field.
 3.3 Match rule
 --------------
 
-In release 1.3, an entry matches a key when the context fields are equal,
+An entry matches a key when the context fields are equal,
 the source fields are equal or the entry's source wildcard is set, and the
 tag rule holds. Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for
 the message layer's own traffic. With the entry's tag wildcard set, the tag
@@ -142,9 +142,6 @@ wildcard           bit 23
 A header with a reserved tag that matches no entry leaves on the unexpected
 output. When a wildcard post is older than an exact post of the same
 reserved tag, the exact post is consumed and the wildcard post stays.
-
-Release 1.2, the base design, matches when the tag fields are equal or the
-entry's tag wildcard is set, whatever the key's bit 23.
 
 3.4 Result and unexpected words
 -------------------------------

@@ -1120,58 +1120,20 @@ Only the workload run measures the latency and the interval. The directed
 runs check each outcome against the reference model, but their latency is
 not checked against 76 cycles.
 
-15 Functional ECO 1: reserved tags
-==================================
+15 Reserved tags
+================
 
-Release 1.3 changes the match rule as a functional ECO on the release 1.2
-layout (Headford-TMU architecture plan, section Functional ECO 1). Tags with
-bit 23 set (0x800000 to 0xFFFFFF) are reserved for the message layer's own
-traffic, and a posted receive with the tag wildcard must not consume such a
-header. The rule of each release is given in the Headford-TMU interface
-specification, section 3.3. Release 1.2 remains the base design and is built
-and signed off from the same commit.
-
-The rule lands in the entry compare of each slice, 16 compares per slice, on
-the path from the search macros' read data to the hit registers. No register,
-port or pin changes, the top's RTL is unchanged, and posting order, stamps,
-the merge, compaction, the latency bound and both figures of the full-list
-workload stay as in release 1.2.
-
-The frozen design is release 1.2. Its RTL, constraints and layout scripts
-stay as they are, and ``make`` rebuilds its routed databases from them, byte
-for byte (``make eco-base-check``). The RTL, reference model and testbench
-changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy
-in ``build/eco1/src``. In gates, the new hit of each compare is the old one
-with the case (tag wildcard and key bit 23) removed:
+Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for the message
+layer's own traffic, and a posted receive with the tag wildcard must not
+consume such a header (Headford-TMU architecture plan, section Functional
+ECO 1; the rule is given in the Headford-TMU interface specification,
+section 3.3). The rule lies in the entry compare of each slice, 16 compares
+per slice, on the path from the search macros' read data to the hit
+registers:
 
 .. code-block:: text
 
-   hit = old match AND NOT (entry[63] AND key[23])
+   tag_equal = entry[63] ? NOT key[23] : (entry[23:0] == key[23:0])
 
-The ECO stage (``make eco-layout-slice``) adds, on release 1.2's routed slice
-database, one NAND2 and one SLVT AND2 per compare in filler sites beside the
-hit register. Key bit 23 comes from the key register, whose only output is
-low-true, through one INVx2 beside it and one BUFx6f for each search channel.
-That is 35 logic cells. Only the fillers under
-the new gates are removed, and only the remainders of cut fillers are filled
-again. No start cell moves. The changed nets are routed with M2 as the lowest
-signal layer in a session in which every other net is held as it is, and
-their routing is spliced into the patched database. GDS, netlist, parasitics
-and the slice views go to ``build/eco1/slice``, never over release 1.2's
-files. The top's routed database is used unchanged, with the ECO's slice
-views and GDS.
-
-=========================  ==========================================  ==========================================
-Level                      Kept from release 1.2                       ECO targets
-=========================  ==========================================  ==========================================
-``tmu_slice``              ports, pins, pin order, outline, clock       at most 64 logic cells added (fillers not
-                           tree, placement, M1 (the changed nets'       counted), no start cell moved, every path
-                           M1-M2 vias excepted)                         met at the same limits
-``tmu_top``                ports, netlist, placement, base layers,      no change of its own layout, every path
-                           every routing layer, pins, outline, clock    met with the new slice views
-                           tree
-=========================  ==========================================  ==========================================
-
-Each level has a sign-off configuration of its own for the ECO
-(``signoff/tmu_slice_eco1.toml``, ``signoff/tmu_top_eco1.toml``) with the same
-locked limits. The top's names the slice's ECO run as its slice.
+No register, port or pin is added for it. Posting order, stamps, the merge,
+compaction and the latency bound are those of sections 4 to 6.
