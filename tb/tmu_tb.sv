@@ -70,7 +70,6 @@ module tmu_tb;
   longint          last_stall_cycle = 0;
   longint          core_release_cycle = -100;
   longint          fabric_release_cycle = -100;
-  realtime         core_assert_time = -1000.0;
   bit              lost_gap = 1'b0;
   bit              core_ever_released = 1'b0;
   bit              fabric_ever_released = 1'b0;
@@ -229,6 +228,8 @@ module tmu_tb;
     bit              near;
     bit              maybe_lost;
     bit              after_fabric_reset;
+    longint          read_cycle;
+    bit              read_in_reset;
     bit              done;
     bit              hit;
     logic [63:0]     result;
@@ -513,8 +514,10 @@ module tmu_tb;
     entry.stall_cycle        = last_stall_cycle;
     entry.near_cycle         = model.last_near_cycle;
     entry.near               = model.near_renumber();
-    entry.maybe_lost         = during_reset || ($realtime - core_assert_time) < 3.0 * core_period_ns;
+    entry.maybe_lost         = during_reset;
     entry.after_fabric_reset = (fabric_cycle - fabric_release_cycle) <= 3;
+    entry.read_cycle         = -1;
+    entry.read_in_reset      = 1'b0;
     entry.done               = 1'b0;
     entry.hit                = 1'b0;
     entry.result             = '0;
@@ -714,8 +717,13 @@ module tmu_tb;
       headers_lost++;
     end else if (entry.after_fabric_reset) begin
       fail($sformatf("header %h sent with credit in the first fabric cycles after a fabric reset got no outcome (%s)", entry.id, reason));
+    end else if (entry.read_in_reset) begin
+      fail($sformatf("header %h (accepted at core cycle %0d) read from the FIFO at core cycle %0d, while the core reset held, got no outcome (%s)",
+                     entry.id, entry.accept_cycle, entry.read_cycle, reason));
     end else begin
-      fail($sformatf("header %h (accepted at core cycle %0d) got no outcome (%s)", entry.id, entry.accept_cycle, reason));
+      fail($sformatf("header %h (accepted at core cycle %0d, %s) got no outcome (%s)", entry.id, entry.accept_cycle,
+                     entry.read_cycle < 0 ? "never read from the FIFO" : $sformatf("read from the FIFO at core cycle %0d", entry.read_cycle),
+                     reason));
     end
     if (expect_kind.exists(longint'(entry.id))) begin
       expect_kind.delete(longint'(entry.id));
@@ -774,6 +782,40 @@ module tmu_tb;
   longint          unx_back_to_back = 0;
   bit              res_transfer_last = 1'b0;
   bit              unx_transfer_last = 1'b0;
+
+  // The ports cannot tell a header read from the FIFO from one still
+  // queued there, so the monitor reads the FIFO's read port in the
+  // design. At the first edge of the internal core reset, only headers
+  // read before it and still unanswered may be lost, and only the oldest
+  // four of them, the most that the two output buffers and the search can
+  // hold. A header read while the internal reset holds must be answered.
+  localparam int unsigned CORE_RESET_LOSSES = 4;
+  bit              internal_reset_last = 1'b0;
+  int unsigned     reset_losses = 0;
+
+  function automatic void mark_reset_losses();
+    int unsigned rank;
+    rank = reset_losses;
+    foreach (pending[i]) begin
+      if (pending[i].done || pending[i].maybe_lost) begin
+        continue;
+      end
+      if (rank < CORE_RESET_LOSSES && pending[i].read_cycle >= 0 && !pending[i].read_in_reset) begin
+        pending[i].maybe_lost = 1'b1;
+      end
+      rank++;
+    end
+  endfunction
+
+  function automatic void note_fifo_read(logic [31:0] id, bit in_reset);
+    int index;
+    index = pending_index(id);
+    if (index < 0) begin
+      return;
+    end
+    pending[index].read_cycle    = core_cycle;
+    pending[index].read_in_reset = in_reset;
+  endfunction
 
   always @(posedge core_clk) begin : core_monitor
     core_cycle++;
@@ -861,6 +903,15 @@ module tmu_tb;
     res_transfer_last = (res_valid === 1'b1) && res_ready;
     unx_transfer_last = (unx_valid === 1'b1) && unx_ready;
 
+    // Core reset losses, then the FIFO read at this edge
+    if (dut.core_reset === 1'b1 && !internal_reset_last) begin
+      mark_reset_losses();
+    end
+    internal_reset_last = dut.core_reset === 1'b1;
+    if (dut.u_cdc_fifo.read_advance === 1'b1) begin
+      note_fifo_read(dut.u_cdc_fifo.read_data[95:64], internal_reset_last);
+    end
+
     // Posting transfers
     if (post_valid && post_ready === 1'b1) begin
       record_post(post_data);
@@ -912,15 +963,14 @@ module tmu_tb;
   // Reset events
   // ----------------------------------------------------------------
   always @(negedge core_rst_n) begin : core_reset_event
-    int lost_bound;
     core_resets++;
-    core_assert_time = $realtime;
     core_reset_since_edge = 1'b1;
 
     // Outputs not taken are lost, searches in flight are lost
     result_active = 1'b0;
     unexpected_active = 1'b0;
     lost_gap = 1'b0;
+    reset_losses = 0;
     while (pending.size() != 0) begin
       bit later_done;
       later_done = 1'b0;
@@ -935,6 +985,12 @@ module tmu_tb;
       if (pending[0].done) begin
         check_header(pending[0]);
       end else begin
+        if (!pending[0].maybe_lost) begin
+          reset_losses++;
+          if (reset_losses > CORE_RESET_LOSSES) begin
+            fail($sformatf("header %h lost at a core reset after %0d older headers were lost", pending[0].id, CORE_RESET_LOSSES));
+          end
+        end
         headers_lost++;
         lost_gap = 1'b1;
         previous_valid = 1'b0;
@@ -945,14 +1001,6 @@ module tmu_tb;
       void'(pending.pop_front());
     end
     lost_gap = 1'b0;
-
-    // Output buffers, search and FIFO read stage can hold at most six
-    lost_bound = 6;
-    foreach (pending[i]) begin
-      if (i < lost_bound) begin
-        pending[i].maybe_lost = 1'b1;
-      end
-    end
     previous_valid = 1'b0;
 
     foreach (model.live[i]) begin
@@ -1030,9 +1078,16 @@ module tmu_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // Four edges after an assertion between edges can come in just over
+  // three periods, so the pin is then held for the rest of the length.
   task automatic core_reset_pulse(int unsigned cycles = 4);
+    realtime asserted;
     assert_core_reset();
+    asserted = $realtime;
     repeat (cycles) @(posedge core_clk);
+    if ($realtime - asserted < cycles * core_period_ns) begin
+      #(cycles * core_period_ns - ($realtime - asserted));
+    end
     release_core_reset();
   endtask
 
