@@ -262,6 +262,9 @@ module tmu_tb;
   longint          reserved_keys_accepted = 0;
   longint          reserved_key_hits = 0;
 
+  // Headers of directed cases whose outcome the case reads back itself
+  bit              outcome_seen[longint unsigned];
+
   bit              handle_busy[65536];
   logic [15:0]     next_handle = 16'd0;
 
@@ -274,6 +277,7 @@ module tmu_tb;
   longint stamp_unchecked = 0;
   longint headers_lost = 0;
   longint headers_accepted = 0;
+  int unsigned flits_in_core_reset = 0;
   longint posts_accepted = 0;
   longint core_resets = 0;
   longint fabric_resets = 0;
@@ -387,6 +391,17 @@ module tmu_tb;
   task automatic header_expect_miss(logic [61:0] key);
     expect_kind[longint'(next_header_id)] = 2;
     header(key);
+  endtask
+
+  // Directed header whose outcome the case reads back
+  task automatic header_watched(logic [61:0] key, bit hit, logic [15:0] handle, output longint unsigned id);
+    id = longint'(next_header_id);
+    outcome_seen[id] = 1'b0;
+    if (hit) begin
+      header_expect_hit(key, handle);
+    end else begin
+      header_expect_miss(key);
+    end
   endtask
 
   function automatic logic [61:0] random_target_key(int unsigned hit_percent, int unsigned first_entries);
@@ -530,6 +545,7 @@ module tmu_tb;
     expected_accept_id = flit[95:64] + 1;
     header_sequence++;
     headers_accepted++;
+    flits_in_core_reset += !core_rst_n && fabric_rst_n;
     pending.push_back(entry);
     cover_reserved(flit[61:0]);
     model.header_accepted(core_cycle, flit[61:0]);
@@ -588,6 +604,9 @@ module tmu_tb;
       end
       unexpected_last_seq = pending[index].seq;
       pending[index].unexpected = data;
+    end
+    if (outcome_seen.exists(longint'(id))) begin
+      outcome_seen[longint'(id)] = 1'b1;
     end
     pending[index].done       = 1'b1;
     pending[index].hit        = is_result;
@@ -2774,8 +2793,93 @@ module tmu_tb;
     end
   endtask
 
+  // Core reset alone, both outputs held, so that two headers are read
+  // and fourteen wait in the FIFO. Two more flits are sent during the
+  // reset, the second near its end on the longer resets. Every header not
+  // yet read must be answered after the reset in header order, and at most
+  // the oldest four can be lost.
+  task automatic reset_queued_length(int unsigned cycles, realtime phase);
+    longint unsigned ids[$];
+    longint unsigned id;
+    longint          credits_before;
+    longint          accepted_before;
+    int unsigned     lost;
+    int unsigned     waited;
+    realtime         asserted;
+    realtime         released;
+
+    wait_quiet();
+    ready_manual = 1'b1;
+    res_ready = 1'b0;
+    unx_ready = 1'b0;
+    credits_before = credit_pulses;
+    accepted_before = headers_accepted;
+    for (int k = 0; k < 16; k++) begin
+      header_watched(miss_key(), 1'b0, 16'h0000, id);
+      ids.push_back(id);
+    end
+    waited = 0;
+    while (headers_accepted - accepted_before < 16 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(300);
+    if (headers_accepted - accepted_before != 16 || credit_pulses - credits_before > CORE_RESET_LOSSES) begin
+      fail($sformatf("bench: %0d headers sent and %0d credits back before the reset, 16 and at most %0d expected",
+                     headers_accepted - accepted_before, credit_pulses - credits_before, CORE_RESET_LOSSES));
+    end
+
+    // Reset with flits on the link
+    #(phase);
+    flits_in_core_reset = 0;
+    assert_core_reset();
+    asserted = $realtime;
+    header_watched(miss_key(), 1'b0, 16'h0000, id);
+    ids.push_back(id);
+    if (cycles > 4) begin
+      #((cycles - 4) * core_period_ns);
+    end
+    header_watched(miss_key(), 1'b0, 16'h0000, id);
+    ids.push_back(id);
+    #(((cycles > 4) ? 4 : cycles) * core_period_ns);
+    release_core_reset();
+    released = $realtime;
+    @(posedge core_clk);
+    ready_manual = 1'b0;
+    wait_quiet();
+
+    // Lost headers the oldest, four at most
+    lost = 0;
+    foreach (ids[k]) begin
+      if (!outcome_seen[ids[k]]) begin
+        if (lost != k) begin
+          fail($sformatf("core reset of %0d cycles: header %h lost while older header %h was answered", cycles, ids[k], ids[lost]));
+        end
+        lost++;
+      end
+      outcome_seen.delete(ids[k]);
+    end
+    if (lost > CORE_RESET_LOSSES) begin
+      fail($sformatf("core reset of %0d cycles: %0d of %0d headers lost, at most %0d may be", cycles, lost, ids.size(), CORE_RESET_LOSSES));
+    end
+    $display("NOTE core reset of %0d cycles (%0.2f ns) with headers queued: %0d of %0d headers lost, %0d flits sent during the reset",
+             cycles, released - asserted, lost, ids.size(), flits_in_core_reset);
+    if (flits_in_core_reset == 0) begin
+      fail($sformatf("bench: no flit sent during the core reset of %0d cycles", cycles));
+    end
+  endtask
+
+  task automatic reset_lengths();
+    int unsigned lengths[5] = '{4, 8, 12, 16, 64};
+    foreach (lengths[k]) begin
+      reset_queued_length(lengths[k], 0.11);
+      reset_queued_length(lengths[k], 0.47);
+    end
+  endtask
+
   task automatic test_reset_core();
     watchdog_ns = 100_000.0;
+    reset_lengths();
     reset_mid_traffic(0, 10);
     reset_sweep(0, 48, 0.17);
     reset_queued(0, 6);
