@@ -697,20 +697,51 @@ FORCE:
 # Every testbench run in the four-state simulator, the stamp wrap runs too.
 # The file lists and the folder can name another copy of the sources.
 SIM_RUNS      ?= workload wildcard backpressure order compaction config full tail \
-                 reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap
+                 reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap \
+                 renumber_race
 SIM_DIR       ?= $(BUILD)/sim
 SIM_LIST      ?= tb/tmu_tb.f
 SIM_RESET_LIST ?= tb/tmu_reset_tb.f
 
+# The run renumber_race stands for the sweep of race-sim
 sim: reset-sim
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(SIM_RUNS); do \
+	  if [ $$run = renumber_race ]; then \
+	    $(MAKE) --no-print-directory race-sim SIM_DIR=$(SIM_DIR) SIM_LIST=$(SIM_LIST) || failed=1; \
+	    continue; \
+	  fi; \
 	  log=$(SIM_DIR)/$$run.log; \
 	  if $(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=$$run +period_ns=0.74074,$$log) \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "PASS  $$run"; \
 	  else \
 	    echo "FAIL  $$run ($$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# Renumbering race, one run a trigger offset in core cycles, RACE_JOBS at
+# a time. Each run writes its log and its exit status, so that a run that
+# crashed, stopped on an assertion or never started fails.
+RACE_OFFSETS ?= $(shell seq -4 20)
+RACE_JOBS    ?= 6
+RACE_DIR      = $(SIM_DIR)/race
+
+.PHONY: race-sim
+
+race-sim:
+	@[ -n "$(strip $(RACE_OFFSETS))" ] || { echo "FAIL  renumber_race: no offsets"; exit 1; }
+	@mkdir -p $(RACE_DIR)
+	@rm -f $(RACE_DIR)/offset_*.log $(RACE_DIR)/offset_*.status
+	@printf '%s\n' $(RACE_OFFSETS) | xargs -P $(RACE_JOBS) -I{} sh -c \
+	  '$(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=renumber_race +race_offset={} +period_ns=0.74074,$(RACE_DIR)/offset_{}.log); echo $$? > $(RACE_DIR)/offset_{}.status'
+	@failed=0; for offset in $(RACE_OFFSETS); do \
+	  log=$(RACE_DIR)/offset_$$offset.log; \
+	  if [ "$$(cat $(RACE_DIR)/offset_$$offset.status 2>/dev/null)" = 0 ] \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  renumber_race $$offset"; \
+	  else \
+	    echo "FAIL  renumber_race $$offset ($$log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
 

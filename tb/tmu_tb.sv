@@ -264,6 +264,7 @@ module tmu_tb;
 
   // Headers of directed cases whose outcome the case reads back itself
   bit              outcome_seen[longint unsigned];
+  logic [15:0]     result_stamp[longint unsigned];
 
   bit              handle_busy[65536];
   logic [15:0]     next_handle = 16'd0;
@@ -278,6 +279,7 @@ module tmu_tb;
   longint headers_lost = 0;
   longint headers_accepted = 0;
   int unsigned flits_in_core_reset = 0;
+  longint last_header_cycle = -1;
   longint posts_accepted = 0;
   longint core_resets = 0;
   longint fabric_resets = 0;
@@ -546,6 +548,7 @@ module tmu_tb;
     header_sequence++;
     headers_accepted++;
     flits_in_core_reset += !core_rst_n && fabric_rst_n;
+    last_header_cycle = core_cycle;
     pending.push_back(entry);
     cover_reserved(flit[61:0]);
     model.header_accepted(core_cycle, flit[61:0]);
@@ -607,6 +610,9 @@ module tmu_tb;
     end
     if (outcome_seen.exists(longint'(id))) begin
       outcome_seen[longint'(id)] = 1'b1;
+      if (is_result) begin
+        result_stamp[longint'(id)] = data[31:16];
+      end
     end
     pending[index].done       = 1'b1;
     pending[index].hit        = is_result;
@@ -811,6 +817,7 @@ module tmu_tb;
   localparam int unsigned CORE_RESET_LOSSES = 4;
   bit              internal_reset_last = 1'b0;
   int unsigned     reset_losses = 0;
+  longint          last_post_cycle = -1;
 
   function automatic void mark_reset_losses();
     int unsigned rank;
@@ -934,6 +941,7 @@ module tmu_tb;
     // Posting transfers
     if (post_valid && post_ready === 1'b1) begin
       record_post(post_data);
+      last_post_cycle = core_cycle;
     end
 
     // Earliest FIFO exit of new headers
@@ -3525,6 +3533,134 @@ module tmu_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Renumbering race at the end of a stamp lap
+  // ----------------------------------------------------------------
+  // Receive 3 is the last live receive of epoch 0 when the stamps come
+  // round. Its header is accepted at core cycle t, and the first post of
+  // the new lap at t + race_offset, followed back to back by 40 more posts
+  // of the same key. Whether a pass runs, and whether it still finds
+  // receive 3, depends on the offset. Either way the posts of the key must
+  // be matched in posting order and carry the stamps of one renumbering.
+  localparam int unsigned RACE_POSTS = 41;
+
+  task automatic test_renumber_race();
+    int              offset;
+    int unsigned     lead;
+    int unsigned     base;
+    logic [61:0]     held_key;
+    logic [61:0]     race_key;
+    logic [15:0]     held_handle;
+    logic [15:0]     race_handle[RACE_POSTS];
+    longint unsigned held_id;
+    longint unsigned race_id[RACE_POSTS];
+    longint          header_edge;
+    longint          header_cycle;
+    longint          post_cycle;
+    longint          posts_before;
+    longint          headers_before;
+    longint          trigger_cycle;
+    longint          held_cycle;
+    realtime         edge_time;
+    realtime         core_edge_period;
+    realtime         header_time;
+    watchdog_ns = 4_000_000.0;
+    offset = 6;
+    void'($value$plusargs("race_offset=%d", offset));
+    held_key = unique_key(16'h970, 0);
+    race_key = unique_key(16'h971, 0);
+
+    // Receives 0 to 2 consumed, receive 3 held over a whole lap
+    churn(3);
+    post_receive(held_key, 1'b0, 1'b0, held_handle);
+    churn_to(16'h0000);
+    if (!model.renumber_due() || model.live.size() != 1 || model.live[0].stamp != 16'd3) begin
+      fail($sformatf("bench: after the lap, %0d receives live and next stamp %0d, receive 3 alone expected with a pass due",
+                     model.live.size(), model.next_stamp));
+    end
+
+    // Schedule. A header queued just after fabric edge F is accepted at
+    // F + 2, and a post queued just after core edge C at C + 2.
+    @(posedge core_clk);
+    edge_time = $realtime;
+    @(posedge core_clk);
+    core_edge_period = $realtime - edge_time;
+    @(posedge fabric_clk);
+    #0.01;
+    lead = 8 + ((offset < 0) ? -offset : 0);
+    header_edge = fabric_cycle + lead;
+    header_time = last_fabric_edge + (lead + 2) * fabric_period_ns;
+    header_cycle = core_cycle + longint'($floor((header_time - last_core_edge) / core_edge_period));
+    post_cycle = header_cycle + offset;
+    posts_before = posts_accepted;
+    headers_before = headers_accepted;
+    trigger_cycle = -1;
+    held_cycle = -1;
+    fork
+      begin
+        while (core_cycle < post_cycle - 2) begin
+          @(posedge core_clk);
+          #0.01;
+        end
+        for (int k = 0; k < RACE_POSTS; k++) begin
+          post_receive(race_key, 1'b0, 1'b0, race_handle[k]);
+        end
+        while (posts_accepted == posts_before && core_cycle < post_cycle + 100) begin
+          @(posedge core_clk);
+          #0.01;
+        end
+        trigger_cycle = last_post_cycle;
+      end
+      begin
+        while (fabric_cycle < header_edge) begin
+          @(posedge fabric_clk);
+          #0.01;
+        end
+        header_watched(held_key, 1'b1, held_handle, held_id);
+        while (headers_accepted == headers_before && fabric_cycle < header_edge + 100) begin
+          @(posedge fabric_clk);
+          #0.01;
+        end
+        held_cycle = last_header_cycle;
+      end
+    join
+    if (trigger_cycle - held_cycle != offset) begin
+      fail($sformatf("bench: header of receive 3 accepted at core cycle %0d and the first post at %0d, offset %0d asked",
+                     held_cycle, trigger_cycle, offset));
+    end
+
+    // Posts of the key matched in posting order
+    wait_posts_done();
+    wait_core(200);
+    wait_quiet();
+    for (int k = 0; k < RACE_POSTS; k++) begin
+      wait_header_queue(8);
+      header_watched(race_key, 1'b1, race_handle[k], race_id[k]);
+    end
+    wait_quiet();
+
+    // Receive 3 keeps stamp 3 unless a pass over it ran before its search,
+    // which gives it stamp 0 and the posts of the key 1 on
+    base = 0;
+    if (!result_stamp.exists(held_id)) begin
+      fail("header of receive 3 got no result");
+    end else if (result_stamp[held_id] == 16'd0) begin
+      base = 1;
+    end else if (result_stamp[held_id] != 16'd3) begin
+      fail($sformatf("receive 3 returned stamp %0d, which is neither its own (3) nor a renumbered one (0)", result_stamp[held_id]));
+    end
+    for (int k = 0; k < RACE_POSTS; k++) begin
+      if (!result_stamp.exists(race_id[k])) begin
+        fail($sformatf("post %0d of the key got no result", k));
+      end else if (result_stamp[race_id[k]] != 16'(base + k)) begin
+        fail($sformatf("post %0d of the key returned stamp %0d, %0d expected after receive 3 returned stamp %0d",
+                       k, result_stamp[race_id[k]], base + k, result_stamp.exists(held_id) ? result_stamp[held_id] : 16'hFFFF));
+      end
+    end
+    $display("NOTE renumber race: offset %0d (header at core cycle %0d, first post at %0d), receive 3 stamp %0d, posts of the key stamped from %0d",
+             offset, held_cycle, trigger_cycle, result_stamp.exists(held_id) ? result_stamp[held_id] : 16'hFFFF, base);
+  endtask
+
+  // ----------------------------------------------------------------
   // Exchange case alone, for mutant studies
   // ----------------------------------------------------------------
   task automatic test_exchange();
@@ -3553,6 +3689,7 @@ module tmu_tb;
       "handshake":    test_handshake();
       "reset_edges":  test_reset_edges();
       "renumber_wrap": test_renumber_wrap();
+      "renumber_race": test_renumber_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
