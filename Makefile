@@ -720,30 +720,35 @@ sim: reset-sim
 	  fi; \
 	done; exit $$failed
 
-# Renumbering race, one run a trigger offset in core cycles, RACE_JOBS at
-# a time. Each run writes its log and its exit status, so that a run that
-# crashed, stopped on an assertion or never started fails.
+# Renumbering race, one run a trigger offset in core cycles and header
+# lead in fabric cycles, RACE_JOBS at a time. The two leads put the header's
+# crossing at two phases of the core clock. Each run writes its log and its
+# exit status, so that a run that crashed, stopped on an assertion or never
+# started fails.
 RACE_OFFSETS ?= $(shell seq -4 20)
+RACE_LEADS   ?= 8 9
 RACE_JOBS    ?= 6
 RACE_DIR      = $(SIM_DIR)/race
 
 .PHONY: race-sim
 
 race-sim:
-	@[ -n "$(strip $(RACE_OFFSETS))" ] || { echo "FAIL  renumber_race: no offsets"; exit 1; }
+	@[ -n "$(strip $(RACE_OFFSETS))" ] && [ -n "$(strip $(RACE_LEADS))" ] \
+	  || { echo "FAIL  renumber_race: no offsets or leads"; exit 1; }
 	@mkdir -p $(RACE_DIR)
 	@rm -f $(RACE_DIR)/offset_*.log $(RACE_DIR)/offset_*.status
-	@printf '%s\n' $(RACE_OFFSETS) | xargs -P $(RACE_JOBS) -I{} sh -c \
-	  '$(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=renumber_race +race_offset={} +period_ns=0.74074,$(RACE_DIR)/offset_{}.log); echo $$? > $(RACE_DIR)/offset_{}.status'
-	@failed=0; for offset in $(RACE_OFFSETS); do \
-	  log=$(RACE_DIR)/offset_$$offset.log; \
-	  if [ "$$(cat $(RACE_DIR)/offset_$$offset.status 2>/dev/null)" = 0 ] \
+	@printf '%s %s\n' $(foreach lead,$(RACE_LEADS),$(foreach offset,$(RACE_OFFSETS),$(offset) $(lead))) \
+	  | xargs -n 2 -P $(RACE_JOBS) sh -c \
+	  '$(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=renumber_race +race_offset=$${0} +race_lead=$${1} +period_ns=0.74074,$(RACE_DIR)/offset_$${0}_lead_$${1}.log); echo $$? > $(RACE_DIR)/offset_$${0}_lead_$${1}.status'
+	@failed=0; for lead in $(RACE_LEADS); do for offset in $(RACE_OFFSETS); do \
+	  run=offset_$${offset}_lead_$$lead; log=$(RACE_DIR)/$$run.log; \
+	  if [ "$$(cat $(RACE_DIR)/$$run.status 2>/dev/null)" = 0 ] \
 	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "PASS  renumber_race $$offset"; \
+	    echo "PASS  renumber_race offset $$offset lead $$lead"; \
 	  else \
-	    echo "FAIL  renumber_race $$offset ($$log)"; failed=1; \
+	    echo "FAIL  renumber_race offset $$offset lead $$lead ($$log)"; failed=1; \
 	  fi; \
-	done; exit $$failed
+	done; done; exit $$failed
 
 # No control output unknown after the resets, from an all-unknown start
 reset-sim:

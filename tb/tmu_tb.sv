@@ -3579,16 +3579,22 @@ module tmu_tb;
     end
 
     // Schedule. A header queued just after fabric edge F is accepted at
-    // F + 2, and a post queued just after core edge C at C + 2.
+    // F + 2, and a post queued just after core edge C at C + 2. The lead
+    // in fabric cycles sets the phase at which the header crosses into the
+    // core clock, which moves the window of the race by a cycle.
     @(posedge core_clk);
     edge_time = $realtime;
     @(posedge core_clk);
     core_edge_period = $realtime - edge_time;
     @(posedge fabric_clk);
     #0.01;
-    lead = 8 + ((offset < 0) ? -offset : 0);
+    lead = 8;
+    void'($value$plusargs("race_lead=%d", lead));
     header_edge = fabric_cycle + lead;
-    header_time = last_fabric_edge + (lead + 2) * fabric_period_ns;
+    if (offset < 0) begin
+      header_edge -= offset;
+    end
+    header_time = last_fabric_edge + (header_edge - fabric_cycle + 2) * fabric_period_ns;
     header_cycle = core_cycle + longint'($floor((header_time - last_core_edge) / core_edge_period));
     post_cycle = header_cycle + offset;
     posts_before = posts_accepted;
@@ -3656,8 +3662,8 @@ module tmu_tb;
                        k, result_stamp[race_id[k]], base + k, result_stamp.exists(held_id) ? result_stamp[held_id] : 16'hFFFF));
       end
     end
-    $display("NOTE renumber race: offset %0d (header at core cycle %0d, first post at %0d), receive 3 stamp %0d, posts of the key stamped from %0d",
-             offset, held_cycle, trigger_cycle, result_stamp.exists(held_id) ? result_stamp[held_id] : 16'hFFFF, base);
+    $display("NOTE renumber race: offset %0d, lead %0d (header at core cycle %0d, first post at %0d), receive 3 stamp %0d, posts of the key stamped from %0d",
+             offset, lead, held_cycle, trigger_cycle, result_stamp.exists(held_id) ? result_stamp[held_id] : 16'hFFFF, base);
   endtask
 
   // ----------------------------------------------------------------
