@@ -1,3 +1,4 @@
++define+TMU_FIFO_MONITOR
 rtl/common/tmu_bit_sync.sv
 rtl/common/tmu_clock_gate.sv
 rtl/common/tmu_reset_sync.sv

@@ -819,14 +819,17 @@ module tmu_tb;
   int unsigned     reset_losses = 0;
   longint          last_post_cycle = -1;
 
-  function automatic void mark_reset_losses();
+  // Without the FIFO monitor the reads cannot be seen, so any of the
+  // oldest unanswered headers may be lost
+  function automatic void mark_reset_losses(bit reads_seen);
     int unsigned rank;
     rank = reset_losses;
     foreach (pending[i]) begin
       if (pending[i].done || pending[i].maybe_lost) begin
         continue;
       end
-      if (rank < CORE_RESET_LOSSES && pending[i].read_cycle >= 0 && !pending[i].read_in_reset) begin
+      if (rank < CORE_RESET_LOSSES
+          && (!reads_seen || (pending[i].read_cycle >= 0 && !pending[i].read_in_reset))) begin
         pending[i].maybe_lost = 1'b1;
       end
       rank++;
@@ -929,14 +932,17 @@ module tmu_tb;
     res_transfer_last = (res_valid === 1'b1) && res_ready;
     unx_transfer_last = (unx_valid === 1'b1) && unx_ready;
 
-    // Core reset losses, then the FIFO read at this edge
+    // Core reset losses, then the FIFO read at this edge. The monitor
+    // reads RTL names, so netlist runs leave it out.
+`ifdef TMU_FIFO_MONITOR
     if (dut.core_reset === 1'b1 && !internal_reset_last) begin
-      mark_reset_losses();
+      mark_reset_losses(1'b1);
     end
     internal_reset_last = dut.core_reset === 1'b1;
     if (dut.u_cdc_fifo.read_advance === 1'b1) begin
       note_fifo_read(dut.u_cdc_fifo.read_data[95:64], internal_reset_last);
     end
+`endif
 
     // Posting transfers
     if (post_valid && post_ready === 1'b1) begin
@@ -1029,6 +1035,9 @@ module tmu_tb;
     end
     lost_gap = 1'b0;
     previous_valid = 1'b0;
+`ifndef TMU_FIFO_MONITOR
+    mark_reset_losses(1'b0);
+`endif
 
     foreach (model.live[i]) begin
       handle_busy[model.live[i].handle] = 1'b0;
