@@ -71,7 +71,7 @@ Run                         Old RTL                                      New RTL
 ``renumber_race``, lead 9   fails at offsets 0 to 12                     passes at -4 to 20
 ``backpressure``            fails (queued headers lost at its resets)    passes
 ``reset_edges``             fails (the same)                             passes
-Other runs                  not run on the old copy                      pass (17 runs and 50 race runs)
+Other runs                  not run on the old copy                      pass (15 runs, 50 race runs)
 =========================== ============================================ ================================
 
 Lines from the old copy's logs:
