@@ -400,7 +400,7 @@ the release run is that of release 1.2 (``release_1_2.rst``).
 ====  ========================================  ============================================  ==========================  ========
 No.   Failing case                              Resolution                                    Test or run                 Status
 ====  ========================================  ============================================  ==========================  ========
-21    With nothing between a port register and  The reset AND gate stays between the         ``+test=reset_edges``;      passes
+21    With nothing between a port register and  The reset AND gate stays between the          ``+test=reset_edges``;      passes
       its port buffer, ``post_ready`` stays     ``post_ready``, ``res_valid`` and             top sign-off (slack)
       high for the edge after ``core_rst_n``    ``unx_valid`` registers and their port
       asserts.                                  buffers, inside the 10 ps margin.
@@ -422,7 +422,7 @@ No.   Failing case                              Resolution                      
 ====  ========================================  ============================================  ==========================  ========
 No.   Case                                      Resolution                                    Test or run                 Status
 ====  ========================================  ============================================  ==========================  ========
-C16   The outputs counted their budgets from a  Every top port budget counts from the mean   Top closure, section 2;     passes
+C16   The outputs counted their budgets from a  Every top port budget counts from the mean    Top closure, section 2;     passes
       reference register; read from the mean,   at the corner in session; the top reads its   top sign-off (slack)
       the result link outputs missed by         constraints again on wires. The slice keeps
       21.9 ps.                                  its reference register, the stricter
@@ -471,7 +471,10 @@ and the run that covers it. The second gives the items of the ECO work,
 E1 to E5. Runs are named by their record in runs/: the ECO bench record
 (``eco1_bench.rst``), the ECO stage record (``eco1_stage.rst``), the ECO
 DRC record (``eco1_drc.rst``) and the release 1.3 record
-(``release_1_3.rst``).
+(``release_1_3.rst``). The statuses are those of release 1.3. Release 1.4
+builds the rule from the RTL in a new layout of both levels, so the ECO
+stage, its frozen tables and the DRC comparison of row 29 have no
+counterpart in it (section 7).
 
 ====  ========================================  ============================================  ==========================  ========
 No.   Failing case                              Resolution                                    Test or run                 Status
@@ -522,4 +525,49 @@ E5    Release 1.3 from one ``make signoff``     Both ECO levels SIGNOFF PASS in 
       run and ``signoff run --release`` at      signoff`` and under ``--release`` (commit
       both ECO levels.                          032bc4e); 32 of 34 steps pass, the DRC
                                                 stage's two failing.
+====  ========================================  ============================================  ==========================  ========
+
+7 Core reset and renumbering request
+====================================
+
+Two faults of the top's RTL lost data on legal input in releases 1.2 and
+1.3: a core reset alone read the header FIFO and dropped the headers queued
+there, and a renumbering pass requested as the last live receive of the due
+epoch was consumed started after posting had resumed. Release 1.4 mends
+both and lays out both levels again from the RTL, the reserved-tag rule
+included. The following table gives each item, its resolution and the run
+that covers it. Runs are named by their record in runs/: the core reset and
+renumbering record (``core_reset_renumber.rst``) and the release 1.4 record
+(``release_1_4.rst``).
+
+====  ========================================  ============================================  ==========================  ========
+No.   Failing case                              Resolution                                    Test or run                 Status
+====  ========================================  ============================================  ==========================  ========
+R1    A core reset alone read the FIFO on       ``fifo_read`` carries ``~reset``; the read    ``reset_core`` (resets of   passes
+      every edge of the internal reset: 3       pointer and the credit return no longer move  4 to 64 cycles with 14
+      headers lost at 4 cycles, all 15 queued   while the core reset holds the controller.    headers queued); core
+      from about 11 ns.                                                                       reset record
+R2    The bench allowed six lost headers at     At most four, the oldest unanswered, read     ``reset_core``,             passes
+      every core reset and reset the core only  from the FIFO before the internal reset (the  ``backpressure``,
+      at the minimum length, which hid R1.      FIFO monitor in ``make sim``; port-level      ``reset_edges`` fail on
+                                                bound of four elsewhere).                     the old RTL
+R3    A pass requested as the last live         The request register holds until the pass     ``make race-sim`` (offsets  passes
+      receive of the due epoch was consumed     reloads the stamp unit and stops dispatch     -4 to 20 at two leads);
+      ran after posting resumed: repeated       itself; two assertions check it.              core reset record
+      stamps, or ``reload_alone`` fired.
+R4    Other levels across the spine could be    Read: takes, credit returns and launches are  Core reset record,          passes
+      formed from state that changes before     events, the stamp copies sit behind the       section 2
+      their consumer acts.                      hold-off, ``slice_ready`` has the queue's
+                                                free entries behind it.
+R5    The scoreboard guarantee (interface       Stated as a case the four conditions do not   not run                     open
+      specification, section 6.3) fails when    cover.
+      every eligible slice's insert queue is
+      full during a long search.
+R6    The bench takes its stall and             Not changed.                                  not run                     open
+      renumbering windows as the 40 cycles
+      before the header's flit, and the
+      interface now counts them after E.
+R7    Release 1.4 from one ``make signoff``     See the release 1.4 record.                   Release 1.4 record          RESULT
+      run and ``signoff run --release`` at
+      both levels.
 ====  ========================================  ============================================  ==========================  ========

@@ -1,5 +1,5 @@
 Core reset with queued headers, and the renumbering request race
-===============================================================
+================================================================
 
 1. Causes
 ---------
