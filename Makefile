@@ -785,7 +785,7 @@ define source_copy
 	patch -p1 -d $(1) --fuzz=0 --forward --batch --no-backup-if-mismatch -s < $(2) \
 	  || { echo "patch $(2) does not apply"; exit 1; }
 	for list in tmu_tb tmu_reset_tb; do \
-	  sed 's|^|$(1)/|' tb/$$list.f > $(1)/tb/$$list.f; \
+	  sed '/^[+-]/!s|^|$(1)/|' tb/$$list.f > $(1)/tb/$$list.f; \
 	done
 endef
 
