@@ -6,58 +6,51 @@ Headford-TMU integration notes (draft)
 ========
 
 Headford-TMU (``tmu_top``) is a hard block of 574.560 x 287.280 um in
-ASAP7 that contains eight hardened slices (``tmu_slice``, 133.434 x
+ASAP7 that contains eight hardened slices (``tmu_slice``, 133.488 x
 123.660 um each) with 160 SRAM macros. It runs on two asynchronous clocks,
 ``core_clk`` at 1.35 GHz and ``fabric_clk`` at 1.0 GHz. The header link
 enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe release 1.3, the build of commit 032bc4e, whose
-``make signoff`` run is recorded in the Release 1.3 record in runs/.
-Release 1.3 is release 1.2 with functional ECO 1 (reserved tags) made
-inside the slice, so every figure of the top's own layout is release
-1.2's. Sections 2, 4 and 5 keep figures of earlier builds where the
-release changed nothing that they depend on (the outline, the pin map, the
-resets and the scan order), and each table names its run.
+The notes describe release 1.4, the build of commit d3631da, whose
+``make signoff`` run is recorded in the Release 1.4 record in runs/.
+Release 1.4 lays out both levels again from RTL that holds the
+reserved-tag match rule in the slice and two mends of the top (a core
+reset no longer reads the header FIFO, and the renumbering request and
+the stop of posting are one register). The figures of the layout, the
+clock trees, timing, power and scan come from that run unless the text
+names another. Figures that do not depend on the layout are kept from
+earlier builds, and each table names its run.
 
-The hand-off set of each level is written by ``make handoff`` into
-``build/handoff/`` for release 1.2, and by ``make eco-check-handoff``
-into ``build/eco1/handoff/`` for release 1.3, with the size and SHA-256
-sum of every file in its ``MANIFEST``. The following table gives the set
-of ``make handoff`` in the ``make signoff`` run of commit 2467d8b
-(release 1.1); the later sets have the same files. Release 1.3 changes
-the following files against release 1.2:
-
-* ``tmu_slice.gds``, ``tmu_slice.v`` and the slice's SPEF files: 35 cells
-  and 68 nets of the reserved-tag rule (``runs/eco1_stage.rst``).
-* ``tmu_slice_*.lib``: the cell area (+2.9 um2) and the slice's minimum
-  period arc at FF (the hit registers' paths, 10.3 ps longer); every
-  boundary arc lies within 0.5 ps of release 1.2's.
-* ``tmu_top.gds``: the new slice GDS merged in; the top's own layout is
-  release 1.2's.
-* ``tmu_top_*.lib``: written again from the same top with the new slice
-  views; the east port arcs lie within 1 ps of the routed top as before.
-
-``tmu_slice.lef`` holds the same pins and blockages, with the supply pins
-written ahead of the signal pins. ``tmu_top.lef``, ``tmu_top.v`` and both
-levels' constraints are unchanged.
+``make handoff`` writes the hand-off set of each level into
+``build/handoff/``, with the size and SHA-256 sum of every file in its
+``MANIFEST``. The following table gives the set of the ``make signoff``
+run of commit d3631da.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
 =========================== ============= =========================== =============
-``tmu_top.gds``             142,249,504   ``tmu_slice.gds``           59,801,992
-``tmu_top.lef``             142,823       ``tmu_slice.lef``           50,426
-``tmu_top.v``               28,112,190    ``tmu_slice.v``             11,923,566
-``tmu_top_SS.lib``          2,269,671     ``tmu_slice_SS.lib``        721,869
-``tmu_top_TT.lib``          2,230,148     ``tmu_slice_TT.lib``        714,903
-``tmu_top_FF.lib``          2,152,581     ``tmu_slice_FF.lib``        699,210
-``tmu_top_SS.spef``         44,695,770    ``tmu_slice_SS.spef``       58,419,103
-``tmu_top_TT.spef``         44,695,770    ``tmu_slice_TT.spef``       58,419,150
-``tmu_top_FF.spef``         44,695,769    ``tmu_slice_FF.spef``       58,419,153
+``tmu_top.gds``             140,223,660   ``tmu_slice.gds``           59,414,338
+``tmu_top.lef``             142,650       ``tmu_slice.lef``           53,490
+``tmu_top.v``               28,159,997    ``tmu_slice.v``             11,823,445
+``tmu_top_SS.lib``          2,449,331     ``tmu_slice_SS.lib``        728,603
+``tmu_top_TT.lib``          2,422,900     ``tmu_slice_TT.lib``        723,952
+``tmu_top_FF.lib``          2,270,664     ``tmu_slice_FF.lib``        716,678
+``tmu_top_SS.spef``         43,551,047    ``tmu_slice_SS.spef``       58,608,302
+``tmu_top_TT.spef``         43,551,047    ``tmu_slice_TT.spef``       58,608,310
+``tmu_top_FF.spef``         43,551,047    ``tmu_slice_FF.spef``       58,608,312
 ``tmu_top_func.sdc``        7,089         ``tmu_slice_func.sdc``      4,267
 ``tmu_top_shift.sdc``       7,292         ``tmu_slice_shift.sdc``     4,054
 =========================== ============= =========================== =============
+
+Both levels were laid out again, so every file that comes from a layout
+(GDS, netlist, Liberty, SPEF and LEF) is new in release 1.4. The LEF
+views also differ from release 1.3's in what they describe. The slice is
+133.488 um wide against 133.434 um, and the top's pins lie where section
+2.3 gives them. The four SDC files are copies of the constraints of
+commit d3631da, which are byte-equal to those of commit 032bc4e, so they
+are unchanged.
 
 The top's GDS holds the eight slices merged in. The kit has one set of
 extraction rules, so the three SPEF files of a level carry the same
@@ -73,16 +66,16 @@ The block is a rectangle with its origin at the lower left corner. The
 slices sit in two rows, the south row at y = 0 and the north row mirrored
 at y = 163.620 um, with the spine between them (y = 123.660 to
 163.620 um). The following table gives the outline, from the top
-floorplan log of the build of commit c36e626, and the pins, from its
-hand-off LEF. The routing layers are those of the top's routing check in
-the ``make signoff`` run of commit fda4584, which found no signal wire
-above M7.
+floorplan log of the ``make signoff`` run of commit d3631da, and the
+pins, from the hand-off LEF of the same run. The routing layers are those
+of the top's sign-off run in it, whose routing check found no signal wire
+above M7 and whose wire lengths hold none on M1.
 
 ======================  ================================================
 Item                    Value
 ======================  ================================================
 Outline                 574.560 x 287.280 um (165,060 um2)
-Signal routing          M1 to M7
+Signal routing          M2 to M7
 Power only              M8 and M9
 Signal pins             478, on M4, at the east and west edges, each
                         0.084 x 0.024 um
@@ -95,9 +88,11 @@ Supply pins             ``VDD``, ``VSS``, on M9 (section 6), and at the
 
 The LEF obstructs M1 to M9 and the threshold voltage layers over the
 whole outline. On M4 it leaves a window at each signal pin, 0.180 um deep
-from the edge and 0.108 um above and below the pin centre. The windows of
-neighbouring pins merge into bands along each edge. The chip's router
-reaches each pin through its window and can route nothing over the block.
+from the edge, from the pin's lower edge to 0.096 um (two M4 pitches)
+above its upper edge. Windows of pins at the 0.144 um minimum pitch are
+parted by 0.024 um of obstruction (hand-off LEF of the ``make signoff``
+run of commit d3631da). The chip's router reaches each pin through its
+window and can route nothing over the block.
 The block sets no halo of its own. Note that the router spaces wires from
 an obstruction as from wide metal (Access to the slice pins at the top,
 section 3), which the placement of neighbouring blocks must allow for.
@@ -111,31 +106,34 @@ east edge and x = 0.042 um on the west edge, at least 0.144 um apart. The
 y = 123.132 to 164.172 um, within 15 um of the spine. Buses are
 interleaved, so the following table gives the y range of the pin centres
 that each bus spans. It was read from the PINS section of the top
-floorplan DEF of the build of commit c36e626. The final DEF and the
-hand-off LEF of that build place every signal pin at the same point on
-the same layer.
+floorplan DEF of the ``make signoff`` run of commit d3631da. The final
+DEF and the hand-off LEF of that run place every signal pin at the same
+point on the same layer. The pin placer orders the pins from the
+netlist, so most single-bit pins and the ``res_data``, ``unx_data`` and
+``hdr_flit`` ranges lie elsewhere than in the map of the earlier builds,
+by up to 10.4 um (``res_ready``).
 
 ========  ==================  =====  ====  ===============  ============  ====================
 Edge      Port                Width  Dir   y from (um)      y to (um)     Clock domain
 ========  ==================  =====  ====  ===============  ============  ====================
 east      ``post_data``       128    in    108.732          178.572       ``core_clk``
-east      ``post_valid``      1      in    138.684                        ``core_clk``
-east      ``post_ready``      1      out   140.556                        ``core_clk``
-east      ``res_data``        64     out   135.516          152.076       ``core_clk``
-east      ``res_valid``       1      out   139.548                        ``core_clk``
-east      ``res_ready``       1      in    140.268                        ``core_clk``
-east      ``unx_data``        128    out   123.132          163.452       ``core_clk``
-east      ``unx_valid``       1      out   122.844                        ``core_clk``
-east      ``unx_ready``       1      in    122.988                        ``core_clk``
+east      ``post_valid``      1      in    137.532                        ``core_clk``
+east      ``post_ready``      1      out   139.692                        ``core_clk``
+east      ``res_data``        64     out   134.220          155.676       ``core_clk``
+east      ``res_valid``       1      out   140.268                        ``core_clk``
+east      ``res_ready``       1      in    150.636                        ``core_clk``
+east      ``unx_data``        128    out   122.844          163.164       ``core_clk``
+east      ``unx_valid``       1      out   122.556                        ``core_clk``
+east      ``unx_ready``       1      in    122.700                        ``core_clk``
 east      ``core_rst_n``      1      in    141.708                        asynchronous
-east      ``core_clk``        1      in    163.596                        clock
-west      ``hdr_flit``        128    in    128.172          162.588       ``fabric_clk``
-west      ``hdr_valid``       1      in    136.956                        ``fabric_clk``
-west      ``hdr_credit``      1      out   140.412                        ``fabric_clk``
-west      ``fabric_rst_n``    1      in    142.716                        asynchronous
-west      ``fabric_clk``      1      in    142.284                        clock
-west      ``scan_en``         1      in    143.148                        constant
-west      ``test_mode``       1      in    143.724                        constant
+east      ``core_clk``        1      in    163.308                        clock
+west      ``hdr_flit``        128    in    127.740          159.132       ``fabric_clk``
+west      ``hdr_valid``       1      in    137.100                        ``fabric_clk``
+west      ``hdr_credit``      1      out   140.124                        ``fabric_clk``
+west      ``fabric_rst_n``    1      in    142.428                        asynchronous
+west      ``fabric_clk``      1      in    141.708                        clock
+west      ``scan_en``         1      in    143.292                        constant
+west      ``test_mode``       1      in    143.580                        constant
 west      ``scan_in``         8      in    123.132          124.140       ``core_clk``
 west      ``scan_out``        8      out   163.164          164.172       ``fabric_clk``
 ========  ==================  =====  ====  ===============  ============  ====================
@@ -154,8 +152,8 @@ Liberty.
 Each clock pin drives a balanced tree to every register of its domain,
 the port registers included. The architecture plan's 60 ps east branch
 is not used. The following table gives the clock arrival at the
-registers, from ``make measure-clocks`` on the routed top of the release
-1.2 build (``make signoff`` run of commit aca8465), with the flow's extraction and the
+registers, from ``make measure-clocks`` on the routed top in the ``make
+signoff`` run of commit d3631da, with the flow's extraction and the
 functional constraints (their 5 % derates and the ``BUFx4_ASAP7_75t_L``
 driver on the clock pin). The mean and the port register range use the
 mean of the early and late arrival of each register. The earliest and
@@ -166,35 +164,37 @@ derates applied.
 Clock           Corner  Mean (ps)   Port registers (ps)     Earliest    Latest      Off mean
                                                             (ps)        (ps)        (ps)
 ==============  ======  ==========  ======================  ==========  ==========  ==========
-``core_clk``    SS      611.3       600.0 to 620.4 (288)    558.0       661.1       11.4
-``core_clk``    TT      459.2       451.6 to 467.5          420.7       497.8       8.3
-``core_clk``    FF      373.7       368.2 to 381.1          344.0       406.5       7.4
-``fabric_clk``  SS      250.6       243.2 to 253.0 (138)    225.7       274.2       7.4
-``fabric_clk``  TT      188.2       184.6 to 190.3          171.6       205.6       3.6
-``fabric_clk``  FF      153.3       151.2 to 155.4          140.8       167.5       2.2
+``core_clk``    SS      581.8       574.3 to 595.0 (287)    532.9       635.1       13.2
+``core_clk``    TT      437.6       432.0 to 448.0          401.6       477.7       10.5
+``core_clk``    FF      356.2       351.8 to 364.9          327.6       388.6       8.6
+``fabric_clk``  SS      262.7       250.7 to 265.9 (139)    233.0       286.3       12.0
+``fabric_clk``  TT      196.9       190.0 to 199.6          176.8       214.9       6.9
+``fabric_clk``  FF      160.0       155.3 to 162.4          144.8       174.5       4.7
 ==============  ======  ==========  ======================  ==========  ==========  ==========
 
 The mean is taken over 3,017 ``core_clk`` and 2,209 ``fabric_clk``
 registers, with macros and clock gates left out. The port registers must
 lie within 37.0 ps (``core_clk``) and 50.0 ps (``fabric_clk``) of the
-mean. The shift mode run gives the same arrivals.
+mean. The shift mode run gives the same arrivals. Against release 1.3
+the ``core_clk`` mean is 29.5 ps earlier at SS and the ``fabric_clk``
+mean 12.1 ps later.
 
 The ``core_clk`` insertion splits into the top's trunk, from the clock
 pin to the eight slice clock pins, and the slice's own tree, from its
 clock pin to its registers. The following table gives both per corner.
 The trunk is the mean of the same run's arrival at the slice clock pins
-(257.2 to 295.9 ps at SS, a spread of 38.7 ps against 8.6 ps in release
-1.1). The slice tree is the mean register arrival of the
-slice's sign-off run of the same build, with the slice clock pin as an
-ideal edge.
+(251.0 to 298.2 ps at SS, a spread of 47.2 ps against 38.7 ps in release
+1.3). The slice tree is the mean register arrival of the slice's
+sign-off run in the same ``make signoff`` run, with the slice clock pin
+as an ideal edge.
 
 ======  ==============  ==============  ==============
 Corner  Trunk (ps)      Slice tree      Top registers
                         (ps)            (ps)
 ======  ==============  ==============  ==============
-SS      279.9           306.9           611.3
-TT      213.4           230.7           459.2
-FF      176.0           187.6           373.7
+SS      267.8           326.9           581.8
+TT      204.9           244.7           437.6
+FF      169.5           198.0           356.2
 ======  ==============  ==============  ==============
 
 3.2 Budget reference
@@ -211,26 +211,28 @@ delay of section 3.3 from that edge.
 
 The following table gives the mean that the far end must match, in ps.
 The first column is the ``make measure-clocks`` run of section 3.1, on the
-flow's extraction. The second is the mean that the top's sign-off run of
-the release build read on its own extraction, over the same registers.
+flow's extraction. The second is the mean that the top's sign-off run in
+the same ``make signoff`` run read on its own extraction, over the same
+registers.
 
 ==============  ======  ================  ==================
 Clock           Corner  Flow extraction   Sign-off
 ==============  ======  ================  ==================
-``core_clk``    SS      611.3             624.8
-``core_clk``    TT      459.2             473.8
-``core_clk``    FF      373.7             388.6
-``fabric_clk``  SS      250.6             258.7
-``fabric_clk``  TT      188.2             195.4
-``fabric_clk``  FF      153.3             159.8
+``core_clk``    SS      581.8             598.7
+``core_clk``    TT      437.6             454.0
+``core_clk``    FF      356.2             371.9
+``fabric_clk``  SS      262.7             267.7
+``fabric_clk``  TT      196.9             201.7
+``fabric_clk``  FF      160.0             164.3
 ==============  ======  ================  ==================
 
-Sign-off's mean lies 6.5 to 14.9 ps after the flow's. Both take the
+Sign-off's mean lies 4.3 to 16.9 ps after the flow's. Both take the
 midpoint of the early and late arrival with the same derates and driver
-over the same registers, and with sign-off's parasitics the project's
-method gives sign-off's mean within 0.22 ps, so the difference is the
-extraction (clock measurement record, section 5). Sign-off judges the
-block against its own mean. The Liberty's ``min_clock_tree_path`` and
+over the same registers. On an earlier build, the project's method gave
+sign-off's mean within 0.22 ps when it read sign-off's parasitics, so the
+difference is taken to be the extraction (clock measurement record,
+section 5). That comparison was not repeated on the 1.4 build. Sign-off
+judges the block against its own mean. The Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables give the spread over all sinks against the
 slew at the pin.
 
@@ -265,25 +267,27 @@ are bounded to 740 ps into the block, with no hold check.
 
 The block meets its port budgets at every corner in both modes. The
 following table gives the port paths of the top's sign-off timing in the
-``make signoff`` run of commit aca8465, in the functional mode.
+``make signoff`` run of commit d3631da, in the functional mode.
 
 =====================  ===============================================================
 Check                  Worst slack
 =====================  ===============================================================
-Input setup, SS        +20.1 ps, ``res_ready`` to ``u_result_buffer.main_data[58]``
-Output setup, SS       +17.2 ps, ``u_result_buffer.main_data[47]`` to
-                       ``res_data[47]``
-Input hold             +48.0 ps (SS), +33.0 ps (TT), +21.2 ps (FF), ``hdr_flit[57]``
-                       to ``u_header_receiver.header_flit[57]``
-Output hold            +62.5 ps (SS), +42.0 ps (TT), +28.9 ps (FF), ``res_valid``
-Recovery, SS           +580.7 ps, ``fabric_rst_n`` to
-                       ``u_reset_control.u_fabric_gate.second_stage``
+Input setup, SS        +10.8 ps, ``res_ready`` to ``u_result_buffer.main_data[58]``
+Output setup, SS       +38.5 ps, ``u_reset_control.u_core_gate.second_stage`` to
+                       ``post_ready``
+Input hold             +42.9 ps (SS), +29.4 ps (TT), +18.2 ps (FF), ``hdr_flit[86]``
+                       to ``u_header_receiver.header_flit[86]``
+Output hold            +58.8 ps (SS, ``res_data[1]``), +39.1 ps (TT), +26.4 ps (FF),
+                       ``unx_data[13]``
+Recovery, SS           +621.1 ps, ``fabric_rst_n`` to
+                       ``u_reset_control.u_fabric_gate.first_stage``
 =====================  ===============================================================
 
-The paths from the slices into the merge have +21.4 ps at SS and those
-from the top into the slices +10.9 ps, the worst of the block. Flat
-timing, with the slice's netlist in every instance, gives +12.8 ps of
-setup at SS and +7.4 ps of hold at FF on sign-off's extraction.
+The ``res_ready`` input path is the worst setup path of the top's
+sign-off run. The paths from the slices into the merge have +15.8 ps at
+SS and those from the top into the slices +89.4 ps. Flat timing, with
+the slice's netlist in every instance, gives +10.5 ps of setup at SS and
++7.3 ps of hold at FF on sign-off's extraction.
 
 3.5 Liberty views
 -----------------
@@ -301,10 +305,11 @@ top in one session a corner, from the same parasitics, with clock slews
 and output loads from the constraints and data slews from a range of
 drivers around ``BUFx4_ASAP7_75t_L`` (Hand-off views and the east port
 arc check, section 4). ``make check-handoff`` in the ``make signoff`` run
-of commit aca8465 compared the 1,128 east port arcs of each corner's view
+of commit d3631da compared the 1,128 east port arcs of each corner's view
 with the routed top: none differs by more than 1 ps at SS, TT or FF, the
-worst by -0.711 ps at ``post_data[75]`` fall min at FF. The west ports,
-shift mode and the slice views were not compared.
+worst by -0.193 ps at ``res_data[12]`` rise max at FF (+0.163 ps at SS,
+-0.077 ps at TT). The west ports, shift mode and the slice views were not
+compared.
 
 4 Resets
 ========
@@ -380,7 +385,11 @@ The first post is therefore accepted at the fifth ``core_clk`` edge after
 shows three cycles of margin at the bench's clock periods and phase. The
 probe is a zero-delay RTL simulation and is not part of the bench. The
 same three bench runs ended in ``BENCH PASS`` in the sign-off bench check
-of the ``make signoff`` run of commit fda4584, whose RTL is the same.
+of the ``make signoff`` run of commit fda4584, whose RTL is the same. In
+the ``make signoff`` run of commit d3631da they ended in ``BENCH PASS`` in
+the sign-off bench checks of both levels, but the probe was not repeated
+on that RTL, whose top no longer reads the header FIFO during a core
+reset.
 
 5 Scan
 ======
@@ -399,47 +408,46 @@ case analysis in both. Chain k runs as follows:
 6. ``scan_out[k]``
 
 The following table gives the chain lengths in flops from the stitch
-reports of the place stage of the build of commit c36e626, and the cell of
-the lockup latch ``scan_lockup_k`` of chain k from its routed netlist. In
-the ``make signoff`` run of commit fda4584, ``make scan-sim-top`` shifted
-the same totals and ``make check-floorplan`` found the domain order above
-in every chain.
+reports of the place stage in the ``make signoff`` run of commit d3631da,
+and the cell of the lockup latch ``scan_lockup_k`` of chain k from its
+routed netlist. In the same run, ``make scan-sim-top`` shifted the same
+totals and ``make check-floorplan`` found the domain order above in every
+chain.
 
 ======  ===============  ===============  ==============  =================================
 Chain   Slice segment    Top segment      Total           Lockup latch
 ======  ===============  ===============  ==============  =================================
-0       8 x 554          642              5,074           ``DLLx1_ASAP7_75t_L``
-1       8 x 554          643              5,075           ``DLLx1_ASAP7_75t_L``
-2       8 x 554          643              5,075           ``DLLx1_ASAP7_75t_L``
-3       8 x 555          644              5,084           ``DLLx3_ASAP7_75t_L``
-4       8 x 554          643              5,075           ``DLLx2_ASAP7_75t_L``
-5       8 x 554          643              5,075           ``DLLx3_ASAP7_75t_L``
-6       8 x 554          643              5,075           ``DLLx2_ASAP7_75t_L``
-7       8 x 555          644              5,084           ``DLLx1_ASAP7_75t_L``
+0       8 x 554          651              5,083           ``DLLx3_ASAP7_75t_L``
+1       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
+2       8 x 554          653              5,085           ``DLLx1_ASAP7_75t_L``
+3       8 x 555          653              5,093           ``DLLx1_ASAP7_75t_L``
+4       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
+5       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
+6       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
+7       8 x 555          653              5,093           ``DLLx2_ASAP7_75t_L``
 ======  ===============  ===============  ==============  =================================
 
-A full load takes 5,084 shift cycles (50.84 us at 100 MHz). Every scan
+A full load takes 5,093 shift cycles (50.93 us at 100 MHz). Every scan
 flop feeds the chain from ``QN``, so a chain inverts once per flop. The
 latch adds no shift cycle. ``scan_en`` is buffered as a tree from the
 west pin along the spine to the top segments and the eight slice pins.
 
 The following table gives the shift timing of the lockup latch paths,
 from the top's sign-off path lists in ``shift`` mode of the ``make
-signoff`` run of commit fda4584.
+signoff`` run of commit d3631da.
 
 ================================  ===============  ===============
 Path                              SS               FF
 ================================  ===============  ===============
-Core flop to latch D, hold        +47.9 ps         +18.7 ps
-Latch D, setup                    +4,589 ps        +4,638 ps
-Latch Q to fabric SI, setup       +4,037 ps        +4,295 ps
-Latch Q to fabric SI, hold        +5,380 ps        +5,226 ps
+Core flop to latch D, hold        +48.5 ps         +19.1 ps
+Latch D, setup                    +4,609 ps        +4,653 ps
+Latch Q to fabric SI, setup       +4,062 ps        +4,311 ps
+Latch Q to fabric SI, hold        +5,358 ps        +5,210 ps
 ================================  ===============  ===============
 
-In the ``make signoff`` run of commit aca8465 the slice has +4,464 ps of
-setup and +12.7 ps of hold in ``shift`` mode at SS, and the top +504.8
-ps and +18.1 ps, from their sign-off runs. The lockup latch paths above
-were not read again on that build.
+In the same run the slice has +4,452 ps of setup and +24.4 ps of hold in
+``shift`` mode at SS, and the top +553.4 ps and +23.3 ps, from their
+sign-off runs.
 
 6 Power
 =======
@@ -450,20 +458,20 @@ x = 4.2 um and ``VSS`` from x = 6.8 um. The static IR drop is limited to
 3 % of 0.7 V on each rail, of which the top takes 2 % and each slice 1 %.
 The following table gives the power at the full-list workload, which
 keeps every slice full, and the IR drop, from the ``make signoff`` run of
-commit 032bc4e (release 1.3).
+commit d3631da (release 1.4).
 
 =============================  ===============================  ==========================================
 Figure                         Value                            Run
 =============================  ===============================  ==========================================
-Power per slice                124.69 mW, TT                    slice ECO sign-off (``tmu_slice_eco1``)
-Power of the block             1,002.2 mW, TT, each slice at    top ECO sign-off (``tmu_top_eco1``)
-                               124.69 mW
-IR drop, slice share (1 %)     0.428 % ``VDD``, 0.435 %         slice ECO sign-off
-                               ``VSS`` (3.04 mV)
-IR drop, top share (2 %)       1.004 % ``VDD``, 0.996 %         top ECO sign-off, which reads the slice
-                               ``VSS`` (7.03 mV)                abstract with its straps cut at the rail
+Power per slice                124.46 mW, TT                    slice sign-off (``tmu_slice``)
+Power of the block             1,000.6 mW, TT, each slice at    top sign-off (``tmu_top``)
+                               124.46 mW
+IR drop, slice share (1 %)     0.562 % ``VDD`` (3.94 mV),       slice sign-off
+                               0.484 % ``VSS``
+IR drop, top share (2 %)       1.002 % ``VDD`` (7.01 mV),       top sign-off, which reads the slice
+                               0.995 % ``VSS``                  abstract with its straps cut at the rail
                                                                 pitch
-IR drop, top, own check        1.503 % ``VDD``, 1.504 %         ``make ir-top`` on the ECO build
+IR drop, top, own check        1.503 % ``VDD``, 1.505 %         ``make ir-top`` in the same run
                                ``VSS``
 =============================  ===============================  ==========================================
 
@@ -472,22 +480,23 @@ specification's figure (2.5 mW for ``fakeram7_128x64``, 1.5 mW for
 ``fakeram7_256x32``) to the power that the macro's Liberty gives at the
 workload, about 3.77 mW a macro. The top counts each slice with the power
 of the slice's own run and adds its own cells. The following table gives
-the parts.
+the parts, from the report figures and the per-instance power table of
+each sign-off run.
 
 ==============================  ==============  ===============
 Part                            ``tmu_slice``   ``tmu_top``
 ==============================  ==============  ===============
-Macros, Liberty                 75.41 mW        in the slices
+Macros, Liberty                 75.40 mW        in the slices
 Macros, specification figure    46.00 mW        in the slices
-Slices                          none            997.50 mW
-Clock tree                      2.01 mW         2.39 mW
-Registers                       0.51 mW         1.79 mW
-Other logic                     0.75 mW         0.49 mW
-Total                           124.69 mW       1,002.17 mW
+Slices                          none            995.66 mW
+Clock tree                      1.80 mW         2.74 mW
+Registers                       0.51 mW         1.78 mW
+Other logic                     0.74 mW         0.44 mW
+Total                           124.46 mW       1,000.62 mW
 ==============================  ==============  ===============
 
-The standard cells of a slice take 3.27 mW and those of the top 4.67 mW.
-Release 1.2 read 124.67 mW a slice and 1,002.1 mW in all.
+The standard cells of a slice take 3.06 mW and those of the top 4.96 mW.
+Release 1.3 read 124.69 mW a slice and 1,002.2 mW in all.
 
 Sign-off reads a copy of the slice abstract whose M5 supply straps are
 cut at the 0.54 um rail pitch, so each slice's current enters along the
@@ -503,12 +512,12 @@ strap at one square at its middle gave 41.6 % (Own checks on the placed
 and routed design, section 7.1), and it was not repeated on this layout.
 
 ``make ir-top`` counts each slice at 124.1 mW spread along its M5 supply
-straps, 0.4 % below the present slice figure, and the top's cells at an
-input activity of 0.1 (33.3 mW, 1,026.1 mW in all). Together with the
-slice's 0.435 %, the worse rail comes to 1.94 % of the 3 %. Sign-off's
-top figure lies at a third of the own check's on the same layout, and
-the difference was not traced (Own checks on the placed and routed
-design, section 7.2).
+straps, 0.3 % below the present slice figure, and the top's cells at an
+input activity of 0.1 (33.7 mW, 1,026.5 mW in all). Together with the
+slice's 0.562 %, the worse rail (``VDD``) comes to 2.07 % of the 3 %.
+Sign-off's top figure lies a third below the own check's on the same
+layout, and the difference was not traced (Own checks on the placed and
+routed design, section 7.2).
 
 7 Estimates and open items
 ==========================
@@ -521,7 +530,7 @@ The following figures rest on estimates:
   specification's figure a macro (section 6).
 * The power comes from a zero-delay workload run, so glitch power is left
   out.
-* The DRC deck of the ``make signoff`` run of commit 032bc4e ran on the
+* The DRC deck of the ``make signoff`` run of commit d3631da ran on the
   windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
   in the top.
 * The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
@@ -530,13 +539,14 @@ The following figures rest on estimates:
 
 The following items of the pending list are not met:
 
-* ``eco_drc_slice``: the DRC stage on the ECO slice finds 46 own M4.S.5
-  markers that release 1.2's slice does not have, 28 on the ECO's
-  changed nets (``runs/eco1_drc.rst``).
 * ``drc_stage``: the flow's whole-die DRC stage fails both levels on
   markers in the own drawing, nearly all on the power grid's vias (28,470
   in the slice, 446,505 in the top of release 1.2), under rules that
-  sign-off lists among those that stock blocks also break.
+  sign-off lists among those that stock blocks also break. On the 1.4
+  slice, in the ``make signoff`` run of commit d3631da, the stage gave no
+  counts, because its wide window (``ACTIVE.LUP.1``) stopped at the
+  1,800 s limit of a window and the stage fails before it counts the
+  markers when a window fails. It was not run on the 1.4 top.
 
 The following are also open:
 
