@@ -1,18 +1,18 @@
 name,figure,value
 tmu_slice,bench_result_latency_cycles,75
 tmu_slice,bench_search_interval_cycles,75
-tmu_slice,cell_area_um2,4230.46
-tmu_slice,core_area_um2,16500.4
-tmu_slice,die_area_um2,16500.4
+tmu_slice,cell_area_um2,4270.19
+tmu_slice,core_area_um2,16507.1
+tmu_slice,die_area_um2,16507.1
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
-tmu_slice,hold_slack_ns,0.00993
+tmu_slice,hold_slack_ns,0.009504
 tmu_slice,period_ns,0.74074
-tmu_slice,power_mw,124.674
-tmu_slice,setup_slack_ns,0.025283
-tmu_slice,synth_cells,20769
+tmu_slice,power_mw,124.458
+tmu_slice,setup_slack_ns,0.026197
+tmu_slice,synth_cells,20839
 tmu_slice,timed_endpoints,20642
-tmu_slice,wire_length_um,311172
+tmu_slice,wire_length_um,308526
 tmu_slice_eco1,bench_result_latency_cycles,75
 tmu_slice_eco1,bench_search_interval_cycles,75
 tmu_slice_eco1,cell_area_um2,4233.61
@@ -29,19 +29,19 @@ tmu_slice_eco1,timed_endpoints,20642
 tmu_slice_eco1,wire_length_um,311942
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
-tmu_top,cell_area_um2,3844.02
+tmu_top,cell_area_um2,3785.52
 tmu_top,core_area_um2,22338.9
 tmu_top,die_area_um2,165060
 tmu_top,excepted_endpoints,455
 tmu_top,exceptions,12
-tmu_top,hold_slack_ns,0.007415
+tmu_top,hold_slack_ns,0.007312
 tmu_top,max_delays_ns,0.74
 tmu_top,period_ns,0.74074
-tmu_top,power_mw,1002.1
-tmu_top,setup_slack_ns,0.010876
-tmu_top,synth_cells,14289
+tmu_top,power_mw,1000.62
+tmu_top,setup_slack_ns,0.010784
+tmu_top,synth_cells,14104
 tmu_top,timed_endpoints,24608
-tmu_top,wire_length_um,384798
+tmu_top,wire_length_um,374441
 tmu_top_eco1,bench_result_latency_cycles,75
 tmu_top_eco1,bench_search_interval_cycles,75
 tmu_top_eco1,cell_area_um2,3844.02
