@@ -772,15 +772,15 @@ The cell count is that of synthesis with the exchange register.
 Item                                  Arithmetic                            Value
 ====================================  ====================================  ====================
 Macros                                as above                              7,182.9 um2
-Standard cells, present synthesis     20,769 cells                          3,023.8 um2
-Placed area at floorplan              7,182.9 + 3,023.8                     10,206.7 um2
-Core area at 62%                      10,206.7 / 0.62                       16,462.4 um2
-Sized outline                         h x (h + 10) = 16,462.4               133.403 x 123.403 um
+Standard cells, present synthesis     20,839 cells                          3,029.2 um2
+Placed area at floorplan              7,182.9 + 3,029.2                     10,212.1 um2
+Core area at 62%                      10,212.1 / 0.62                       16,471.1 um2
+Sized outline                         h x (h + 10) = 16,471.1               133.437 x 123.437 um
 Search macro rows in y                4 x 21.60 + 3 x 2.16                  92.88 um
 Least height                          92.88 + 30 (spine band)               122.88 um
-Outline                               2,471 sites x 0.054, 458 rows x 0.27  133.434 x 123.660 um
-Core area                             133.434 x 123.660                     16,500.4 um2
-Utilization                           10,206.7 / 16,500.4                   61.9%
+Outline                               2,472 sites x 0.054, 458 rows x 0.27  133.488 x 123.660 um
+Core area                             133.488 x 123.660                     16,507.1 um2
+Utilization                           10,212.1 / 16,507.1                   61.9%
 ====================================  ====================================  ====================
 
 The routing gaps of 2.16 um and the band of at least 30 um (section 10.3)
@@ -810,8 +810,8 @@ Search column 2        50.018              66.738            macros 8 to 11, MY
 Search channel B       66.738              83.316            16.578 um
 Search column 3        83.316              100.036           macros 12 to 15, R0
 Handle column 0        100.036             108.396           handle 0, 1, MY
-Handle channel C       108.396             125.074           16.678 um
-Handle column 1        125.074             133.434           handle 2, 3, R0
+Handle channel C       108.396             125.128           16.732 um
+Handle column 1        125.128             133.488           handle 2, 3, R0
 =====================  ==================  ================  ==================
 
 In y, the search macros of a column stand at 0, 23.76, 47.52 and 71.28 um,
@@ -887,7 +887,7 @@ Global route, M2 to M5         2,022 tracks over capacity     Accepted by the ro
                                edge short of tracks
 Detailed route, M1 to M5       0 violations                   after the repair on the routed database,
                                                               also 0
-Outline                        133.434 x 123.660 um           61.9% at floorplan (section 10.1)
+Outline                        133.488 x 123.660 um           61.9% at floorplan (section 10.1)
 =============================  =============================  =============================================
 
 The present build takes the placer's own draw. With the same floorplan,
@@ -902,7 +902,7 @@ The top is a 2:1 outline of 574.560 x 287.280 um (165,060 um2) in the
 present build, against a die area goal of 168,000 um2. Two rows of four
 slices stand on either side of a central spine running west to east. The
 south row is placed N and the north row MX, so that every slice has its pin
-edge on the spine. The plain channels between slices are 10.422 um wide and
+edge on the spine. The plain channels between slices are 10.368 um wide and
 carry no cells. Slices land on a grid of 0.432 um in x and 2.16 um in y,
 which keeps their pins on the top's tracks and their rows in step with the
 top's rows. The width comes from four slices, three 10 um channels and the
@@ -913,21 +913,21 @@ present build, from its top floorplan log.
 ==================  ===============================================  ==============
 Item                Arithmetic                                       Size (um)
 ==================  ===============================================  ==============
-Least width         4 x 133.434 + 3 x 10 + 2 x 4.32                  572.376
+Least width         4 x 133.488 + 3 x 10 + 2 x 4.32                  572.592
 Least height        2 x 123.660 + 30                                 277.320
-Height              572.376 / 2, up to the 2.16 um grid              287.280
+Height              572.592 / 2, up to the 2.16 um grid              287.280
 Width               2 x height                                       574.560
 South row (N)       y = 0 to 123.660
 Spine               y = 123.660 to 163.620                           39.960
 North row (MX)      y = 163.620 to 287.280
-Slice pitch         (574.560 - 2 x 4.32 - 133.434) / 3, down to      143.856
+Slice pitch         (574.560 - 2 x 4.32 - 133.488) / 3, down to      143.856
                     the 0.432 um grid
-Channel             143.856 - 133.434                                10.422
-West margin         (574.560 - 3 x 143.856 - 133.434) / 2, down      4.752
+Channel             143.856 - 133.488                                10.368
+West margin         (574.560 - 3 x 143.856 - 133.488) / 2, down      4.752
                     to the 0.432 um grid
 Slice column c      x = 4.752 + 143.856 c, c = 0 to 3                4.752, 148.608,
                                                                      292.464, 436.320
-East margin         x = 569.754 to 574.560                           4.806
+East margin         x = 569.808 to 574.560                           4.752
 ==================  ===============================================  ==============
 
 The header link, the fabric clock pin and the CDC logic (header input, FIFO,
@@ -1082,7 +1082,7 @@ No.   Decision                                                             Secti
 15    The search macro rows stand 2.16 um apart, and the gaps carry M2     3.3, 10.1,
       and M4 wires between the channels. With the exchange register in     10.2, 10.3,
       the spine band, the gaps and a band of at least 30 um fit within     10.4
-      the 62% sizing. The slice is 133.434 x 123.660 um (61.9%) and the
+      the 62% sizing. The slice is 133.488 x 123.660 um (61.9%) and the
       top 574.560 x 287.280 um.
 16    Compaction entries that change search channel pass through the       3.3, 6,
       exchange register in the spine band and are written one cycle        10.2
