@@ -611,10 +611,12 @@ DRC_BAND         ?= 3
 DRC_UPPER_LAYERS ?= m5,v5,m6,v6,m7,v7,m8,v8,m9,v9,pad
 DRC_UPPER_TILE   ?= 40
 
-# Time limits (s) of a whole level and of one tile's run
-DRC_SLICE_TIMEOUT ?= 2400
+# Time limits (s) of a whole level and of one tile's run. The slice's wide
+# tile took 1,081 s on the release 1.1 slice and 1,959 s on the release 1.4
+# slice, whose make signoff run stopped it at the earlier limit of 1,800 s.
+DRC_SLICE_TIMEOUT ?= 4800
 DRC_TOP_TIMEOUT   ?= 4800
-DRC_TILE_TIMEOUT  ?= 1800
+DRC_TILE_TIMEOUT  ?= 3600
 
 # ACTIVE.LUP.1 sizes every device by 30 um. The slice runs it alone, flat,
 # in one wide tile over the whole die (its first statement took 8.5
