@@ -540,13 +540,12 @@ The following figures rest on estimates:
 The following items of the pending list are not met:
 
 * ``drc_stage``: the flow's whole-die DRC stage fails both levels on
-  markers in the own drawing, nearly all on the power grid's vias (28,470
-  in the slice, 446,505 in the top of release 1.2), under rules that
-  sign-off lists among those that stock blocks also break. On the 1.4
-  slice, in the ``make signoff`` run of commit d3631da, the stage gave no
-  counts, because its wide window (``ACTIVE.LUP.1``) stopped at the
-  1,800 s limit of a window and the stage fails before it counts the
-  markers when a window fails. It was not run on the 1.4 top.
+  markers in the own drawing, nearly all on the power grid's vias, under
+  rules that sign-off lists among those that stock blocks also break. On
+  the 1.4 slice it finds 28,305 (``make drc-slice`` with a longer tile
+  limit in the clone of commit d3631da, whose ``make signoff`` run stopped
+  the wide tile at 1,800 s), and on the top of release 1.2 446,505. It was
+  not run on the 1.4 top.
 
 The following are also open:
 

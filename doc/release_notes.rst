@@ -2,7 +2,111 @@
 Headford-TMU release notes
 ==========================
 
-1 Release 1.3
+1 Release 1.4
+=============
+
+Release 1.4 is the build of commit d3631da. It mends two faults of the
+top's RTL and lays out both levels again from the RTL, which now holds the
+reserved-tag rule of release 1.3. One ``make signoff`` run from a clean
+clone of that commit built both levels to GDS, ran a whole sign-off of
+each level, every own check and the slice DRC stage, and ``signoff run
+--release`` then judged each level of the same build against the release
+bars (``runs/release_1_4.rst``). The following table gives the verdicts.
+
+============== ================================= ================================
+Level          ``make signoff``                  ``signoff run --release``
+============== ================================= ================================
+``tmu_slice``  SIGNOFF PASS                      SIGNOFF PASS
+``tmu_top``    SIGNOFF PASS                      SIGNOFF PASS
+============== ================================= ================================
+
+Both levels are signed off. Of the 23 steps of ``make signoff``, 22 pass.
+The one that fails is the whole-die DRC stage on the slice (section 3).
+
+2 Changes since 1.3
+===================
+
+A core reset alone read the header FIFO on every core edge of the reset,
+so headers queued there were lost while their credits went back to the
+sender, about one a core cycle of reset. The search controller now reads
+the FIFO only outside the core reset. Headers queued in the FIFO, and
+flits written during the reset, are searched after it, and at most four
+headers read before it are lost (Headford-TMU interface specification,
+section 7).
+
+A renumbering pass requested as the last live receive of the due epoch
+was consumed could start after posting had resumed, so stamps repeated or
+a reload met a dispatch. The dispatcher's request register now holds until
+the pass has reloaded the stamp unit and stops posting itself
+(Headford-TMU specification, section 5).
+
+The reserved-tag rule lies in the slice compare of ``rtl/``, and both
+levels were placed and routed again from the mended RTL. The slice grew
+by one site to 133.488 um (16,507 um2), since synthesis gave 5.4 um2 more
+cell area with the rule's gates, so the top's channels are 10.368 um. The top's pins keep their
+edges and spans, but single pins moved, ``res_ready`` by 10.4 um
+(Headford-TMU integration notes, section 2.3). Release 1.3's ECO
+patches, scripts and configurations stay in ``eco/`` and run at commit
+eaa67ea.
+
+The testbench adds core resets of 4 to 64 cycles with headers queued in
+the FIFO, allows at most the four oldest unanswered headers to be lost,
+and sweeps the renumbering race over offsets -4 to 20 (``make
+race-sim``). Every added case fails on the RTL before the mends
+(``runs/core_reset_renumber.rst``).
+
+The documents state the scoreboard window, the renumbering test, the
+first header flit, the posting handshake, the pass request and the
+handshake gate as the design behaves, and give 76 cycles as the interval
+of back-to-back full-list searches.
+
+3 Results and open items
+========================
+
+The following table gives the release 1.4 build's figures against release
+1.3's.
+
+============================== ============================ ================ ================
+Target                         Limit                        Release 1.3      Release 1.4
+============================== ============================ ================ ================
+Setup, slice (SS)              no negative slack            +25.4 ps         +26.2 ps
+Hit registers, setup (SS)      no negative slack            +34.7 ps         +73.6 ps
+Hold, slice (FF)               no negative slack            +10.0 ps         +9.5 ps
+Setup, top (SS)                no negative slack            +11.1 ps         +10.8 ps
+Hold, top (FF)                 no negative slack            +7.4 ps          +7.3 ps
+Flat timing (SS, FF)           no negative slack            +13.1 / +7.4 ps  +10.5 / +7.3 ps
+Placed cells, chip             about 300,000                263,539          265,915
+SLVT share                     at most 35 %                 11.9 %           10.4 %
+Slice die area                 at most 16,700 um2           16,500 um2       16,507 um2
+Power, top (TT)                none                         1,002.2 mW       1,000.6 mW
+Static IR drop, slice, top     1 %, 2 %                     0.435, 1.004 %   0.562, 1.002 %
+Bench figures                  at most 76 cycles            75, 75           75, 75
+Mutants, top (all, control)    85 %, 70 %                   86.7, 70 %       86.7, 70 %
+Coverage, slice (lines, br.)   90 %                         96.1, 93.8 %     96.1, 93.8 %
+DRC and LVS (sign-off)         no error                     clean            clean
+============================== ============================ ================ ================
+
+Flat timing is on sign-off's extraction. The hit registers gain because
+the compare is now synthesized and placed with the rest of the slice.
+
+The following items stay open:
+
+* ``drc_stage``. The whole-die DRC stage on the slice finds 28,305 own
+  markers under 6 rules (28,470 under 7 on release 1.2's slice), nearly
+  all on the power grid's vias. In ``make signoff`` it stopped at its
+  wide tile's limit of 1,800 s before counting. The counts come from the
+  same command with longer limits on the same GDS, and the limits are now
+  4,800 s a run and 3,600 s a tile. The top's stage was not run.
+* ``clock_insertion``: the trunk to the slice pins is 267.8 ps at SS and
+  the slice tree 326.9 ps, 20 ps longer than release 1.3's.
+* ``mutant_proofs``: the top's draw passes at 86.7 % and 70 %, the
+  control mutants at exactly the bar.
+* The scoreboard guarantee (Headford-TMU interface specification, section
+  6.3) does not cover a post that finds every eligible slice's insert
+  queue full during a long search. The case has not been run.
+* The compaction rate with the exchange register has not been measured.
+
+4 Release 1.3
 =============
 
 Release 1.3 is the build of commit 032bc4e. It is release 1.2 with
@@ -26,9 +130,9 @@ Configuration       ``make signoff``                  ``signoff run --release``
 Both ECO levels are signed off. Of the 34 steps of ``make signoff``, 32
 pass. The two that fail are the whole-die DRC stage on release 1.2's
 slice (``drc_stage``, open since release 1.1) and its comparison of the
-ECO slice with release 1.2's (``eco_drc_slice``, section 3).
+ECO slice with release 1.2's (``eco_drc_slice``, section 6).
 
-2 The change and how it was made
+5 The change and how it was made
 ================================
 
 Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for the message
@@ -57,7 +161,7 @@ tags to the full-list workload. Each case fails on release 1.2's RTL and
 on the wrong form ``tags equal | (wildcard & ~key[23])``
 (``runs/eco1_bench.rst``).
 
-3 Results and open items
+6 Results and open items
 ========================
 
 The following table gives the ECO build's figures against release 1.2's.
@@ -97,13 +201,13 @@ The following items stay open:
   does not know it. Two routing trials gave no fewer
   (``runs/eco1_drc.rst``).
 * ``drc_stage``, ``clock_insertion`` and ``mutant_proofs`` stay as in
-  release 1.2 (section 6): the DRC stage gives the same counts on release
+  release 1.2 (section 9): the DRC stage gives the same counts on release
   1.2's slice, the top's layout and clock tree are release 1.2's, and the
   top's mutant draw on the patched RTL is the same, with the same
   verdicts.
 * The compaction rate with the exchange register has not been measured.
 
-4 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 is the build of commit aca8465. One ``make signoff`` run from
@@ -122,7 +226,7 @@ Level          ``make signoff``                  ``signoff run --release``
 Both levels are signed off, and every own check of ``make signoff``
 passes.
 
-5 Changes since 1.1
+8 Changes since 1.1
 ===================
 
 Release 1.1 left three M3.S.6 markers (corner spacing of M3, 20 nm) on
@@ -140,7 +244,7 @@ has less setup margin than release 1.1's (+10.9 ps against +20.5 ps at
 SS), on a path from the spine into slice 0 that is not one of the groups
 of the closure plan; every group holds its goal.
 
-6 Results and open items
+9 Results and open items
 ========================
 
 The following table gives the figures that changed from release 1.1;
@@ -174,8 +278,8 @@ The following items stay open:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-7 Release 1.1
-=============
+10 Release 1.1
+==============
 
 Release 1.1 is the build of commit 2467d8b. One ``make signoff`` run from
 a clean clone of that commit rebuilt both levels to GDS, ran a whole
@@ -192,12 +296,12 @@ Level          ``make signoff``                  ``signoff run --release``
 
 The slice is signed off. The top is not: its one open check is three
 M3.S.6 markers in sign-off's DRC windows, on slice edges that face the
-spine (section 10). Every other check of the top passes, and so does every
+spine (section 13). Every other check of the top passes, and so does every
 own check of ``make signoff``. A chip that places this release takes the
 top as an unsigned block.
 
-8 Changes since 1.0
-===================
+11 Changes since 1.0
+====================
 
 Release 1.0 left the top with setup and hold misses at its east ports and
 on the paths into the merge, the outputs' budgets counted from a
@@ -228,8 +332,8 @@ release 1.1 closes the top there (``runs/top_closure.rst``).
   between edges and renumbering across the stamp wrap (``make sim``),
   and phases for the held-winner compare and the credit sums.
 
-9 Results
-=========
+12 Results
+==========
 
 The following table gives the targets of the statement of work against
 the release run. Paths through the SRAM macros rest on their typical-only
@@ -259,7 +363,7 @@ Flat timing                    no negative slack            +19.4 ps setup at SS
 Hand-off east arcs             within 1 ps                  0 of 1,128 over at SS, TT and FF
 ============================== ============================ ==========================================
 
-10 Open items
+13 Open items
 =============
 
 Each item below that has a key is a row of ``signoff/pending``, where its
@@ -280,7 +384,7 @@ The following items are open outside the pending list:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-11 Release 1.0
+14 Release 1.0
 ==============
 
 Release 1.0 is the build of commit f4af8a7. One ``make signoff`` run from
@@ -297,10 +401,10 @@ Level          ``make signoff``                  ``signoff run --release``
 ============== ================================= ================================
 
 The slice is signed off. The top is not: its open items are listed in
-section 13, and under the release bars each open item fails. A chip that places
+section 16, and under the release bars each open item fails. A chip that places
 this release takes the top as an unsigned block.
 
-12 Results of 1.0
+15 Results of 1.0
 =================
 
 The following table gives the targets of the statement of work against
@@ -330,7 +434,7 @@ DRC and LVS                    no error                     slice clean; top 4 m
 Flat timing                    no negative slack            -13.8 ps setup at SS, -6.6 ps hold at FF
 ============================== ============================ ==========================================
 
-13 Open items of 1.0
+16 Open items of 1.0
 ====================
 
 Each item below is a row of ``signoff/pending``, where its full figure
@@ -369,7 +473,7 @@ The following items are open outside the pending list:
   four-state simulation.
 * The compaction rate with the exchange register has not been measured.
 
-14 Hand-off set of 1.0
+17 Hand-off set of 1.0
 ======================
 
 ``make handoff`` writes the set of each level under ``build/handoff/``,

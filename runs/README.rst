@@ -86,11 +86,15 @@ ECO, nets held, INVx3        slice     eco        +13.5 ps   0         +10.4 ps 
 ECO, INVx8 per channel       slice     eco        -8.6 ps    not read  not read   0       not read   not kept
 ECO, INVx2 and BUFx6f        slice     eco        +13.1 ps   0         +10.4 ps   0       not read   35 gates, sign-off +25.4 ps
 Whole-die DRC, ECO slice     slice     drc        not read   not read  not read   28,512  not read   26 min, 46 new M4.S.5
+Release 1.4, rule in RTL     slice     layout     +19.6 ps   0         +9.9 ps    0       not read   30,199 cells, sign-off +26.2 ps
+Release 1.4, top mends       top       layout     -29.9 ps   -1,610    -5.1 ps    0       not read   24,323 cells, sign-off +10.8 ps
+Whole-die DRC, release 1.4   slice     drc        not read   not read  not read   28,305  not read   52 min, wide tile 1,963 s
 ============================ ========= ========== ========== ========= ========== ======= ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
 figures of the latest full runs (the ``make signoff`` run of commit
-7503574, ``closure_62.rst`` section 14), and later runs
+d3631da for ``tmu_slice`` and ``tmu_top``, ``release_1_4.rst``; the rows of
+the ECO configurations are those of release 1.3's run), and later runs
 compare against it. The records are ``first_signoff.rst``,
 ``closure.rst``, ``second_signoff.rst``, ``own_checks.rst``,
 ``mutants.rst`` (surviving mutants and the full-list workload),
@@ -105,7 +109,8 @@ whole-die DRC), ``top_closure.rst`` (the top closed in the design),
 ``release_1_1.rst`` (its release run), ``release_1_2.rst`` (the release
 run after the slice edge markers), ``eco1_bench.rst``, ``eco1_stage.rst``
 and ``eco1_drc.rst`` (the reserved-tag ECO), ``release_1_3.rst`` (its
-release run), and
+release run), ``core_reset_renumber.rst`` (the core reset and renumbering
+mends), ``release_1_4.rst`` (the new layout of both levels), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -139,7 +144,9 @@ last row is the top drawn on the slice abstract that blocks its via
 landings (``top_closure.rst``, section 9), the release 1.2 build. The ECO rows are
 the reserved-tag ECO stage on that slice (``eco1_stage.rst``, section 3;
 stage eco is ``make eco-layout-slice``) and its whole-die DRC
-(``eco1_drc.rst``); their bench is in ``eco1_bench.rst``. The flow reads the
+(``eco1_drc.rst``); their bench is in ``eco1_bench.rst``. The release 1.4
+rows are the build of the ``make signoff`` run of commit d3631da
+(``release_1_4.rst``). The flow reads the
 top's input port paths from the reference register, the more pessimistic
 reading, so its figures there are below sign-off's (setup +0.4 ps, hold
 +8.0 ps at FF on the same build). The DRC column is the router's count after
