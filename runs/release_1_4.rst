@@ -142,4 +142,9 @@ reads the same paths from each corner's mean at +10.7 ps, and sign-off at
 ``.ci/run`` on a clean clone of commit 201c11b, whose code, flow and
 configurations are those of commit d3631da (it adds the layout pictures),
 with an empty HOME, ended with "20 passed, 0 failed" after 54 minutes,
-beside the ``make signoff`` run.
+beside the ``make signoff`` run. On a clean clone of commit 16e046b,
+which adds only records, documents, the pending list and the DRC stage's
+time limits (a step that CI does not run), it ended with the same line
+after 61 minutes, alone on the machine. That is 13 minutes more than
+release 1.3's 48, most of it in ``top_mutants`` (1,234 s), whose bench
+runs now hold the longer core reset cases.
