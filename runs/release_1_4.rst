@@ -145,6 +145,6 @@ with an empty HOME, ended with "20 passed, 0 failed" after 54 minutes,
 beside the ``make signoff`` run. On a clean clone of commit 16e046b,
 which adds only records, documents, the pending list and the DRC stage's
 time limits (a step that CI does not run), it ended with the same line
-after 61 minutes, alone on the machine. That is 13 minutes more than
-release 1.3's 48, most of it in ``top_mutants`` (1,234 s), whose bench
-runs now hold the longer core reset cases.
+after 61 minutes, alone on the machine, 13 minutes more than release
+1.3's 48. Its longest step was ``top_mutants`` (1,234 s). The step times
+were not compared with release 1.3's, so the cause was not traced.
