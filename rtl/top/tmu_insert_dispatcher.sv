@@ -9,12 +9,14 @@ module tmu_insert_dispatcher (
   input  logic            head_valid,
   input  logic            head_post,
   input  logic [79:0]     head_data,
+  input  logic            post_aged_after,
   output logic            pop,
   input  logic [15:0]     next_stamp,
   input  logic            renumber_block,
   input  logic            reload_valid,
   output logic            dispatch,
   output logic            renumber_request,
+  output logic            post_wait,
   input  logic [7:0]      slice_ready,
   input  logic [7:0]      credit_valid,
   input  logic [7:0][10:0] credit_count,
@@ -40,6 +42,7 @@ module tmu_insert_dispatcher (
   logic [7:0]       sum_zero;
   logic [7:0]       sum_one;
   logic [7:0]       credit_live;
+  logic [7:0]       credit_live_next;
   logic             credit_clock;
 
   logic [7:0]       eligible;
@@ -143,6 +146,7 @@ module tmu_insert_dispatcher (
       sum_zero[i]         = (tail_credit[i] == 11'd0) & (credit_count[i] == 11'd0);
       sum_one[i]          = ((tail_credit[i] == 11'd1) & (credit_count[i] == 11'd0))
                           | ((tail_credit[i] == 11'd0) & (credit_count[i] == 11'd1));
+      credit_live_next[i] = taken[i] ? ~sum_one[i] : ~sum_zero[i];
     end
   end
 
@@ -162,7 +166,7 @@ module tmu_insert_dispatcher (
     end else begin
       tail_credit <= tail_credit_next;
       for (int i = 0; i < 8; i++) begin
-        credit_live[i] <= taken[i] ? ~sum_one[i] : ~sum_zero[i];
+        credit_live[i] <= credit_live_next[i];
       end
     end
   end
@@ -171,14 +175,21 @@ module tmu_insert_dispatcher (
   // Dispatch register
   // ------------------------------------------------------------------
 
+  // An aged post that an enabled slice still has tail credit for after this
+  // edge waits only for ins_ready, and post_wait holds back the next search
+  // until it is stamped. A post that waits for credit holds back nothing,
+  // since only a search can free a tail slot.
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       dispatch_valid        <= 1'b0;
       dispatch_config_valid <= 1'b0;
       renumber_request      <= 1'b0;
+      post_wait             <= 1'b0;
     end else begin
       dispatch_valid        <= dispatch;
       dispatch_config_valid <= threshold_write;
+      post_wait             <= post_aged_after & ((slice_mask & credit_live_next) != 8'd0);
       renumber_request      <= ~reload_valid & (renumber_request | (head_valid & head_post & renumber_block));
     end
   end

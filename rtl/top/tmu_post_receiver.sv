@@ -14,7 +14,8 @@ module tmu_post_receiver (
   input  logic         pop,
   output logic         head_valid,
   output logic         head_post,
-  output logic [79:0]  head_data
+  output logic [79:0]  head_data,
+  output logic         post_aged_after
 );
 
   logic            port_valid;
@@ -36,6 +37,8 @@ module tmu_post_receiver (
   logic [3:0]      occupancy;
   logic            room;
   logic [80:0]     head;
+  logic [3:0]      entry_valid;
+  logic [3:0]      entry_aged;
 
   // ------------------------------------------------------------------
   // Port registers
@@ -129,6 +132,41 @@ module tmu_post_receiver (
     assign skid[i] = entry;
   end
 
+  // ------------------------------------------------------------------
+  // Entry ages
+  // ------------------------------------------------------------------
+
+  // A post that has been 24 cycles in the buffer holds back the next search
+  // launch until it is stamped, so that it lies below that search's cut.
+  // Under a steady stream no entry stays more than a few cycles.
+  for (genvar i = 0; i < 4; i++) begin : gen_age
+    logic [4:0] age;
+
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        entry_valid[i] <= 1'b0;
+        age            <= '0;
+      end else begin
+        if (retime_valid & (write_pointer == 2'(i))) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop & (read_pointer == 2'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (retime_valid & (write_pointer == 2'(i))) begin
+          age <= '0;
+        end else if (age != 5'd24) begin
+          age <= age + 5'd1;
+        end
+      end
+    end
+
+    assign entry_aged[i] = entry_valid[i] & skid[i][80] & (age == 5'd24)
+                         & ~(pop & (read_pointer == 2'(i)));
+  end
+
+  // Aged posts left after this edge's pop
+  assign post_aged_after = entry_aged != 4'd0;
+
   assign head       = skid[read_pointer];
   assign head_valid = count != 3'd0;
   assign head_post  = head[80];
@@ -159,6 +197,8 @@ module tmu_post_receiver (
   end
 
   skid_no_overflow : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) retime_valid |-> ((count < 3'd4) || pop));
+
+  entry_count_matches : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) $countones(entry_valid) == 32'(count));
 
   pop_only_head : assert property (@(posedge core_clk) disable iff (reset !== 1'b0 || !checks_armed) pop |-> head_valid);
 `endif

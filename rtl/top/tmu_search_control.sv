@@ -14,6 +14,7 @@ module tmu_search_control (
   input  logic [7:0]   epoch_live_copy,
   input  logic [2:0]   last_epoch_copy,
   input  logic         renumber_request,
+  input  logic         post_wait,
   input  logic         notice_valid,
   input  logic         notice_hit,
   input  logic         notice_renumber,
@@ -90,7 +91,9 @@ module tmu_search_control (
 
   assign idle           = ~busy & (holdoff == 3'd0);
   assign start_renumber = idle & renumber_request;
-  assign start_search   = idle & pending_valid & ~renumber_request;
+  // post_wait and the cut both show the east end three edges back, so a
+  // search launched with post_wait low has every aged post below its cut
+  assign start_search   = idle & pending_valid & ~renumber_request & ~post_wait;
   // No read while the core reset holds this controller: the FIFO's read
   // pointer and the credit return keep their state through a core reset,
   // so a header read then would be dropped with its credit returned.

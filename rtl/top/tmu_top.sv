@@ -53,6 +53,7 @@ module tmu_top (
   logic [7:0]       epoch_live_copy;
   logic [2:0]       last_epoch_copy;
   logic             renumber_request;
+  logic             post_wait;
   logic             result_taken;
   logic             unexpected_taken;
   logic             launch_valid;
@@ -106,6 +107,8 @@ module tmu_top (
   logic             renumber_block;
   logic             dispatch;
   logic             renumber_request_east;
+  logic             post_wait_east;
+  logic             post_aged_after;
   logic [7:0]       slice_ready;
   logic [7:0]       credit_valid;
   logic [7:0][10:0] credit_count;
@@ -190,6 +193,7 @@ module tmu_top (
     .epoch_live_copy     (epoch_live_copy),
     .last_epoch_copy     (last_epoch_copy),
     .renumber_request    (renumber_request),
+    .post_wait           (post_wait),
     .notice_valid        (notice_valid),
     .notice_hit          (notice_hit),
     .notice_renumber     (notice_renumber),
@@ -255,12 +259,14 @@ module tmu_top (
     .epoch_live            (epoch_live),
     .last_epoch            (last_epoch),
     .renumber_request_east (renumber_request_east),
+    .post_wait_east        (post_wait_east),
     .result_taken_east     (result_taken_east),
     .unexpected_taken_east (unexpected_taken_east),
     .stamp_copy            (stamp_copy),
     .epoch_live_copy       (epoch_live_copy),
     .last_epoch_copy       (last_epoch_copy),
     .renumber_request      (renumber_request),
+    .post_wait             (post_wait),
     .result_taken          (result_taken),
     .unexpected_taken      (unexpected_taken)
   );
@@ -529,18 +535,19 @@ module tmu_top (
   // ------------------------------------------------------------------
 
   tmu_post_receiver u_post_receiver (
-    .core_clk    (core_clk),
-    .reset       (core_reset),
-    .gate_n      (core_gate_n),
-    .scan_en     (scan_en),
-    .post_valid  (post_valid),
-    .post_opcode (post_data[127:124]),
-    .post_data   (post_data[79:0]),
-    .post_ready  (post_ready),
-    .pop         (pop),
-    .head_valid  (head_valid),
-    .head_post   (head_post),
-    .head_data   (head_data)
+    .core_clk        (core_clk),
+    .reset           (core_reset),
+    .gate_n          (core_gate_n),
+    .scan_en         (scan_en),
+    .post_valid      (post_valid),
+    .post_opcode     (post_data[127:124]),
+    .post_data       (post_data[79:0]),
+    .post_ready      (post_ready),
+    .pop             (pop),
+    .head_valid      (head_valid),
+    .head_post       (head_post),
+    .head_data       (head_data),
+    .post_aged_after (post_aged_after)
   );
 
   tmu_stamp_unit u_stamp_unit (
@@ -565,12 +572,14 @@ module tmu_top (
     .head_valid            (head_valid),
     .head_post             (head_post),
     .head_data             (head_data),
+    .post_aged_after       (post_aged_after),
     .pop                   (pop),
     .next_stamp            (next_stamp),
     .renumber_block        (renumber_block),
     .reload_valid          (reload_valid),
     .dispatch              (dispatch),
     .renumber_request      (renumber_request_east),
+    .post_wait             (post_wait_east),
     .slice_ready           (slice_ready),
     .credit_valid          (credit_valid),
     .credit_count          (credit_count),
