@@ -265,6 +265,8 @@ module tmu_tb;
   // Headers of directed cases whose outcome the case reads back itself
   bit              outcome_seen[longint unsigned];
   logic [15:0]     result_stamp[longint unsigned];
+  logic [15:0]     result_handle[longint unsigned];
+  longint          outcome_edge[longint unsigned];
 
   bit              handle_busy[65536];
   logic [15:0]     next_handle = 16'd0;
@@ -610,8 +612,10 @@ module tmu_tb;
     end
     if (outcome_seen.exists(longint'(id))) begin
       outcome_seen[longint'(id)] = 1'b1;
+      outcome_edge[longint'(id)] = edge_index;
       if (is_result) begin
         result_stamp[longint'(id)] = data[31:16];
+        result_handle[longint'(id)] = data[15:0];
       end
     end
     pending[index].done       = 1'b1;
@@ -3676,6 +3680,289 @@ module tmu_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Post held behind a full insert queue
+  // ----------------------------------------------------------------
+  // The only enabled slice holds 940 receives, so every search reads 59
+  // rows. Header H0 misses and is accepted at core cycle t, fillers follow
+  // back to back from t + start, then receive E, and header H of E's key
+  // is accepted lead cycles after E. Each case starts from a core reset,
+  // which is quicker than consuming the fillers and keeps the list and the
+  // stamps the same in every case.
+  localparam int unsigned QUEUE_SLICE = 4;
+  localparam int unsigned QUEUE_LIST  = 940;
+  localparam int unsigned STAMP_FLOOR = 5;
+  localparam int unsigned SLICE_SLOTS = 1024;
+
+  int unsigned queue_cases = 0;
+  int unsigned queue_covered = 0;
+  int unsigned queue_covered_failed = 0;
+  int unsigned queue_open = 0;
+  int unsigned queue_open_hits = 0;
+  int unsigned queue_open_ready = 0;
+  int unsigned queue_open_lead = 0;
+  int unsigned queue_open_stamp = 0;
+  int unsigned queue_open_tail = 0;
+  int unsigned queue_lead_moved = 0;
+
+  task automatic queue_case(int unsigned fillers, int unsigned start, int unsigned lead);
+    string           name;
+    string           reasons;
+    string           outcome;
+    string           later;
+    logic [61:0]     key;
+    logic [15:0]     handle;
+    longint unsigned header_id;
+    longint unsigned check_id;
+    longint          posts_before;
+    longint          headers_before;
+    longint          miss_edge;
+    longint          miss_cycle;
+    longint          planned_first;
+    longint          miss_seen;
+    longint          first_seen;
+    longint          receive_cycle;
+    longint          header_cycle;
+    longint          ready_low_cycle;
+    longint          stamp_low_cycle;
+    longint          tail_full_cycle;
+    realtime         edge_time;
+    realtime         core_edge_period;
+    realtime         miss_time;
+    bit              covered;
+    bit              returned;
+    bit              lead_reachable;
+    name = $sformatf("posts %0d start %0d lead %0d", fillers, start, lead);
+
+    // List of 940 receives
+    core_reset_pulse();
+    wait_core(10);
+    configure(1, 32'(1) << QUEUE_SLICE);
+    for (int k = 0; k < QUEUE_LIST; k++) begin
+      post_key(unique_key(16'hA00, k));
+    end
+    wait_posts_done();
+    wait_core(60);
+
+    // Schedule of H0 and the fillers, as in the renumbering race. About a
+    // third of the core cycles hold no fabric edge, so H0 is moved by up
+    // to seven fabric cycles until one holds H's planned acceptance.
+    key = unique_key(16'hA02, queue_cases);
+    @(posedge core_clk);
+    edge_time = $realtime;
+    @(posedge core_clk);
+    core_edge_period = $realtime - edge_time;
+    @(posedge fabric_clk);
+    #0.01;
+    lead_reachable = 1'b0;
+    for (int shift = 0; shift < 8 && !lead_reachable; shift++) begin
+      miss_edge = fabric_cycle + 8 + shift;
+      miss_time = last_fabric_edge + (miss_edge - fabric_cycle + 2) * fabric_period_ns;
+      miss_cycle = core_cycle + longint'($floor((miss_time - last_core_edge) / core_edge_period));
+      for (int k = 0; k < 2 * (start + fillers + lead); k++) begin
+        if (core_cycle + longint'($floor((miss_time + k * fabric_period_ns - last_core_edge) / core_edge_period))
+            == miss_cycle + start + fillers + lead) begin
+          lead_reachable = 1'b1;
+        end
+      end
+    end
+    planned_first = miss_cycle + start;
+    posts_before = posts_accepted;
+    headers_before = headers_accepted;
+    miss_seen = -1;
+    first_seen = -1;
+    receive_cycle = -1;
+    header_cycle = -1;
+    ready_low_cycle = -1;
+    stamp_low_cycle = -1;
+    tail_full_cycle = -1;
+    header_id = 0;
+    fork
+      begin
+        while (fabric_cycle < miss_edge) begin
+          @(posedge fabric_clk);
+          #0.01;
+        end
+        header(unique_key(16'hA01, queue_cases));
+        while (headers_accepted == headers_before && fabric_cycle < miss_edge + 100) begin
+          @(posedge fabric_clk);
+          #0.01;
+        end
+        miss_seen = last_header_cycle;
+      end
+      begin
+        while (core_cycle < planned_first - 2) begin
+          @(posedge core_clk);
+          #0.01;
+        end
+        for (int k = 0; k < fillers; k++) begin
+          post_key(unique_key(16'hA03, k));
+        end
+        post_receive(key, 1'b0, 1'b0, handle);
+        while (posts_accepted < posts_before + fillers + 1 && core_cycle < planned_first + 2000) begin
+          @(posedge core_clk);
+          #0.01;
+          if (first_seen < 0 && posts_accepted > posts_before) begin
+            first_seen = last_post_cycle;
+          end
+        end
+        receive_cycle = last_post_cycle;
+
+        // Window of the guarantee: the 40 cycles after E's edge. Each
+        // sample is taken just after an edge, where post_ready and the
+        // stamp hold for the cycle that follows.
+        fork
+          begin
+            for (int k = 0; k < VISIBLE_CYCLES; k++) begin
+              if (k > 0) begin
+                @(posedge core_clk);
+                #0.01;
+              end
+              if (post_ready !== 1'b1 && ready_low_cycle < 0) begin
+                ready_low_cycle = k + 1;
+              end
+              if (model.next_stamp % EPOCH_SIZE < STAMP_FLOOR && stamp_low_cycle < 0) begin
+                stamp_low_cycle = k + 1;
+              end
+              if (model.posts >= SLICE_SLOTS && tail_full_cycle < 0) begin
+                tail_full_cycle = k + 1;
+              end
+            end
+          end
+          begin
+            forever begin
+              @(posedge fabric_clk);
+              #0.01;
+              if (core_cycle + longint'($floor((last_fabric_edge + 2.0 * fabric_period_ns - last_core_edge) / core_edge_period))
+                  >= receive_cycle + lead) begin
+                break;
+              end
+            end
+            header_id = longint'(next_header_id);
+            outcome_seen[header_id] = 1'b0;
+            header(key);
+            while (headers_accepted < headers_before + 2 && core_cycle < receive_cycle + lead + 100) begin
+              @(posedge core_clk);
+              #0.01;
+            end
+            header_cycle = last_header_cycle;
+          end
+        join
+      end
+    join
+    wait_quiet();
+
+    // Schedule as planned
+    if (miss_seen != miss_cycle || first_seen != planned_first || posts_accepted != posts_before + fillers + 1 || header_cycle < 0) begin
+      fail($sformatf("bench: queue case %s: H0 at core cycle %0d (%0d planned), first filler at %0d (%0d planned), %0d of %0d posts, E at %0d, H at %0d",
+                     name, miss_seen, miss_cycle, first_seen, planned_first, posts_accepted - posts_before, fillers + 1,
+                     receive_cycle, header_cycle));
+    end
+
+    // The four conditions
+    reasons = "";
+    if (header_cycle - receive_cycle < VISIBLE_CYCLES) begin
+      reasons = {reasons, $sformatf(", H only %0d cycles after E", header_cycle - receive_cycle)};
+      queue_open_lead++;
+    end
+    if (ready_low_cycle >= 0) begin
+      reasons = {reasons, $sformatf(", post_ready low in cycle %0d after E", ready_low_cycle)};
+      queue_open_ready++;
+    end
+    if (stamp_low_cycle >= 0) begin
+      reasons = {reasons, $sformatf(", next stamp below %0d mod 8,192 in cycle %0d after E", STAMP_FLOOR, stamp_low_cycle)};
+      queue_open_stamp++;
+    end
+    if (tail_full_cycle >= 0) begin
+      reasons = {reasons, $sformatf(", no free tail slot in cycle %0d after E", tail_full_cycle)};
+      queue_open_tail++;
+    end
+    covered = reasons == "";
+
+    // Outcome of H, and a second header of the key after a miss. H carries
+    // no directed expectation, so that this check names the case and the
+    // general visibility guard plays no part in it.
+    later = "";
+    returned = outcome_seen[header_id] && result_handle.exists(header_id) && result_handle[header_id] == handle;
+    if (!outcome_seen[header_id]) begin
+      outcome = "no outcome";
+    end else if (returned) begin
+      outcome = "E";
+    end else if (result_handle.exists(header_id)) begin
+      outcome = $sformatf("handle %h", result_handle[header_id]);
+    end else begin
+      outcome = "a miss";
+      check_id = longint'(next_header_id);
+      outcome_seen[check_id] = 1'b0;
+      header(key);
+      wait_quiet();
+      if (outcome_seen[check_id] && result_handle.exists(check_id) && result_handle[check_id] == handle) begin
+        later = ", and a later header of the key got E";
+      end else begin
+        later = ", and a later header of the key did not get E";
+        fail($sformatf("queue case %s: receive E (handle %h) lost, a later header of its key did not return it", name, handle));
+      end
+      outcome_seen.delete(check_id);
+      outcome_edge.delete(check_id);
+      result_handle.delete(check_id);
+      result_stamp.delete(check_id);
+    end
+
+    queue_cases++;
+    queue_lead_moved += (header_cycle - receive_cycle != lead);
+    if (covered) begin
+      queue_covered++;
+      if (!returned) begin
+        queue_covered_failed++;
+        fail($sformatf("queue case %s: E (handle %h) accepted at core cycle %0d with the four conditions held over the next %0d cycles, H accepted at %0d, but H got %s",
+                       name, handle, receive_cycle, VISIBLE_CYCLES, header_cycle, {outcome, later}));
+      end
+    end else begin
+      queue_open++;
+      queue_open_hits += returned;
+    end
+    $display("QUEUE %s: H0 at core cycle %0d, fillers from +%0d, E at +%0d, H at +%0d (%0d after E), %s, H got %s at +%0d%s%s",
+             name, miss_seen, first_seen - miss_seen, receive_cycle - miss_seen, header_cycle - miss_seen,
+             header_cycle - receive_cycle, covered ? "covered" : {"not covered (", reasons.substr(2, reasons.len() - 1), ")"},
+             outcome, outcome_edge.exists(header_id) ? outcome_edge[header_id] - miss_seen : -1, later,
+             covered ? (returned ? ": PASS" : ": FAIL") : "");
+    outcome_seen.delete(header_id);
+    outcome_edge.delete(header_id);
+    result_handle.delete(header_id);
+    result_stamp.delete(header_id);
+  endtask
+
+  task automatic test_queue_wait();
+    int unsigned posts_min = 8;
+    int unsigned posts_max = 20;
+    int unsigned start_min = 0;
+    int unsigned start_max = 24;
+    int unsigned lead_min  = 40;
+    int unsigned lead_max  = 44;
+    void'($value$plusargs("queue_posts_min=%d", posts_min));
+    void'($value$plusargs("queue_posts_max=%d", posts_max));
+    void'($value$plusargs("queue_start_min=%d", start_min));
+    void'($value$plusargs("queue_start_max=%d", start_max));
+    void'($value$plusargs("queue_lead_min=%d", lead_min));
+    void'($value$plusargs("queue_lead_max=%d", lead_max));
+    watchdog_ns = 20_000.0 + 2_000.0 * (posts_max - posts_min + 1) * (start_max - start_min + 1) * (lead_max - lead_min + 1);
+
+    for (int unsigned lead = lead_min; lead <= lead_max; lead++) begin
+      for (int unsigned posts = posts_min; posts <= posts_max; posts++) begin
+        for (int unsigned start = start_min; start <= start_max; start++) begin
+          queue_case(posts, start, lead);
+        end
+      end
+    end
+
+    $display("NOTE queue wait: %0d cases, %0d covered (%0d failed), %0d not covered (%0d returned E); not covered by post_ready %0d, lead %0d, stamp %0d, tail slot %0d; H's lead other than asked in %0d cases",
+             queue_cases, queue_covered, queue_covered_failed, queue_open, queue_open_hits,
+             queue_open_ready, queue_open_lead, queue_open_stamp, queue_open_tail, queue_lead_moved);
+    if (queue_covered == 0) begin
+      fail("queue wait: no case met the four conditions");
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Exchange case alone, for mutant studies
   // ----------------------------------------------------------------
   task automatic test_exchange();
@@ -3705,6 +3992,7 @@ module tmu_tb;
       "reset_edges":  test_reset_edges();
       "renumber_wrap": test_renumber_wrap();
       "renumber_race": test_renumber_race();
+      "queue_wait":   test_queue_wait();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
