@@ -700,17 +700,22 @@ FORCE:
 # The file lists and the folder can name another copy of the sources.
 SIM_RUNS      ?= workload wildcard backpressure order compaction config full tail \
                  reset_core reset_fabric reset_both wrap handshake reset_edges renumber_wrap \
-                 renumber_race
+                 renumber_race queue_wait
 SIM_DIR       ?= $(BUILD)/sim
 SIM_LIST      ?= tb/tmu_tb.f
 SIM_RESET_LIST ?= tb/tmu_reset_tb.f
 
-# The run renumber_race stands for the sweep of race-sim
+# The runs renumber_race and queue_wait stand for the sweeps of race-sim
+# and queue-sim
 sim: reset-sim
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(SIM_RUNS); do \
 	  if [ $$run = renumber_race ]; then \
 	    $(MAKE) --no-print-directory race-sim SIM_DIR=$(SIM_DIR) SIM_LIST=$(SIM_LIST) || failed=1; \
+	    continue; \
+	  fi; \
+	  if [ $$run = queue_wait ]; then \
+	    $(MAKE) --no-print-directory queue-sim SIM_DIR=$(SIM_DIR) SIM_LIST=$(SIM_LIST) || failed=1; \
 	    continue; \
 	  fi; \
 	  log=$(SIM_DIR)/$$run.log; \
@@ -751,6 +756,35 @@ race-sim:
 	    echo "FAIL  renumber_race offset $$offset lead $$lead ($$log)"; failed=1; \
 	  fi; \
 	done; done; exit $$failed
+
+# Post held behind a full insert queue, one run a header lead in core
+# cycles, QUEUE_JOBS at a time. Each run loops over the fillers in front
+# of the receive and their start after the long search's header, from a
+# core reset each. A run passes only with its summary line, at least one
+# case within the guarantee, and no such case failed.
+QUEUE_LEADS  ?= 40 41 42 43 44
+QUEUE_CASES  ?= +queue_posts_min=8 +queue_posts_max=20 +queue_start_min=0 +queue_start_max=24
+QUEUE_JOBS   ?= 6
+QUEUE_DIR     = $(SIM_DIR)/queue
+
+.PHONY: queue-sim
+
+queue-sim:
+	@[ -n "$(strip $(QUEUE_LEADS))" ] || { echo "FAIL  queue_wait: no leads"; exit 1; }
+	@mkdir -p $(QUEUE_DIR)
+	@rm -f $(QUEUE_DIR)/lead_*.log $(QUEUE_DIR)/lead_*.status
+	@printf '%s\n' $(QUEUE_LEADS) | xargs -n 1 -P $(QUEUE_JOBS) sh -c \
+	  '$(call run_sim,$(SIM_LIST),tmu_tb,1,$(SIM_RTL_FLAGS) +test=queue_wait $(QUEUE_CASES) +queue_lead_min=$${0} +queue_lead_max=$${0} +period_ns=0.74074,$(QUEUE_DIR)/lead_$${0}.log); echo $$? > $(QUEUE_DIR)/lead_$${0}.status'
+	@failed=0; for lead in $(QUEUE_LEADS); do \
+	  log=$(QUEUE_DIR)/lead_$$lead.log; \
+	  summary=$$(sed -n 's/^NOTE queue wait: //p' $$log 2>/dev/null || true); \
+	  if [ "$$(cat $(QUEUE_DIR)/lead_$$lead.status 2>/dev/null)" = 0 ] && [ -n "$$summary" ] \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS  queue_wait lead $$lead ($$summary)"; \
+	  else \
+	    echo "FAIL  queue_wait lead $$lead ($$log$${summary:+: $$summary})"; failed=1; \
+	  fi; \
+	done; exit $$failed
 
 # No control output unknown after the resets, from an all-unknown start
 reset-sim:
