@@ -3689,10 +3689,10 @@ module tmu_tb;
   // which is quicker than consuming the fillers and keeps the list and the
   // stamps the same in every case.
   localparam int unsigned QUEUE_SLICE = 4;
-  localparam int unsigned QUEUE_LIST  = 940;
   localparam int unsigned STAMP_FLOOR = 5;
   localparam int unsigned SLICE_SLOTS = 1024;
 
+  int unsigned queue_list = 940;
   int unsigned queue_cases = 0;
   int unsigned queue_covered = 0;
   int unsigned queue_covered_failed = 0;
@@ -3733,11 +3733,11 @@ module tmu_tb;
     bit              lead_reachable;
     name = $sformatf("posts %0d start %0d lead %0d", fillers, start, lead);
 
-    // List of 940 receives
+    // List of receives
     core_reset_pulse();
     wait_core(10);
     configure(1, 32'(1) << QUEUE_SLICE);
-    for (int k = 0; k < QUEUE_LIST; k++) begin
+    for (int k = 0; k < queue_list; k++) begin
       post_key(unique_key(16'hA00, k));
     end
     wait_posts_done();
@@ -3938,6 +3938,7 @@ module tmu_tb;
     int unsigned start_max = 24;
     int unsigned lead_min  = 40;
     int unsigned lead_max  = 44;
+    void'($value$plusargs("queue_list=%d", queue_list));
     void'($value$plusargs("queue_posts_min=%d", posts_min));
     void'($value$plusargs("queue_posts_max=%d", posts_max));
     void'($value$plusargs("queue_start_min=%d", start_min));
