@@ -537,8 +537,9 @@ epoch was consumed started after posting had resumed. Release 1.4 mends
 both and lays out both levels again from the RTL, the reserved-tag rule
 included. The following table gives each item, its resolution and the run
 that covers it. Runs are named by their record in runs/: the core reset and
-renumbering record (``core_reset_renumber.rst``) and the release 1.4 record
-(``release_1_4.rst``).
+renumbering record (``core_reset_renumber.rst``), the release 1.4 record
+(``release_1_4.rst``) and the launch hold record (``launch_hold.rst``). Item
+R5 is mended in release 1.5.
 
 ====  ========================================  ============================================  ==========================  ========
 No.   Failing case                              Resolution                                    Test or run                 Status
@@ -559,10 +560,11 @@ R4    Other levels across the spine could be    Read: takes, credit returns and 
       formed from state that changes before     events, the stamp copies sit behind the       section 2
       their consumer acts.                      hold-off, ``slice_ready`` has the queue's
                                                 free entries behind it.
-R5    The scoreboard guarantee (interface       Stated as a case the four conditions do not   not run                     open
-      specification, section 6.3) fails when    cover.
-      every eligible slice's insert queue is
-      full during a long search.
+R5    The scoreboard guarantee (interface       A post 24 cycles in the skid buffer, with     ``queue_wait`` (1,625       passes
+      specification, section 6.3) failed when   tail credit left in an enabled slice,         cases; 193 of the 1,373
+      every eligible slice's insert queue was   raises ``post_wait``, which holds back the    within the guarantee fail
+      full during a long search.                next launch until the post is stamped.        on the old RTL); launch
+                                                                                              hold record
 R6    The bench takes its stall and             Not changed.                                  not run                     open
       renumbering windows as the 40 cycles
       before the header's flit, and the

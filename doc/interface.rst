@@ -226,7 +226,11 @@ Each search has a cut, which is a stamp. Exactly the posts stamped below the
 cut are visible to it. Stamps are assigned in posting order, so the visible
 set is always a prefix of the posting sequence. A post is stamped only when a
 slice has reserved a free tail slot for it. A post still waiting at the port
-or in the skid buffer has no stamp and is ordered after the search.
+or in the skid buffer has no stamp and is ordered after the search. A post
+that waits only for a slice's insert queue, while an enabled slice has a free
+tail slot, is still stamped before every search launched 30 or more core
+cycles after it was accepted, because the search controller holds a launch
+back for it (Headford-TMU specification, section 4.3).
 
 6.3 Guarantee for a scoreboard
 ------------------------------
@@ -261,15 +265,6 @@ The outcome must be E when all of the following hold:
 Condition 4 covers a post that waits alone in the skid buffer while every
 enabled slice is out of tail slots. ``post_ready`` then stays high, but the
 post has no stamp. A testbench may use a stricter guard than these four.
-
-The four conditions do not cover a post that finds the insert queue of every
-eligible slice full. A slice writes no insert from the start of a search until
-its consume or release, and raises ``ins_ready`` again only when its queue
-holds seven inserts or fewer. E can then wait in the skid buffer without a
-stamp, with ``post_ready`` high, until about 80 core cycles after that search
-was launched, so a header accepted 40 cycles after E can miss it. This case
-follows from the design and has not been run in the testbench, whose guard
-leaves out searches of long lists.
 
 6.4 Output order
 ----------------

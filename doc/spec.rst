@@ -82,8 +82,8 @@ Merge                  Per-slice holding registers, stage 1 over the two slices 
                        a column, stage 2 over the four columns, cut test
 Stamp unit             ``next_stamp`` (16 bits), eight epoch counters (0 to 8,192)
 Dispatcher             Posting port register, retiming register, 4-entry skid
-                       buffer, decoder, round-robin slice choice, tail credit per
-                       slice
+                       buffer with entry ages, decoder, round-robin slice choice,
+                       tail credit per slice, ``post_wait``
 Output buffers         A main register that drives the port and a skid register
                        behind it, for results and for unexpected headers, behind
                        a retiming register stage
@@ -203,7 +203,7 @@ holds in every slice where d + R is at most 64. That is always the case for a
 full slice (no insert can be queued for it) and for any slice with no queued
 insert. A search that finds d inserts queued in a slice with more than
 64 - d rows to read is delayed by the excess, which is a case of contention
-with posting.
+with posting. So is a search that ``post_wait`` holds back (section 4.3).
 
 4.2 Throughput
 --------------
@@ -274,6 +274,19 @@ A post is stamped only when the dispatcher has reserved a tail slot for it in
 an enabled slice (tail credit above 0 and ``ins_ready`` high). A post that
 waits at the port or in the skid buffer has no stamp and is ordered after any
 search that launches meanwhile.
+
+A slice holds ``ins_ready`` low while it scans and its queue fills, so a post
+can wait for it through a whole search of a long list. Each skid buffer entry
+therefore counts its cycles in the buffer, up to 24. When a post has been
+there 24 cycles and an enabled slice still has tail credit after the edge,
+the dispatcher raises ``post_wait``. It travels west through two status
+stages beside the stamp copy, and the search controller launches no search
+while it is high. A search launched with ``post_wait`` low has every such post
+below its cut. A post that waits for tail credit raises no ``post_wait``,
+because only a search can free a slot. At one post a cycle no entry stays more
+than a few cycles in the buffer, so only a stall of the insert queues raises
+``post_wait``, and it falls once the slices have written their queued inserts,
+which they do while no search is in flight.
 
 4.4 Merge and outcome
 ---------------------
