@@ -82,12 +82,11 @@
       "+test=compaction",
       "+test=config",
       "+test=full",
-      "+test=tail",
+      "+test=tail +then=queue_wait +queue_lead_min=41 +queue_lead_max=41 +queue_posts_min=13 +queue_posts_max=14 +queue_start_min=3 +queue_start_max=6",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=handshake",
-      "+test=queue_wait +queue_lead_min=41 +queue_lead_max=41 +queue_posts_min=13 +queue_posts_max=14 +queue_start_min=3 +queue_start_max=6"
+      "+test=handshake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3945,7 +3945,7 @@ module tmu_tb;
     void'($value$plusargs("queue_start_max=%d", start_max));
     void'($value$plusargs("queue_lead_min=%d", lead_min));
     void'($value$plusargs("queue_lead_max=%d", lead_max));
-    watchdog_ns = 20_000.0 + 2_000.0 * (posts_max - posts_min + 1) * (start_max - start_min + 1) * (lead_max - lead_min + 1);
+    watchdog_ns = $realtime + 20_000.0 + 2_000.0 * (posts_max - posts_min + 1) * (start_max - start_min + 1) * (lead_max - lead_min + 1);
 
     for (int unsigned lead = lead_min; lead <= lead_max; lead++) begin
       for (int unsigned posts = posts_min; posts <= posts_max; posts++) begin
@@ -4055,6 +4055,13 @@ module tmu_tb;
     repeat (4) @(posedge core_clk);
 
     run_test();
+
+    // A second test in the same run, since sign-off allows twelve runs
+    if ($value$plusargs("then=%s", test_name)) begin
+      wait_quiet();
+      $display("RUN then test %s", test_name);
+      run_test();
+    end
 
     wait_quiet();
     finish_bench();
