@@ -58,8 +58,9 @@ does not is reported as not covered. After any miss a second header of E's
 key must return E. ``make queue-sim`` runs leads 40 to 44, each over 8 to
 20 posts started 0 to 24 cycles after H0 (1,625 cases), and ``make sim``
 runs it. The sign-off bench of the top runs eight of these cases (13 and
-14 posts from 3 to 6 cycles, lead 41), all of which fail on the RTL before
-the mend.
+14 posts from 3 to 6 cycles, lead 41) after the tail run in the same
+simulation (``+then=queue_wait``), since sign-off allows at most twelve
+runs. All eight fail on the RTL before the mend.
 
 The following table gives the sweep on the RTL before the mend (commit
 8edb5a0) and after it (commit fea431d), with the testbench of commit
@@ -107,9 +108,14 @@ search ended, so no case of that variant fails on either RTL.
 gives the same log on both RTLs, mean search interval 75.77 cycles, so its
 figures (76 and 75 in the four-state simulator) are unchanged. A sign-off
 run of the top with ``--only bench,coverage,mutants -j 6`` on the sources
-of commit 68d94e8, which add the eight cases, passed: 17 of 17 bench items, lines 97.08 %
+of commit 68d94e8, where the eight cases were a thirteenth run, passed: 17 of 17 bench items, lines 97.08 %
 and branches 94.85 %, mutants 86.7 % of all and 70 % of control (14 of
-20), with the survivors of release 1.4 and no new one. The layout and
+20), with the survivors of release 1.4 and no new one. Mutant 25 of that
+draw (``post_wait_stage`` stuck at 0) was caught by the run of the eight
+cases.
+The design check of the same configuration fails on more than twelve
+runs, so commit 007cf53 moved the cases behind the tail run, and the
+top's design and bench checks then passed. The layout and
 sign-off of the mended RTL are in the release 1.5 record.
 
 5. Not checked
