@@ -87,6 +87,11 @@ TOP_ECO_HOLD_MARGIN ?= 3
 # from the slice's late registers reach the merge early.
 TOP_ECO_EARLY_BLOCKS ?= 3
 TOP_ECO_LATE_CAPTURE ?= 1
+# Each slice clock move keeps this setup margin (ps) on the paths into the
+# slice. On the launch hold layout the later steps of the stage took 44 ps
+# from the search key into slice 7 after its third move, which sign-off
+# read at -7.3 ps.
+TOP_ECO_BLOCK_IN_MARGIN ?= 50
 
 # The top's repair builds the hold delay of its input port paths from
 # SLVT BUFx12f and balances each such path between setup and hold, read
@@ -395,12 +400,12 @@ $(TOP_DIR)/route/$(TOP).odb: $(TOP_DIR)/route/inputs.md5
 eco-top: $(TOP_DIR)/eco/$(TOP).odb
 
 $(TOP_DIR)/eco/inputs.md5: $(TOP_DIR)/route/$(TOP).odb FORCE
-	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/port_paths.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(TOP_ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) late=$(TOP_ECO_LATE_CAPTURE) port_chains=$(TOP_ECO_PORT_CHAINS) slvt_logic=$(TOP_ECO_SLVT_LOGIC) port_setup=$(TOP_ECO_PORT_SETUP_MARGIN) port_hold=$(TOP_ECO_PORT_HOLD_MARGIN) removal=$(TOP_ECO_REMOVAL_SETUP_MARGIN))
+	$(call record_inputs,$< $(TOP_SDC) $(TOP_SLICE_LIBS) $(KIT_RECORD) $(PNR_HOOK) $(PNR_HOOK_TOP) flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/common/port_paths.tcl flow/common/extract.tcl,hold_margin=$(TOP_ECO_HOLD_MARGIN) setup_margin=$(TOP_ECO_SETUP_MARGIN) corners=$(ECO_CORNERS) early_blocks=$(TOP_ECO_EARLY_BLOCKS) block_in=$(TOP_ECO_BLOCK_IN_MARGIN) late=$(TOP_ECO_LATE_CAPTURE) port_chains=$(TOP_ECO_PORT_CHAINS) slvt_logic=$(TOP_ECO_SLVT_LOGIC) port_setup=$(TOP_ECO_PORT_SETUP_MARGIN) port_hold=$(TOP_ECO_PORT_HOLD_MARGIN) removal=$(TOP_ECO_REMOVAL_SETUP_MARGIN))
 
 $(TOP_DIR)/eco/$(TOP).odb: $(TOP_DIR)/eco/inputs.md5
 	$(top_env) INPUT_DB=$(TOP_DIR)/route/$(TOP).odb SDC_FILE=$(TOP_SDC) CORNERS="$(ECO_CORNERS)" \
 	TOP_LAYER=M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) \
+	ECO_EARLY_BLOCKS=$(TOP_ECO_EARLY_BLOCKS) ECO_BLOCK_IN_MARGIN=$(TOP_ECO_BLOCK_IN_MARGIN) ECO_LATE_CAPTURE=$(TOP_ECO_LATE_CAPTURE) \
 	ECO_PORT_CHAINS=$(TOP_ECO_PORT_CHAINS) ECO_SLVT_LOGIC=$(TOP_ECO_SLVT_LOGIC) ECO_PORT_SETUP_MARGIN=$(TOP_ECO_PORT_SETUP_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
 	ECO_REMOVAL_SETUP_MARGIN=$(TOP_ECO_REMOVAL_SETUP_MARGIN) STAGE_DIR=$(@D) $(call run_pnr,flow/common/eco.tcl,$(@D)/log.txt)
 	@cat $(@D)/eco_figures.txt

@@ -334,6 +334,9 @@ puts [format "eco_early      %d registers one level up" [llength $early_moved]]
 # the block keep the setup margin and the paths out of it keep the hold
 # margin.
 set early_blocks [expr {[info exists ::env(ECO_EARLY_BLOCKS)] ? $::env(ECO_EARLY_BLOCKS) : 0}]
+# The paths into a block keep ECO_BLOCK_IN_MARGIN (ps), the setup margin
+# unless set, since the later steps of this stage can add to them.
+set block_in_margin [expr {[info exists ::env(ECO_BLOCK_IN_MARGIN)] ? $::env(ECO_BLOCK_IN_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 set block_moves 0
 foreach inst [$block getInsts] {
   if {$early_blocks == 0} { break }
@@ -357,7 +360,7 @@ foreach inst [$block getInsts] {
     set out_hold [worst_slack min -from [get_cells $block_name]]
     set line [format "%s level %d out setup %.1f to %.1f ps, in setup %.1f, out hold %.1f" \
       $block_name $level $out_setup $after_setup $in_setup $out_hold]
-    if {$after_setup <= $out_setup || $in_setup < $::env(ECO_SETUP_MARGIN) || $out_hold < $margin_ps} {
+    if {$after_setup <= $out_setup || $in_setup < $block_in_margin || $out_hold < $margin_ps} {
       $clock_iterm disconnect
       $clock_iterm connect $leaf_net
       puts "eco_block_skip $line"
