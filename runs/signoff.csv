@@ -29,19 +29,19 @@ tmu_slice_eco1,timed_endpoints,20642
 tmu_slice_eco1,wire_length_um,311942
 tmu_top,bench_result_latency_cycles,75
 tmu_top,bench_search_interval_cycles,75
-tmu_top,cell_area_um2,3785.52
+tmu_top,cell_area_um2,3715.47
 tmu_top,core_area_um2,22338.9
 tmu_top,die_area_um2,165060
 tmu_top,excepted_endpoints,455
 tmu_top,exceptions,12
-tmu_top,hold_slack_ns,0.007312
+tmu_top,hold_slack_ns,0.004587
 tmu_top,max_delays_ns,0.74
 tmu_top,period_ns,0.74074
-tmu_top,power_mw,1000.62
-tmu_top,setup_slack_ns,0.010784
-tmu_top,synth_cells,14104
-tmu_top,timed_endpoints,24608
-tmu_top,wire_length_um,374441
+tmu_top,power_mw,1000.83
+tmu_top,setup_slack_ns,0.013887
+tmu_top,synth_cells,14117
+tmu_top,timed_endpoints,24716
+tmu_top,wire_length_um,380340
 tmu_top_eco1,bench_result_latency_cycles,75
 tmu_top_eco1,bench_search_interval_cycles,75
 tmu_top_eco1,cell_area_um2,3844.02
