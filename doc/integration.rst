@@ -13,48 +13,52 @@ enters at the west edge on ``fabric_clk``, and the posting, result and
 unexpected links use the east edge on ``core_clk``. Port functions and
 formats are given in the Headford-TMU interface specification.
 
-The notes describe release 1.4, the build of commit d3631da, whose
-``make signoff`` run is recorded in the Release 1.4 record in runs/.
-Release 1.4 lays out both levels again from RTL that holds the
-reserved-tag match rule in the slice and two mends of the top (a core
-reset no longer reads the header FIFO, and the renumbering request and
-the stop of posting are one register). The figures of the layout, the
-clock trees, timing, power and scan come from that run unless the text
-names another. Figures that do not depend on the layout are kept from
-earlier builds, and each table names its run.
+The notes describe release 1.5, the build of commit 2ca0fba, whose
+``make signoff`` run is recorded in the Release 1.5 record in runs/.
+Release 1.5 lays out the top again from RTL that holds back a search
+launch while a post waits for an insert queue (Headford-TMU
+specification, section 4.3), which adds 27 flip-flops at the east end
+and in the two status stages. The top's repair stage moves a slice's
+clock only where the paths into that slice keep 50 ps of setup. The
+slice is built from the sources and settings of release 1.4. The figures
+of the layout, the clock trees, timing, power and scan come from that run
+unless the text names another. Figures that do not depend on the layout
+are kept from earlier builds, and each table names its run.
 
 ``make handoff`` writes the hand-off set of each level into
 ``build/handoff/``, with the size and SHA-256 sum of every file in its
 ``MANIFEST``. The following table gives the set of the ``make signoff``
-run of commit d3631da.
+run of commit 2ca0fba.
 
 =========================== ============= =========================== =============
 ``tmu_top``                 Bytes         ``tmu_slice``               Bytes
 =========================== ============= =========================== =============
-``tmu_top.gds``             140,223,660   ``tmu_slice.gds``           59,414,338
-``tmu_top.lef``             142,650       ``tmu_slice.lef``           53,490
-``tmu_top.v``               28,159,997    ``tmu_slice.v``             11,823,445
-``tmu_top_SS.lib``          2,449,331     ``tmu_slice_SS.lib``        728,603
-``tmu_top_TT.lib``          2,422,900     ``tmu_slice_TT.lib``        723,952
-``tmu_top_FF.lib``          2,270,664     ``tmu_slice_FF.lib``        716,678
-``tmu_top_SS.spef``         43,551,047    ``tmu_slice_SS.spef``       58,608,302
-``tmu_top_TT.spef``         43,551,047    ``tmu_slice_TT.spef``       58,608,310
-``tmu_top_FF.spef``         43,551,047    ``tmu_slice_FF.spef``       58,608,312
+``tmu_top.gds``             139,546,934   ``tmu_slice.gds``           59,414,338
+``tmu_top.lef``             142,560       ``tmu_slice.lef``           53,490
+``tmu_top.v``               28,168,654    ``tmu_slice.v``             11,823,445
+``tmu_top_SS.lib``          2,246,143     ``tmu_slice_SS.lib``        728,603
+``tmu_top_TT.lib``          2,223,225     ``tmu_slice_TT.lib``        723,952
+``tmu_top_FF.lib``          2,096,453     ``tmu_slice_FF.lib``        716,678
+``tmu_top_SS.spef``         44,193,730    ``tmu_slice_SS.spef``       58,608,302
+``tmu_top_TT.spef``         44,193,727    ``tmu_slice_TT.spef``       58,608,310
+``tmu_top_FF.spef``         44,193,728    ``tmu_slice_FF.spef``       58,608,312
 ``tmu_top_func.sdc``        7,089         ``tmu_slice_func.sdc``      4,267
 ``tmu_top_shift.sdc``       7,292         ``tmu_slice_shift.sdc``     4,054
 =========================== ============= =========================== =============
 
-Both levels were laid out again, so every file that comes from a layout
-(GDS, netlist, Liberty, SPEF and LEF) is new in release 1.4. The LEF
-views also differ from release 1.3's in what they describe. The slice is
-133.488 um wide against 133.434 um, and the top's pins lie where section
-2.3 gives them. The four SDC files are copies of the constraints of
-commit d3631da, which are byte-equal to those of commit 032bc4e, so they
-are unchanged.
+The top was laid out again, so its GDS, netlist, Liberty, SPEF and LEF
+are new in release 1.5. Its LEF differs from release 1.4's only in the
+signal pins and their M4 windows, since the pins lie where section 2.3
+gives them. The slice was built again from the same sources, and every
+file of its set is byte-equal to release 1.4's except the GDS, which
+differs only in the creation dates of its library and structure records.
+The four SDC files are copies of the constraints of commit 2ca0fba, which
+are byte-equal to those of commit d3631da, so they are unchanged.
 
 The top's GDS holds the eight slices merged in. The kit has one set of
-extraction rules, so the three SPEF files of a level carry the same
-parasitics.
+extraction rules, so the three SPEF files of a level carry nearly the
+same parasitics. They differ in fewer than 80 values, the largest by
+3.2 ohm on one wire segment of the top.
 
 2 Physical
 ==========
@@ -66,7 +70,7 @@ The block is a rectangle with its origin at the lower left corner. The
 slices sit in two rows, the south row at y = 0 and the north row mirrored
 at y = 163.620 um, with the spine between them (y = 123.660 to
 163.620 um). The following table gives the outline, from the top
-floorplan log of the ``make signoff`` run of commit d3631da, and the
+floorplan log of the ``make signoff`` run of commit 2ca0fba, and the
 pins, from the hand-off LEF of the same run. The routing layers are those
 of the top's sign-off run in it, whose routing check found no signal wire
 above M7 and whose wire lengths hold none on M1.
@@ -91,7 +95,7 @@ whole outline. On M4 it leaves a window at each signal pin, 0.180 um deep
 from the edge, from the pin's lower edge to 0.096 um (two M4 pitches)
 above its upper edge. Windows of pins at the 0.144 um minimum pitch are
 parted by 0.024 um of obstruction (hand-off LEF of the ``make signoff``
-run of commit d3631da). The chip's router reaches each pin through its
+run of commit 2ca0fba). The chip's router reaches each pin through its
 window and can route nothing over the block.
 The block sets no halo of its own. Note that the router spaces wires from
 an obstruction as from wide metal (Access to the slice pins at the top,
@@ -106,33 +110,32 @@ east edge and x = 0.042 um on the west edge, at least 0.144 um apart. The
 y = 123.132 to 164.172 um, within 15 um of the spine. Buses are
 interleaved, so the following table gives the y range of the pin centres
 that each bus spans. It was read from the PINS section of the top
-floorplan DEF of the ``make signoff`` run of commit d3631da. The final
+floorplan DEF of the ``make signoff`` run of commit 2ca0fba. The final
 DEF and the hand-off LEF of that run place every signal pin at the same
 point on the same layer. The pin placer orders the pins from the
-netlist, so most single-bit pins and the ``res_data``, ``unx_data`` and
-``hdr_flit`` ranges lie elsewhere than in the map of the earlier builds,
-by up to 10.4 um (``res_ready``).
+netlist, so 410 of the 478 pins lie elsewhere than in the map of
+release 1.4, by up to 40.6 um (``unx_ready``).
 
 ========  ==================  =====  ====  ===============  ============  ====================
 Edge      Port                Width  Dir   y from (um)      y to (um)     Clock domain
 ========  ==================  =====  ====  ===============  ============  ====================
 east      ``post_data``       128    in    108.732          178.572       ``core_clk``
-east      ``post_valid``      1      in    137.532                        ``core_clk``
-east      ``post_ready``      1      out   139.692                        ``core_clk``
-east      ``res_data``        64     out   134.220          155.676       ``core_clk``
-east      ``res_valid``       1      out   140.268                        ``core_clk``
-east      ``res_ready``       1      in    150.636                        ``core_clk``
+east      ``post_valid``      1      in    134.220                        ``core_clk``
+east      ``post_ready``      1      out   135.372                        ``core_clk``
+east      ``res_data``        64     out   133.356          156.828       ``core_clk``
+east      ``res_valid``       1      out   133.212                        ``core_clk``
+east      ``res_ready``       1      in    156.972                        ``core_clk``
 east      ``unx_data``        128    out   122.844          163.164       ``core_clk``
-east      ``unx_valid``       1      out   122.556                        ``core_clk``
-east      ``unx_ready``       1      in    122.700                        ``core_clk``
-east      ``core_rst_n``      1      in    141.708                        asynchronous
-east      ``core_clk``        1      in    163.308                        clock
-west      ``hdr_flit``        128    in    127.740          159.132       ``fabric_clk``
-west      ``hdr_valid``       1      in    137.100                        ``fabric_clk``
-west      ``hdr_credit``      1      out   140.124                        ``fabric_clk``
-west      ``fabric_rst_n``    1      in    142.428                        asynchronous
-west      ``fabric_clk``      1      in    141.708                        clock
-west      ``scan_en``         1      in    143.292                        constant
+east      ``unx_valid``       1      out   122.700                        ``core_clk``
+east      ``unx_ready``       1      in    163.308                        ``core_clk``
+east      ``core_rst_n``      1      in    135.228                        asynchronous
+east      ``core_clk``        1      in    163.452                        clock
+west      ``hdr_flit``        128    in    127.884          159.708       ``fabric_clk``
+west      ``hdr_valid``       1      in    135.660                        ``fabric_clk``
+west      ``hdr_credit``      1      out   132.492                        ``fabric_clk``
+west      ``fabric_rst_n``    1      in    132.060                        asynchronous
+west      ``fabric_clk``      1      in    141.420                        clock
+west      ``scan_en``         1      in    143.004                        constant
 west      ``test_mode``       1      in    143.580                        constant
 west      ``scan_in``         8      in    123.132          124.140       ``core_clk``
 west      ``scan_out``        8      out   163.164          164.172       ``fabric_clk``
@@ -153,7 +156,7 @@ Each clock pin drives a balanced tree to every register of its domain,
 the port registers included. The architecture plan's 60 ps east branch
 is not used. The following table gives the clock arrival at the
 registers, from ``make measure-clocks`` on the routed top in the ``make
-signoff`` run of commit d3631da, with the flow's extraction and the
+signoff`` run of commit 2ca0fba, with the flow's extraction and the
 functional constraints (their 5 % derates and the ``BUFx4_ASAP7_75t_L``
 driver on the clock pin). The mean and the port register range use the
 mean of the early and late arrival of each register. The earliest and
@@ -164,27 +167,27 @@ derates applied.
 Clock           Corner  Mean (ps)   Port registers (ps)     Earliest    Latest      Off mean
                                                             (ps)        (ps)        (ps)
 ==============  ======  ==========  ======================  ==========  ==========  ==========
-``core_clk``    SS      581.8       574.3 to 595.0 (287)    532.9       635.1       13.2
-``core_clk``    TT      437.6       432.0 to 448.0          401.6       477.7       10.5
-``core_clk``    FF      356.2       351.8 to 364.9          327.6       388.6       8.6
-``fabric_clk``  SS      262.7       250.7 to 265.9 (139)    233.0       286.3       12.0
-``fabric_clk``  TT      196.9       190.0 to 199.6          176.8       214.9       6.9
-``fabric_clk``  FF      160.0       155.3 to 162.4          144.8       174.5       4.7
+``core_clk``    SS      576.8       570.3 to 590.6 (288)    528.9       630.0       13.7
+``core_clk``    TT      431.1       426.3 to 442.5          396.1       471.6       11.3
+``core_clk``    FF      349.2       345.4 to 358.7          321.7       381.9       9.5
+``fabric_clk``  SS      259.2       250.8 to 261.9 (141)    233.0       283.0       8.4
+``fabric_clk``  TT      196.0       190.7 to 197.8          177.5       213.1       5.3
+``fabric_clk``  FF      160.3       156.3 to 162.8          145.8       174.0       4.0
 ==============  ======  ==========  ======================  ==========  ==========  ==========
 
-The mean is taken over 3,017 ``core_clk`` and 2,209 ``fabric_clk``
+The mean is taken over 3,044 ``core_clk`` and 2,209 ``fabric_clk``
 registers, with macros and clock gates left out. The port registers must
 lie within 37.0 ps (``core_clk``) and 50.0 ps (``fabric_clk``) of the
-mean. The shift mode run gives the same arrivals. Against release 1.3
-the ``core_clk`` mean is 29.5 ps earlier at SS and the ``fabric_clk``
-mean 12.1 ps later.
+mean. The shift mode run gives the same arrivals. Against release 1.4
+the ``core_clk`` mean is 5.0 ps earlier at SS and the ``fabric_clk``
+mean 3.5 ps earlier.
 
 The ``core_clk`` insertion splits into the top's trunk, from the clock
 pin to the eight slice clock pins, and the slice's own tree, from its
 clock pin to its registers. The following table gives both per corner.
 The trunk is the mean of the same run's arrival at the slice clock pins
-(251.0 to 298.2 ps at SS, a spread of 47.2 ps against 38.7 ps in release
-1.3). The slice tree is the mean register arrival of the slice's
+(252.4 to 287.9 ps at SS, a spread of 35.5 ps against 47.2 ps in release
+1.4). The slice tree is the mean register arrival of the slice's
 sign-off run in the same ``make signoff`` run, with the slice clock pin
 as an ideal edge.
 
@@ -192,9 +195,9 @@ as an ideal edge.
 Corner  Trunk (ps)      Slice tree      Top registers
                         (ps)            (ps)
 ======  ==============  ==============  ==============
-SS      267.8           326.9           581.8
-TT      204.9           244.7           437.6
-FF      169.5           198.0           356.2
+SS      270.6           326.9           576.8
+TT      207.9           244.7           431.1
+FF      172.7           198.0           349.2
 ======  ==============  ==============  ==============
 
 3.2 Budget reference
@@ -218,20 +221,20 @@ registers.
 ==============  ======  ================  ==================
 Clock           Corner  Flow extraction   Sign-off
 ==============  ======  ================  ==================
-``core_clk``    SS      581.8             598.7
-``core_clk``    TT      437.6             454.0
-``core_clk``    FF      356.2             371.9
-``fabric_clk``  SS      262.7             267.7
-``fabric_clk``  TT      196.9             201.7
-``fabric_clk``  FF      160.0             164.3
+``core_clk``    SS      576.8             586.8
+``core_clk``    TT      431.1             440.7
+``core_clk``    FF      349.2             358.4
+``fabric_clk``  SS      259.2             263.6
+``fabric_clk``  TT      196.0             201.0
+``fabric_clk``  FF      160.3             165.5
 ==============  ======  ================  ==================
 
-Sign-off's mean lies 4.3 to 16.9 ps after the flow's. Both take the
+Sign-off's mean lies 4.4 to 10.0 ps after the flow's. Both take the
 midpoint of the early and late arrival with the same derates and driver
 over the same registers. On an earlier build, the project's method gave
 sign-off's mean within 0.22 ps when it read sign-off's parasitics, so the
 difference is taken to be the extraction (clock measurement record,
-section 5). That comparison was not repeated on the 1.4 build. Sign-off
+section 5). That comparison was not repeated on the 1.5 build. Sign-off
 judges the block against its own mean. The Liberty's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables give the spread over all sinks against the
 slew at the pin.
@@ -267,27 +270,27 @@ are bounded to 740 ps into the block, with no hold check.
 
 The block meets its port budgets at every corner in both modes. The
 following table gives the port paths of the top's sign-off timing in the
-``make signoff`` run of commit d3631da, in the functional mode.
+``make signoff`` run of commit 2ca0fba, in the functional mode.
 
 =====================  ===============================================================
 Check                  Worst slack
 =====================  ===============================================================
-Input setup, SS        +10.8 ps, ``res_ready`` to ``u_result_buffer.main_data[58]``
-Output setup, SS       +38.5 ps, ``u_reset_control.u_core_gate.second_stage`` to
-                       ``post_ready``
-Input hold             +42.9 ps (SS), +29.4 ps (TT), +18.2 ps (FF), ``hdr_flit[86]``
-                       to ``u_header_receiver.header_flit[86]``
-Output hold            +58.8 ps (SS, ``res_data[1]``), +39.1 ps (TT), +26.4 ps (FF),
-                       ``unx_data[13]``
-Recovery, SS           +621.1 ps, ``fabric_rst_n`` to
+Input setup, SS        +28.3 ps, ``res_ready`` to ``u_result_buffer.main_data[46]``
+Output setup, SS       +23.1 ps, ``u_result_buffer.main_data[22]`` to ``res_data[22]``
+Input hold             +49.8 ps (SS, ``hdr_flit[66]``), +32.5 ps (TT,
+                       ``post_data[73]``), +21.6 ps (FF), ``post_data[5]`` to
+                       ``u_post_receiver.port_data[5]``
+Output hold            +66.9 ps (SS, ``res_data[61]``), +45.6 ps (TT), +32.4 ps (FF),
+                       ``res_valid``
+Recovery, SS           +646.5 ps, ``fabric_rst_n`` to
                        ``u_reset_control.u_fabric_gate.first_stage``
 =====================  ===============================================================
 
-The ``res_ready`` input path is the worst setup path of the top's
-sign-off run. The paths from the slices into the merge have +15.8 ps at
-SS and those from the top into the slices +89.4 ps. Flat timing, with
-the slice's netlist in every instance, gives +10.5 ps of setup at SS and
-+7.3 ps of hold at FF on sign-off's extraction.
+The worst setup path of the top's sign-off run is not at a port. It runs
+from slice 3 into the merge with +13.9 ps at SS, and the paths from the
+top into the slices have +47.3 ps. Flat timing, with the slice's netlist
+in every instance, gives +12.6 ps of setup at SS and +4.6 ps of hold at
+FF on sign-off's extraction.
 
 3.5 Liberty views
 -----------------
@@ -305,11 +308,11 @@ top in one session a corner, from the same parasitics, with clock slews
 and output loads from the constraints and data slews from a range of
 drivers around ``BUFx4_ASAP7_75t_L`` (Hand-off views and the east port
 arc check, section 4). ``make check-handoff`` in the ``make signoff`` run
-of commit d3631da compared the 1,128 east port arcs of each corner's view
-with the routed top: none differs by more than 1 ps at SS, TT or FF, the
-worst by -0.193 ps at ``res_data[12]`` rise max at FF (+0.163 ps at SS,
--0.077 ps at TT). The west ports, shift mode and the slice views were not
-compared.
+of commit 2ca0fba compared the 1,128 east port arcs of each corner's view
+with the routed top. None differs by more than 1 ps at SS, TT or FF, and
+the worst is -0.195 ps at ``post_data[66]`` fall min at FF (+0.150 ps at
+SS, +0.106 ps at TT). The west ports, shift mode and the slice views were
+not compared.
 
 4 Resets
 ========
@@ -386,10 +389,11 @@ shows three cycles of margin at the bench's clock periods and phase. The
 probe is a zero-delay RTL simulation and is not part of the bench. The
 same three bench runs ended in ``BENCH PASS`` in the sign-off bench check
 of the ``make signoff`` run of commit fda4584, whose RTL is the same. In
-the ``make signoff`` run of commit d3631da they ended in ``BENCH PASS`` in
+the ``make signoff`` run of commit 2ca0fba they ended in ``BENCH PASS`` in
 the sign-off bench checks of both levels, but the probe was not repeated
 on that RTL, whose top no longer reads the header FIFO during a core
-reset.
+reset and holds back a search launch while a post waits for an insert
+queue.
 
 5 Scan
 ======
@@ -408,7 +412,7 @@ case analysis in both. Chain k runs as follows:
 6. ``scan_out[k]``
 
 The following table gives the chain lengths in flops from the stitch
-reports of the place stage in the ``make signoff`` run of commit d3631da,
+reports of the place stage in the ``make signoff`` run of commit 2ca0fba,
 and the cell of the lockup latch ``scan_lockup_k`` of chain k from its
 routed netlist. In the same run, ``make scan-sim-top`` shifted the same
 totals and ``make check-floorplan`` found the domain order above in every
@@ -417,36 +421,36 @@ chain.
 ======  ===============  ===============  ==============  =================================
 Chain   Slice segment    Top segment      Total           Lockup latch
 ======  ===============  ===============  ==============  =================================
-0       8 x 554          651              5,083           ``DLLx3_ASAP7_75t_L``
-1       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
-2       8 x 554          653              5,085           ``DLLx1_ASAP7_75t_L``
-3       8 x 555          653              5,093           ``DLLx1_ASAP7_75t_L``
-4       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
-5       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
-6       8 x 554          653              5,085           ``DLLx2_ASAP7_75t_L``
-7       8 x 555          653              5,093           ``DLLx2_ASAP7_75t_L``
+0       8 x 554          655              5,087           ``DLLx1_ASAP7_75t_L``
+1       8 x 554          656              5,088           ``DLLx1_ASAP7_75t_L``
+2       8 x 554          656              5,088           ``DLLx1_ASAP7_75t_L``
+3       8 x 555          657              5,097           ``DLLx1_ASAP7_75t_L``
+4       8 x 554          656              5,088           ``DLLx2_ASAP7_75t_L``
+5       8 x 554          656              5,088           ``DLLx2_ASAP7_75t_L``
+6       8 x 554          656              5,088           ``DLLx2_ASAP7_75t_L``
+7       8 x 555          657              5,097           ``DLLx1_ASAP7_75t_L``
 ======  ===============  ===============  ==============  =================================
 
-A full load takes 5,093 shift cycles (50.93 us at 100 MHz). Every scan
+A full load takes 5,097 shift cycles (50.97 us at 100 MHz). Every scan
 flop feeds the chain from ``QN``, so a chain inverts once per flop. The
 latch adds no shift cycle. ``scan_en`` is buffered as a tree from the
 west pin along the spine to the top segments and the eight slice pins.
 
 The following table gives the shift timing of the lockup latch paths,
 from the top's sign-off path lists in ``shift`` mode of the ``make
-signoff`` run of commit d3631da.
+signoff`` run of commit 2ca0fba.
 
 ================================  ===============  ===============
 Path                              SS               FF
 ================================  ===============  ===============
-Core flop to latch D, hold        +48.5 ps         +19.1 ps
-Latch D, setup                    +4,609 ps        +4,653 ps
-Latch Q to fabric SI, setup       +4,062 ps        +4,311 ps
-Latch Q to fabric SI, hold        +5,358 ps        +5,210 ps
+Core flop to latch D, hold        +46.6 ps         +18.0 ps
+Latch D, setup                    +4,628 ps        +4,662 ps
+Latch Q to fabric SI, setup       +4,056 ps        +4,299 ps
+Latch Q to fabric SI, hold        +5,387 ps        +5,218 ps
 ================================  ===============  ===============
 
 In the same run the slice has +4,452 ps of setup and +24.4 ps of hold in
-``shift`` mode at SS, and the top +553.4 ps and +23.3 ps, from their
+``shift`` mode at SS, and the top +506.0 ps and +22.4 ps, from their
 sign-off runs.
 
 6 Power
@@ -458,13 +462,13 @@ x = 4.2 um and ``VSS`` from x = 6.8 um. The static IR drop is limited to
 3 % of 0.7 V on each rail, of which the top takes 2 % and each slice 1 %.
 The following table gives the power at the full-list workload, which
 keeps every slice full, and the IR drop, from the ``make signoff`` run of
-commit d3631da (release 1.4).
+commit 2ca0fba (release 1.5).
 
 =============================  ===============================  ==========================================
 Figure                         Value                            Run
 =============================  ===============================  ==========================================
 Power per slice                124.46 mW, TT                    slice sign-off (``tmu_slice``)
-Power of the block             1,000.6 mW, TT, each slice at    top sign-off (``tmu_top``)
+Power of the block             1,000.8 mW, TT, each slice at    top sign-off (``tmu_top``)
                                124.46 mW
 IR drop, slice share (1 %)     0.562 % ``VDD`` (3.94 mV),       slice sign-off
                                0.484 % ``VSS``
@@ -489,14 +493,14 @@ Part                            ``tmu_slice``   ``tmu_top``
 Macros, Liberty                 75.40 mW        in the slices
 Macros, specification figure    46.00 mW        in the slices
 Slices                          none            995.66 mW
-Clock tree                      1.80 mW         2.74 mW
-Registers                       0.51 mW         1.78 mW
-Other logic                     0.74 mW         0.44 mW
-Total                           124.46 mW       1,000.62 mW
+Clock tree                      1.80 mW         2.88 mW
+Registers                       0.51 mW         1.84 mW
+Other logic                     0.74 mW         0.45 mW
+Total                           124.46 mW       1,000.83 mW
 ==============================  ==============  ===============
 
-The standard cells of a slice take 3.06 mW and those of the top 4.96 mW.
-Release 1.3 read 124.69 mW a slice and 1,002.2 mW in all.
+The standard cells of a slice take 3.06 mW and those of the top 5.16 mW.
+Release 1.4 read the same slice figure and 1,000.6 mW in all.
 
 Sign-off reads a copy of the slice abstract whose M5 supply straps are
 cut at the 0.54 um rail pitch, so each slice's current enters along the
@@ -513,7 +517,7 @@ and routed design, section 7.1), and it was not repeated on this layout.
 
 ``make ir-top`` counts each slice at 124.1 mW spread along its M5 supply
 straps, 0.3 % below the present slice figure, and the top's cells at an
-input activity of 0.1 (33.7 mW, 1,026.5 mW in all). Together with the
+input activity of 0.1 (36.55 mW, 1,029.4 mW in all). Together with the
 slice's 0.562 %, the worse rail (``VDD``) comes to 2.07 % of the 3 %.
 Sign-off's top figure lies a third below the own check's on the same
 layout, and the difference was not traced (Own checks on the placed and
@@ -530,7 +534,7 @@ The following figures rest on estimates:
   specification's figure a macro (section 6).
 * The power comes from a zero-delay workload run, so glitch power is left
   out.
-* The DRC deck of the ``make signoff`` run of commit d3631da ran on the
+* The DRC deck of the ``make signoff`` run of commit 2ca0fba ran on the
   windows that the run drew only, 37 of 182 in the slice and 337 of 1,682
   in the top.
 * The sign-off equivalence and RTL checks compare ``scan_en`` = 0 and
@@ -542,10 +546,9 @@ The following items of the pending list are not met:
 * ``drc_stage``: the flow's whole-die DRC stage fails both levels on
   markers in the own drawing, nearly all on the power grid's vias, under
   rules that sign-off lists among those that stock blocks also break. On
-  the 1.4 slice it finds 28,305 (``make drc-slice`` with a longer tile
-  limit in the clone of commit d3631da, whose ``make signoff`` run stopped
-  the wide tile at 1,800 s), and on the top of release 1.2 446,505. It was
-  not run on the 1.4 top.
+  the slice of releases 1.4 and 1.5 it finds 28,305 under 6 rules
+  (``make signoff`` run of commit 2ca0fba), and on the top of release 1.2
+  446,505. It was not run on the tops of releases 1.4 and 1.5.
 
 The following are also open:
 
