@@ -538,8 +538,9 @@ both and lays out both levels again from the RTL, the reserved-tag rule
 included. The following table gives each item, its resolution and the run
 that covers it. Runs are named by their record in runs/: the core reset and
 renumbering record (``core_reset_renumber.rst``), the release 1.4 record
-(``release_1_4.rst``) and the launch hold record (``launch_hold.rst``). Item
-R5 is mended in release 1.5.
+(``release_1_4.rst``), the launch hold record (``launch_hold.rst``) and
+the release 1.5 record (``release_1_5.rst``). Item R5 is mended in release
+1.5.
 
 ====  ========================================  ============================================  ==========================  ========
 No.   Failing case                              Resolution                                    Test or run                 Status
@@ -571,5 +572,8 @@ R6    The bench takes its stall and             Not changed.                    
       interface now counts them after E.
 R7    Release 1.4 from one ``make signoff``     Both levels SIGNOFF PASS in ``make signoff``  Release 1.4 record          passes
       run and ``signoff run --release`` at      and under ``--release`` (commit d3631da); 22
+      both levels.                              of 23 steps pass, the DRC stage failing.
+R8    Release 1.5 from one ``make signoff``     Both levels SIGNOFF PASS in ``make signoff``  Release 1.5 record          passes
+      run and ``signoff run --release`` at      and under ``--release`` (commit 2ca0fba); 22
       both levels.                              of 23 steps pass, the DRC stage failing.
 ====  ========================================  ============================================  ==========================  ========

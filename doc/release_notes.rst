@@ -2,7 +2,101 @@
 Headford-TMU release notes
 ==========================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is the build of commit 007cf53. It mends a fault of the top's
+RTL, by which a receive posted during a long search could be missed by a
+header accepted more than 40 core cycles later, and lays out the top
+again from the mended RTL. The slice is unchanged. One ``make signoff``
+run from a clean clone of that commit built both levels to GDS, ran a
+whole sign-off of each level, every own check and the slice DRC stage,
+and ``signoff run --release`` then judged each level of the same build
+against the release bars (``runs/release_1_5.rst``). The following table
+gives the verdicts.
+
+============== ================================= ================================
+Level          ``make signoff``                  ``signoff run --release``
+============== ================================= ================================
+``tmu_slice``  SIGNOFF PASS                      SIGNOFF PASS
+``tmu_top``    SIGNOFF PASS                      SIGNOFF PASS
+============== ================================= ================================
+
+Both levels are signed off. Of the 23 steps of ``make signoff``, 22 pass.
+The one that fails is the whole-die DRC stage on the slice (section 3).
+
+2 Changes since 1.4
+===================
+
+A post is stamped only when it is dispatched, and a slice takes no insert
+while it scans. A post that found the insert queue of every eligible slice
+full during a long search therefore waited unstamped in the skid buffer,
+with ``post_ready`` high, and the next search could launch with a cut that
+left it out. A header accepted 40 or more cycles after such a receive then
+went to the unexpected output although the four conditions of the
+scoreboard guarantee held (Headford-TMU interface specification, section
+6.3). Each skid buffer entry now counts its cycles in the buffer, and a
+post that has waited 24 cycles for an insert queue, with tail credit left
+in an enabled slice, holds back the next search launch until it is
+stamped (Headford-TMU specification, section 4.3). The interface
+specification's exception for this case is removed.
+
+The testbench adds the ``queue_wait`` run, which sweeps 1,625 cases of
+posts in front of a receive during a 59-row search, checks the guarantee
+over the 40 cycles after the receive, and fails 193 of its 1,373 covered
+cases on the RTL before the mend (``make queue-sim``, part of ``make
+sim``). Eight of its cases run in the top's sign-off bench behind the tail
+run (``runs/launch_hold.rst``).
+
+The top was placed and routed again from the mended RTL with the same
+flow. The pin placer orders the pins from the netlist, so single pins
+moved along their edges again, by up to 40.6 um (``unx_ready``) (Headford-TMU
+integration notes, section 2.3).
+
+3 Results and open items
+========================
+
+The following table gives the release 1.5 build's figures against release
+1.4's. The slice's figures are unchanged, since its layout is release
+1.4's.
+
+============================== ============================ ================ ================
+Target                         Limit                        Release 1.4      Release 1.5
+============================== ============================ ================ ================
+Setup, top (SS)                no negative slack            +10.8 ps         +13.9 ps
+Slices into the merge (SS)     no negative slack            +15.8 ps         +13.9 ps
+Hold, top (FF)                 no negative slack            +7.3 ps          +4.6 ps
+Flat timing (SS, FF)           no negative slack            +10.5 / +7.3 ps  +12.6 / +4.6 ps
+Placed cells, chip             about 300,000                265,915          265,075
+SLVT share                     at most 35 %                 10.4 %           10.5 %
+Power, top (TT)                none                         1,000.6 mW       1,000.8 mW
+Static IR drop, top            2 %                          1.002 %          1.002 %
+Bench figures                  at most 76 cycles            75, 75           75, 75
+Mutants, top (all, control)    85 %, 70 %                   86.7, 70 %       86.7, 70 %
+Coverage, top (lines, br.)     90 %                         97.0, 94.8 %     97.1, 94.8 %
+DRC and LVS (sign-off)         no error                     clean            clean
+============================== ============================ ================ ================
+
+Flat timing is on sign-off's extraction. The paths into the merge lie
+below the repair stage's goal of 15 ps at sign-off, which release 1.4
+met, because two slice clock pins keep one tree level less
+(``runs/release_1_5.rst``, section 3).
+
+The following items stay open:
+
+* ``drc_stage``. The whole-die DRC stage on the slice finds 28,305 own
+  markers under 6 rules, nearly all on the power grid's vias, as on
+  release 1.4's slice, whose layout the slice keeps. The top's stage was
+  not run.
+* ``clock_insertion``: the trunk to the slice pins is 270.6 ps at SS and
+  the slice tree 326.9 ps.
+* ``mutant_proofs``: the top's draw passes at 86.7 % and 70 %, the control
+  mutants at exactly the bar.
+* The bench's general guard counts its windows before the header's flit.
+  The ``queue_wait`` run uses the window after the receive.
+* The compaction rate with the exchange register has not been measured.
+
+4 Release 1.4
 =============
 
 Release 1.4 is the build of commit d3631da. It mends two faults of the
@@ -21,9 +115,9 @@ Level          ``make signoff``                  ``signoff run --release``
 ============== ================================= ================================
 
 Both levels are signed off. Of the 23 steps of ``make signoff``, 22 pass.
-The one that fails is the whole-die DRC stage on the slice (section 3).
+The one that fails is the whole-die DRC stage on the slice (section 6).
 
-2 Changes since 1.3
+5 Changes since 1.3
 ===================
 
 A core reset alone read the header FIFO on every core edge of the reset,
@@ -60,7 +154,7 @@ first header flit, the posting handshake, the pass request and the
 handshake gate as the design behaves, and give 76 cycles as the interval
 of back-to-back full-list searches.
 
-3 Results and open items
+6 Results and open items
 ========================
 
 The following table gives the release 1.4 build's figures against release
@@ -106,7 +200,7 @@ The following items stay open:
   queue full during a long search. The case has not been run.
 * The compaction rate with the exchange register has not been measured.
 
-4 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is the build of commit 032bc4e. It is release 1.2 with
@@ -130,9 +224,9 @@ Configuration       ``make signoff``                  ``signoff run --release``
 Both ECO levels are signed off. Of the 34 steps of ``make signoff``, 32
 pass. The two that fail are the whole-die DRC stage on release 1.2's
 slice (``drc_stage``, open since release 1.1) and its comparison of the
-ECO slice with release 1.2's (``eco_drc_slice``, section 6).
+ECO slice with release 1.2's (``eco_drc_slice``, section 9).
 
-5 The change and how it was made
+8 The change and how it was made
 ================================
 
 Tags with bit 23 set (0x800000 to 0xFFFFFF) are reserved for the message
@@ -161,7 +255,7 @@ tags to the full-list workload. Each case fails on release 1.2's RTL and
 on the wrong form ``tags equal | (wildcard & ~key[23])``
 (``runs/eco1_bench.rst``).
 
-6 Results and open items
+9 Results and open items
 ========================
 
 The following table gives the ECO build's figures against release 1.2's.
@@ -201,14 +295,14 @@ The following items stay open:
   does not know it. Two routing trials gave no fewer
   (``runs/eco1_drc.rst``).
 * ``drc_stage``, ``clock_insertion`` and ``mutant_proofs`` stay as in
-  release 1.2 (section 9): the DRC stage gives the same counts on release
+  release 1.2 (section 12): the DRC stage gives the same counts on release
   1.2's slice, the top's layout and clock tree are release 1.2's, and the
   top's mutant draw on the patched RTL is the same, with the same
   verdicts.
 * The compaction rate with the exchange register has not been measured.
 
-7 Release 1.2
-=============
+10 Release 1.2
+==============
 
 Release 1.2 is the build of commit aca8465. One ``make signoff`` run from
 a clean clone of that commit rebuilt both levels to GDS, ran a whole
@@ -226,8 +320,8 @@ Level          ``make signoff``                  ``signoff run --release``
 Both levels are signed off, and every own check of ``make signoff``
 passes.
 
-8 Changes since 1.1
-===================
+11 Changes since 1.1
+====================
 
 Release 1.1 left three M3.S.6 markers (corner spacing of M3, 20 nm) on
 slice edges that face the spine. Each lay between a top wire and an M3
@@ -244,8 +338,8 @@ has less setup margin than release 1.1's (+10.9 ps against +20.5 ps at
 SS), on a path from the spine into slice 0 that is not one of the groups
 of the closure plan; every group holds its goal.
 
-9 Results and open items
-========================
+12 Results and open items
+=========================
 
 The following table gives the figures that changed from release 1.1;
 the slice's figures are the same.
@@ -278,7 +372,7 @@ The following items stay open:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-10 Release 1.1
+13 Release 1.1
 ==============
 
 Release 1.1 is the build of commit 2467d8b. One ``make signoff`` run from
@@ -296,11 +390,11 @@ Level          ``make signoff``                  ``signoff run --release``
 
 The slice is signed off. The top is not: its one open check is three
 M3.S.6 markers in sign-off's DRC windows, on slice edges that face the
-spine (section 13). Every other check of the top passes, and so does every
+spine (section 16). Every other check of the top passes, and so does every
 own check of ``make signoff``. A chip that places this release takes the
 top as an unsigned block.
 
-11 Changes since 1.0
+14 Changes since 1.0
 ====================
 
 Release 1.0 left the top with setup and hold misses at its east ports and
@@ -332,7 +426,7 @@ release 1.1 closes the top there (``runs/top_closure.rst``).
   between edges and renumbering across the stamp wrap (``make sim``),
   and phases for the held-winner compare and the credit sums.
 
-12 Results
+15 Results
 ==========
 
 The following table gives the targets of the statement of work against
@@ -363,7 +457,7 @@ Flat timing                    no negative slack            +19.4 ps setup at SS
 Hand-off east arcs             within 1 ps                  0 of 1,128 over at SS, TT and FF
 ============================== ============================ ==========================================
 
-13 Open items
+16 Open items
 =============
 
 Each item below that has a key is a row of ``signoff/pending``, where its
@@ -384,7 +478,7 @@ The following items are open outside the pending list:
   the sign-off bench.
 * The compaction rate with the exchange register has not been measured.
 
-14 Release 1.0
+17 Release 1.0
 ==============
 
 Release 1.0 is the build of commit f4af8a7. One ``make signoff`` run from
@@ -401,10 +495,10 @@ Level          ``make signoff``                  ``signoff run --release``
 ============== ================================= ================================
 
 The slice is signed off. The top is not: its open items are listed in
-section 16, and under the release bars each open item fails. A chip that places
+section 19, and under the release bars each open item fails. A chip that places
 this release takes the top as an unsigned block.
 
-15 Results of 1.0
+18 Results of 1.0
 =================
 
 The following table gives the targets of the statement of work against
@@ -434,7 +528,7 @@ DRC and LVS                    no error                     slice clean; top 4 m
 Flat timing                    no negative slack            -13.8 ps setup at SS, -6.6 ps hold at FF
 ============================== ============================ ==========================================
 
-16 Open items of 1.0
+19 Open items of 1.0
 ====================
 
 Each item below is a row of ``signoff/pending``, where its full figure
@@ -473,7 +567,7 @@ The following items are open outside the pending list:
   four-state simulation.
 * The compaction rate with the exchange register has not been measured.
 
-17 Hand-off set of 1.0
+20 Hand-off set of 1.0
 ======================
 
 ``make handoff`` writes the set of each level under ``build/handoff/``,

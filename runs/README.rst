@@ -89,6 +89,8 @@ Whole-die DRC, ECO slice     slice     drc        not read   not read  not read 
 Release 1.4, rule in RTL     slice     layout     +19.6 ps   0         +9.9 ps    0       not read   30,199 cells, sign-off +26.2 ps
 Release 1.4, top mends       top       layout     -29.9 ps   -1,610    -5.1 ps    0       not read   24,323 cells, sign-off +10.8 ps
 Whole-die DRC, release 1.4   slice     drc        not read   not read  not read   28,305  not read   52 min, wide tile 1,963 s
+Launch hold RTL, first top   top       layout     -24.8 ps   -1,314    -4.6 ps    0       not read   23,481 cells, sign-off -7.3 ps
+Release 1.5, slice margin    top       layout     -15.3 ps   -717      -1.2 ps    0       not read   23,483 cells, sign-off +13.9 ps
 ============================ ========= ========== ========== ========= ========== ======= ========== ===========================
 
 ``signoff.csv`` is written by ``signoff run ... --record`` with the main
@@ -110,7 +112,9 @@ whole-die DRC), ``top_closure.rst`` (the top closed in the design),
 run after the slice edge markers), ``eco1_bench.rst``, ``eco1_stage.rst``
 and ``eco1_drc.rst`` (the reserved-tag ECO), ``release_1_3.rst`` (its
 release run), ``core_reset_renumber.rst`` (the core reset and renumbering
-mends), ``release_1_4.rst`` (the new layout of both levels), and
+mends), ``release_1_4.rst`` (the new layout of both levels),
+``launch_hold.rst`` (the launch hold), ``release_1_5.rst`` (the top laid
+out again), and
 for the top ``top_pin_access.rst``, ``top_route.rst``,
 ``top_clock_tree.rst``, ``clock_measure.rst`` and ``top_timing.rst``.
 The routed rows of the top up to the trunk runs give timing on global
@@ -146,7 +150,11 @@ the reserved-tag ECO stage on that slice (``eco1_stage.rst``, section 3;
 stage eco is ``make eco-layout-slice``) and its whole-die DRC
 (``eco1_drc.rst``); their bench is in ``eco1_bench.rst``. The release 1.4
 rows are the build of the ``make signoff`` run of commit d3631da
-(``release_1_4.rst``). The flow reads the
+(``release_1_4.rst``). The two release 1.5 rows are the top's layout of the
+launch hold RTL with release 1.4's repair stage (the build of the stopped
+``make signoff`` run of commit 4d2aa43) and with 50 ps kept on the paths
+into a moved slice, the build of the ``make signoff`` run of commit
+2ca0fba (``release_1_5.rst``). The flow reads the
 top's input port paths from the reference register, the more pessimistic
 reading, so its figures there are below sign-off's (setup +0.4 ps, hold
 +8.0 ps at FF on the same build). The DRC column is the router's count after
@@ -164,3 +172,5 @@ The testbench, the constraints and the flow are not frozen. Two RTL
 changes followed, each with its reason in its commit: the compaction
 exchange register for the 62 % slice (``slice_exchange_register.rst``)
 and the output buffers' ready in the last gate (``closure_62.rst``).
+Later RTL changes name their reason in their commits and records in the
+same way (``core_reset_renumber.rst``, ``launch_hold.rst``).
