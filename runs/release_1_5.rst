@@ -54,8 +54,8 @@ under 6 rules, in 4,052 s.
    DRC FAIL tmu_slice: 28305 markers in own drawing under 6 rules, 9041 stock markers under 5 rules
 
 The slice's routed DEF equals release 1.4's byte for byte
-(``2552fc2e...``), so the slice's layout, views and GDS are those of
-release 1.4. The top's routed DEF equals that of an earlier build of the
+(``2552fc2e...``), so the slice's layout and views are those of release
+1.4, and its GDS differs only in the dates of its records. The top's routed DEF equals that of an earlier build of the
 same sources in another folder (``f8e993ff...``), on which a sign-off run
 of the parasitics, slack and corners checks gave the same slacks.
 
@@ -66,9 +66,10 @@ of the parasitics, slack and corners checks gave the same slacks.
 clone's root, the slice with ``-j 6`` beside the first hour of ``make
 signoff`` and the top with ``-j 8`` beside its top sign-off, started ten
 minutes after it so that ``runs/signoff.csv`` was written first. The top's
-levels check read the slice's release run. Both passed, and both record
-checks passed against the ``runs/signoff.csv`` that ``make signoff`` wrote.
-The verdict lines follow.
+levels check read the slice's release run. Both passed, and so did both
+record checks, the top's against the ``runs/signoff.csv`` that ``make
+signoff`` wrote. That file's slice rows are the same as release 1.4's. The
+verdict lines follow.
 
 .. code-block:: text
 
