@@ -153,7 +153,12 @@ sign-off at +28.3 ps.
 5. CI
 -----
 
-.ci/run was not run to its end on the commits of this release. Its run on
+.ci/run was not run to its end on the commits of this release. On a clean
+clone of commit 85ce83e, with an empty HOME, its first 19 steps passed,
+from ``kit`` to ``slice_routed`` (``top_function`` 245 s, ``top_mutants``
+1,235 s, about 46 minutes in all). The run was then stopped during its
+last step, ``top_routed``, whose checks passed in the top's whole
+sign-off of ``make signoff``. Its run on
 a clean clone of commit 4d2aa43 passed the kit, self-test, ``sim``,
 ``bench_probe``, ``slice_function``, ``top_mutants``, layout, rebank,
 equivalence, floorplan, scan, cell mix, IR and ``slice_early`` steps and
