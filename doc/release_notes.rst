@@ -5,7 +5,7 @@ Headford-TMU release notes
 1 Release 1.5
 =============
 
-Release 1.5 is the build of commit 007cf53. It mends a fault of the top's
+Release 1.5 is the build of commit 2ca0fba. It mends a fault of the top's
 RTL, by which a receive posted during a long search could be missed by a
 header accepted more than 40 core cycles later, and lays out the top
 again from the mended RTL. The slice is unchanged. One ``make signoff``
@@ -48,9 +48,12 @@ cases on the RTL before the mend (``make queue-sim``, part of ``make
 sim``). Eight of its cases run in the top's sign-off bench behind the tail
 run (``runs/launch_hold.rst``).
 
-The top was placed and routed again from the mended RTL with the same
-flow. The pin placer orders the pins from the netlist, so single pins
-moved along their edges again, by up to 40.6 um (``unx_ready``) (Headford-TMU
+The top was placed and routed again from the mended RTL. The top's repair
+stage moves a slice's clock pin earlier only where the paths into that
+slice keep 50 ps of setup (``TOP_ECO_BLOCK_IN_MARGIN``,
+``runs/release_1_5.rst``, section 3). The slice's stage is unchanged. The
+pin placer orders the pins from the netlist, so single pins moved along
+their edges again, by up to 40.6 um (``unx_ready``) (Headford-TMU
 integration notes, section 2.3).
 
 3 Results and open items
