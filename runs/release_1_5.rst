@@ -153,19 +153,19 @@ sign-off at +28.3 ps.
 5. CI
 -----
 
-.ci/run passed on a clean clone of commit c2d8917, whose changes after
-the build are documents, records and the layout picture, in 3,468 s (58 minutes; the CI
-service's run, of which only the verdict and time are recorded here). On a
-clean clone of commit 85ce83e, with an empty HOME, its first 19 steps passed,
-from ``kit`` to ``slice_routed`` (``top_function`` 245 s, ``top_mutants``
-1,235 s, about 46 minutes in all). That run was then stopped during its
-last step, ``top_routed``. Its run on
-a clean clone of commit 4d2aa43 passed the kit, self-test, ``sim``,
+.ci/run passed on a clean clone of commit c2d8917, whose changes after the
+build are documents, records and the layout picture, in 3,468 s (58
+minutes; the CI service's run, of which only the verdict and time are
+recorded here). On a clean clone of commit 85ce83e, with an empty HOME,
+its first 19 steps passed, from ``kit`` to ``slice_routed``
+(``top_function`` 245 s, ``top_mutants`` 1,235 s, about 46 minutes in
+all). That run was then stopped during its last step, ``top_routed``. Its
+run on a clean clone of commit 4d2aa43 passed the kit, self-test, ``sim``,
 ``bench_probe``, ``slice_function``, ``top_mutants``, layout, rebank,
 equivalence, floorplan, scan, cell mix, IR and ``slice_early`` steps and
 failed ``top_function`` on the thirteenth bench run, and it was stopped
 there. Commit 007cf53 moved that run behind the tail run. The ``make
 signoff`` run of commit 2ca0fba ran the checks of the remaining steps
-within its whole sign-offs, and ``signoff run --early`` on the top's placed
-DEF of a build equal to it passed (5 checks).
+within its whole sign-offs, and ``signoff run --early`` on the top's
+placed DEF of a build equal to it passed (5 checks).
 
